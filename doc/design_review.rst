@@ -1,0 +1,138 @@
+.. ------------------------------------------------------------------
+.. design_review.rst   review findings, fixes and their coverage
+.. ------------------------------------------------------------------
+
+==========================
+guaviare-tmu Design Review
+==========================
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan. Each finding below was shown with a failing case
+and fixed in the plan. The refined register, reset and stream interfaces were
+then reviewed in the same way, and their four findings close the table.
+Testbench runs are named by their plusargs, and flow runs by their record in
+``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 31 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - With three banks to a row, stream writes and lane results crossed the
+       south row through two 60 um channels, 500 Metal2 and Metal4 tracks
+       against 436 wires at four lanes.
+     - high
+     - Capture banks in rows of two at the centre, reference banks upright at
+       the band's ends, and two open passages sized from the wire count at 60%
+       of their tracks (Specification, section 13.3).
+     - first global route, passage overflow
+   * - 2
+     - A commit held through a long core reset reached the core after the
+       streams reopened, so the first measurement ran on reset values, and a
+       one-cycle reset was often missed by the ring.
+     - high
+     - Host registers live in the core domain and a core reset clears them.
+       The streams stay closed until the next commit. Reset flags stay set
+       until acknowledged, and no request is executed twice.
+     - ``+test=core_reset``
+   * - 3
+     - Two commits during one measurement toggled the request back to its old
+       parity, so neither was applied.
+     - high
+     - Staging and working sets both in the core domain, copied in one cycle
+       at the next idle point, with a pending flag in ``STATUS``.
+     - ``+test=commit``
+   * - 4
+     - The ready registers cleared one edge after the logic behind them
+       entered reset, so a beat was accepted and dropped.
+     - medium
+     - Each ready and ``res_valid`` is gated at its port by the registered
+       reset of the logic behind it.
+     - ``+test=core_reset``
+   * - 5
+     - The last lag group was never written, group 0 passed stale values, and
+       at five lanes lags 512 to 514 wrapped onto lags 0 to 2.
+     - medium
+     - A flush step after the last group. The lag writer drops the group-0
+       value and every lag at or above ``lag_count``.
+     - ``+test=peaks``, ``+test=lanes``
+   * - 6
+     - A ring reset on the third byte of a passing frame made the node take
+       the fourth byte as a hop count and execute the rest.
+     - medium
+     - ``ring_in_valid`` frames each frame with an idle cycle between frames.
+       After its reset the node waits for a low cycle, and a frame cut short
+       is dropped.
+     - ``+test=ring_reset``, ``+test=ring``
+   * - 7
+     - A capture length of 1,100 beats wrapped the bank writes with no flag,
+       and a length of 0 never ended its frame.
+     - medium
+     - Frame lengths are checked, bank writes stay within the banks, and a
+       failing set returns the CFG_ERR result.
+     - ``+test=limits``
+   * - 8
+     - 6,000 ring and register cells in a 70 um north strip started at 74%
+       density.
+     - medium
+     - Register file in the core domain on a register bus to the units, and a
+       100 um north strip.
+     - first placement, north strip density
+   * - 9
+     - The fallback floorplan's upright reference banks of 824 um with halos
+       did not fit the compute band, and rows of three needed 2,513 um.
+     - low
+     - Replaced by the floorplan of finding 1, whose narrowest core is
+       derived in the Specification, section 13.3.
+     - first floorplan
+   * - 10
+     - ``ref_ts`` of 2^48 - 100 and ``rx_ts`` of 20 gave a raw delay near
+       -2^53 and spoiled the regression sums.
+     - low
+     - The timestamp difference is taken modulo 2^48 and read as a signed
+       48-bit value.
+     - ``+test=calib``
+   * - 11
+     - With ``lag_first`` of 5, the window wording named words 1 to 5, two of
+       them in bank 1.
+     - low
+     - The window is the four words from floor(s/4), and lane l takes window
+       samples o+l to o+l+7.
+     - ``+test=random +seed=1``, ``+test=random +seed=2``
+   * - 12
+     - A host reading a multi-word sum could get words from before and after
+       one shot.
+     - medium
+     - The snapshot command copies all five sums in one cycle, and the host
+       reads only the copies. A snapshot at an update takes the old values.
+     - ``+test=calib``
+   * - 13
+     - A core reset in the middle of a frame left the front end's remaining
+       beats to start the next frame, which shifted every later frame.
+     - high
+     - Every beat carries its frame's timestamp. A beat with a new timestamp
+       restarts its frame as beat 0 and sets RESTART in the result.
+     - ``+test=core_reset``
+   * - 14
+     - Staging writes made while a commit was pending were taken into the set
+       being committed.
+     - medium
+     - While a commit is pending, staging writes and a second commit are
+       refused and have no effect.
+     - ``+test=commit``
+   * - 15
+     - An access in the first cycle after a core reset was reported refused
+       but executed, so the host's retry ran it twice.
+     - medium
+     - After its reset the core executes nothing until the ring has
+       acknowledged its reset flag and the request has been seen low. The
+       ring refuses accesses until then.
+     - ``+test=core_reset``
+
+The throughput target is covered by ``+test=workload`` and result
+backpressure by ``+test=backpressure``.

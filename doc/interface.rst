@@ -1,0 +1,428 @@
+.. ------------------------------------------------------------------
+.. interface.rst   ports, registers and their protocols
+.. ------------------------------------------------------------------
+
+======================
+guaviare-tmu Interface
+======================
+
+guaviare-tmu takes sample frames from the front end and returns result words
+to it on ``clk``, and serves register accesses from the host over a register
+ring on ``ring_clk``. The ports are listed in the guaviare-tmu Specification,
+section 2, and the result word in its section 7.
+
+1 Transfers
+===========
+
+A transfer on a stream or on the result bus takes place at a rising edge of
+``clk`` at which valid and ready are both high. The sender raises valid without
+waiting for ready, and holds valid and data stable until the transfer. The
+block keeps this rule on ``res_valid`` and ``res_data`` and expects it of the
+front end on both streams. A ready may rise or fall at any edge.
+
+In this document edge n is a rising edge of the clock named, and a register
+value "after edge n" is the value it takes at that edge.
+
+2 Sample streams
+================
+
+Each stream carries frames of the programmed length, ``CAP_LEN`` beats for the
+received stream and ``REF_LEN`` beats for the reference. Every beat of a frame
+carries the frame's timestamp on ``rx_ts`` or ``ref_ts``. The timestamp of the
+first beat is stored as the frame timestamp, and consecutive frames of a
+stream must carry different timestamps.
+
+A stream is closed (its ready low) while any of these holds:
+
+- the core is in reset,
+- the block is not configured, which is the case after a core reset or a set
+  that failed its checks, until a commit applies a set that passes,
+- its own frame is complete and the result of that measurement has not been
+  taken,
+- a commit is pending while no measurement is in flight.
+
+Otherwise the stream is open. After a result is taken, or a set that passes
+is applied, the streams open within four cycles. Both streams may transfer at the same
+edge, and neither waits for the other. When one frame is complete its stream
+closes while the other stream goes on. The search starts when both frames are
+complete.
+
+A beat accepted as beat w > 0 of a frame whose timestamp differs from the
+stored frame timestamp restarts that stream's frame. The beat becomes beat 0
+of a new frame, its timestamp becomes the frame timestamp, and the result of
+the measurement carries the RESTART flag. After a core reset the next beat
+accepted on each stream is beat 0 of a frame.
+
+3 Result bus
+============
+
+Each measurement returns one result word, and a commit whose set fails its
+checks returns one word with only CFG_ERR set. The block raises ``res_valid``
+with the word on ``res_data`` and holds both stable until the transfer. After
+the transfer ``res_valid`` is low until the next word. A word may be held for
+any number of cycles. While it is held, the result counts as waiting
+(``STATUS`` bit 3), the measurement is still in flight and both streams stay
+closed.
+
+The last word offered on ``res_data`` is kept as the last result, which the
+snapshot command copies to ``LAST_RESULT``.
+
+4 Register ring
+===============
+
+4.1 Frame
+---------
+
+The host reaches the registers with frames of seven bytes, which
+``ring_in_valid`` marks. It is high for exactly the seven bytes of a frame and
+then low for at least one cycle. The bytes are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Byte
+     - Content
+   * - 0
+     - hop count H. Each node forwards H - 1, and 0 stays 0. The node that
+       receives H = 1 executes the frame.
+   * - 1
+     - control. Bit 0 is 1 for a write and 0 for a read. Bit 6 (done) and
+       bit 7 (refused) are sent as 0 and set by the executing node. Bits 5 to
+       1 are forwarded unchanged.
+   * - 2
+     - register word address
+   * - 3 to 6
+     - data, least significant byte first. A write forwards them unchanged. A
+       read that is executed replaces them with the read data, and a refused
+       read forwards them unchanged.
+
+4.2 Forwarding
+--------------
+
+A byte sampled on ``ring_in_data`` at edge n is driven on ``ring_out_data``,
+with ``ring_out_valid`` high, from edge n + 16. The latency is 16 ``ring_clk``
+cycles for every byte of every frame, whether or not the frame is for this
+node, and it does not depend on the core. A frame that is not exactly seven
+bytes long, because valid falls early or stays high past byte 6, is dropped
+whole. It is not executed and not forwarded, and ``ring_out_valid`` stays low
+for it.
+
+4.3 Execution
+-------------
+
+The executing node raises its access only when the frame is known to be
+exactly seven bytes long, which is when ``ring_in_valid`` is low after byte 6.
+It sets exactly one of the two flags in byte 1. Done means that the access
+was executed. Refused means that it was not executed and had no effect. A
+frame returned with neither flag set met no node with H = 1.
+
+An access is refused in each of these cases:
+
+- the core is in reset, or has left it within the time given in section 7.3,
+- the handshake of the previous access to this node is not yet idle,
+- the core has not answered by the time byte 1 must leave the node,
+- a write to the staging set or a commit while a commit is pending
+  (section 6).
+
+With the core out of reset the core answers within 8 ``clk`` cycles of seeing
+the request, so the third case does not arise, and two frames for this node
+whose first bytes are at least 16 ``ring_clk`` cycles apart find the handshake
+idle. An executed access has taken effect in the core before byte 1
+of its frame leaves the node, and a read returns the register's value at the
+edge at which the core executed it.
+
+5 Registers
+===========
+
+The registers are 32-bit words, addressed by byte 2 of the frame. They are
+listed below. Every register resets to 0, except ``ID``, which is constant.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 11 17 14 58
+
+   * - Address
+     - Name
+     - Access
+     - Fields
+   * - 0x00
+     - ``ID``
+     - RO
+     - {8'h54, 8'h4D, 8'h55, 4'd1, 4'(``LANES``)}, 0x544D5514 at four lanes
+   * - 0x01
+     - ``STATUS``
+     - RO
+     - bit 0 configured, 1 commit pending, 2 busy (measurement in flight),
+       3 result waiting, 4 configuration error (the last applied set failed
+       its checks)
+   * - 0x02
+     - ``COMMAND``
+     - WO, reads 0
+     - bit 0 commit, 1 snapshot, 2 clear sums
+   * - 0x04
+     - ``CAP_LEN``
+     - RW staging
+     - [10:0] capture frame beats
+   * - 0x05
+     - ``REF_LEN``
+     - RW staging
+     - [9:0] reference frame beats
+   * - 0x06
+     - ``LAG_FIRST``
+     - RW staging
+     - [11:0] first lag, as a capture sample offset
+   * - 0x07
+     - ``LAG_COUNT``
+     - RW staging
+     - [9:0] number of lags
+   * - 0x08
+     - ``SAMPLE_COUNT``
+     - RW staging
+     - [11:0] samples correlated per lag
+   * - 0x09
+     - ``LAG_SHIFT``
+     - RW staging
+     - [4:0] right shift of the accumulators
+   * - 0x0A
+     - ``CABLE_LO``
+     - RW staging
+     - C[31:0]
+   * - 0x0B
+     - ``CABLE_HI``
+     - RW staging
+     - [21:0] C[53:32]. C is the cable delay, 54-bit two's complement, in
+       1/32 sample
+   * - 0x0C
+     - ``GAIN``
+     - RW staging
+     - G[31:0], Q2.30 two's complement (value G/2^30)
+   * - 0x0D
+     - ``TARGET_LO``
+     - RW staging
+     - y[31:0]
+   * - 0x0E
+     - ``TARGET_HI``
+     - RW staging
+     - [7:0] y[39:32]. y is the target delay, 40-bit two's complement, in
+       1/32 sample
+   * - 0x0F
+     - ``CONTROL``
+     - RW staging
+     - bit 0 calibration shot
+   * - 0x10
+     - ``SUM_N``
+     - RO copy
+     - [15:0] shot count
+   * - 0x11 to 0x13
+     - ``SUM_X``
+     - RO copy
+     - 70-bit two's complement
+   * - 0x14 to 0x15
+     - ``SUM_Y``
+     - RO copy
+     - 56-bit two's complement
+   * - 0x16 to 0x19
+     - ``SUM_XX``
+     - RO copy
+     - 122-bit unsigned
+   * - 0x1A to 0x1D
+     - ``SUM_XY``
+     - RO copy
+     - 109-bit two's complement
+   * - 0x1E to 0x1F
+     - ``LAST_RESULT``
+     - RO copy
+     - the last result word, bits 31 to 0 then 63 to 32
+
+Multi-word values are stored low word first, and the top word of a signed sum
+is sign-extended. Staging fields read back as written. Unused bits read 0. The
+valid ranges of the staging fields are the checks of the guaviare-tmu
+Specification, section 8.7, and the meaning of the sums is given in its
+section 8.6. An address not listed reads 0. A write to it, or to a read-only
+register, has no effect and is not refused.
+
+6 Commands, commit and the idle point
+=====================================
+
+6.1 Commit
+----------
+
+A measurement is in flight from the first accepted beat of either stream until
+its result is taken, and an error result counts as in flight until it is
+taken. The core is at an idle point in every cycle in which no measurement is
+in flight.
+
+A write of ``COMMAND`` with bit 0 set sets the commit pending flag
+(``STATUS`` bit 1). At the first edge at which a commit is pending and the
+core is idle, the core copies the whole staging set into the working set and
+clears the flag. It checks the working set at the next edge. A set that
+passes sets configured (``STATUS`` bit 0) and clears the configuration error,
+which opens the streams (section 2). A set that fails clears
+configured, sets the configuration error and offers the error result within
+four cycles of the copy. While a commit is pending at an idle point the
+streams accept no beat.
+
+A commit that is executed while a measurement is in flight stays pending and
+is applied when that measurement's result has been taken. The measurement
+runs on the set that was applied when it started. A measurement whose first
+beat is accepted at the edge at which the commit is executed also runs on the
+old set.
+
+While a commit is pending, a write to 0x04 to 0x0F and a write of ``COMMAND``
+with bit 0 set are refused, and the whole write has no effect. A write of
+``COMMAND`` without bit 0 is executed.
+
+6.2 Snapshot and clear
+----------------------
+
+The snapshot command copies the five live sums and the last result word into
+``SUM_N`` to ``LAST_RESULT`` in one cycle. The host reads only these copies.
+The calibration unit updates all five live sums in one cycle, so a copy never
+holds part of a shot.
+
+The clear command sets the five live sums to zero. It does not change the
+copies.
+
+The commands of one write act in the order commit, snapshot, clear, all at
+the same edge. A snapshot and a clear in one write therefore copy the sums as
+they were before the clear.
+
+7 Resets
+========
+
+7.1 Core reset
+--------------
+
+Let edge n be the first ``clk`` edge at which ``rst_n`` is sampled low. Edges
+up to n + 1 work normally, and a transfer at edge n + 1 is handled by the
+logic behind its port. The core logic is in reset from edge n + 2.
+``rx_ready``, ``ref_ready`` and ``res_valid`` are low from after edge n + 1,
+so no transfer takes place at edge n + 2 or later while the reset lasts.
+
+Let edge m be the first edge at which ``rst_n`` is sampled high again. The core
+logic is still reset at edge m + 1, and edge m + 2 is its first active edge.
+A pulse sampled low at one edge resets the core at exactly one edge. After a
+core reset every register holds its reset value, configured is 0 and both
+streams and the result bus stay idle until the host commits a configuration.
+
+7.2 Ring reset
+--------------
+
+Let edge n be the first ``ring_clk`` edge at which ``ring_rst_n`` is sampled
+low. The ring logic is in reset from edge n + 1, and ``ring_out_valid`` is
+low from after that edge. Bytes held in the node for forwarding are lost, and
+bytes that arrive during the reset are dropped. Let edge m be the first edge
+at which ``ring_rst_n`` is sampled high again. Edge m + 1 is the node's first
+active edge.
+
+After the reset the node takes no frame until it has sampled
+``ring_in_valid`` low at an active edge. A frame whose first byte arrives at
+edge m + 1 is therefore dropped whole, and a frame whose first byte arrives at
+edge m + 2 or later, after a low cycle, is taken.
+
+A ring reset does not touch the core. A measurement in flight completes, and
+an access in flight is executed once or not at all.
+
+7.3 Accesses around a core reset
+--------------------------------
+
+An access to this node is refused while the core is in reset, and an access in
+flight when the core enters reset is returned refused. Anything it did in the
+core is undone by the reset. Frames for other nodes are forwarded as usual.
+
+After the core reset ends, the node refuses accesses until the two domains have
+exchanged the core's reset flag and its acknowledge. An access whose frame ends
+in the first ``ring_clk`` cycle after edge m + 2 of section 7.1 is refused.
+An access whose frame ends 8 or more ``ring_clk`` cycles after that edge is
+executed, subject to section 4.3. An access in between may go either way, and
+its flags state what happened. No access is executed twice.
+
+8 Requests that meet
+====================
+
+Wherever two requests meet on one register, resource or edge, the outcome is
+listed below. Where the order is free, the outcome says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 62
+
+   * - Case
+     - Outcome
+   * - Beats on both streams at the same edge
+     - Both are accepted. The streams are independent, and their order is
+       free.
+   * - Result held by ``res_ready`` low
+     - ``res_valid`` stays high and ``res_data`` stable until the transfer.
+       Both streams stay closed, and a pending commit waits.
+   * - A stream's frame complete while the other's is not
+     - The complete stream closes. The other keeps accepting until its frame
+       is complete, and then the search starts.
+   * - Timestamp change on beat w > 0
+     - The frame restarts with this beat as beat 0, and the result carries
+       RESTART. The stored beats of the old frame are overwritten.
+   * - Commit during a measurement
+     - The commit is pending and is applied at the first idle point after the
+       result has been taken.
+   * - Second commit while one is pending
+     - Refused, with no effect. The first stays pending.
+   * - Staging write while a commit is pending
+     - Refused, with no effect.
+   * - Staging write during a measurement with no commit pending
+     - Executed. It changes only the staging set.
+   * - Commit executed at the same edge as the first beat of a measurement
+     - The measurement runs on the old set, and the commit waits for its
+       result to be taken.
+   * - Snapshot at the same edge as a sum update
+     - The copies take the values from before the update.
+   * - Clear at the same edge as a sum update
+     - The clear wins, and the sums read zero. The shot's result still
+       carries CAL_ADDED.
+   * - Snapshot and clear in one write
+     - The copies take the values from before the clear.
+   * - Snapshot or clear while a commit is pending
+     - Executed.
+   * - Shot with the count at 65,535
+     - Nothing is added, and the result carries CAL_FULL.
+   * - Frame length out of range, 0 included
+     - The set fails its checks. The error result is offered, and the
+       streams stay closed until a commit applies a set that passes.
+   * - Ring frame shorter or longer than seven bytes
+     - Dropped whole at every node, neither executed nor forwarded.
+   * - Frame for this node while the previous handshake is busy
+     - Refused. The frame is forwarded with the refused flag.
+   * - Ring access while the core is in reset
+     - Refused and forwarded with the refused flag. Frames for other nodes
+       pass unchanged.
+   * - Ring access in flight when the core reset starts
+     - Refused. The reset undoes anything it did.
+   * - Ring access in the first cycles after the core reset ends
+     - As section 7.3.
+   * - Beat or result offered at the edge after ``rst_n`` is first sampled
+       low
+     - Transferred and handled normally, then lost with the measurement.
+   * - Beat or result offered at any later edge of the core reset
+     - Not transferred.
+   * - Stream beat in the first cycle after the core reset ends
+     - Not accepted. The streams stay closed until a commit.
+   * - Core reset alone during a measurement
+     - The measurement and all core registers are lost. The ring keeps
+       forwarding.
+   * - Ring reset alone during a measurement or an access
+     - The measurement completes. The access is executed once or not at all,
+       and its frame is lost.
+   * - Ring frame starting in the first cycle after the ring reset ends
+     - Dropped whole.
+   * - Both resets at once
+     - Each domain behaves as for its own reset. Accesses in flight are lost
+       or refused, never executed twice.
+
+9 Scan
+======
+
+With ``scan_en`` high every register shifts, the clock gates pass the clock
+and the functional outputs carry no meaning. Chains 0 to 14 shift on ``clk``
+and chain 15 on ``ring_clk``, from ``scan_in`` to ``scan_out`` of the same
+index. A functional test begins with a reset of both domains after any scan
+operation.

@@ -1,0 +1,1101 @@
+.. ------------------------------------------------------------------
+.. specification.rst   guaviare-tmu block specification
+.. ------------------------------------------------------------------
+
+==========================
+guaviare-tmu Specification
+==========================
+
+1 Design
+========
+
+guaviare-tmu is the time-of-flight correlator and peak interpolator of the
+UWB test-set measurement ASIC. It is hardened as one flat IHP SG13G2 macro,
+named ``tmu`` like its top module, with a 155 MHz core clock, about 105,000
+cells and eight single-port SRAMs.
+
+The sampling front end streams a reference frame and a received capture frame
+into the block. The block correlates the capture against the conjugate
+reference over a programmed range of lags, stores the lags, finds the largest
+one and interpolates around it to 1/32 sample. It then removes the cable delay,
+applies the calibrated gain and returns one 64-bit result word per measurement.
+A host configures the block and reads its status and calibration sums over a
+daisy-chained register ring on its own clock.
+
+The number of lag lanes is the localparam ``LANES`` of the package
+``tmu_pkg``, which the RTL and the testbench both import. Four lanes are
+planned and any value from 1 to 5 is supported. Figures are given for four
+lanes unless they are written in terms of ``LANES``.
+
+2 Interfaces and pin groups
+===========================
+
+The ports of ``tmu`` are listed below. The module has no parameters. The
+protocol of each port is specified in the guaviare-tmu Interface.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 8 12 8 42
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Edge
+     - Function
+   * - ``clk``
+     - in
+     - 1
+     -
+     - north
+     - core clock
+   * - ``rst_n``
+     - in
+     - 1
+     - ``clk``
+     - north
+     - core reset, active low
+   * - ``rx_valid``, ``rx_ready``
+     - in, out
+     - 1
+     - ``clk``
+     - south
+     - received stream handshake
+   * - ``rx_data``
+     - in
+     - 64
+     - ``clk``
+     - south
+     - four received samples
+   * - ``rx_ts``
+     - in
+     - 48
+     - ``clk``
+     - south
+     - received frame timestamp
+   * - ``ref_valid``, ``ref_ready``
+     - in, out
+     - 1
+     - ``clk``
+     - south
+     - reference stream handshake
+   * - ``ref_data``
+     - in
+     - 64
+     - ``clk``
+     - south
+     - four reference samples
+   * - ``ref_ts``
+     - in
+     - 48
+     - ``clk``
+     - south
+     - reference frame timestamp
+   * - ``res_valid``, ``res_ready``
+     - out, in
+     - 1
+     - ``clk``
+     - south
+     - result handshake
+   * - ``res_data``
+     - out
+     - 64
+     - ``clk``
+     - south
+     - result word (section 7)
+   * - ``ring_clk``
+     - in
+     - 1
+     -
+     - north
+     - ring clock
+   * - ``ring_rst_n``
+     - in
+     - 1
+     - ``ring_clk``
+     - north
+     - ring reset, active low
+   * - ``ring_in_valid``, ``ring_in_data``
+     - in
+     - 1, 8
+     - ``ring_clk``
+     - north
+     - ring bytes from the previous node
+   * - ``ring_out_valid``, ``ring_out_data``
+     - out
+     - 1, 8
+     - ``ring_clk``
+     - north
+     - ring bytes to the next node
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - north
+     - scan enable, also the clock gates' test enable
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 16
+     -
+     - north
+     - chains 0 to 14 on ``clk``, chain 15 on ``ring_clk``
+
+The south edge faces the front end and carries three pin groups: 114 pins for
+each stream and 66 for the result bus, 294 in all. The north edge carries 55
+pins, which are the two clocks and resets, 18 ring pins and 33 scan pins. The
+supply pins are described in section 15.
+
+A beat of a stream holds four complex samples. Sample k occupies bits 16k+15
+to 16k, with I in the low byte and Q in the high byte, both 8-bit two's
+complement. Sample 0 is the earliest. Timestamps count sample periods of the
+front end's timebase.
+
+In the RTL ``scan_out`` is tied low. The chains are stitched after the
+floorplan (section 14.3).
+
+3 Clocks, resets and modes
+==========================
+
+3.1 Clocks
+----------
+
+The two clocks are asynchronous to each other. Their periods in the two timing
+modes are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 20 20 45
+
+   * - Clock
+     - ``func`` period
+     - ``shift`` period
+     - Registers
+   * - ``clk``
+     - 6.45 ns
+     - 40 ns
+     - everything but the ring domain
+   * - ``ring_clk``
+     - 40 ns
+     - 40 ns
+     - ring node and the ring side of the access handshake
+
+The clock uncertainty is 0.2 ns for setup and 0.05 ns for hold on both clocks
+in both modes.
+
+3.2 Resets
+----------
+
+Both resets are active low and synchronous. ``rst_n`` is registered at its pin
+(``rst_pin_q``) and again (``core_rst_n``), and every core register is reset
+by ``core_rst_n``. ``ring_rst_n`` is registered once in the ring node
+(``ring_rst_q``). ``rx_ready``, ``ref_ready`` and ``res_valid`` are each
+gated at the port with ``core_rst_n``, so no transfer takes place at an edge
+at which the logic behind the port is in reset. The edge-by-edge timing is
+given in the guaviare-tmu Interface, section 7.
+
+All registers that the host programs live in the core domain. Only ring
+accesses cross between the clocks, as a four-phase handshake of a request
+level and an acknowledge level with the access held stable under each. Each
+domain reports its own reset to the other with a flag that stays set until the
+other side has acknowledged it, so a reset of any width is seen.
+
+A reset of one domain alone has the effects listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - Reset
+     - Core domain
+     - Ring domain
+   * - ``rst_n`` alone
+     - Returns to idle. Every core register returns to its reset value,
+       including the staging and working configuration, the sums, their
+       copies and the last result. The measurement in flight is lost. The
+       streams stay closed until the host commits a configuration again.
+     - Keeps forwarding frames. An access to this node during the core reset,
+       or in flight when it starts, is returned refused and is not executed.
+   * - ``ring_rst_n`` alone
+     - Keeps every register and finishes the measurement in flight. An access
+       in flight is executed once or not at all.
+     - Returns to idle. ``ring_out_valid`` stays low and arriving bytes are
+       dropped. After the reset the node takes no frame until it has seen
+       ``ring_in_valid`` low for one cycle.
+
+The core executes a request at most once. It executes only a request that it
+has seen low since the last acknowledge, and after its own reset only once the
+ring has acknowledged the core's reset flag.
+
+3.3 Modes
+---------
+
+The timing modes are ``func`` and ``shift``. ``shift`` holds ``scan_en`` at 1
+by case analysis and runs both clocks at 25 MHz. Setup is judged at
+``slow_1p08V_125C`` with maximum RC, and hold at the slow and the fast corner,
+with 5% OCV.
+
+4 Memories
+==========
+
+The eight SRAMs are the kit's single-port macros with a one-cycle read. Each
+sits behind a wrapper that ties the BIST pins low, ``A_DLY`` high and the bit
+mask to all ones. A write takes the port over a read in the same cycle. Their
+contents are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 30 16 30
+
+   * - Instances
+     - Macro
+     - Size (um)
+     - Contents
+   * - ``u_cap_bank0`` to ``u_cap_bank3``
+     - ``RM_IHPSG13_1P_256x64_c2_bm_bist``
+     - 784.5 x 118.8
+     - capture beat w in bank w mod 4 at address w div 4
+   * - ``u_ref_bank0``, ``u_ref_bank1``
+     - ``RM_IHPSG13_1P_256x64_c2_bm_bist``
+     - 784.5 x 118.8
+     - reference beat w in bank w mod 2 at address w div 2
+   * - ``u_lag_bank0``, ``u_lag_bank1``
+     - ``RM_IHPSG13_1P_256x48_c2_bm_bist``
+     - 596.5 x 118.8
+     - lag L in bank L mod 2 at address L div 2, I in bits 47 to 24 and Q in
+       bits 23 to 0
+
+The capture banks hold 4,096 samples and the reference banks 2,048. The
+macros cover 0.70 mm2. Their signal pins lie on one long edge, with the data
+bits spread along it at about 11 um and the address and clock near its middle.
+They block Metal1 to Metal4, and their supply pins are upright Metal4 stripes.
+
+5 Measurement sequence
+======================
+
+A measurement runs as follows.
+
+1. The host writes the staging registers and then the commit command.
+2. At the next idle point the core copies the staging set into the working
+   set in one cycle and checks it in the next. A set that passes opens both
+   streams. A set that fails returns the error result of section 8.7.
+3. Each stream accepts the beats of its frame until the programmed length is
+   reached. Both may be accepted in the same cycle. The timestamp of a frame
+   is the one carried by its first beat.
+4. When both frames are complete, the search runs lag group after lag group
+   (section 8.1). The lag writer stores every lag, and the peak unit keeps
+   the largest.
+5. The interpolator finds the fine maximum around the peak, the calibration
+   unit forms the calibrated delay and, on a calibration shot, adds to the
+   regression sums.
+6. The result word is offered on the result bus. When it has been taken,
+   both streams open again for the next pair of frames under the same
+   working set, unless a commit is pending, which is applied first.
+
+A measurement is in flight from the first accepted beat of either stream
+until its result has been taken. One measurement is in flight at a time.
+
+6 Register map and ring frame
+=============================
+
+The host reaches 32-bit registers by word address. Addresses 0x00 to 0x02
+hold the identity, the status and the command register. Addresses 0x04 to
+0x0F hold the staging configuration, which the commit command copies into the
+working set. Addresses 0x10 to 0x1F hold copies of the five regression sums
+and of the last result word, which the snapshot command takes in one cycle.
+The host reads only these copies, so a multi-word sum is never read half
+before and half after a shot. The register fields, access types and reset
+values are given in the guaviare-tmu Interface, section 5.
+
+Each access is one ring frame of seven bytes: a hop count, a control byte, a
+word address and four data bytes, least significant first. A node forwards
+every byte with a fixed latency and executes the frame whose hop count reaches
+it at 1. The frame format and its timing are given in the guaviare-tmu
+Interface, section 4.
+
+7 Result word
+=============
+
+The fields of the 64-bit result word on ``res_data`` are listed below. The
+flag bit positions are localparams of ``tmu_pkg``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 70
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 39:0
+     - delay
+     - calibrated delay, 40-bit two's complement, in 1/32 sample
+   * - 55:40
+     - level
+     - peak level, min(65535, fine_max >> 32)
+   * - 56
+     - CFG_ERR
+     - the applied set failed its checks, no search was made and every other
+       bit is 0
+   * - 57
+     - LAG_SAT
+     - at least one stored lag (I or Q) was saturated
+   * - 58
+     - DELAY_SAT
+     - the calibrated delay was saturated to 40 bits
+   * - 59
+     - CAL_ADDED
+     - a calibration shot whose terms were added to the sums
+   * - 60
+     - CAL_FULL
+     - a calibration shot not added because the count had reached 65,535
+   * - 61
+     - EDGE
+     - the peak is the first or the last lag of the search
+   * - 62
+     - LEVEL_SAT
+     - fine_max >> 32 exceeded 65,535
+   * - 63
+     - RESTART
+     - a stream restarted its frame on a timestamp change during this
+       measurement
+
+8 Algorithms
+============
+
+8.1 Search
+----------
+
+For a search of ``lag_count`` lags from capture sample ``lag_first`` over
+N = ``sample_count`` samples, the correlation at relative lag L (0 to
+``lag_count`` - 1) is ::
+
+    X[L] = sum over n from 0 to N-1 of rx[lag_first + L + n] x conj(ref[n])
+
+With rx = a + jb and ref = c + jd, the products are formed as I = ac + bd and
+Q = bc - ad. The sign of ad is taken in the Booth digits, so no operand is
+negated and -128 needs no special case. One product component needs 17 bits,
+the sum of a lane's eight products 20 bits and a sum over 2,048 samples 28
+bits, so the 32-bit accumulators cannot overflow.
+
+The lags are searched in groups of ``LANES``. Group g gives lane l the lag
+g x ``LANES`` + l. A group lasts N/8 cycles. In cycle t of group g, with
+s = ``lag_first`` + g x ``LANES`` + 8t, capture bank b reads the word among
+floor(s/4) to floor(s/4) + 3 that it holds. The four words form a window of
+16 samples. The reference banks read address t, which holds reference
+samples 8t to 8t+7. Lane l multiplies window samples o+l to o+l+7, where
+o = s mod 4, by the conjugate reference samples. A lane needs at most
+8 + ``LANES`` - 1 + 3 samples of the window, which fits the 16 samples for
+up to five lanes.
+
+Groups follow without a gap. On the first cycle of a group the accumulator
+loads instead of adding and passes its previous value to the lag writer. One
+flush step after the last group passes the final values. The lag writer drops
+the value passed at group 0 and every lag at or above ``lag_count``.
+
+8.2 Lag storage
+---------------
+
+Each of I and Q of a lag is stored as ::
+
+    v = (acc + (shift > 0 ? 2^(shift-1) : 0)) >>> shift
+
+The sum is formed wide enough not to overflow, and v is then saturated to the
+range -2^23 to 2^23 - 1. The shift is ``lag_shift`` (0 to 31). The addition rounds
+half up. A saturation of either component of any lag sets LAG_SAT. Lags are
+written in ascending order, two per cycle at most, one to each lag bank.
+
+8.3 Peak
+--------
+
+The peak unit forms m(L) = I^2 + Q^2 (48 bits unsigned) for each stored lag in
+ascending order and replaces its maximum only on a strictly larger value. The
+peak p is therefore the first lag with the largest m. EDGE is set when p is 0
+or ``lag_count`` - 1.
+
+8.4 Interpolation
+-----------------
+
+The interpolator reads the stored lags from p-4 to p+5 and takes a lag outside
+0 to ``lag_count`` - 1 as zero. It evaluates the 65 positions p - 1 + k/32 for
+k from 0 to 64. For position k, with n = p - 1 + (k div 32) and phase
+f = k mod 32, each of I and Q is ::
+
+    v(k) = (sum over j from 0 to 7 of h[f][j] x lag[n - 3 + j] + 2^13) >>> 14
+
+v is held as a 26-bit signed value. The table bounds the sum, so ``|v| < 2^25`` and no
+saturation is needed. The fine magnitude is fine(k) = vI^2 + vQ^2 (52 bits).
+k_best is the first k with the largest fine(k), and fine_max is its value.
+
+The table h holds 32 phases of 8 taps as 16-bit signed values in Q1.14. With
+L4(x) = sinc(x) x sinc(x/4) for ``|x| < 4`` and 0 elsewhere, where
+sinc(x) = sin(pi x)/(pi x) and sinc(0) = 1, the coefficients are ::
+
+    h[f][j] = round(16384 x L4(j - 3 - f/32))
+
+Each is rounded to nearest, with ties away from zero. Phase 0 is 16384 at tap 3 and
+zero elsewhere, so it passes the centre lag unchanged and position k = 32
+reproduces the peak lag. The table is generated by
+``scripts/gen_interp_table.py``, which also writes the coefficient ROM of the
+RTL and the table of the testbench's model.
+
+.. include:: interp_table.rst
+
+8.5 Raw and calibrated delay
+----------------------------
+
+The timestamp difference tsdiff is (rx_ts - ref_ts) mod 2^48, read as a signed
+48-bit value, so a timestamp wrap does no harm. The raw delay in 1/32 sample is ::
+
+    D = 32 x (tsdiff + lag_first + p) + k_best - 32
+
+D is held as a 54-bit signed value. Its magnitude is below 2^53 because ``|tsdiff|`` is at most
+2^47, ``lag_first`` below 2^12 and p below 2^9, so it cannot overflow.
+
+The host programs the cable delay C (54-bit two's complement, 1/32 sample)
+and the gain G (Q2.30 two's complement). The calibrated delay is ::
+
+    round_half_up((D - C) x G / 2^30) = ((D - C) x G + 2^29) >>> 30
+
+It is computed exactly from the 87-bit product and saturated to the range -2^39 to
+2^39 - 1. A saturation sets DELAY_SAT.
+
+8.6 Regression sums
+-------------------
+
+On a calibration shot (working ``CONTROL`` bit 0 set) with a shot count below
+65,535, the calibration unit adds 1, x, y, x^2 and xy to the five sums in one
+cycle and sets CAL_ADDED. Here x is D and y is the target delay that the host
+programmed for the shot (40-bit two's complement, 1/32 sample). At a count of
+65,535 the shot adds nothing and sets CAL_FULL. The widths of the sums follow
+from ``|x| < 2^53``, ``|y| <= 2^39`` and at most 65,535 < 2^16 terms.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 28 30 30
+
+   * - Sum
+     - Term bound
+     - Bound of the sum
+     - Width
+   * - N
+     - 1
+     - 65,535
+     - 16 bits unsigned
+   * - SX
+     - ``|x| < 2^53``
+     - < 2^69
+     - 70 bits signed
+   * - SY
+     - ``|y| <= 2^39``
+     - < 2^55
+     - 56 bits signed
+   * - SXX
+     - x^2 < 2^106
+     - < 2^122
+     - 122 bits unsigned
+   * - SXY
+     - ``|xy| < 2^92``
+     - < 2^108
+     - 109 bits signed
+
+Each bound of a sum is the term bound times 2^16, so 65,535 shots cannot
+overflow any sum.
+
+8.7 Programmed limits and the error result
+------------------------------------------
+
+The working set is checked in the cycle after it is applied. It passes when
+every limit below holds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Limit
+     - Reason
+   * - 1 <= ``cap_len`` <= 1,024 beats
+     - four capture banks of 256 words
+   * - 1 <= ``ref_len`` <= 512 beats
+     - two reference banks of 256 words
+   * - 1 <= ``lag_count`` <= 512
+     - two lag banks of 256 words
+   * - ``sample_count`` a multiple of 8, 32 to 2,048
+     - one reference word per cycle, and a group long enough for the lag
+       writer (section 9)
+   * - ``sample_count`` <= 4 x ``ref_len``
+     - the reference must hold every sample used
+   * - ``lag_first`` + ``lag_count`` - 1 + ``sample_count`` <= 4 x ``cap_len``
+     - the capture must hold every sample used
+
+``lag_shift`` is always valid. A set that fails is not searched. The block
+offers one result word with only CFG_ERR set, the streams stay closed, and
+STATUS shows the configuration error until a commit applies a set that passes.
+Bank writes never go beyond the banks' capacity.
+
+9 Pipeline and schedule
+=======================
+
+The sequencer's schedule runs from the read address to the accumulator update
+in seven cycles, with the register at each edge listed below. No stage stalls.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 23 45 25
+
+   * - Edge
+     - Register
+     - Work before it
+     - Placed
+   * - 0
+     - read addresses
+     - sequencer
+     - band centre
+   * - 1
+     - SRAM input latch
+     - address wires
+     - bank pins
+   * - 2
+     - bank read register
+     - SRAM access, no logic
+     - at each bank's pin edge
+   * - 3
+     - window register
+     - rotation by word address mod 4, transport to the centre, reference
+       transport
+     - band centre
+   * - 4
+     - lane operand register
+     - per-lane offset select, reference broadcast, Booth recoding of the
+       reference
+     - each lane
+   * - 5
+     - partial-sum register
+     - Booth selection and the first carry-save levels
+     - each lane
+   * - 6
+     - tree register
+     - the remaining levels to one sum and carry pair each for I and Q
+     - each lane
+   * - 7
+     - accumulator
+     - one carry-save step and a 32-bit add, a single-cycle loop
+     - each lane
+
+The lag writer takes the lags of one group within ceil(``LANES``/2) cycles,
+which is three cycles at five lanes. The shortest group, at 32 samples, lasts
+four cycles.
+
+10 Throughput
+=============
+
+A search takes ceil(``lag_count``/``LANES``) x ``sample_count``/8 cycles,
+followed by a fixed overhead for the flush, the lag writer, the peak,
+interpolation, calibration and the result register. For 512 lags over 512
+samples the search part is 32,768/``LANES`` cycles when ``LANES`` divides
+512, as listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 30 30
+
+   * - ``LANES``
+     - Groups
+     - Search cycles
+     - 32,768/``LANES``
+   * - 1
+     - 512
+     - 32,768
+     - 32,768
+   * - 2
+     - 256
+     - 16,384
+     - 16,384
+   * - 3
+     - 171
+     - 10,944
+     - 10,923
+   * - 4
+     - 128
+     - 8,192
+     - 8,192
+   * - 5
+     - 103
+     - 6,592
+     - 6,554
+
+The testbench's workload run counts from the cycle after the completing beat
+of a 512 by 512 measurement is accepted to ``res_valid``. The count less
+32,768/``LANES`` must stay within 1,024 cycles, and the design aims below 400.
+The figure itself is to be measured.
+
+11 Units
+========
+
+Each unit is one module in one file. The wrappers ``tmu_sram_256x64``,
+``tmu_sram_256x48``, ``tmu_clock_gate`` (around ``sg13g2_slgcp_1``) and
+``tmu_sync`` hold every kit cell that the RTL names. The units are listed
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 58
+
+   * - Module
+     - Instances
+     - Function
+   * - ``tmu_ingress``
+     - ``u_rx_ingress``, ``u_ref_ingress``
+     - accepts one stream, counts its frame, keeps its timestamp and writes
+       its banks
+   * - ``tmu_sequencer``
+     - ``u_sequencer``
+     - measurement state, commit and checks, fixed read schedule, lag groups
+   * - ``tmu_align``
+     - ``u_align``
+     - bank read registers, window register, each lane's eight samples
+   * - ``tmu_lane``
+     - ``g_lane[l].u_lane``
+     - eight complex multipliers with radix-4 Booth partial products,
+       carry-save trees for I and Q, 32-bit accumulators
+   * - ``tmu_lag_writer``
+     - ``u_lag_writer``
+     - shift, round and saturate, lag bank writes in ascending order
+   * - ``tmu_peak``
+     - ``u_peak``
+     - squared magnitude of each written lag and the running maximum
+   * - ``tmu_interp``
+     - ``u_interp``
+     - polyphase interpolation around the peak and the fine maximum
+   * - ``tmu_calib``
+     - ``u_calib``
+     - calibrated delay and regression sums, with their snapshot copies
+   * - ``tmu_result``
+     - ``u_result``
+     - result word register and its handshake, last result copy
+   * - ``tmu_ring``
+     - ``u_ring``
+     - ring node on ``ring_clk``, framing and forwarding
+   * - ``tmu_cdc``
+     - ``u_cdc``
+     - access handshake and reset flags between the domains
+   * - ``tmu_regs``
+     - ``u_regs``
+     - staging and working sets, status, commands, register bus to the units
+
+The SRAM instances are ``u_cap_bank0`` to ``u_cap_bank3``, ``u_ref_bank0``,
+``u_ref_bank1``, ``u_lag_bank0`` and ``u_lag_bank1``. The macro inside each
+wrapper is ``u_macro``.
+
+12 Size estimate
+================
+
+The estimate below is for four lanes. Synthesis sets the real count, and
+``LANES`` is then chosen within 1 to 5 to come nearest 105,000 cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Unit
+     - Cells
+     - Flip-flops
+   * - Lanes, 4 x 12,000
+     - 48,000
+     - 5,000
+   * - Bank read, window and lane operand registers, alignment
+     - 5,000
+     - 800
+   * - Ingress, sequencer, result
+     - 4,000
+     - 600
+   * - Lag writer and peak unit
+     - 7,000
+     - 600
+   * - Interpolator with its table
+     - 14,000
+     - 1,200
+   * - Calibration and regression sums
+     - 14,000
+     - 1,100
+   * - Ring node, handshake and register file
+     - 6,000
+     - 900
+   * - SRAM hold delay cells and repair buffers
+     - 7,000
+     -
+   * - Total
+     - 105,000
+     - 10,200
+
+At about 16 um2 a cell, the logic covers 1.68 mm2. With the 0.70 mm2 of
+macros that is 2.38 mm2, and at 56% starting utilization (macros counted with
+the cells) the core is about 4.25 mm2. As a 1.6:1 rectangle that is about
+2.61 mm by 1.63 mm, the plan size used below. All of these figures are
+estimates.
+
+13 Floorplan
+============
+
+13.1 Outline
+------------
+
+The outline is derived at RTL freeze from the synthesized area at 56% starting
+utilization, as a 1.6:1 landscape rectangle. The die size is set at RTL
+freeze, and the outline then joins the sign-off limits.
+
+13.2 Bands and macros
+---------------------
+
+The four capture banks form two rows of two at the middle of the die, facing
+each other across the compute band. The two reference banks stand upright at
+the west and east ends of the band with their pins facing in. The lag banks
+sit back to back under the south capture row and face the south band, which
+holds the post-processing next to the stream and result pins. The bands are
+listed below from north to south.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 68
+
+   * - Band
+     - Height at plan size
+     - Contents
+   * - North strip
+     - 100 um
+     - ring node, handshake, ``tmu_regs``, the reset pin registers, below the
+       ring, scan and clock pins
+   * - North row
+     - 118.8 um
+     - ``u_cap_bank0`` and ``u_cap_bank1`` in R0, pins facing south, centred
+       with a 60 um channel between them
+   * - Compute band
+     - 700 um
+     - sequencer and window at the centre, bank read registers along both
+       rows and both end columns, lanes as vertical slices from west to east
+   * - South row
+     - 118.8 um
+     - ``u_cap_bank2`` and ``u_cap_bank3`` in MX, pins facing north, under
+       the north row
+   * - Lag row
+     - 118.8 um
+     - ``u_lag_bank0`` under ``u_cap_bank2`` and ``u_lag_bank1`` under
+       ``u_cap_bank3``, in R0, aligned to the inner edges so that the 60 um
+       centre channel runs through both rows
+   * - South band
+     - 473 um
+     - ingress, lag writer, peak, interpolator, calibration, result, above
+       the south pins
+
+The heights add up to the 1,630 um plan height. ``u_ref_bank0`` (R90) and
+``u_ref_bank1`` (R270) are 118.8 um wide and 784.5 um tall, centred on the
+compute band. Every macro keeps a 20 um halo, and soft blockages keep cells out
+of the channel mouths. The north strip holds about 6,000 cells (estimate), and
+its density is read at the first placement.
+
+13.3 Passages
+-------------
+
+Metal5 is the only signal layer over a macro and it runs east to west, so
+every north-south wire passes beside the banks or through a centre channel.
+Across the width, the capture rows take 2 x 784.5 + 60 = 1,629 um and each
+reference column with its halos 118.8 + 2 x 20 = 158.8 um, 317.6 um for both.
+The rest forms two open passages, one at each end between the reference
+column and the capture rows, which run the full height of the core. At plan
+size each is (2,610 - 1,629 - 317.6)/2, about 330 um wide.
+
+The wires that cross the south and lag rows are counted below from the unit
+interfaces.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 75 25
+
+   * - Traffic
+     - Wires
+   * - Received-stream writes to the capture banks (data 64, address 8,
+       enables 4)
+     - 76
+   * - Reference-stream writes to the reference banks (data 64, address 8,
+       enables 2)
+     - 74
+   * - Lane results to the lag writer (I and Q, 32 bits each)
+     - 64 x ``LANES``
+   * - Lane pass valid and group
+     - 11
+   * - Sequencer links to the ingress units, lag writer and result
+     - 9
+   * - Working configuration to the south band (frame lengths 21,
+       ``lag_first`` 12, ``lag_count`` 10, ``lag_shift`` 5, cable delay 54,
+       gain 32, target 40, calibration shot 1)
+     - 175
+   * - Register bus (read strobe, address 8, two read-data words, snapshot,
+       clear, result waiting)
+     - 76
+   * - Resets, scan chains and scan enable (estimate)
+     - 40
+   * - Total
+     - 461 + 64 x ``LANES``
+
+That gives 717 wires at four lanes and 781 at five. Each passage is sized to
+carry half of them at no more than 60% of its Metal2 and Metal4 tracks. Both
+layers run north to south at a 0.48 um pitch, so a passage of width w carries
+2 x 0.6 x w/0.48 = 2.5 wires per um. The remaining 40% of the tracks is left
+for the grid's via stacks, pin access and detours.
+
+At five lanes a passage needs 391/2.5 = 156 um, so the arrangement needs a
+core at least 1,629 + 317.6 + 2 x 156 = 2,259 um wide. At plan size a passage
+of 330 um offers 825 wires against 359 at four lanes, 26% of its tracks.
+Because ``LANES`` is chosen to bring the block near 105,000 cells, the outline
+stays near plan size. A 1.6:1 core 2,259 um wide holds about 68,000 cells at
+56% (estimate). The units other than the lanes are estimated at 57,000 cells,
+so five lanes of only 2,200 cells each would still reach that width, and the
+arrangement holds over the whole range.
+
+The 60 um centre channels offer 250 tracks, 150 wires at 60%. The north
+channel carries the sequencer's configuration and status to ``tmu_regs``
+(60 wires) and the clock trunk. The south channel carries the clock trunk to
+the south band and is otherwise kept in reserve.
+
+13.4 Pins
+---------
+
+The south pins are grouped by interface, each group in the front end's bit
+order. The received stream lies west of the centre, the result bus at the
+centre and the reference stream east of it. The ring, scan, clock and reset
+pins lie on the north edge, with ``clk`` at the centre. The pin order is
+frozen with the outline.
+
+14 Clocking
+===========
+
+14.1 Clock entry and tree
+-------------------------
+
+``clk`` enters at the north centre and its trunk runs down the north centre
+channel to the compute band centre, and on through the south channel to the
+south band. The SRAM clock pins are tapped about 0.2 ns ahead of the bank read
+registers, which helps the read path and hold at the SRAM inputs (section 16).
+The port registers stay at the mean clock arrival. ``ring_clk`` has a small
+tree of its own in the north strip. Insertion delay and skew are to be
+measured after the clock tree is built.
+
+14.2 Clock gates
+----------------
+
+Each lane, the interpolator, the calibration unit and each ingress unit's beat
+registers have their own clock gate, ``LANES`` + 4 gates in all. Each is a
+``tmu_clock_gate`` with ``scan_en`` as its test enable, so every register
+shifts in scan.
+
+14.3 Scan chains
+----------------
+
+There are 15 scan chains on ``clk`` and one on ``ring_clk``, and no chain
+crosses between the clocks. With about 10,200 flip-flops (estimate), a core
+chain holds about 670, and a full load takes about 27 us at 25 MHz. The
+flip-flops are swapped to scan flip-flops after the floorplan and stitched by
+location after the first global placement. No chain ends on the first stage
+of a synchronizer. ``scan_en`` is buffered as a tree. Chain lengths are
+measured by the project's own script.
+
+14.4 Synchronizers
+------------------
+
+The request, the acknowledge and the two reset flags cross the clocks through
+two-flop synchronizers (``tmu_sync``, stages ``sync_q1`` and ``sync_q2``). The
+access address, data and direction and the read data are held stable under the
+request or acknowledge level and are not synchronized.
+
+15 Power grid
+=============
+
+The grid uses the layers listed below. No signal is routed above Metal5, and
+TopMetal2 is left to the chip.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 22 46
+
+   * - Layer
+     - Direction
+     - Shape
+     - Purpose
+   * - Metal1
+     - horizontal
+     - 0.44 um rails, one per row boundary
+     - standard-cell supply, rows 3.78 um tall
+   * - Metal5
+     - horizontal
+     - 2.2 um straps, two per net over each unrotated macro
+     - crossing the capture and lag banks' upright Metal4 supply pins
+   * - TopMetal1
+     - vertical
+     - 2.2 um straps, a VDD and a VSS strap every 75.6 um
+     - the block's ``VDD`` and ``VSS`` pins, full core height
+
+The Metal1 rails join each TopMetal1 strap of their net that crosses them through a stack
+of Via1 to TopVia1. Each Metal5 strap joins every Metal4 supply stripe of its
+net that it crosses, and every TopMetal1 strap of its net above it.
+
+The macros' Metal4 supply stripes repeat at 11.24 um. VSS stripes run the full
+height of the macro, while the VDD stripes are split into a periphery part
+(the 38.8 um next to the pin edge) and an array part (from 45.5 um). Over each
+unrotated bank one VDD strap therefore lies over the periphery part and one
+over the array part, with the two VSS straps between. In the rotated
+reference banks the Metal4 stripes run east to west, parallel to Metal5, and
+the TopMetal1 straps join them through stacked Via4 and TopVia1. Over each
+reference bank an extra VDD strap is placed on each of the two parts and a VSS
+strap between them, because the regular 75.6 um pitch does not reach both
+parts of a 118.8 um wide bank.
+
+The static drop is at most 3% on each rail, 36 mV at 1.2 V, from the TopMetal1
+pins to every cell and macro pin. The current is estimated from the SRAM
+Liberty's read energy of 49.6 pJ, which gives 6.4 mA per bank read every
+cycle, and a logic estimate that brings the block to about 0.1 W, or 83 mA
+(estimates, to be measured with the workload's activity). The derivation
+below assumes twice the mean current density in the compute band.
+
+- A Metal1 rail fed every 75.6 um carries at most 11 uA on each side of a
+  via stack and drops 0.06 mV between stacks.
+- A via stack with four cuts on each of Via1 to Via4 and one TopVia1 cut,
+  about 24 ohm, carries 22 uA and drops 0.5 mV.
+- A bank's Metal5 strap, fed every 75.6 um, drops about 0.3 mV.
+
+The drop is therefore estimated at about 1 mV, far inside the limit. The
+strap pitch is chosen for routing instead, with the via stacks taking about
+6% of the Metal2 to Metal4 tracks, and it is held to the DC current limits of
+the technology LEF, which are compared below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Shape
+     - Estimated current
+     - DC limit
+   * - Metal1 rail, 0.44 um
+     - 11 uA
+     - 0.44 mA (1 mA/um)
+   * - Via1 to Via4 cut
+     - 6 uA
+     - 0.4 mA
+   * - Metal5 strap, 2.2 um
+     - 0.7 mA
+     - 4.4 mA (2 mA/um)
+   * - TopMetal1 strap, 2.2 um
+     - 5 mA
+     - 33 mA (15 mA/um)
+
+The drop and the currents are to be measured by the sign-off run and the
+project's current-density script.
+
+16 Timing budgets
+=================
+
+The design is flat, so its own timing is the flat timing. All figures below
+are taken from the kit's slow Liberty at light load and moderate slew, and
+are estimates until the first timing run.
+
+16.1 Core stage
+---------------
+
+A register-to-register stage of ``clk`` has the budget listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Item
+     - ns
+   * - Period
+     - 6.45
+   * - Setup uncertainty
+     - -0.20
+   * - 5% OCV on a full-cycle path
+     - -0.32
+   * - Clock to output of ``sg13g2_sdfrbpq_1``
+     - -0.45
+   * - Setup of ``sg13g2_sdfrbpq_1``
+     - -0.20
+   * - Left for logic and wire
+     - 5.28
+
+The transport hops of the schedule carry capture words up to 0.9 mm to the
+window register, reference words about 1.2 mm from the end columns and lane
+operands up to 1.2 mm from the centre. Each has a full stage. The accumulator
+loop needs about 3 ns for its carry-save step and 32-bit add.
+
+16.2 SRAM paths
+---------------
+
+The SRAM read binds hardest. The read path of a 256x64 bank is budgeted below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Item
+     - ns
+   * - Period
+     - 6.45
+   * - SRAM clock tapped ahead of the read register
+     - +0.20
+   * - Clock to ``A_DOUT``, 5.46 ns with 5% derate
+     - -5.73
+   * - Setup uncertainty
+     - -0.20
+   * - Setup of the read register
+     - -0.20
+   * - Left for the wire
+     - 0.52
+
+No logic fits before the read register, which is placed at the bank's pin
+edge. The 256x48 lag banks give ``A_DOUT`` up to 5.57 ns, which leaves
+0.40 ns, so the interpolator's read register also sits at their pins.
+
+The SRAM inputs need up to 0.97 ns of setup, and up to 1.38 ns of hold at the
+slow corner and 0.64 ns at the fast one. The address path from edge 0 keeps
+6.45 - 0.20 - 0.20 - 0.32 - 0.45 - 0.97 = 4.31 ns for the wires and the
+wrapper's address select, after the early SRAM clock is taken off. The early
+clock adds 0.2 ns to the hold margin, so each of the roughly 570 address,
+data and enable inputs still needs about 1.2 ns of minimum path delay at the
+slow corner, and is expected to take one or two hold delay cells.
+
+16.3 Ports
+----------
+
+The budgets at the ports are listed below, with the time left inside the
+block after the external delay and the setup uncertainty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 18 30
+
+   * - Ports
+     - Mode
+     - External delay
+     - Left in the block
+   * - Stream inputs, ``res_ready``, ``rst_n``, ``scan_en``, ``scan_in``
+     - ``func``
+     - input 2.6 ns
+     - 3.65 ns to the port register, plus its clock insertion delay
+   * - ``rx_ready``, ``ref_ready``, ``res_valid``, ``res_data``,
+       ``scan_out``
+     - ``func``
+     - output 2.9 ns
+     - 3.35 ns from the clock pin, insertion delay included
+   * - Ring ports
+     - ``func``
+     - 18 ns each way
+     - 21.8 ns
+   * - Every port
+     - ``shift``
+     - 10 ns each way (a quarter of 40 ns)
+     - 29.8 ns
+
+The minimum external delay is 0 ns, so each input path must be slower than the
+clock's insertion delay at its port register plus 50 ps. The repair adds delay
+cells where the wire alone is too short. The path from ``core_rst_n`` to the
+gates on the ready and ``res_valid`` pins crosses the die from the north strip
+and is the tightest output path, estimated at 2.7 ns of its 3.35 ns. It is to
+be measured at the first placement, and the second reset stage is duplicated
+next to the south pins if it falls short.
