@@ -766,7 +766,7 @@ listed below from north to south.
    * - North row
      - 118.8 um
      - ``u_cap_bank0`` and ``u_cap_bank1`` in R0, pins facing south, centred
-       with a 60 um channel between them
+       with an 80 um channel between them
    * - Compute band
      - 700 um
      - sequencer and window at the centre, bank read registers along both
@@ -778,7 +778,7 @@ listed below from north to south.
    * - Lag row
      - 118.8 um
      - ``u_lag_bank0`` under ``u_cap_bank2`` and ``u_lag_bank1`` under
-       ``u_cap_bank3``, in R0, aligned to the inner edges so that the 60 um
+       ``u_cap_bank3``, in R0, aligned to the inner edges so that the 80 um
        centre channel runs through both rows
    * - South band
      - 473 um
@@ -788,19 +788,27 @@ listed below from north to south.
 The heights add up to the 1,630 um plan height. ``u_ref_bank0`` (R90) and
 ``u_ref_bank1`` (R270) are 118.8 um wide and 784.5 um tall, centred on the
 compute band. Every macro keeps a 20 um halo, and soft blockages keep cells out
-of the channel mouths. The north strip holds about 6,000 cells (estimate), and
-its density is read at the first placement.
+of the channel mouths. The channels hold no rows, so no cell, rail or strap
+via lies in them. The north strip holds about 6,000 cells (estimate). A
+partial placement blockage holds it to 25% density, so that the placer keeps
+the lanes in the compute band and their wires out of the north channel.
+
+The layout scripts size the compute and south bands from the synthesized
+area of the units placed in each, at equal density, and keep the north strip
+at its 100 um. At the first placement this gave a compute band of 607 um and
+a south band of 448 um, because the post-processing units hold about as much
+logic as the lanes.
 
 13.3 Passages
 -------------
 
 Metal5 is the only signal layer over a macro and it runs east to west, so
 every north-south wire passes beside the banks or through a centre channel.
-Across the width, the capture rows take 2 x 784.5 + 60 = 1,629 um and each
+Across the width, the capture rows take 2 x 784.5 + 80 = 1,649 um and each
 reference column with its halos 118.8 + 2 x 20 = 158.8 um, 317.6 um for both.
 The rest forms two open passages, one at each end between the reference
 column and the capture rows, which run the full height of the core. At plan
-size each is (2,610 - 1,629 - 317.6)/2, about 330 um wide.
+size each is (2,610 - 1,649 - 317.6)/2, about 320 um wide.
 
 The wires that cross the south and lag rows are counted below from the unit
 interfaces.
@@ -842,16 +850,18 @@ layers run north to south at a 0.48 um pitch, so a passage of width w carries
 for the grid's via stacks, pin access and detours.
 
 At five lanes a passage needs 391/2.5 = 156 um, so the arrangement needs a
-core at least 1,629 + 317.6 + 2 x 156 = 2,259 um wide. At plan size a passage
-of 330 um offers 825 wires against 359 at four lanes, 26% of its tracks.
+core at least 1,649 + 317.6 + 2 x 156 = 2,279 um wide. At plan size a passage
+of 320 um offers 800 wires against 359 at four lanes, 27% of its tracks.
 Because ``LANES`` is chosen to bring the block near 105,000 cells, the outline
-stays near plan size. A 1.6:1 core 2,259 um wide holds about 68,000 cells at
+stays near plan size. A 1.6:1 core 2,279 um wide holds about 68,000 cells at
 56% (estimate). The units other than the lanes are estimated at 57,000 cells,
 so five lanes of only 2,200 cells each would still reach that width, and the
 arrangement holds over the whole range.
 
-The 60 um centre channels offer 250 tracks, 150 wires at 60%. The north
-channel carries the sequencer's configuration and status to ``tmu_regs``
+The centre channels are 80 um wide and offer 333 tracks, 200 wires at 60%.
+The plan's 60 um channels overflowed at the first global route, when lane
+logic spread into the north strip and 703 nets crossed the north row. The
+north channel carries the sequencer's configuration and status to ``tmu_regs``
 (60 wires) and the clock trunk. The south channel carries the clock trunk to
 the south band and is otherwise kept in reserve.
 

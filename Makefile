@@ -1,0 +1,168 @@
+# ------------------------------------------------------------------
+# Makefile   synthesis and layout of the tmu block
+# ------------------------------------------------------------------
+
+include tools/tools.mk
+
+SHELL       := bash
+.SHELLFLAGS := -o pipefail -c
+
+DESIGN    := tmu
+BUILD_DIR ?= build/$(DESIGN)
+THREADS   ?= 8
+export BUILD_DIR THREADS
+
+FLOW      := flow/$(DESIGN)
+FUNC_SDC  := constraints/$(DESIGN)_func.sdc
+FLOW_SDC  := constraints/$(DESIGN)_flow.sdc
+RTL       := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+IMAGE     := QT_QPA_PLATFORM=offscreen openroad -no_splash -exit
+
+NETLIST   := $(BUILD_DIR)/synth/$(DESIGN).v
+FLOORPLAN := $(BUILD_DIR)/floorplan/$(DESIGN).odb
+GRID      := $(BUILD_DIR)/pdn/$(DESIGN).odb
+PLACED    := $(BUILD_DIR)/place/$(DESIGN).odb
+PICTURE   := $(BUILD_DIR)/place/$(DESIGN)_place.png
+TREE      := $(BUILD_DIR)/cts/$(DESIGN).odb
+GLOBAL    := $(BUILD_DIR)/grt/$(DESIGN).odb
+ROUTED    := $(BUILD_DIR)/route/$(DESIGN).odb
+FINAL     := $(BUILD_DIR)/final/$(DESIGN).odb
+FINAL_GDS := $(BUILD_DIR)/final/$(DESIGN).gds
+FINAL_PNG := $(BUILD_DIR)/final/$(DESIGN)_final.png
+ECO       := $(BUILD_DIR)/eco/$(DESIGN).odb
+
+.PHONY: synth floorplan pdn place cts grt route finish eco signoff clean FORCE
+
+synth:     $(NETLIST)
+floorplan: $(FLOORPLAN)
+pdn:       $(GRID)
+place:     $(PLACED) $(PICTURE)
+cts:       $(TREE)
+grt:       $(GLOBAL)
+route:     $(ROUTED)
+finish:    $(FINAL) $(FINAL_GDS) $(FINAL_PNG)
+eco:       $(ECO)
+
+# ------------------------------------------------------------------
+# Input checksums
+# ------------------------------------------------------------------
+
+# A stage's stamp holds the checksums of its own inputs after the stamp of
+# the stage before it. It is rewritten only when that text changes, so a
+# stage reruns on new contents and never on new dates alone, and a fresh
+# checkout reuses a build folder that matches it.
+stamp = $(BUILD_DIR)/$(1)/inputs.sha256
+
+define write_stamp
+	@mkdir -p $(@D)
+	@cat $(filter %.sha256,$^) /dev/null > $@.new
+	@sha256sum $(filter-out %.sha256 FORCE,$^) >> $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "$(@D): inputs changed"; fi
+endef
+
+LAYOUT_COMMON := $(FLOW)/setup.tcl $(FLOW)/report.tcl $(FUNC_SDC) $(FLOW_SDC) tools/tools.mk
+
+$(call stamp,synth): design.json $(RTL) $(FUNC_SDC) tools/synth.tcl tools/tools.mk FORCE
+	$(write_stamp)
+
+$(call stamp,floorplan): $(call stamp,synth) $(LAYOUT_COMMON) $(FLOW)/floorplan.tcl $(FLOW)/pins.tcl \
+		rtl/$(DESIGN)_pkg.sv FORCE
+	$(write_stamp)
+
+$(call stamp,pdn): $(call stamp,floorplan) $(LAYOUT_COMMON) $(FLOW)/pdn.tcl FORCE
+	$(write_stamp)
+
+$(call stamp,place): $(call stamp,pdn) $(LAYOUT_COMMON) $(FLOW)/place.tcl $(FLOW)/scan_replace.tcl \
+		$(FLOW)/scan_stitch.tcl $(FLOW)/image.tcl FORCE
+	$(write_stamp)
+
+$(call stamp,cts): $(call stamp,place) $(LAYOUT_COMMON) $(FLOW)/cts.tcl FORCE
+	$(write_stamp)
+
+$(call stamp,grt): $(call stamp,cts) $(LAYOUT_COMMON) $(FLOW)/grt.tcl FORCE
+	$(write_stamp)
+
+$(call stamp,route): $(call stamp,grt) $(LAYOUT_COMMON) $(FLOW)/route.tcl FORCE
+	$(write_stamp)
+
+$(call stamp,final): $(call stamp,route) $(LAYOUT_COMMON) $(FLOW)/finish.tcl $(FLOW)/merge_gds.py \
+		$(FLOW)/image.tcl FORCE
+	$(write_stamp)
+
+$(call stamp,eco): $(call stamp,route) $(LAYOUT_COMMON) $(FLOW)/eco.tcl FORCE
+	$(write_stamp)
+
+# ------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------
+
+$(NETLIST): $(call stamp,synth)
+	mkdir -p $(@D)
+	python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))' > $(@D)/rtl.f
+	RTL_LIST=$(@D)/rtl.f SDC_FILE=$(FUNC_SDC) SYNTH_DIR=$(@D) $(SYNTH) 2>&1 | tee $(@D)/synth.log
+
+# ------------------------------------------------------------------
+# Layout stages, each from the database of the one before
+# ------------------------------------------------------------------
+
+$(FLOORPLAN): $(call stamp,floorplan) | $(NETLIST)
+	$(PNR) $(FLOW)/floorplan.tcl 2>&1 | tee $(@D)/floorplan.log
+
+$(GRID): $(call stamp,pdn) | $(FLOORPLAN)
+	$(PNR) $(FLOW)/pdn.tcl 2>&1 | tee $(@D)/pdn.log
+
+$(PLACED): $(call stamp,place) | $(GRID)
+	$(PNR) $(FLOW)/place.tcl 2>&1 | tee $(@D)/place.log
+
+$(PICTURE): $(PLACED) $(call stamp,place)
+	LAYOUT_DEF=$(<:.odb=.def) LAYOUT_IMAGE=$@ $(IMAGE) $(FLOW)/image.tcl > $(@D)/image.log 2>&1
+
+$(TREE): $(call stamp,cts) | $(PLACED)
+	$(PNR) $(FLOW)/cts.tcl 2>&1 | tee $(@D)/cts.log
+
+$(GLOBAL): $(call stamp,grt) | $(TREE)
+	$(PNR) $(FLOW)/grt.tcl 2>&1 | tee $(@D)/grt.log
+
+# Detailed routing takes most of the run, so it starts only from a global
+# route whose overflow is at most MAX_OVERFLOW tracks.
+MAX_OVERFLOW ?= 0
+
+$(ROUTED): $(call stamp,route) | $(GLOBAL)
+	python3 -c 'import json, sys; sys.exit(json.load(open("$(BUILD_DIR)/grt/summary.json"))["overflow"] > $(MAX_OVERFLOW))' \
+		|| { echo "route: the global route overflows by more than $(MAX_OVERFLOW) tracks"; exit 1; }
+	$(PNR) $(FLOW)/route.tcl 2>&1 | tee $(@D)/route.log
+
+# ------------------------------------------------------------------
+# Final views
+# ------------------------------------------------------------------
+
+$(FINAL): $(call stamp,final) | $(ROUTED)
+	$(PNR) $(FLOW)/finish.tcl 2>&1 | tee $(@D)/finish.log
+
+$(FINAL_GDS): $(FINAL) $(call stamp,final)
+	klayout -zz -rd layout_def=$(FINAL:.odb=.def) -rd layout_gds=$@ -r $(FLOW)/merge_gds.py 2>&1 | tee $(@D)/gds.log
+
+$(FINAL_PNG): $(FINAL) $(call stamp,final)
+	LAYOUT_DEF=$(FINAL:.odb=.def) LAYOUT_IMAGE=$@ LAYOUT_WIRES=1 $(IMAGE) $(FLOW)/image.tcl > $(@D)/image.log 2>&1
+
+# ------------------------------------------------------------------
+# ECO on the routed database
+# ------------------------------------------------------------------
+
+$(ECO): $(call stamp,eco) | $(ROUTED)
+	$(PNR) $(FLOW)/eco.tcl 2>&1 | tee $(@D)/eco.log
+
+# ------------------------------------------------------------------
+# Later stages
+# ------------------------------------------------------------------
+
+signoff:
+	@echo "$@: not yet"
+	@exit 1
+
+clean:
+	rm -rf $(BUILD_DIR)
+
+include mk/checks.mk
+include mk/ci.mk
