@@ -1,0 +1,102 @@
+# ------------------------------------------------------------------
+# checks.mk   scan, four-state, clock tree and current density checks
+# ------------------------------------------------------------------
+
+include tools/sim.mk
+
+CHECKS_DIR := $(BUILD_DIR)/checks
+
+KIT_REF     := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+CELL_MODELS := $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+               $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+SRAM_MODELS := $(addprefix $(KIT_REF)/sg13g2_sram/verilog/, \
+                   RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+                   RM_IHPSG13_1P_256x64_c2_bm_bist.v \
+                   RM_IHPSG13_1P_256x48_c2_bm_bist.v)
+KIT_MODELS  := $(CELL_MODELS) $(SRAM_MODELS)
+
+.PHONY: checks scan-shift xprop clock-report current-density
+
+checks: scan-shift xprop clock-report current-density
+
+# ------------------------------------------------------------------
+# Scan shift through every chain
+# ------------------------------------------------------------------
+
+# The netlist is written from the stage's database unless one is named.
+SCAN_SHIFT_STAGE   ?= place
+SCAN_SHIFT_NETLIST ?=
+SCAN_SHIFT_CHAINS  ?= $(BUILD_DIR)/place/scan_chains.txt
+SCAN_SHIFT_DIR     ?= $(CHECKS_DIR)/scan_shift_$(SCAN_SHIFT_STAGE)
+scan_shift_netlist  = $(or $(SCAN_SHIFT_NETLIST),$(SCAN_SHIFT_DIR)/$(DESIGN).v)
+
+scan-shift:
+	rm -rf $(SCAN_SHIFT_DIR)
+	mkdir -p $(SCAN_SHIFT_DIR)
+ifeq ($(SCAN_SHIFT_NETLIST),)
+	@test -f $(BUILD_DIR)/$(SCAN_SHIFT_STAGE)/$(DESIGN).odb \
+	    || { echo "scan-shift: $(BUILD_DIR)/$(SCAN_SHIFT_STAGE)/$(DESIGN).odb missing"; exit 1; }
+	LAYOUT_DB=$(BUILD_DIR)/$(SCAN_SHIFT_STAGE)/$(DESIGN).odb NETLIST=$(scan_shift_netlist) \
+	    $(PNR) scripts/write_netlist.tcl > $(SCAN_SHIFT_DIR)/netlist.log 2>&1
+endif
+	@test -f $(scan_shift_netlist) || { echo "scan-shift: $(scan_shift_netlist) missing"; exit 1; }
+	printf '%s\n' -DFUNCTIONAL $(foreach model,$(KIT_MODELS),$(call sim_library,$(model))) \
+	    > $(SCAN_SHIFT_DIR)/models.f
+	python3 scripts/scan_shift.py --netlist $(scan_shift_netlist) --chains $(SCAN_SHIFT_CHAINS) \
+	    --models $(SCAN_SHIFT_DIR)/models.f --out $(SCAN_SHIFT_DIR) \
+	    --simulate "$(call sim_run,scan_shift_tb,$(SCAN_SHIFT_DIR)/sim.f) $(SIM_GATE_FLAGS)" \
+	    | tee $(SCAN_SHIFT_DIR)/scan_shift.log
+
+# ------------------------------------------------------------------
+# Four-state RTL run after reset
+# ------------------------------------------------------------------
+
+XPROP_RTL ?= $(RTL)
+XPROP_DIR ?= $(CHECKS_DIR)/xprop
+
+# The bench prints one line for each output and its verdict; a run that
+# prints no verdict fails like one with unknown outputs.
+xprop:
+	rm -rf $(XPROP_DIR)
+	mkdir -p $(XPROP_DIR)
+	printf '%s\n' -DFUNCTIONAL $(foreach model,$(KIT_MODELS),$(call sim_library,$(model))) \
+	    $(XPROP_RTL) tests/cases/xprop_tb.sv > $(XPROP_DIR)/sim.f
+	$(call sim_run,xprop_tb,$(XPROP_DIR)/sim.f) > $(XPROP_DIR)/sim.log 2>&1; \
+	    status=$$?; \
+	    grep '^xprop:' $(XPROP_DIR)/sim.log; \
+	    if [ $$status -ne 0 ]; then echo "xprop: FAIL, simulator exit $$status, see $(XPROP_DIR)/sim.log"; exit 1; fi; \
+	    if ! grep -Eq '^xprop: [1-9][0-9]* passed, 0 failed$$' $(XPROP_DIR)/sim.log; then \
+	        echo "xprop: FAIL, no passing verdict in $(XPROP_DIR)/sim.log"; exit 1; fi; \
+	    echo "xprop: PASS"
+
+# ------------------------------------------------------------------
+# Clock tree insertion delay and skew
+# ------------------------------------------------------------------
+
+CLOCK_REPORT_STAGE ?= cts
+CLOCK_REPORT_FILE  ?= $(CHECKS_DIR)/clock_report_$(CLOCK_REPORT_STAGE).json
+
+clock-report:
+	@test -f $(BUILD_DIR)/$(CLOCK_REPORT_STAGE)/$(DESIGN).odb \
+	    || { echo "clock-report: $(BUILD_DIR)/$(CLOCK_REPORT_STAGE)/$(DESIGN).odb missing"; exit 1; }
+	mkdir -p $(CHECKS_DIR)
+	CLOCK_REPORT_STAGE=$(CLOCK_REPORT_STAGE) CLOCK_REPORT_FILE=$(CLOCK_REPORT_FILE) \
+	    $(PNR) scripts/clock_report.tcl 2>&1 | tee $(CHECKS_DIR)/clock_report_$(CLOCK_REPORT_STAGE).log
+	@grep -q '^clock_report: PASS' $(CHECKS_DIR)/clock_report_$(CLOCK_REPORT_STAGE).log
+
+# ------------------------------------------------------------------
+# Current density of the supply grid
+# ------------------------------------------------------------------
+
+# Sign-off's static drop analysis leaves one current file for each supply
+# net, for the layout that its configuration names.
+CURRENT_DIR  ?= build/signoff/$(DESIGN)/ir
+CURRENT_NETS ?= VDD VSS
+CURRENT_DEF  ?= $(BUILD_DIR)/final/$(DESIGN).def
+TECH_LEF     := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
+
+current-density:
+	mkdir -p $(CHECKS_DIR)
+	python3 scripts/current_density.py --lef $(TECH_LEF) --def $(CURRENT_DEF) \
+	    $(foreach net,$(CURRENT_NETS),$(CURRENT_DIR)/$(net).current.csv) \
+	    --report $(CHECKS_DIR)/current_density.tsv

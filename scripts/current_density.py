@@ -1,0 +1,336 @@
+#!/usr/bin/env python3
+# ------------------------------------------------------------------
+# current_density.py   supply grid currents against the LEF's DC limits
+# ------------------------------------------------------------------
+
+import argparse
+import csv
+import math
+import re
+import sys
+from pathlib import Path
+
+# Columns of the solver's current file: each row joins two nodes, given by
+# layer and location in um, and carries a current in amperes.
+COLUMNS = ["Node0 Layer", "Node0 X location", "Node0 Y location",
+           "Node1 Layer", "Node1 X location", "Node1 Y location", "Current"]
+
+
+class Fault(Exception):
+    pass
+
+
+# ------------------------------------------------------------------
+# Technology LEF
+# ------------------------------------------------------------------
+
+def read_lef(path):
+    """Layers in order with type, width and DC limit (mA per um or per cut)."""
+    text = Path(path).read_text()
+    text = re.sub(r"#[^\n]*", "", text)
+    layers = {}
+    order = []
+    for match in re.finditer(r"(?ms)^\s*LAYER\s+(\S+)\s*$(.*?)^\s*END\s+\1\s*$", text):
+        name, body = match.group(1), match.group(2)
+        kind = re.search(r"\bTYPE\s+(\w+)\s*;", body)
+        if not kind or kind.group(1) not in {"ROUTING", "CUT"}:
+            continue
+        width = re.search(r"(?m)^\s*WIDTH\s+([0-9.]+)\s*;", body)
+        layer = {"name": name, "type": kind.group(1), "width": float(width.group(1)) if width else None,
+                 "limit": None, "table": None}
+        statements = re.findall(r"DCCURRENTDENSITY\s+([^;]*);((?:\s*(?:WIDTH|CUTAREA|TABLEENTRIES)[^;]*;)*)", body)
+        for head, rest in statements:
+            words = head.split()
+            if not words or words[0] != "AVERAGE":
+                raise Fault(f"{path}: {name}: unread DCCURRENTDENSITY {head.strip()}")
+            if len(words) == 2:
+                layer["limit"] = float(words[1])
+            elif len(words) == 1:
+                keys = re.search(r"(WIDTH|CUTAREA)\s+([^;]*);", rest)
+                values = re.search(r"TABLEENTRIES\s+([^;]*);", rest)
+                if not keys or not values:
+                    raise Fault(f"{path}: {name}: DCCURRENTDENSITY table without its entries")
+                points = [float(value) for value in keys.group(2).split()]
+                limits = [float(value) for value in values.group(1).split()]
+                if len(points) != len(limits):
+                    raise Fault(f"{path}: {name}: DCCURRENTDENSITY table of unequal lengths")
+                layer["table"] = (keys.group(1), points, limits)
+            else:
+                raise Fault(f"{path}: {name}: unread DCCURRENTDENSITY {head.strip()}")
+        layers[name] = layer
+        order.append(name)
+    if not layers:
+        raise Fault(f"{path}: no routing or cut layer found")
+    return layers, order
+
+
+def limit_of(layer, size):
+    """The limit in mA per um of width, or per cut, at a width or cut area"""
+    if layer["limit"] is not None:
+        return layer["limit"]
+    if layer["table"] is None:
+        raise Fault(f"layer {layer['name']} has no DCCURRENTDENSITY")
+    _, points, limits = layer["table"]
+    # A table holds from each listed width or area up to the next
+    chosen = limits[0]
+    for point, value in zip(points, limits):
+        if size >= point:
+            chosen = value
+    return chosen
+
+
+# ------------------------------------------------------------------
+# Supply wiring of the layout
+# ------------------------------------------------------------------
+
+def read_def(path, nets):
+    """Special wires as (layer, box in um) and vias as (x, y, via) of each net"""
+    text = Path(path).read_text()
+    units = re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)\s*;", text)
+    if not units:
+        raise Fault(f"{path}: no UNITS DISTANCE MICRONS")
+    scale = float(units.group(1))
+
+    vias = {}
+    section = re.search(r"(?ms)^VIAS\s+\d+\s*;(.*?)^END VIAS", text)
+    for statement in (section.group(1).split(";") if section else []):
+        statement = statement.strip()
+        if not statement.startswith("-"):
+            continue
+        name = statement.split()[1]
+        layers = re.search(r"\+\s*LAYERS\s+(\S+)\s+(\S+)\s+(\S+)", statement)
+        rowcol = re.search(r"\+\s*ROWCOL\s+(\d+)\s+(\d+)", statement)
+        cutsize = re.search(r"\+\s*CUTSIZE\s+(\d+)\s+(\d+)", statement)
+        spacing = re.search(r"\+\s*CUTSPACING\s+(\d+)\s+(\d+)", statement)
+        enclosure = re.search(r"\+\s*ENCLOSURE\s+(\d+)\s+(\d+)\s+(\d+)\s+(\d+)", statement)
+        if layers and cutsize:
+            rows, columns = (int(rowcol.group(1)), int(rowcol.group(2))) if rowcol else (1, 1)
+            gap_x, gap_y = (int(spacing.group(1)), int(spacing.group(2))) if spacing else (0, 0)
+            margin = max(int(value) for value in enclosure.groups()) if enclosure else 0
+            width = columns * int(cutsize.group(1)) + (columns - 1) * gap_x + 2 * margin
+            height = rows * int(cutsize.group(2)) + (rows - 1) * gap_y + 2 * margin
+            vias[name] = {"bottom": layers.group(1), "cut": layers.group(2), "top": layers.group(3),
+                          "cuts": rows * columns,
+                          "area": int(cutsize.group(1)) * int(cutsize.group(2)) / scale / scale,
+                          "half": (width / 2 / scale, height / 2 / scale)}
+        else:
+            raise Fault(f"{path}: via {name} is not a generated array, which is not read")
+
+    wires = {net: [] for net in nets}
+    placed = {net: [] for net in nets}
+    section = re.search(r"(?ms)^SPECIALNETS\s+\d+\s*;(.*?)^END SPECIALNETS", text)
+    if not section:
+        raise Fault(f"{path}: no SPECIALNETS")
+    for statement in section.group(1).split(";"):
+        statement = statement.strip()
+        if not statement.startswith("-"):
+            continue
+        name = statement.split()[1]
+        if name not in wires:
+            continue
+        for part in re.split(r"\+\s*(?:ROUTED|FIXED|COVER)\b|\bNEW\b", statement)[1:]:
+            part = part.strip()
+            words = part.split()
+            if not words:
+                continue
+            layer = words[0]
+            width = float(words[1]) / scale if len(words) > 1 and re.fullmatch(r"\d+", words[1]) else 0.0
+            points = []
+            last = [None, None]
+            for x, y in re.findall(r"\(\s*(\S+)\s+(\S+)(?:\s+\S+)?\s*\)", part):
+                x = last[0] if x == "*" else float(x) / scale
+                y = last[1] if y == "*" else float(y) / scale
+                last = [x, y]
+                points.append((x, y))
+            via = re.search(r"\)\s*(\S+)\s*$", part)
+            if len(points) >= 2:
+                half = width / 2
+                for (x0, y0), (x1, y1) in zip(points, points[1:]):
+                    wires[name].append((layer, (min(x0, x1) - half, min(y0, y1) - half,
+                                                max(x0, x1) + half, max(y0, y1) + half), width))
+            if via and via.group(1) != ")" and points and not via.group(1).startswith("+"):
+                placed[name].append((points[-1][0], points[-1][1], via.group(1)))
+    return wires, placed, vias
+
+
+# ------------------------------------------------------------------
+# Current files
+# ------------------------------------------------------------------
+
+def read_currents(path):
+    if not Path(path).is_file():
+        raise Fault(f"{path} missing")
+    rows = []
+    with open(path, newline="") as stream:
+        reader = csv.reader(stream)
+        header = next(reader, None)
+        if header is None:
+            raise Fault(f"{path} is empty")
+        header = [column.strip() for column in header]
+        if header != COLUMNS:
+            raise Fault(f"{path}: columns {header}, expected {COLUMNS}")
+        for number, row in enumerate(reader, 2):
+            if not row or not "".join(row).strip():
+                continue
+            if len(row) != len(COLUMNS):
+                raise Fault(f"{path}:{number}: {len(row)} fields, expected {len(COLUMNS)}")
+            try:
+                rows.append((row[0].strip(), float(row[1]), float(row[2]),
+                             row[3].strip(), float(row[4]), float(row[5]), float(row[6])))
+            except ValueError:
+                raise Fault(f"{path}:{number}: unreadable row: {','.join(row)}")
+            if not all(math.isfinite(value) for value in rows[-1][1:3] + rows[-1][4:]):
+                raise Fault(f"{path}:{number}: a value is not finite")
+    if not rows:
+        raise Fault(f"{path} holds no segment")
+    return rows
+
+
+# ------------------------------------------------------------------
+# Judgement
+# ------------------------------------------------------------------
+
+class ShapeIndex:
+    """Wires of one net in square bins, for a quick search by point"""
+
+    def __init__(self, wires, size=20.0):
+        self.size = size
+        self.bins = {}
+        for layer, box, width in wires:
+            for column in range(int(box[0] // size), int(box[2] // size) + 1):
+                for row in range(int(box[1] // size), int(box[3] // size) + 1):
+                    self.bins.setdefault((layer, column, row), []).append((box, width))
+
+    def near(self, layer, x, y):
+        return self.bins.get((layer, int(x // self.size), int(y // self.size)), [])
+
+
+def inside(box, x, y, slack=1e-3):
+    return box[0] - slack <= x <= box[2] + slack and box[1] - slack <= y <= box[3] + slack
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Supply grid current density against the technology LEF")
+    parser.add_argument("currents", nargs="+", help="NET.current.csv files")
+    parser.add_argument("--lef", required=True, help="technology LEF")
+    parser.add_argument("--def", dest="layout", required=True, help="DEF of the analysed layout")
+    parser.add_argument("--report", help="table of the worst segments")
+    parser.add_argument("--worst", type=int, default=20)
+    parser.add_argument("--via-reach", type=float, default=5.0,
+                        help="largest distance in um from a via node to its array's edge")
+    args = parser.parse_args()
+
+    faults = []
+    findings = []
+    try:
+        layers, order = read_lef(args.lef)
+        nets = [Path(path).name.split(".")[0] for path in args.currents]
+        wires, placed, vias = read_def(args.layout, nets)
+    except (Fault, OSError) as error:
+        return finish([str(error)], [], args)
+
+    for path in args.currents:
+        net = Path(path).name.split(".")[0]
+        try:
+            rows = read_currents(path)
+        except (Fault, OSError) as error:
+            faults.append(str(error))
+            continue
+        if not wires[net] and not placed[net]:
+            faults.append(f"{args.layout}: no special wiring for {net}")
+            continue
+        index = ShapeIndex(wires[net])
+        via_shapes = []
+        for x, y, name in placed[net]:
+            if name not in vias:
+                faults.append(f"{args.layout}: {net} places via {name}, which VIAS does not define")
+                continue
+            half_x = vias[name]["half"][0] + args.via_reach
+            half_y = vias[name]["half"][1] + args.via_reach
+            via_shapes.append((vias[name]["cut"], (x - half_x, y - half_y, x + half_x, y + half_y), (x, y, name)))
+        via_index = ShapeIndex(via_shapes)
+
+        unmatched = 0
+        pins = 0
+        for layer0, x0, y0, layer1, x1, y1, amperes in rows:
+            milliamperes = abs(amperes) * 1e3
+            strange = [layer for layer in (layer0, layer1) if layer not in layers]
+            if strange:
+                faults.append(f"{path}: layer {strange[0]} is not in the technology LEF")
+                break
+            if layer0 == layer1:
+                # A wire segment: the current spreads over the widest shape
+                # that holds both ends.
+                candidates = [width for box, width in index.near(layer0, x0, y0)
+                              if inside(box, x0, y0) and inside(box, x1, y1) and width > 0]
+                if candidates:
+                    width = max(candidates)
+                    size = f"{width:g} um"
+                else:
+                    # Inside a cell's or a macro's supply pin, which the
+                    # layout's wiring does not show: judged at the layer's
+                    # minimum width.
+                    width = layers[layer0]["width"]
+                    if not width:
+                        unmatched += 1
+                        continue
+                    pins += 1
+                    size = f"{width:g} um, pin"
+                limit = limit_of(layers[layer0], width) * width
+                findings.append((milliamperes / limit, net, layer0, x0, y0, x1, y1, milliamperes, limit, size))
+            else:
+                # A via: the current shares itself over the cuts of the array
+                # placed there between the two layers.
+                low, high = sorted((layer0, layer1), key=order.index)
+                cut_layers = order[order.index(low) + 1:order.index(high)]
+                if len(cut_layers) != 1 or layers[cut_layers[0]]["type"] != "CUT":
+                    faults.append(f"{path}: segment from {layer0} to {layer1} crosses no single cut layer")
+                    continue
+                cut = cut_layers[0]
+                # The solver's nodes lie on its own grid of each layer, up
+                # to a few um beside the array that joins them, so the
+                # nearest array within reach is taken.
+                near = [(math.hypot(x - via_x, y - via_y), name)
+                        for x, y in ((x0, y0), (x1, y1))
+                        for box, (via_x, via_y, name) in via_index.near(cut, x, y) if inside(box, x, y)]
+                if not near:
+                    unmatched += 1
+                    continue
+                via = vias[min(near)[1]]
+                limit = limit_of(layers[cut], via["area"] or 0.0) * via["cuts"]
+                findings.append((milliamperes / limit, net, cut, x0, y0, x1, y1, milliamperes, limit, f"{via['cuts']} cuts"))
+        if unmatched:
+            faults.append(f"{path}: {unmatched} of {len(rows)} segments match no wire or via of {net} in {args.layout}")
+        print(f"current_density: {net}: {len(rows)} segments read, {len(rows) - unmatched} judged, "
+              f"{pins} of them inside pins at minimum width")
+
+    for ratio, net, layer, x0, y0, x1, y1, current, limit, size in findings:
+        if ratio > 1.0:
+            faults.append(f"{net} {layer} ({x0:g}, {y0:g}) to ({x1:g}, {y1:g}): "
+                          f"{current:.3f} mA over its limit of {limit:.3f} mA ({size})")
+    return finish(faults, findings, args)
+
+
+def finish(faults, findings, args):
+    findings.sort(reverse=True)
+    if args.report:
+        with open(args.report, "w") as stream:
+            stream.write("ratio\tnet\tlayer\tx0_um\ty0_um\tx1_um\ty1_um\tcurrent_ma\tlimit_ma\tsize\n")
+            for item in findings[:args.worst]:
+                stream.write("\t".join(f"{value:.4g}" if isinstance(value, float) else str(value) for value in item) + "\n")
+    if findings:
+        ratio, net, layer, *_ = findings[0]
+        print(f"current_density: worst {ratio * 100:.1f}% of the limit on {net} {layer}")
+    for fault in faults[:50]:
+        print(f"current_density: FAIL {fault}")
+    if len(faults) > 50:
+        print(f"current_density: FAIL {len(faults) - 50} more")
+    if not findings and not faults:
+        faults.append("nothing judged")
+        print("current_density: FAIL nothing judged")
+    print(f"current_density: {'FAIL' if faults else 'PASS'}")
+    return 1 if faults else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
