@@ -1,0 +1,88 @@
+# ------------------------------------------------------------------
+# ci.mk   checks run on every landing
+# ------------------------------------------------------------------
+
+include tools/equiv.mk
+
+SIGNOFF_CONFIG    := signoff/$(DESIGN).toml
+SIGNOFF_CI_CHECKS ?= lock,design,bench
+
+# Last stage of the flow in CI. The finish stage saves into final/.
+CI_FLOW_STAGE ?= place
+CI_LAYOUT     := $(BUILD_DIR)/$(patsubst finish,final,$(CI_FLOW_STAGE))
+CI_PLACED     := $(BUILD_DIR)/place/$(DESIGN).def
+CI_LOG_DIR    := $(BUILD_DIR)/ci
+
+CI_PARTS := signoff interp_table flow flow_results early floorplan equiv
+CI_MAKE  := $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
+
+.PHONY: ci ci_tools $(addprefix ci_,$(CI_PARTS))
+
+# ------------------------------------------------------------------
+# All parts
+# ------------------------------------------------------------------
+
+# Every part runs even after one fails, so that each landing reports all of
+# them with their times; any failure fails the run.
+ci:
+	@mkdir -p $(CI_LOG_DIR)
+	@: > $(CI_LOG_DIR)/times.txt
+	@rm -f $(CI_LOG_DIR)/result.txt
+	@passed=0; failed=0; \
+	for part in $(CI_PARTS); do \
+	    echo "ci: $$part"; \
+	    start=$$(date +%s); \
+	    if $(CI_MAKE) ci_$$part; then \
+	        result=PASS; passed=$$((passed + 1)); \
+	    else \
+	        result=FAIL; failed=$$((failed + 1)); \
+	    fi; \
+	    printf '%-4s  %-14s %6d s\n' $$result $$part $$(($$(date +%s) - start)) >> $(CI_LOG_DIR)/times.txt; \
+	done; \
+	echo; \
+	cat $(CI_LOG_DIR)/times.txt; \
+	echo "$$passed passed, $$failed failed" | tee $(CI_LOG_DIR)/result.txt; \
+	test $$failed -eq 0
+
+# Commands that the machine image provides
+ci_tools:
+	@missing=0; \
+	for tool in $(sort $(firstword $(SYNTH)) $(firstword $(PNR)) $(firstword $(SIM)) $(firstword $(EQUIV)) \
+	            $(firstword $(EQUIV_REF)) openroad signoff python3); do \
+	    if command -v $$tool > /dev/null; then echo "ci: $$tool at $$(command -v $$tool)"; \
+	    else echo "ci: $$tool is not on PATH; it comes with the machine image and can't be installed"; missing=1; fi; \
+	done; \
+	if [ ! -d "$(FLOW_HOME)/platforms/ihp-sg13g2" ]; then \
+	    echo "ci: no ihp-sg13g2 platform under FLOW_HOME ($(FLOW_HOME))"; missing=1; \
+	fi; \
+	test $$missing -eq 0
+
+# ------------------------------------------------------------------
+# Parts
+# ------------------------------------------------------------------
+
+ci_signoff:
+	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_CI_CHECKS)
+
+ci_interp_table:
+	python3 scripts/gen_interp_table.py --check
+
+ci_flow:
+	$(CI_MAKE) $(CI_FLOW_STAGE)
+
+ci_flow_results:
+	python3 scripts/check_flow.py --build $(BUILD_DIR) --through $(notdir $(CI_LAYOUT))
+
+ci_early:
+	@mkdir -p $(CI_LOG_DIR)
+	signoff run $(SIGNOFF_CONFIG) --early $(CI_PLACED) 2>&1 | tee $(CI_LOG_DIR)/early.log
+	! grep -q 'SIGNOFF FAIL' $(CI_LOG_DIR)/early.log
+
+ci_floorplan:
+	python3 scripts/check_floorplan.py --def $(CI_LAYOUT)/$(DESIGN).def \
+	    --floorplan $(BUILD_DIR)/floorplan/$(DESIGN).def --chains $(BUILD_DIR)/place/scan_chains.txt
+
+# The layout must exist already, so that a failed flow is not run again here
+ci_equiv:
+	@test -f $(CI_LAYOUT)/$(DESIGN).odb || { echo "ci: $(CI_LAYOUT)/$(DESIGN).odb missing"; exit 1; }
+	$(CI_MAKE) equiv EQUIV_STAGE=$(notdir $(CI_LAYOUT))
