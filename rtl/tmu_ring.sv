@@ -41,10 +41,17 @@ module tmu_ring
     ring_rst_q_n <= ring_rst_n;
   end
 
-  // The input register has no reset, so the parser can see a real low
-  // sample of ring_in_valid in its first cycle out of reset.
+  // The valid register reads as high through the reset, so only a low
+  // sample taken at an active edge releases the parser.
   always_ff @(posedge ring_clk) begin
-    in_valid <= ring_in_valid;
+    if (!ring_rst_q_n) begin
+      in_valid <= 1'b1;
+    end else begin
+      in_valid <= ring_in_valid;
+    end
+  end
+
+  always_ff @(posedge ring_clk) begin
     in_data <= ring_in_data;
   end
 
