@@ -42,7 +42,7 @@ A stream is closed (its ready low) while any of these holds:
 - a commit is pending while no measurement is in flight.
 
 Otherwise the stream is open. After a result is taken, or a set that passes
-is applied, the streams open within four cycles. Both streams may transfer at the same
+is applied, ready is sampled high again at the fifth edge at the latest. Both streams may transfer at the same
 edge, and neither waits for the other. When one frame is complete its stream
 closes while the other stream goes on. The search starts when both frames are
 complete.
@@ -100,8 +100,8 @@ then low for at least one cycle. The bytes are listed below.
 4.2 Forwarding
 --------------
 
-A byte sampled on ``ring_in_data`` at edge n is driven on ``ring_out_data``,
-with ``ring_out_valid`` high, from edge n + 16. The latency is 16 ``ring_clk``
+A byte sampled on ``ring_in_data`` at edge n is sampled by the next node on
+``ring_out_data``, with ``ring_out_valid`` high, at edge n + 16. The latency is 16 ``ring_clk``
 cycles for every byte of every frame, whether or not the frame is for this
 node, and it does not depend on the core. A frame that is not exactly seven
 bytes long, because valid falls early or stays high past byte 6, is dropped
@@ -128,7 +128,9 @@ An access is refused in each of these cases:
 With the core out of reset the core answers within 8 ``clk`` cycles of seeing
 the request, so the third case does not arise, and two frames for this node
 whose first bytes are at least 16 ``ring_clk`` cycles apart find the handshake
-idle. An executed access has taken effect in the core before byte 1
+idle. Frames that follow each other with the shortest gap of one cycle, eight
+cycles apart, were all found idle in simulation, so a busy refusal is allowed
+but not expected at these clocks. An executed access has taken effect in the core before byte 1
 of its frame leaves the node, and a read returns the register's value at the
 edge at which the core executed it.
 
@@ -250,7 +252,8 @@ register, has no effect and is not refused.
 
 A measurement is in flight from the first accepted beat of either stream until
 its result is taken, and an error result counts as in flight until it is
-taken. The core is at an idle point in every cycle in which no measurement is
+taken. ``STATUS`` busy is 0 while an error result waits, and result waiting
+is 1. The core is at an idle point in every cycle in which no measurement is
 in flight.
 
 A write of ``COMMAND`` with bit 0 set sets the commit pending flag
@@ -279,7 +282,9 @@ with bit 0 set are refused, and the whole write has no effect. A write of
 The snapshot command copies the five live sums and the last result word into
 ``SUM_N`` to ``LAST_RESULT`` in one cycle. The host reads only these copies.
 The calibration unit updates all five live sums in one cycle, so a copy never
-holds part of a shot.
+holds part of a shot. A shot's terms are in the live sums before its result
+word is offered, so a snapshot taken after a result has been received holds
+that shot.
 
 The clear command sets the five live sums to zero. It does not change the
 copies.
@@ -391,7 +396,8 @@ listed below. Where the order is free, the outcome says so.
    * - Ring frame shorter or longer than seven bytes
      - Dropped whole at every node, neither executed nor forwarded.
    * - Frame for this node while the previous handshake is busy
-     - Refused. The frame is forwarded with the refused flag.
+     - Refused. The frame is forwarded with the refused flag. Frames at
+       least 16 cycles apart always find the handshake idle.
    * - Ring access while the core is in reset
      - Refused and forwarded with the refused flag. Frames for other nodes
        pass unchanged.
