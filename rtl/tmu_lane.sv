@@ -370,9 +370,10 @@ module tmu_lane (
   // The sum row is stored with bit 19 inverted, which removes the 2^19
   // bias and makes it a 20-bit two's complement value. Bit 2 of the carry
   // row is always zero because column 1 holds a single bit after the first
-  // level.
+  // level. The high carry part holds bits 19 to 3, indexed from 0 so that
+  // every reader of the RTL numbers its bits alike.
   logic [19:0] tree_sum_row   [2];
-  logic [19:3] tree_carry_high [2];
+  logic [16:0] tree_carry_high [2];
   logic        tree_carry_low  [2];
   logic [9:0]  tree_group;
 
