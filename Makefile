@@ -154,12 +154,25 @@ $(ECO): $(call stamp,eco) | $(ROUTED)
 	$(PNR) $(FLOW)/eco.tcl 2>&1 | tee $(@D)/eco.log
 
 # ------------------------------------------------------------------
-# Later stages
+# Sign-off
 # ------------------------------------------------------------------
 
+# The whole sign-off run on the finished layout, then the project's own
+# checks of what the command does not judge. Every part runs, and any
+# failure fails the target.
+SIGNOFF_LOG := build/signoff/$(DESIGN).log
+
 signoff:
-	@echo "$@: not yet"
-	@exit 1
+	$(MAKE) --no-print-directory finish MAX_OVERFLOW=$(CI_MAX_OVERFLOW)
+	@mkdir -p $(dir $(SIGNOFF_LOG))
+	@failed=0; \
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) 2>&1 | tee $(SIGNOFF_LOG); \
+	grep -q '^SIGNOFF PASS' $(SIGNOFF_LOG) || failed=1; \
+	for check in scan-shift xprop clock-report current-density; do \
+	    $(MAKE) --no-print-directory $$check SCAN_SHIFT_STAGE=final CLOCK_REPORT_STAGE=final || failed=1; \
+	done; \
+	$(MAKE) --no-print-directory ci_floorplan || failed=1; \
+	test $$failed -eq 0
 
 clean:
 	rm -rf $(BUILD_DIR)
