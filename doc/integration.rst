@@ -13,7 +13,7 @@ guaviare-tmu is delivered as the flat hard macro ``tmu``, placed beside the
 sampling front end with its south edge against the front end. Its function,
 floorplan and budgets are given in the guaviare-tmu Specification, and what
 is seen at its ports and registers in the guaviare-tmu Interface. The outline
-is a 1.6:1 rectangle whose size is set at RTL freeze.
+is a 1.6:1 rectangle of 2,463.36 um by 1,553.58 um, frozen with the RTL.
 
 2 Pins and sides
 ================

@@ -738,9 +738,23 @@ estimates.
 13.1 Outline
 ------------
 
-The outline is derived at RTL freeze from the synthesized area at 56% starting
-utilization, as a 1.6:1 landscape rectangle. The die size is set at RTL
-freeze, and the outline then joins the sign-off limits.
+The outline was derived at RTL freeze from the frozen synthesized netlist at
+56% starting utilization, as a 1.6:1 landscape rectangle. The netlist holds
+1,369,852 um2 of standard cells and the macros 700,783 um2, so the core needs
+2,070,635 / 0.56 = 3,697,563 um2. A 1.6:1 rectangle of that area is
+2,432.3 um wide. Rounded up to the 0.48 um site and the 3.78 um row, the core
+is 2,432.64 um by 1,523.34 um (403 rows), 3,705,738 um2, at 55.9% starting
+utilization and an aspect of 1.597.
+
+The core sits four rows, 15.12 um, inside the die at the north and south
+edges, and 15.36 um (32 sites) at the east and west edges. No power ring is
+built, because the TopMetal1 straps are the block's supply pins, so the
+margin only has to keep the signal pins and the first vias of their wires
+clear of the rows. The die is therefore 2,463.36 um by 1,553.58 um,
+3,827,027 um2. The outline and the pin order were frozen together and are
+kept by every later layout. The RTL was frozen at the same time, so a later
+change to it needs a reason from a sign-off report, a review finding or a
+failing test.
 
 13.2 Bands and macros
 ---------------------

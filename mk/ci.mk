@@ -5,7 +5,7 @@
 include tools/equiv.mk
 
 SIGNOFF_CONFIG    := signoff/$(DESIGN).toml
-SIGNOFF_CI_CHECKS ?= lock,design,bench
+SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
 
 # Last stage of the flow in CI. The finish stage saves into final/.
 CI_FLOW_STAGE ?= finish

@@ -69,14 +69,15 @@ set least_width [expr {2 * ($ref_w + 2 * $halo) + 2 * $passage + 2 * $cap_w + $c
 # Outline
 # ------------------------------------------------------------------
 
-# A 1.6:1 core at 56% starting utilization of cells and macros, never
-# narrower than the macro arrangement needs.
-set utilization 0.56
-set aspect      1.6
-set core_area   [expr {($cell_area + $macro_area) / $utilization}]
-set core_w      [expr {max(sqrt($aspect * $core_area), $least_width)}]
-set core_w      [expr {ceil($core_w / $site_w) * $site_w}]
-set core_h      [expr {ceil($core_w / $aspect / $row_h) * $row_h}]
+# The core was frozen with the RTL: a 1.6:1 rectangle at 56% starting
+# utilization of the frozen netlist's 1,369,852 um2 of cells and the
+# macros' 700,783 um2, its width rounded up to a site and its height to a
+# row. Later netlists keep it, and the floorplan check holds them to 56%.
+set core_w 2432.64
+set core_h 1523.34
+if {$core_w < $least_width} {
+    error "the frozen core is narrower than the macro arrangement needs ($least_width um)"
+}
 
 # Four rows of margin keep the pins and the first vias of their wires clear
 # of the rows; no power ring is built.
