@@ -73,10 +73,15 @@ set least_width [expr {2 * ($ref_w + 2 * $halo) + 2 * $passage + 2 * $cap_w + $c
 # utilization of the frozen netlist's 1,369,852 um2 of cells and the
 # macros' 700,783 um2, its width rounded up to a site and its height to a
 # row. Later netlists keep it, and the floorplan check holds them to 56%.
-set core_w 2432.64
-set core_h 1523.34
+set utilization 0.56
+set aspect      1.6
+set core_w      2432.64
+set core_h      1523.34
 if {$core_w < $least_width} {
     error "the frozen core is narrower than the macro arrangement needs ($least_width um)"
+}
+if {abs(($cell_area + $macro_area) / ($core_w * $core_h) - $utilization) > 0.01} {
+    error "the netlist fills the frozen core to more than a point off $utilization"
 }
 
 # Four rows of margin keep the pins and the first vias of their wires clear
