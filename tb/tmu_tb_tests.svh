@@ -1014,7 +1014,66 @@
     wait_quiet();
   endtask
 
+  // The capture holds the reference turned by a quarter turn, so with no
+  // shift the peak lag carries the whole sum in I or in Q near full scale,
+  // where a small error in one product moves the level. An amplitude of 72
+  // keeps a 2,048-sample lag below saturation.
+  task automatic run_product_case(input model_config_t cfg, input int offset, input int turn);
+    int          i_value;
+    int          q_value;
+    int          index;
+    logic [47:0] rx_stamp;
+    logic [47:0] ref_stamp;
+
+    for (int n = 0; n < 2048; n++) begin
+      i_value        = random_range(-72, 72);
+      q_value        = random_range(-72, 72);
+      ref_samples[n] = n < 4 * int'(cfg.ref_len) ? make_sample(i_value, q_value) : 16'h0;
+    end
+    for (int m = 0; m < 4096; m++) begin
+      i_value = random_range(-128, 127);
+      q_value = random_range(-128, 127);
+      index   = m - int'(cfg.lag_first) - offset;
+      if (index >= 0 && index < int'(cfg.sample_count)) begin
+        case (turn)
+          0: begin
+            i_value = sample_i_of(ref_samples[index]);
+            q_value = sample_q_of(ref_samples[index]);
+          end
+          1: begin
+            i_value = -sample_q_of(ref_samples[index]);
+            q_value = sample_i_of(ref_samples[index]);
+          end
+          2: begin
+            i_value = -sample_i_of(ref_samples[index]);
+            q_value = -sample_q_of(ref_samples[index]);
+          end
+          default: begin
+            i_value = sample_q_of(ref_samples[index]);
+            q_value = -sample_i_of(ref_samples[index]);
+          end
+        endcase
+      end
+      cap_samples[m] = m < 4 * int'(cfg.cap_len) ? make_sample(i_value, q_value) : 16'h0;
+    end
+    next_timestamps(rx_stamp, ref_stamp);
+    queue_frames(cfg, rx_stamp, ref_stamp);
+    wait_quiet();
+    if (model_lag_sat || model_peak != offset)
+      fail($sformatf("product case, lag %0d, turn %0d: model peak %0d, LAG_SAT %0d", offset, turn, model_peak,
+                     model_lag_sat));
+  endtask
+
   task automatic run_lanes();
+    model_config_t cfg;
+
+    // every lane at the peak, in all four quarter turns
+    cfg = cfg_make(capture_beats_needed(3, 2 * LANES + 1, 2048), 512, 3, 2 * LANES + 1, 2048, 0);
+    configure(cfg);
+    for (int turn = 0; turn < 4; turn++)
+      for (int offset = 0; offset <= LANES; offset++)
+        run_product_case(cfg, offset, turn);
+
     stream_gap_percent[0] = 10;
     stream_gap_percent[1] = 10;
     res_ready_percent     = 70;
