@@ -147,6 +147,38 @@ $(FINAL_PNG): $(FINAL) $(call stamp,final)
 	LAYOUT_DEF=$(FINAL:.odb=.def) LAYOUT_IMAGE=$@ LAYOUT_WIRES=1 $(IMAGE) $(FLOW)/image.tcl > $(@D)/image.log 2>&1
 
 # ------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------
+
+# Everything chip integration takes from the finished block. The abstract
+# and the constraints come from one session, each corner's timing model
+# and parasitics from a session of their own.
+VIEWS_DIR := $(BUILD_DIR)/views
+VIEWS     := $(addprefix $(VIEWS_DIR)/$(DESIGN),.gds .lef .sdc .v _slow.lib _fast.lib _slow.spef _fast.spef)
+
+.PHONY: views
+
+views: $(VIEWS)
+
+$(call stamp,views): $(call stamp,final) $(LAYOUT_COMMON) $(FLOW)/views.tcl constraints/$(DESIGN)_views.sdc FORCE
+	$(write_stamp)
+
+$(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN).sdc &: $(call stamp,views) $(FINAL)
+	VIEW=abstract $(PNR) $(FLOW)/views.tcl 2>&1 | tee $(VIEWS_DIR)/abstract.log
+
+$(VIEWS_DIR)/$(DESIGN)_%.lib: $(call stamp,views) $(FINAL)
+	VIEW=$* $(PNR) $(FLOW)/views.tcl 2>&1 | tee $(VIEWS_DIR)/timing_$*.log
+
+$(VIEWS_DIR)/$(DESIGN)_%.spef: $(FINAL) | $(call stamp,views)
+	cp $(BUILD_DIR)/final/$(DESIGN)_$*.spef $@
+
+$(VIEWS_DIR)/$(DESIGN).gds: $(FINAL_GDS) | $(call stamp,views)
+	cp $< $@
+
+$(VIEWS_DIR)/$(DESIGN).v: $(FINAL) | $(call stamp,views)
+	cp $(BUILD_DIR)/final/$(DESIGN).v $@
+
+# ------------------------------------------------------------------
 # ECO on the routed database
 # ------------------------------------------------------------------
 
