@@ -1,0 +1,105 @@
+.. ------------------------------------------------------------------
+.. runs.rst   table of the layout and sign-off runs
+.. ------------------------------------------------------------------
+
+=========
+Run table
+=========
+
+Each run that decided something is listed below with its record. Slack is
+the worst setup slack at the slow corner and hold at the fast corner. Layout
+runs up to run 03 give the flow's own timer. Runs 04 to 08 give sign-off's
+where the run reached it. Area is the standard-cell area without fill.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 22 10 10 10 10 10 8 14
+
+   * - Run
+     - Record
+     - Stage
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - 01
+     - Trial synthesis
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 1,364,703
+   * - 02
+     - First placement
+     - placement
+     - -1.637
+     - -19.39
+     - -0.244
+     - n/a
+     - n/a
+     - 1,572,992
+   * - 03
+     - First global route
+     - global route
+     - -2.5
+     - n/a
+     - n/a
+     - 2,153
+     - n/a
+     - about 1,590,000
+   * - 04
+     - First routed sign-off
+     - sign-off
+     - -0.061
+     - -0.061
+     - -0.0004
+     - 67
+     - 0
+     - 1,591,904
+   * - 05
+     - Rail vias and channel rows
+     - sign-off
+     - +0.274
+     - 0
+     - +0.083
+     - 27
+     - 0
+     - 1,630,721
+   * - 06
+     - First full sign-off run
+     - sign-off
+     - met
+     - 0
+     - met
+     - 69
+     - 0
+     - about 1,630,000
+   * - 07
+     - Surviving mutants
+     - bench
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - 08
+     - Full sign-off, frozen design
+     - sign-off
+     - +0.283
+     - 0
+     - +0.084
+     - 10
+     - 0
+     - 1,630,331
+
+Run 03's area is the placed area of its netlist, and run 06's the area of
+its layout, which was not recorded to the square micrometre. DRC counts the
+router's violations, and in run 08 also the kit's DRC deck.
+
+The records are ``01_trial_synthesis.rst`` to ``08_full_signoff.rst`` in this
+folder, one for each row.
