@@ -30,7 +30,8 @@ Testbench runs are named by their plusargs, and flow runs by their record in
      - Capture banks in rows of two at the centre, reference banks upright at
        the band's ends, and two open passages sized from the wire count at 60%
        of their tracks (Specification, section 13.3).
-     - first global route, passage overflow
+     - run 03 (first global route): no overflow in the passages; the centre
+       channel overflowed and was widened to 80 um
    * - 2
      - A commit held through a long core reset reached the core after the
        streams reopened, so the first measurement ran on reset values, and a
@@ -82,14 +83,16 @@ Testbench runs are named by their plusargs, and flow runs by their record in
      - medium
      - Register file in the core domain on a register bus to the units, and a
        100 um north strip.
-     - first placement, north strip density
+     - run 03: lane logic spread into the north strip, which is now held to
+       25% density
    * - 9
      - The fallback floorplan's upright reference banks of 824 um with halos
        did not fit the compute band, and rows of three needed 2,513 um.
      - low
      - Replaced by the floorplan of finding 1, whose narrowest core is
        derived in the Specification, section 13.3.
-     - first floorplan
+     - run 02 (first placement) and the floorplan check: the macros fit a
+       core of 2,432.64 um against the 2,162.5 um needed
    * - 10
      - ``ref_ts`` of 2^48 - 100 and ``rx_ts`` of 20 gave a raw delay near
        -2^53 and spoiled the regression sums.
