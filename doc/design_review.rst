@@ -30,8 +30,8 @@ Testbench runs are named by their plusargs, and flow runs by their record in
      - Capture banks in rows of two at the centre, reference banks upright at
        the band's ends, and two open passages sized from the wire count at 60%
        of their tracks (Specification, section 13.3).
-     - run 03 (first global route): no overflow in the passages; the centre
-       channel overflowed and was widened to 80 um
+     - run 03 (first global route): the overflow lay nearly all in the centre
+       channel, not the passages; the channel was widened to 80 um
    * - 2
      - A commit held through a long core reset reached the core after the
        streams reopened, so the first measurement ran on reset values, and a
