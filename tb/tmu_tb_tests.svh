@@ -3,7 +3,7 @@
 // ------------------------------------------------------------------
 
   // ------------------------------------------------------------------
-  // Helpers for the runs
+  // Shared tasks of the runs
   // ------------------------------------------------------------------
 
   function automatic void queue_measurement_at(input model_config_t cfg, input int offset, input int amplitude,
