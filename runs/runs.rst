@@ -8,7 +8,7 @@ Run table
 
 Each run that decided something is listed below with its record. Slack is
 the worst setup slack at the slow corner and hold at the fast corner. Layout
-runs up to run 03 give the flow's own timer. Runs 04 to 08 give sign-off's
+runs up to run 03 give the flow's own timer. Runs 04 to 09 give sign-off's
 where the run reached it. Area is the standard-cell area without fill.
 
 .. list-table::
@@ -96,10 +96,19 @@ where the run reached it. Area is the standard-cell area without fill.
      - 10
      - 0
      - 1,630,331
+   * - 09
+     - Sign-off with the record
+     - sign-off
+     - +0.283
+     - 0
+     - +0.084
+     - 10
+     - 0
+     - 1,630,331
 
 Run 03's area is the placed area of its netlist, and run 06's the area of
 its layout, which was not recorded to the square micrometre. DRC counts the
 router's violations, and in run 08 also the kit's DRC deck.
 
-The records are ``01_trial_synthesis.rst`` to ``08_full_signoff.rst`` in this
+The records are ``01_trial_synthesis.rst`` to ``09_signoff_rerun.rst`` in this
 folder, one for each row.

@@ -19,8 +19,8 @@ drawn by `flow/tmu/image.tcl` at the finish stage and reduced in size.
 
 The figures below come from run 08 (`runs/08_full_signoff.rst`), a full run of
 the sign-off command on the layout that `make finish` builds from commit
-`5824944`. The freeze commit `9ad6fb7` rebuilds that layout bit for bit. A
-row that names another source gives it.
+`5824944`, and run 09 repeated every figure exactly. The freeze commit
+`9ad6fb7` rebuilds that layout bit for bit. A row that names another source gives it.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -44,13 +44,15 @@ row that names another source gives it.
 
 ## Status
 
-The design is **not signed off**. Run 08 passed 29 of the sign-off
-command's checks, among them timing in both modes at all three corners, DRC,
-LVS, gate simulation, equivalence, the RTL comparison, coverage (99.5% of
-lines, 99.0% of branches) and mutants (90% of both draws). It failed the
-record check, because `runs/signoff.csv` did not exist yet. The file was then
-written by a recording run of the main figures, but no full run has been
-repeated since, so no SIGNOFF PASS has been seen.
+The design is **not signed off**. Run 09 (`runs/09_signoff_rerun.rst`), a
+full run of the sign-off command on the same layout with `runs/signoff.csv`
+in place, passed 29 checks, among them timing in both modes at all three
+corners, DRC, LVS, gate simulation, equivalence, the RTL comparison,
+coverage (99.5% of lines, 99.0% of branches) and mutants (90% of both draws).
+It failed only the record check: its twelve recorded figures agreed, but six
+figures of the exceptions and goals checks had not been recorded. A second
+recording run wrote them, and no full run has been repeated since, so no
+SIGNOFF PASS has been seen.
 
 The RTL, the outline and the pin order are frozen (commit `9ad6fb7`). The
 specification derives the outline.
