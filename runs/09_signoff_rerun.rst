@@ -19,8 +19,9 @@ repeated exactly, and 29 checks passed again, DRC in 2,990 s.
           search_overhead_cycles and 1 more
    SIGNOFF FAIL tmu (not signed off): 29 passed; failed: record
 
-The recording run had left out the exceptions and goals checks, whose
-figures the record check also compares. A second recording run of the
-exceptions, slack, bench and goals checks added them. A full run with the
+The recording run had left out the exceptions, goals and constrained
+checks, whose figures the record check also compares. Recording runs of the
+exceptions, slack, bench and goals checks and of the constrained check added
+them, and the record check then found nothing failing. A full run with the
 complete file has not been made, so the block has no SIGNOFF PASS yet. That
 run is the next step, and nothing else is known to fail.

@@ -14,4 +14,5 @@ tmu,search_cycles,8371
 tmu,search_overhead_cycles,179
 tmu,setup_slack_ns,0.282819
 tmu,synth_cells,102136
+tmu,timed_endpoints,38472
 tmu,wire_length_um,6.42695e+06

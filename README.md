@@ -50,9 +50,11 @@ in place, passed 29 checks, among them timing in both modes at all three
 corners, DRC, LVS, gate simulation, equivalence, the RTL comparison,
 coverage (99.5% of lines, 99.0% of branches) and mutants (90% of both draws).
 It failed only the record check: its twelve recorded figures agreed, but six
-figures of the exceptions and goals checks had not been recorded. A second
-recording run wrote them, and no full run has been repeated since, so no
-SIGNOFF PASS has been seen.
+figures of the exceptions, goals and constrained checks had not been
+recorded. Two more recording runs wrote them, and a run of the record check
+alone then found nothing failing. Every check has therefore passed on this
+layout, but not within one full run, so no SIGNOFF PASS has been seen; a full
+run is the next step.
 
 The RTL, the outline and the pin order are frozen (commit `9ad6fb7`). The
 specification derives the outline.
