@@ -153,17 +153,17 @@ proc best_tap {taps aim xy} {
     return $best
 }
 
-set lead    0.20
-set guess   0.15
-set taps    [tree_taps]
-set tapping {}
+set sram_advance 0.20
+set guess        0.15
+set taps         [tree_taps]
+set tapping      {}
 dict for {macro net} $sram_clocks {
     set registers [read_registers $macro]
     if {![llength $registers]} {
         error "cts: no read registers found for [$macro getName]"
     }
     set mean [expr {[tcl::mathop::+ {*}[lmap pin $registers { late_arrival $pin }]] / [llength $registers]}]
-    set aim  [expr {$mean - $lead}]
+    set aim  [expr {$mean - $sram_advance}]
     set clock_pin [$macro findITerm A_CLK]
     lassign [iterm_xy $clock_pin] x y
     set tap [best_tap $taps [expr {$aim - $guess}] [list $x $y]]
@@ -214,7 +214,7 @@ proc sram_clock_table {} {
         set mean [expr {[tcl::mathop::+ {*}[lmap pin $registers { late_arrival $pin }]] / [llength $registers]}]
         set arrival [late_arrival [$macro findITerm A_CLK]]
         append table [format "%-22s %9d %9.3f %9.3f %9.3f\n" [$macro getName] [llength $registers] \
-            [expr {$mean - $::lead}] $arrival [expr {$mean - $arrival}]]
+            [expr {$mean - $::sram_advance}] $arrival [expr {$mean - $arrival}]]
     }
     return $table
 }

@@ -8,9 +8,7 @@ file mkdir $build_dir/eco/reports
 
 set_dont_use $repair_dont_use
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.50
-set_global_routing_layer_adjustment Metal4-Metal5 0.15
+routing_adjustments
 
 set block [ord::get_db_block]
 

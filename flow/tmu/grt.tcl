@@ -16,11 +16,7 @@ set_dont_use $repair_dont_use
 # pins, so routing starts on Metal2.
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 
-# Crowding Metal2 slows detailed routing most, so global routing leaves it
-# the most room.
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.50
-set_global_routing_layer_adjustment Metal4-Metal5 0.15
+routing_adjustments
 
 # ------------------------------------------------------------------
 # Global route

@@ -141,3 +141,15 @@ proc save_stage {stage} {
 }
 
 source flow/tmu/report.tcl
+
+# ------------------------------------------------------------------
+# Global routing capacity
+# ------------------------------------------------------------------
+
+# Crowding Metal2 slows detailed routing most, so global routing leaves it
+# the most room.
+proc routing_adjustments {} {
+    set_global_routing_layer_adjustment Metal2 0.65
+    set_global_routing_layer_adjustment Metal3 0.50
+    set_global_routing_layer_adjustment Metal4-Metal5 0.15
+}
