@@ -86,11 +86,11 @@ $(call stamp,grt): $(call stamp,cts) $(LAYOUT_COMMON) $(FLOW)/grt.tcl FORCE
 $(call stamp,route): $(call stamp,grt) $(LAYOUT_COMMON) $(FLOW)/route.tcl FORCE
 	$(write_stamp)
 
-$(call stamp,final): $(call stamp,route) $(LAYOUT_COMMON) $(FLOW)/finish.tcl $(FLOW)/merge_gds.py \
-		$(FLOW)/image.tcl FORCE
+$(call stamp,eco): $(call stamp,route) $(LAYOUT_COMMON) $(FLOW)/eco.tcl FORCE
 	$(write_stamp)
 
-$(call stamp,eco): $(call stamp,route) $(LAYOUT_COMMON) $(FLOW)/eco.tcl FORCE
+$(call stamp,final): $(call stamp,eco) $(LAYOUT_COMMON) $(FLOW)/finish.tcl $(FLOW)/merge_gds.py \
+		$(FLOW)/image.tcl FORCE
 	$(write_stamp)
 
 # ------------------------------------------------------------------
@@ -134,10 +134,19 @@ $(ROUTED): $(call stamp,route) | $(GLOBAL)
 	$(PNR) $(FLOW)/route.tcl 2>&1 | tee $(@D)/route.log
 
 # ------------------------------------------------------------------
+# ECO on the routed database
+# ------------------------------------------------------------------
+
+# Every build passes the routed database through the repair round. Where
+# nothing fails, it is copied unchanged and the final views are the route's.
+$(ECO): $(call stamp,eco) | $(ROUTED)
+	$(PNR) $(FLOW)/eco.tcl 2>&1 | tee $(@D)/eco.log
+
+# ------------------------------------------------------------------
 # Final views
 # ------------------------------------------------------------------
 
-$(FINAL): $(call stamp,final) | $(ROUTED)
+$(FINAL): $(call stamp,final) | $(ECO)
 	$(PNR) $(FLOW)/finish.tcl 2>&1 | tee $(@D)/finish.log
 
 $(FINAL_GDS): $(FINAL) $(call stamp,final)
@@ -177,13 +186,6 @@ $(VIEWS_DIR)/$(DESIGN).gds: $(FINAL_GDS) | $(call stamp,views)
 
 $(VIEWS_DIR)/$(DESIGN).v: $(FINAL) | $(call stamp,views)
 	cp $(BUILD_DIR)/final/$(DESIGN).v $@
-
-# ------------------------------------------------------------------
-# ECO on the routed database
-# ------------------------------------------------------------------
-
-$(ECO): $(call stamp,eco) | $(ROUTED)
-	$(PNR) $(FLOW)/eco.tcl 2>&1 | tee $(@D)/eco.log
 
 # ------------------------------------------------------------------
 # Sign-off

@@ -12,7 +12,7 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parent.parent
 PENDING = ROOT / "signoff" / "pending"
 
-STAGES = ["floorplan", "pdn", "place", "cts", "grt", "route", "final"]
+STAGES = ["floorplan", "pdn", "place", "cts", "grt", "route", "eco", "final"]
 
 # Figures that fail any stage outright. Supplies exist from the power grid on.
 HARD = {

@@ -48,6 +48,21 @@ proc fault_text {faults} {
     return [join [lmap {name value} $faults { expr {"$name $value"} }] {, }]
 }
 
+proc write_changes {file before after lines} {
+    set handle [open $file w]
+    puts $handle "before    [fault_text $before]"
+    puts $handle "after     [fault_text $after]"
+    if {[llength $lines]} {
+        puts $handle "changes   [llength $lines]"
+    } else {
+        puts $handle "changes   none, the routed database passes on unchanged"
+    }
+    foreach line $lines {
+        puts $handle $line
+    }
+    close $handle
+}
+
 set spef $build_dir/eco/$design.spef
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 write_spef $spef
@@ -66,7 +81,7 @@ if {![dict size $faults_before]} {
         file copy -force $build_dir/route/$design.$suffix $build_dir/eco/$design.$suffix
         file mtime $build_dir/eco/$design.$suffix [clock seconds]
     }
-    close [open $changes w]
+    write_changes $changes $faults_before $faults_before {}
     report_stage eco [dict merge [dict create \
         overflow           [stage_figure grt overflow] \
         router_drc         [stage_figure route router_drc] \
@@ -260,12 +275,6 @@ global_connect
 
 save_stage eco
 
-set file [open $changes w]
-foreach line $lines {
-    puts $file $line
-}
-close $file
-
 set violations [router_violations $drc_report]
 set antennas [check_antennas -report_file $build_dir/eco/reports/antenna.rpt]
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
@@ -273,6 +282,7 @@ write_spef $spef
 read_corner_spef $spef
 set faults_after [timing_faults]
 puts "eco: after, [fault_text $faults_after]"
+write_changes $changes $faults_before $faults_after $lines
 puts "eco: [join [lmap {name value} $counts { expr {"$name $value"} }] {, }]"
 
 report_stage eco [dict merge [dict create \

@@ -3,7 +3,7 @@
 # ------------------------------------------------------------------
 
 source flow/tmu/setup.tcl
-load_design route
+load_design eco
 file mkdir $build_dir/final/reports
 
 # ------------------------------------------------------------------
@@ -27,5 +27,5 @@ write_spef $build_dir/final/$design.spef
 read_corner_spef $build_dir/final/$design.spef
 report_stage final [dict create \
     overflow           [stage_figure grt overflow] \
-    router_drc         [stage_figure route router_drc] \
-    antenna_violations [stage_figure route antenna_violations]]
+    router_drc         [stage_figure eco router_drc] \
+    antenna_violations [stage_figure eco antenna_violations]]
