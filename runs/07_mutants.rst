@@ -58,3 +58,92 @@ before.
 Stored lags reach the ports only through the level and the delay, so a lag
 error shows only when it is large next to a near-full-scale peak. That is a
 weakness of what the ports expose, and the lanes run is built around it.
+
+Directed cases for mutants 7 and 109
+====================================
+
+Mutants 7 and 109 act only around a core reset, so each was given a directed
+case that places the reset where its mutant acts. The bench already holds the
+twelve runs that sign-off allows, so the cases run at the end of the
+``core_reset`` and ``ring_reset`` runs, which are otherwise unchanged.
+
+Mutant 109 lets the reply register follow the read data in every cycle but the
+one in which the access completes, so the reply changes if the read data does
+before the ring takes it. Only a core reset changes the read data then. The
+``core_reset`` run therefore ends with 61 reads of ``ID``, each with a
+one-cycle reset pulse delayed by 0 to 60 core cycles from the last byte of its
+frame. The pulses cover every cycle from before the request to past the reply
+deadline, the cycle after the core answers included. A read that is done must
+carry ``ID``, and a refused one its own data bytes. The first pulse must give
+a refusal, and the sweep must see both outcomes.
+
+Mutant 7 removes the reset of the first flop of the core-side synchronizer of
+the ring's reset flag. It acts only when that flag is still up as the core
+leaves reset, that is, when a ring reset ends inside a core reset. The
+``ring_reset`` run therefore ends with ten such resets, each followed by a
+write to ``LAG_SHIFT`` whose frame ends 1 to 10 ring edges after the core's
+first active edge. As the guaviare-tmu Interface, section 7.3, requires, the
+write ending one edge after must be refused and those ending 8 or more edges
+after must be done, and the register must show what the flags say. A beat
+waits on each stream across every release and must not be taken.
+
+Both cases pass on the RTL, and neither kills its mutant. The outcomes are the
+same with and without each mutant, as the following table shows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Case
+     - RTL
+     - Mutant
+   * - Reads with a reset pulse after the frame
+     - 38 refused, 23 done
+     - 38 refused, 23 done (109)
+   * - Writes after a ring reset inside a core reset
+     - refused up to 4 edges, done from 5
+     - refused up to 4 edges, done from 5 (7)
+
+Mutant 109 stays a survivor. The ring takes the reply at the first edge at
+which it sees the acknowledge, well before the deadline. A reset that clears
+the read data before that edge also sends the core's reset flag, which the
+ring sees in time to return the access refused, so the changed reply never
+leaves the node. Every done read in the sweep carried ``ID``.
+
+Mutant 7 stays a survivor. It lets the core see the ring's reset flag one core
+cycle earlier after the release. That can only move an access within the
+window of section 7.3 in which either outcome is allowed, and in this sweep it
+moved none.
+
+Each case was seen to fail once on a wrong expectation that was not kept. A
+done read expected to carry ``ID`` with bit 0 inverted failed at the first
+done read (delay 38), and the write ending one edge after the release,
+expected done, failed as refused.
+
+The mutant check was run before and after the cases were added, each time with
+``signoff run signoff/tmu.toml --only mutants -j 4``. Both runs drew the same
+mutants and gave every one the same verdict, as the following table shows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Before
+     - After
+   * - Caught, full draw (bar 26)
+     - 28 of 30
+     - 28 of 30
+   * - Caught, control logic (bar 14)
+     - 18 of 20
+     - 18 of 20
+   * - Survivors
+     - 7, 21, 93, 109
+     - 7, 21, 93, 109
+   * - Time of the check
+     - 5 min 20 s
+     - 6 min 22 s
+
+The cases lengthen the ``core_reset`` run from 105 us to 194 us of simulated
+time and the ``ring_reset`` run from 75 us to 101 us. The twelve runs took
+3.5 s together in sign-off's bench check after the change.

@@ -1018,8 +1018,14 @@ module tmu_tb;
       "random":       run_random();
       "limits":       run_limits();
       "peaks":        run_peaks();
-      "core_reset":   run_core_reset();
-      "ring_reset":   run_ring_reset();
+      "core_reset": begin
+        run_core_reset();
+        run_reset_under_reply();
+      end
+      "ring_reset": begin
+        run_ring_reset();
+        run_resets_overlapping();
+      end
       "commit":       run_commit();
       "calib":        run_calib();
       "backpressure": run_backpressure();

@@ -501,6 +501,56 @@
     wait_quiet();
   endtask
 
+  // A read of ID with a one-cycle core reset pulse placed delay core cycles
+  // after the frame's last byte. The sweep runs past the reply deadline, so
+  // one pulse lands in the cycle right after the core answers, when the
+  // reset clears the read data behind the reply register.
+  task automatic run_reset_under_reply();
+    logic [7:0]  bytes [24];
+    logic [7:0]  response [7];
+    longint      start;
+    int          valid_count;
+    outcome_t    outcome;
+    logic [31:0] sent;
+    logic [31:0] data;
+    int          refused_count;
+    int          done_count;
+
+    refused_count = 0;
+    done_count    = 0;
+    for (int delay = 0; delay <= 60; delay++) begin
+      sent = next_random(rng_ring);
+      ring_frame_bytes(8'd1, 8'h00, REG_ID, sent, bytes);
+      ring_send(bytes, 7, start);
+      repeat (delay + 1) step();
+      rst_n = 1'b0;
+      step();
+      rst_n = 1'b1;
+      ring_collect(start, response, valid_count);
+      outcome = ring_outcome(response[1]);
+      data    = {response[6], response[5], response[4], response[3]};
+      if (valid_count != 7)
+        fail($sformatf("read with the core reset %0d cycles after its frame: %0d bytes", delay, valid_count));
+      else if (outcome == OUTCOME_DONE && data !== ID_VALUE)
+        fail($sformatf("read with the core reset %0d cycles after its frame: done with %08h, ID is %08h", delay,
+                       data, ID_VALUE));
+      else if (outcome == OUTCOME_REFUSED && data !== sent)
+        fail($sformatf("read with the core reset %0d cycles after its frame: refused with data %08h, sent %08h",
+                       delay, data, sent));
+      else if (delay == 0 && outcome != OUTCOME_REFUSED)
+        fail($sformatf("read with the core reset at the end of its frame: %s, expected refused", outcome.name()));
+      if (outcome == OUTCOME_DONE)
+        done_count++;
+      if (outcome == OUTCOME_REFUSED)
+        refused_count++;
+      repeat (12) @(negedge ring_clk);
+    end
+    $display("reads with a core reset after the frame: %0d refused, %0d done", refused_count, done_count);
+    if (refused_count == 0 || done_count == 0)
+      fail("the core reset sweep did not cross the reply of the read");
+    check_reg(REG_ID);
+  endtask
+
   // ------------------------------------------------------------------
   // ring_reset: ring_rst_n alone
   // ------------------------------------------------------------------
@@ -634,6 +684,50 @@
       check_reg(8'(a));
     check_all_sums();
     check_status(5'b00001);
+  endtask
+
+  // ------------------------------------------------------------------
+  // both resets: a ring reset inside a core reset
+  // ------------------------------------------------------------------
+
+  // The ring reset ends while the core is still in reset, so the ring's
+  // reset flag is still up when the core leaves reset. A beat waits on
+  // each stream across the release and must not be taken.
+  task automatic ring_reset_in_core_reset();
+    beat_item_t item;
+
+    wait (rst_n === 1'b0);
+    step();
+    step();
+    item.data = random_beat(rng_test);
+    item.ts   = 48'(next_random(rng_test));
+    rx_items.push_back(item);
+    ref_items.push_back(item);
+    repeat (2) @(negedge ring_clk);
+    ring_checks_on = 1'b0;
+    ring_rst_n     = 1'b0;
+    repeat (3) @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+    ring_checker_restart();
+  endtask
+
+  task automatic run_resets_overlapping();
+    outcome_t wanted;
+
+    for (int after = 1; after <= 10; after++) begin
+      wanted = after == 1 ? OUTCOME_REFUSED : (after >= 8 ? OUTCOME_DONE : OUTCOME_ANY);
+      fork
+        access_after_core_reset(after, wanted, 32'(after + 20));
+        ring_reset_in_core_reset();
+      join
+      stream_abort[0] = 1'b1;
+      stream_abort[1] = 1'b1;
+      step();
+      step();
+      stream_abort[0] = 1'b0;
+      stream_abort[1] = 1'b0;
+    end
+    check_status(5'b00000);
   endtask
 
   // ------------------------------------------------------------------
