@@ -18,10 +18,6 @@ set_timing_derate -early -net_delay  0.95
 set_timing_derate -late  -cell_delay 1.05
 set_timing_derate -late  -net_delay  1.05
 
-# Shift holds the scan enable high, which selects every scan input and
-# opens every clock gate.
-set_case_analysis 1 [get_ports scan_en]
-
 # ------------------------------------------------------------------
 # Drivers and loads
 # ------------------------------------------------------------------
@@ -41,7 +37,9 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set ring [at_mean_arrival ring_clk]
 
-# Every port takes a quarter of the 40 ns period each way
+# Every port takes a quarter of the 40 ns period each way. The scan enable
+# is left free here, so its edges into the scan flops and clock gates are
+# timed on the core clock.
 set core_inputs  [get_ports {rst_n scan_en rx_valid rx_data[*] rx_ts[*] ref_valid ref_data[*] ref_ts[*] res_ready}]
 set core_outputs [get_ports {rx_ready ref_ready res_valid res_data[*]}]
 set core_scan_in  [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
@@ -78,6 +76,12 @@ set_output_delay {*}$ring -min 0.0  $ring_outputs
 set_max_delay 6.45 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 # The same bound for read data, refusal and acknowledge towards the ring.
 set_max_delay 6.45 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+
+# The scan enable reaches chain 15 across the clocks. It must settle there
+# within the 40 ns test period that starts at the core clock edge it is timed
+# from. The timer counts the 10 ns input delay in this bound, so the tree
+# gets what the test period leaves after the port budget, as on the core clock.
+set_max_delay 40.0 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks ring_clk]
 
 # The clocks have no phase relation, so no hold check applies across them.
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]

@@ -229,10 +229,50 @@ ring has acknowledged the core's reset flag.
 3.3 Modes
 ---------
 
-The timing modes are ``func`` and ``shift``. ``shift`` holds ``scan_en`` at 1
-by case analysis and runs both clocks at 25 MHz. Setup is judged at
-``slow_1p08V_125C`` with maximum RC, and hold at the slow and the fast corner,
-with 5% OCV.
+The timing modes are ``func`` and ``shift``. ``shift`` runs both clocks at
+25 MHz. Setup is judged at ``slow_1p08V_125C`` with maximum RC, and hold at the
+slow and the fast corner, with 5% OCV.
+
+``scan_en`` drives the scan enable of every scan flip-flop and the test enable
+of every clock gate. It changes only in test, between shift and capture, with
+both clocks at 25 MHz. Its transitions are therefore timed in ``shift`` at the
+test period and not in ``func``, where a tree meeting the 6.45 ns period would
+serve no operation. The treatment in each set of constraints is listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 24 60
+
+   * - Constraints
+     - ``scan_en``
+     - Timing of its transitions
+   * - ``func``
+     - held at 0 by case analysis
+     - Not timed. The functional paths through the data inputs of the scan
+       flip-flops are timed instead.
+   * - ``shift``
+     - free, input delay 10 ns on ``clk``
+     - Setup and hold to every core scan flip-flop and clock gate at the 40 ns
+       period. A 40 ns bound from the ``clk`` edge to chain 15, the input
+       delay included.
+   * - Layout
+     - free, input delay 2.6 ns on ``clk``
+     - Setup over five core periods (32.25 ns) and a 32.25 ns bound to chain
+       15. Hold on the launch edge.
+
+Chain 15 is clocked by ``ring_clk``, which the constraints keep asynchronous
+to ``clk`` in ``shift`` too, so its paths from ``scan_en`` are a crossing. They
+take a maximum delay instead of a setup check and have no hold check. The
+bound serves only if the tester runs ``ring_clk`` in phase with ``clk`` in
+test, so that the first ``ring_clk`` edge that must capture a new value of
+``scan_en`` comes one test period after the ``clk`` edge it changes from.
+
+The layout constraints read ``func`` with ``scan_en`` left free, so the tree
+is built and repaired against a timed bound. Five core periods less the 2.6 ns
+input delay leave the tree 29.65 ns, which is 0.35 ns less than the 30 ns that
+``shift`` leaves after its 10 ns input delay. A tree that meets the layout's
+bound therefore meets ``shift`` at the same corner. Hold from the port is
+checked alike in both, with a minimum input delay of 0 ns.
 
 4 Memories
 ==========
