@@ -159,21 +159,26 @@ $(FINAL_PNG): $(FINAL) $(call stamp,final)
 # Hand-off views
 # ------------------------------------------------------------------
 
-# Everything chip integration takes from the finished block. The abstract
-# and the constraints come from one session, each corner's timing model
-# and parasitics from a session of their own.
+# Everything chip integration takes from the finished block. The abstract,
+# the constraints of each mode and the timing model of each corner come
+# from a session of their own.
 VIEWS_DIR := $(BUILD_DIR)/views
-VIEWS     := $(addprefix $(VIEWS_DIR)/$(DESIGN),.gds .lef .sdc .v _slow.lib _fast.lib _slow.spef _fast.spef)
+VIEWS     := $(addprefix $(VIEWS_DIR)/$(DESIGN),.gds .lef .v _func.sdc _shift.sdc _slow.lib _fast.lib \
+                 _slow.spef _fast.spef)
 
 .PHONY: views
 
 views: $(VIEWS)
 
-$(call stamp,views): $(call stamp,final) $(LAYOUT_COMMON) $(FLOW)/views.tcl constraints/$(DESIGN)_views.sdc FORCE
+$(call stamp,views): $(call stamp,final) $(LAYOUT_COMMON) $(FLOW)/views.tcl constraints/$(DESIGN)_views.sdc \
+		constraints/$(DESIGN)_shift.sdc FORCE
 	$(write_stamp)
 
-$(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN).sdc &: $(call stamp,views) $(FINAL)
+$(VIEWS_DIR)/$(DESIGN).lef: $(call stamp,views) $(FINAL)
 	VIEW=abstract $(PNR) $(FLOW)/views.tcl 2>&1 | tee $(VIEWS_DIR)/abstract.log
+
+$(VIEWS_DIR)/$(DESIGN)_%.sdc: $(call stamp,views) $(FINAL)
+	VIEW=$* $(PNR) $(FLOW)/views.tcl 2>&1 | tee $(VIEWS_DIR)/constraints_$*.log
 
 $(VIEWS_DIR)/$(DESIGN)_%.lib: $(call stamp,views) $(FINAL)
 	VIEW=$* $(PNR) $(FLOW)/views.tcl 2>&1 | tee $(VIEWS_DIR)/timing_$*.log
@@ -198,6 +203,7 @@ SIGNOFF_LOG := build/signoff/$(DESIGN).log
 
 signoff:
 	$(MAKE) --no-print-directory finish MAX_OVERFLOW=$(CI_MAX_OVERFLOW)
+	$(MAKE) --no-print-directory views
 	@mkdir -p $(dir $(SIGNOFF_LOG))
 	@failed=0; \
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) 2>&1 | tee $(SIGNOFF_LOG); \

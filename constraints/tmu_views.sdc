@@ -9,7 +9,51 @@
 rename set_driving_cell functional_set_driving_cell
 proc set_driving_cell {args} {}
 
+# The design-wide derates are applied as usual and also kept in
+# timing_derates, because the model writer leaves them out of the delay
+# arcs and the views script scales those by the same factors. A derate
+# that only some transitions, paths or objects take has no one factor, so
+# it stops the views.
+rename set_timing_derate functional_set_timing_derate
+set ::timing_derates {
+    "late cell_delay"  1.0
+    "late net_delay"   1.0
+    "early cell_delay" 1.0
+    "early net_delay"  1.0
+}
+proc set_timing_derate {args} {
+    set edge  ""
+    set kinds {}
+    set words {}
+    foreach word $args {
+        switch -- $word {
+            -early      { set edge early }
+            -late       { set edge late }
+            -cell_delay { lappend kinds cell_delay }
+            -net_delay  { lappend kinds net_delay }
+            default {
+                if {[string match -* $word]} {
+                    error "tmu_views.sdc: set_timing_derate $word has no single factor for the models"
+                }
+                lappend words $word
+            }
+        }
+    }
+    if {[llength $words] != 1} {
+        error "tmu_views.sdc: set_timing_derate on objects has no single factor for the models"
+    }
+    if {![llength $kinds]} {
+        set kinds {cell_delay net_delay}
+    }
+    foreach kind $kinds {
+        dict set ::timing_derates "$edge $kind" [lindex $words 0]
+    }
+    functional_set_timing_derate {*}$args
+}
+
 source constraints/tmu_func.sdc
 
 rename set_driving_cell {}
 rename functional_set_driving_cell set_driving_cell
+rename set_timing_derate {}
+rename functional_set_timing_derate set_timing_derate

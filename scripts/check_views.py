@@ -107,18 +107,30 @@ def read_lef(path):
     return size, pins, obstructions
 
 
-def covered_fraction(boxes, area):
+def region(boxes):
     import klayout.db as db
-    scale = 1000
-    region = db.Region()
+    shapes = db.Region()
     for box in boxes:
-        region.insert(db.Box(*(round(value * scale) for value in box)))
-    region.merge()
-    frame = db.Region(db.Box(*(round(value * scale) for value in area)))
-    return (region & frame).area() / frame.area()
+        shapes.insert(db.Box(*(round(value * 1000) for value in box)))
+    shapes.merge()
+    return shapes
 
 
-def check_lef(path, pin_script, core):
+def covered_fraction(boxes, area):
+    frame = region([area])
+    return (region(boxes) & frame).area() / frame.area()
+
+
+def edge_depth(box, size):
+    return min(box[2], size[0] - box[0], box[3], size[1] - box[1])
+
+
+def touches_edge(piece, size):
+    box = piece.bbox()
+    return min(box.left, box.bottom, round(size[0] * 1000) - box.right, round(size[1] * 1000) - box.top) <= 0
+
+
+def check_lef(path, pin_script):
     size, pins, obstructions = read_lef(path)
     report(size is not None and all(abs(a - b) < 0.005 for a, b in zip(size, DIE_UM)),
            "outline", f"{size} against {DIE_UM}")
@@ -168,16 +180,35 @@ def check_lef(path, pin_script, core):
         report(pin is not None and pin["use"] == use and straps and not others,
                f"supply {name}", f"{len(straps)} {SUPPLY_LAYER} straps{pitch}")
 
+    # Obstructions close the die inside a band as deep as the signal pins,
+    # and leave each pin free at the die edge over at least half its shape.
+    signal_shapes = [(name, layer, box) for name in signal for layer, box in pins[name]["rects"]]
+    band = max((edge_depth(box, size) for _, _, box in signal_shapes), default=0.0)
+    inner = (band, band, size[0] - band, size[1] - band)
+    blocked = []
+    least = 1.0
+    for name, layer, box in signal_shapes:
+        free = region([box]) - region(obstructions.get(layer, []))
+        fraction = free.area() / region([box]).area()
+        reachable = any(touches_edge(piece, size) for piece in free.each())
+        least = min(least, fraction)
+        if fraction < 0.5 or not reachable:
+            blocked.append(name)
+    report(not blocked, "pin access",
+           f"every signal pin free at the edge, at least {least:.0%} of its shape" if not blocked
+           else f"{len(blocked)} pins covered, first {blocked[:4]}")
+
     for layer in OBSTRUCTED:
         boxes = obstructions.get(layer, [])
         if layer == SUPPLY_LAYER:
             straps = [box for name in SUPPLIES for pin_layer, box in pins.get(name, {"rects": []})["rects"]
                       if pin_layer == layer]
-            fraction = covered_fraction(boxes + straps, core) if straps else 0.0
-            report(bool(straps), f"obstruction {layer}", f"straps and shapes cover {fraction:.1%} of the core")
+            fraction = covered_fraction(boxes + straps, inner) if straps else 0.0
+            report(bool(straps), f"obstruction {layer}",
+                   f"straps and shapes cover {fraction:.1%} inside the {band:g} um pin band")
             continue
-        fraction = covered_fraction(boxes, core) if boxes else 0.0
-        report(fraction > 0.999, f"obstruction {layer}", f"{fraction:.2%} of the core")
+        fraction = covered_fraction(boxes, inner) if boxes else 0.0
+        report(fraction > 0.9999, f"obstruction {layer}", f"{fraction:.2%} inside the {band:g} um pin band")
     for layer in FREE:
         used = obstructions.get(layer, []) + [box for pin in pins.values() for pin_layer, box in pin["rects"]
                                               if pin_layer == layer]
@@ -194,7 +225,7 @@ def read_slack(path):
         words = line.split("\t")
         if words[0] == "slack" and len(words) == 4:
             slack[words[1]] = (words[2], words[3])
-        elif words[0] != "latency":
+        elif not (words[0] == "reference" and len(words) == 4):
             raise SystemExit(f"check_views: unparsed line in {path}: {line}")
     if not slack:
         raise SystemExit(f"check_views: no slack in {path}")
@@ -231,8 +262,6 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--lef", required=True)
     parser.add_argument("--pins", default=str(ROOT / "flow" / "tmu" / "pins.tcl"))
-    parser.add_argument("--core", nargs=4, type=float, default=[15.36, 15.12, 2448.0, 1538.46],
-                        help="core box in um, xmin ymin xmax ymax")
     parser.add_argument("--timing", help="folder of block_CORNER.tsv and model_CORNER.tsv")
     parser.add_argument("--corners", nargs="+", default=["slow", "fast"])
     arguments = parser.parse_args()
@@ -240,7 +269,7 @@ def main():
     if not Path(arguments.lef).is_file():
         report(False, "abstract", f"{arguments.lef} missing")
     else:
-        check_lef(arguments.lef, arguments.pins, arguments.core)
+        check_lef(arguments.lef, arguments.pins)
     if arguments.timing:
         check_timing(arguments.timing, arguments.corners)
 

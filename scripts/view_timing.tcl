@@ -83,10 +83,18 @@ if {$source eq "block"} {
     set clock_tree_built 1
     read_sdc constraints/tmu_func.sdc
 
-    # Mean register arrival of each clock, the reference of the port budgets
-    set latency {}
+    # The port budgets count from the register nearest the mean clock
+    # arrival, at its late arrival where that is pessimistic and its early
+    # arrival elsewhere, so the wrapper takes both.
+    set reference {}
     foreach clock {clk ring_clk} {
-        dict set latency $clock [format %.4f [mean_clock_arrival $clock]]
+        set budget [at_mean_arrival $clock]
+        if {[lsearch -exact $budget -reference_pin] < 0} {
+            error "view_timing: the budgets of $clock count from no register"
+        }
+        set pin [lindex $budget end]
+        dict set reference $clock [format "%.4f\t%.4f" \
+            [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise]]
     }
 }
 
@@ -132,20 +140,20 @@ if {$source eq "model"} {
     link_design ${design}_wrapper
 
     # The chip's constraints at the block's pins, with the budgets counted
-    # from the block's mean register arrival that the flat run measured
-    set latency {}
+    # from the reference register's arrivals that the flat run measured
+    set reference {}
     set file [open $out_dir/block_$corner.tsv]
     foreach line [split [read $file] \n] {
-        if {[regexp {^latency\s+(\S+)\s+(\S+)$} $line -> clock value]} {
-            dict set latency $clock $value
+        if {[regexp {^reference\s+(\S+)\s+(\S+)\s+(\S+)$} $line -> clock early late]} {
+            dict set reference $clock "$early\t$late"
         }
     }
     close $file
-    if {[dict size $latency] != 2} {
-        error "view_timing: no clock latencies in $out_dir/block_$corner.tsv"
+    if {[dict size $reference] != 2} {
+        error "view_timing: no reference arrivals in $out_dir/block_$corner.tsv"
     }
-    set clock_latency_clk      [dict get $latency clk]
-    set clock_latency_ring_clk [dict get $latency ring_clk]
+    lassign [split [dict get $reference clk] \t]      clock_early_clk clock_late_clk
+    lassign [split [dict get $reference ring_clk] \t] clock_early_ring_clk clock_late_ring_clk
     read_sdc views/${design}_wrapper.sdc
 }
 
@@ -154,8 +162,8 @@ if {$source eq "model"} {
 # ------------------------------------------------------------------
 
 set file [open $out_dir/${source}_$corner.tsv w]
-dict for {clock value} $latency {
-    puts $file "latency\t$clock\t$value"
+dict for {clock arrivals} $reference {
+    puts $file "reference\t$clock\t$arrivals"
 }
 dict for {group ports} $groups {
     set setup [group_slack $ports max]

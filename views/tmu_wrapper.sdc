@@ -2,8 +2,9 @@
 # tmu_wrapper.sdc   functional budgets at the pins of the tmu macro
 # ------------------------------------------------------------------
 
-# clock_latency_clk and clock_latency_ring_clk hold the block's mean
-# register arrival behind each clock pin at the corner being timed.
+# clock_early_clk, clock_late_clk and their ring_clk twins hold the early
+# and late clock arrival, at the corner being timed, of the block register
+# that the block's own port budgets count from.
 
 # ------------------------------------------------------------------
 # Clocks
@@ -16,12 +17,15 @@ set_propagated_clock [all_clocks]
 set_clock_uncertainty -setup 0.20 [all_clocks]
 set_clock_uncertainty -hold  0.05 [all_clocks]
 
-# On-chip variation. The timing models are written without the block's
-# derates, so the macro's arcs take the same 5% here.
+# On-chip variation. The chip derates its own cells and wires, while the
+# timing model carries the block's derates in its arcs, so the macro itself
+# takes none.
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -early -net_delay  0.95
 set_timing_derate -late  -cell_delay 1.05
 set_timing_derate -late  -net_delay  1.05
+set_timing_derate -early -cell_delay 1.0 [get_cells u_tmu]
+set_timing_derate -late  -cell_delay 1.0 [get_cells u_tmu]
 
 set_case_analysis 0 [get_ports scan_en]
 
@@ -37,16 +41,17 @@ set_load 0.010 [all_outputs]
 # Core clock ports
 # ------------------------------------------------------------------
 
-# The front end's registers are taken to be clocked at the block's mean
-# register arrival, so an input delay counts from the clock pin plus that
-# latency and an output delay from it less that latency.
+# The front end's registers are taken to be clocked with the block's
+# reference register, as in the block's own constraints. Inputs launch at
+# its late arrival for setup and its early arrival for hold, outputs are
+# captured at its early arrival for setup and its late arrival for hold.
 set core_inputs  [get_ports {rx_valid rx_data[*] rx_ts[*] ref_valid ref_data[*] ref_ts[*] res_ready rst_n scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
 set core_outputs [get_ports {rx_ready ref_ready res_valid res_data[*] scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
 
-set_input_delay  -clock clk -max [expr {2.6 + $clock_latency_clk}] $core_inputs
-set_input_delay  -clock clk -min [expr {0.0 + $clock_latency_clk}] $core_inputs
-set_output_delay -clock clk -max [expr {2.9 - $clock_latency_clk}] $core_outputs
-set_output_delay -clock clk -min [expr {0.0 - $clock_latency_clk}] $core_outputs
+set_input_delay  -clock clk -max [expr {2.6 + $clock_late_clk}]  $core_inputs
+set_input_delay  -clock clk -min [expr {0.0 + $clock_early_clk}] $core_inputs
+set_output_delay -clock clk -max [expr {2.9 - $clock_early_clk}] $core_outputs
+set_output_delay -clock clk -min [expr {0.0 - $clock_late_clk}]  $core_outputs
 
 # ------------------------------------------------------------------
 # Ring clock ports
@@ -55,12 +60,12 @@ set_output_delay -clock clk -min [expr {0.0 - $clock_latency_clk}] $core_outputs
 set ring_inputs  [get_ports {ring_rst_n ring_in_valid ring_in_data[*]}]
 set ring_outputs [get_ports {ring_out_valid ring_out_data[*]}]
 
-set_input_delay  -clock ring_clk -max [expr {18.0 + $clock_latency_ring_clk}] $ring_inputs
-set_input_delay  -clock ring_clk -min [expr {0.0 + $clock_latency_ring_clk}]  $ring_inputs
-set_output_delay -clock ring_clk -max [expr {18.0 - $clock_latency_ring_clk}] $ring_outputs
-set_output_delay -clock ring_clk -min [expr {0.0 - $clock_latency_ring_clk}]  $ring_outputs
+set_input_delay  -clock ring_clk -max [expr {18.0 + $clock_late_ring_clk}]  $ring_inputs
+set_input_delay  -clock ring_clk -min [expr {0.0 + $clock_early_ring_clk}]  $ring_inputs
+set_output_delay -clock ring_clk -max [expr {18.0 - $clock_early_ring_clk}] $ring_outputs
+set_output_delay -clock ring_clk -min [expr {0.0 - $clock_late_ring_clk}]   $ring_outputs
 
-set_input_delay  -clock ring_clk -max [expr {2.6 + $clock_latency_ring_clk}] [get_ports {scan_in[15]}]
-set_input_delay  -clock ring_clk -min [expr {0.0 + $clock_latency_ring_clk}] [get_ports {scan_in[15]}]
-set_output_delay -clock ring_clk -max [expr {2.9 - $clock_latency_ring_clk}] [get_ports {scan_out[15]}]
-set_output_delay -clock ring_clk -min [expr {0.0 - $clock_latency_ring_clk}] [get_ports {scan_out[15]}]
+set_input_delay  -clock ring_clk -max [expr {2.6 + $clock_late_ring_clk}]  [get_ports {scan_in[15]}]
+set_input_delay  -clock ring_clk -min [expr {0.0 + $clock_early_ring_clk}] [get_ports {scan_in[15]}]
+set_output_delay -clock ring_clk -max [expr {2.9 - $clock_early_ring_clk}] [get_ports {scan_out[15]}]
+set_output_delay -clock ring_clk -min [expr {0.0 - $clock_late_ring_clk}]  [get_ports {scan_out[15]}]
