@@ -10,9 +10,10 @@ SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
 # Last stage of the flow in CI. The finish stage saves into final/.
 CI_FLOW_STAGE ?= finish
 
-# The global route still overflows by one or two tracks at a few gcell
-# edges, which the detailed router clears; signoff/pending lists the figure.
-CI_MAX_OVERFLOW ?= 100
+# The final global route still overflows by one track at a few gcell edges
+# (1 to 8 tracks over the netlists tried), which the detailed router clears;
+# signoff/pending lists the figure. The allowance catches a regression.
+CI_MAX_OVERFLOW ?= 20
 CI_LAYOUT     := $(BUILD_DIR)/$(patsubst finish,final,$(CI_FLOW_STAGE))
 CI_PLACED     := $(BUILD_DIR)/place/$(DESIGN).def
 CI_LOG_DIR    := $(BUILD_DIR)/ci

@@ -26,6 +26,9 @@ ASPECT = 1.6
 ASPECT_TOLERANCE = 0.01
 HALO_UM = 20.0
 CHANNEL_UM = 80.0
+SOUTH_CHANNEL_UM = 112.0
+NORTH_SHIFT_UM = 16.0
+SOUTH_SHIFT_UM = -36.0
 
 ORIENTATIONS = {
     "u_cap_bank0": "R0",
@@ -435,12 +438,14 @@ def check_arrangement(layout, found):
     expect(abs(box["u_cap_bank0"][1] - box["u_cap_bank1"][1]) < 1e-3, "north row not level")
     expect(abs(box["u_cap_bank2"][1] - box["u_cap_bank3"][1]) < 1e-3, "south row not level")
     expect(box["u_cap_bank2"][3] < box["u_cap_bank0"][1], "south row not below the north row")
-    for west, east in (("u_cap_bank0", "u_cap_bank1"), ("u_cap_bank2", "u_cap_bank3"),
-                       ("u_lag_bank0", "u_lag_bank1")):
+    for west, east, width, shift in (("u_cap_bank0", "u_cap_bank1", CHANNEL_UM, NORTH_SHIFT_UM),
+                                     ("u_cap_bank2", "u_cap_bank3", SOUTH_CHANNEL_UM, SOUTH_SHIFT_UM),
+                                     ("u_lag_bank0", "u_lag_bank1", SOUTH_CHANNEL_UM, SOUTH_SHIFT_UM)):
         gap = box[east][0] - box[west][2]
         middle = (box[east][0] + box[west][2]) / 2.0
-        expect(abs(gap - CHANNEL_UM) <= 0.5, f"{west}-{east} channel {gap:.2f} um")
-        expect(abs(middle - centre) <= 0.5, f"{west}-{east} channel {middle - centre:+.2f} um off centre")
+        expect(abs(gap - width) <= 0.5, f"{west}-{east} channel {gap:.2f} um, planned {width:.0f}")
+        expect(abs(middle - centre - shift) <= 0.5,
+               f"{west}-{east} channel {middle - centre:+.2f} um from the centre, planned {shift:+.0f}")
     for lag, cap in (("u_lag_bank0", "u_cap_bank2"), ("u_lag_bank1", "u_cap_bank3")):
         expect(box[lag][3] <= box[cap][1] and box[cap][1] - box[lag][3] < HALO_UM,
                f"{lag} not back to back under {cap}")
@@ -451,7 +456,7 @@ def check_arrangement(layout, found):
         middle = (box[bank][1] + box[bank][3]) / 2.0
         expect(abs(middle - band_mid) <= row, f"{bank} {middle - band_mid:+.2f} um off the compute band")
     report(not wrong, "macro arrangement",
-           "; ".join(wrong) if wrong else "rows, 80 um centre channel, lag banks and end columns as planned")
+           "; ".join(wrong) if wrong else "rows, 80 um north and 112 um south channels, lag banks and end columns as planned")
 
 
 def check_keepout(layout, found):

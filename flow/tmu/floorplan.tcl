@@ -52,6 +52,16 @@ set row_h  3.78
 set halo    20.0
 set channel 80.0
 
+# Global routing of the 80 um arrangement crossed the capture row with 182
+# wires in the south channel (89% of its derated upright tracks), 455 in the
+# east passage (70%) and 230 in the west one (36%), and overflowed in the
+# channel and at the east passage's corner. The south and lag rows therefore
+# move west and open the south channel to 112 um. Across the north row the
+# west passage ran at 56% and the east one at 37%, so the north row moves east.
+set south_channel 112.0
+set south_shift   -36.0
+set north_shift    16.0
+
 # The wires that cross the south and lag rows share the two passages beside
 # them, at no more than 60% of the upright Metal2 and Metal4 tracks.
 set package [open rtl/tmu_pkg.sv]
@@ -63,7 +73,7 @@ set track_pitch    [expr {[[$tech findLayer Metal2] getPitch] / double($dbu)}]
 set wires_per_um   [expr {2 * 0.6 / $track_pitch}]
 set passage        [expr {ceil($crossing_wires / 2.0 / $wires_per_um)}]
 
-set least_width [expr {2 * ($ref_w + 2 * $halo) + 2 * $passage + 2 * $cap_w + $channel}]
+set least_width [expr {2 * ($ref_w + 2 * $halo) + 2 * $passage + 2 * $cap_w + $south_channel + 2 * abs($south_shift)}]
 
 # ------------------------------------------------------------------
 # Outline
@@ -185,7 +195,7 @@ foreach inst [$block getInsts] {
 # Heights for one density: the compute band loses the reference columns,
 # and the south band gains the passages beside the south and lag rows.
 set compute_w [expr {$core_w - 2 * ($ref_w + 2 * $halo)}]
-set passage_w [expr {($core_w - 2 * $cap_w - $channel) / 2.0 - $ref_w - 3 * $halo}]
+set passage_w [expr {($core_w - 2 * $cap_w - $south_channel) / 2.0 - $ref_w - 3 * $halo}]
 set passages  [expr {2 * $passage_w * (2 * $cap_h + $back_gap + 2 * $halo)}]
 set per_height [expr {[dict get $band_area north] / $core_w + [dict get $band_area compute] / $compute_w + \
     [dict get $band_area south] / $core_w}]
@@ -223,18 +233,22 @@ if {$lag_y < $margin_y + $halo || $ref_y < $margin_y || $ref_y + $ref_h > $margi
 # Capture banks face each other across the compute band, lag banks sit
 # under the south row with their pins to the south band, and the turned
 # reference banks face in from the ends.
-set west_x   [snap [expr {$center_x - $channel / 2.0 - $cap_w}] $site_w]
-set east_x   [snap [expr {$center_x + $channel / 2.0}] $site_w]
-set lag_w_x  [snap [expr {$center_x - $channel / 2.0 - $lag_w}] $site_w]
+set north_center [expr {$center_x + $north_shift}]
+set south_center [expr {$center_x + $south_shift}]
+set west_x       [snap [expr {$north_center - $channel / 2.0 - $cap_w}] $site_w]
+set east_x       [snap [expr {$north_center + $channel / 2.0}] $site_w]
+set south_west_x [snap [expr {$south_center - $south_channel / 2.0 - $cap_w}] $site_w]
+set south_east_x [snap [expr {$south_center + $south_channel / 2.0}] $site_w]
+set lag_w_x      [snap [expr {$south_center - $south_channel / 2.0 - $lag_w}] $site_w]
 set ref_e_x  [expr {floor(($margin_x + $core_w - $ref_w) / $site_w) * $site_w}]
 
 set placements [list \
     u_cap_bank0 $west_x   $north_y R0 \
     u_cap_bank1 $east_x   $north_y R0 \
-    u_cap_bank2 $west_x   $south_y MX \
-    u_cap_bank3 $east_x   $south_y MX \
-    u_lag_bank0 $lag_w_x  $lag_y   R0 \
-    u_lag_bank1 $east_x   $lag_y   R0 \
+    u_cap_bank2 $south_west_x $south_y MX \
+    u_cap_bank3 $south_east_x $south_y MX \
+    u_lag_bank0 $lag_w_x      $lag_y   R0 \
+    u_lag_bank1 $south_east_x $lag_y   R0 \
     u_ref_bank0 $margin_x $ref_y   R90 \
     u_ref_bank1 $ref_e_x  $ref_y   R270]
 
@@ -251,11 +265,11 @@ foreach {bank x y orient} $placements {
     $inst setPlacementStatus FIRM
 }
 
-# Rows under the macros and their halos go, and so do the 40 um pieces
-# left in the centre channels. No cells are placed there, and their rails
-# would bring the straps' via stacks down into the channel, where every
-# upright track is needed.
-cut_rows -halo_width_x $halo -halo_width_y $halo -row_min_width [expr {$channel - $halo}]
+# Rows under the macros and their halos go, and so do the pieces left in
+# the centre channels. No cells are placed there, and their rails would
+# bring the straps' via stacks down into the channel, where every upright
+# track is needed.
+cut_rows -halo_width_x $halo -halo_width_y $halo -row_min_width [expr {$south_channel - $halo}]
 
 # ------------------------------------------------------------------
 # Channel mouths
@@ -264,11 +278,11 @@ cut_rows -halo_width_x $halo -halo_width_y $halo -row_min_width [expr {$channel 
 # The centre channel carries the north-south wires between the rows; soft
 # blockages keep cells out of it and out of its mouths.
 set mouth [expr {2 * $halo}]
-set channel_lx [expr {$center_x - $channel / 2.0 - $halo}]
-set channel_ux [expr {$center_x + $channel / 2.0 + $halo}]
-foreach {bottom top} [list \
-        $north_y [expr {$north_y + $cap_h}] \
-        $lag_y   [expr {$south_y + $cap_h}]] {
+foreach {center width bottom top} [list \
+        $north_center $channel       $north_y [expr {$north_y + $cap_h}] \
+        $south_center $south_channel $lag_y   [expr {$south_y + $cap_h}]] {
+    set channel_lx [expr {$center - $width / 2.0 - $halo}]
+    set channel_ux [expr {$center + $width / 2.0 + $halo}]
     create_blockage -soft -region [list $channel_lx [expr {$bottom - $mouth}] $channel_ux [expr {$top + $mouth}]]
 }
 

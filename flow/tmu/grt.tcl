@@ -31,17 +31,19 @@ with_output_to_variable route_text {
 }
 puts $route_text
 
-# The overflow of the last round from the router's own table, kept from the
-# route before when an incremental one prints none
+# The overflow that a route leaves, from the router's summary line or, for
+# a full route, its table; a route that prints neither stops the stage.
 proc route_overflow {text} {
-    foreach line [split $text \n] {
-        if {[regexp {^\s*Total\s.*\s([0-9]+)\s*$} $line -> value]} { set ::overflow $value }
+    if {[regexp {GRT-9010\] [0-9]+ gcell edges exceed the adjusted capacity by ([0-9]+) tracks} $text -> value]} {
+        return $value
     }
-    return $::overflow
+    foreach line [split $text \n] {
+        if {[regexp {^\s*Total\s.*\s([0-9]+)\s*$} $line -> value]} { return $value }
+    }
+    error "grt: no overflow figure in the router's output"
 }
-set overflow 0
-route_overflow $route_text
-puts "grt: overflow $overflow"
+set first_overflow [route_overflow $route_text]
+puts "grt: overflow $first_overflow at the first route"
 
 set file [open $build_dir/grt/reports/global_route.rpt w]
 puts $file $route_text
@@ -64,19 +66,34 @@ repair_timing -hold  -hold_margin 0.10
 detailed_placement
 with_output_to_variable route_text { global_route -end_incremental }
 puts $route_text
-route_overflow $route_text
 estimate_parasitics -global_routing
 
 # ------------------------------------------------------------------
 # Antennas
 # ------------------------------------------------------------------
 
+# The incremental routes after repair reroute only the nets around the
+# new buffers, in a few passes, and left 15 to 20 edges over capacity where
+# the first route had 10. The whole design is therefore routed once more
+# with the repaired netlist, and detailed routing follows this route.
+with_output_to_variable route_text {
+    global_route -guide_file $build_dir/grt/$design.guide -critical_nets_percentage 0 \
+        -congestion_report_file $congestion -allow_congestion -verbose
+}
+puts $route_text
+set overflow [route_overflow $route_text]
+set file [open $build_dir/grt/reports/global_route.rpt a]
+puts $file $route_text
+close $file
+
 global_route -start_incremental
 repair_antennas sg13g2_antennanp -ratio_margin 30
 detailed_placement
 with_output_to_variable route_text { global_route -end_incremental }
 puts $route_text
-route_overflow $route_text
+if {[regexp {GRT-9010} $route_text]} {
+    set overflow [route_overflow $route_text]
+}
 global_connect
 set antennas [check_antennas -report_file $build_dir/grt/reports/antenna.rpt]
 

@@ -115,6 +115,84 @@ add_pdn_connect -grid turned_banks -layers {Metal4 TopMetal1}
 pdngen
 
 # ------------------------------------------------------------------
+# Rail via stacks
+# ------------------------------------------------------------------
+
+# Every stack from a rail to a strap blocks about two tracks on Metal3 and
+# Metal5, so a strap column had four horizontal tracks fewer in each gcell
+# row, and global routing overflowed there. Each rail keeps the stacks at
+# every second strap of its net, alternating from rail to rail, which halves
+# the stacks in every column and still feeds a rail every 149 um. A rail
+# piece short enough to meet only dropped stacks keeps its first one.
+proc box_centre {box} {
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+foreach net_name {VDD VSS} {
+    set net [$block findNet $net_name]
+    set strap_x {}
+    set rails   {}
+    set stacks  {}
+    foreach swire [$net getSWires] {
+        foreach sbox [$swire getWires] {
+            if {[$sbox isVia]} {
+                set via [$sbox getBlockVia]
+                if {$via ne "NULL" && [string match via1_2_* [$via getName]]} {
+                    dict set stacks [box_centre $sbox] 1
+                }
+                continue
+            }
+            switch [[$sbox getTechLayer] getName] {
+                TopMetal1 { lappend strap_x [lindex [box_centre $sbox] 0] }
+                Metal1    { lappend rails [list [lindex [box_centre $sbox] 1] [$sbox xMin] [$sbox xMax]] }
+            }
+        }
+    }
+    set strap_x [lsort -integer -unique $strap_x]
+    set rail_y  [lsort -integer -unique [lmap rail $rails {lindex $rail 0}]]
+
+    set drop {}
+    foreach rail $rails {
+        lassign $rail y x_min x_max
+        set row [lsearch -exact $rail_y $y]
+        set kept {}
+        set dropped {}
+        foreach x $strap_x {
+            if {$x < $x_min || $x > $x_max || ![dict exists $stacks [list $x $y]]} continue
+            if {([lsearch -exact $strap_x $x] + $row) % 2 == 0} {
+                lappend kept $x
+            } else {
+                lappend dropped $x
+            }
+        }
+        if {![llength $kept]} {
+            set dropped [lrange $dropped 1 end]
+        }
+        foreach x $dropped {
+            dict set drop [list $x $y] 1
+        }
+    }
+
+    # The stack's vias and its Metal3 patch share the centre of the crossing
+    foreach swire [$net getSWires] {
+        foreach sbox [$swire getWires] {
+            set layer [$sbox getTechLayer]
+            if {[$sbox isVia]} {
+                set via [$sbox getBlockVia]
+                set part [expr {$via ne "NULL" && [regexp {^via[1-5]_[2-6]_2200_440_} [$via getName]]}]
+            } else {
+                set part [expr {$layer ne "NULL" && [$layer getName] eq "Metal3"}]
+            }
+            if {$part && [dict exists $drop [box_centre $sbox]]} {
+                odb::dbSBox_destroy $sbox
+            }
+        }
+    }
+    puts [format "pdn: %s keeps %d of %d rail stacks" $net_name \
+        [expr {[dict size $stacks] - [dict size $drop]}] [dict size $stacks]]
+}
+
+# ------------------------------------------------------------------
 # Checks and save
 # ------------------------------------------------------------------
 
