@@ -65,8 +65,67 @@ if {$view eq "abstract"} {
     set pin_band [expr {double($depth) / [$block getDbUnitsPerMicron]}]
 
     write_abstract_lef -edge_detail $pin_band $views_dir/$design.lef.raw
-    write_view $views_dir/$design.lef "# %s" [read_view $views_dir/$design.lef.raw]
+    set text [read_view $views_dir/$design.lef.raw]
     file delete $views_dir/$design.lef.raw
+
+    # Inside the band the writer keeps each pin's own wire as an obstruction,
+    # which covered most of a pin where the wire runs along it. Every signal
+    # pin's shape is therefore cut out of the obstructions on its layer.
+    set pin_boxes {}
+    set supply 0
+    set layer ""
+    foreach line [split $text \n] {
+        if {[regexp {^\s*PIN\s} $line]} { set supply 0 }
+        if {[regexp {^\s*USE\s+(POWER|GROUND)} $line]} { set supply 1 }
+        if {[regexp {^\s*OBS\M} $line]} break
+        regexp {^\s*LAYER\s+(\S+)} $line -> layer
+        if {!$supply && [regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $line -> x1 y1 x2 y2]} {
+            dict lappend pin_boxes $layer [list $x1 $y1 $x2 $y2]
+        }
+    }
+
+    proc cut_box {box hole} {
+        lassign $box x1 y1 x2 y2
+        lassign $hole hx1 hy1 hx2 hy2
+        if {$hx1 >= $x2 || $hx2 <= $x1 || $hy1 >= $y2 || $hy2 <= $y1} {
+            return [list $box]
+        }
+        set pieces {}
+        if {$hx1 > $x1} { lappend pieces [list $x1 $y1 $hx1 $y2] }
+        if {$hx2 < $x2} { lappend pieces [list $hx2 $y1 $x2 $y2] }
+        set mx1 [expr {max($x1, $hx1)}]
+        set mx2 [expr {min($x2, $hx2)}]
+        if {$hy1 > $y1} { lappend pieces [list $mx1 $y1 $mx2 $hy1] }
+        if {$hy2 < $y2} { lappend pieces [list $mx1 $hy2 $mx2 $y2] }
+        return $pieces
+    }
+
+    set lines {}
+    set in_obs 0
+    set cut 0
+    foreach line [split $text \n] {
+        if {[regexp {^\s*OBS\M} $line]} { set in_obs 1 }
+        if {$in_obs} {
+            regexp {^\s*LAYER\s+(\S+)} $line -> layer
+            if {[regexp {^(\s*)RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> indent x1 y1 x2 y2] &&
+                    [dict exists $pin_boxes $layer]} {
+                set boxes [list [list $x1 $y1 $x2 $y2]]
+                foreach hole [dict get $pin_boxes $layer] {
+                    set boxes [concat {*}[lmap box $boxes {cut_box $box $hole}]]
+                }
+                if {[llength $boxes] != 1 || [lindex $boxes 0] ne [list $x1 $y1 $x2 $y2]} {
+                    incr cut
+                }
+                foreach box $boxes {
+                    lappend lines "${indent}RECT [join [lmap value $box {format %.3f $value}] { }] ;"
+                }
+                continue
+            }
+        }
+        lappend lines $line
+    }
+    puts "views: signal pins cut out of $cut obstruction shapes"
+    write_view $views_dir/$design.lef "# %s" [join $lines \n]
 
 } elseif {$view in {func shift}} {
 
