@@ -201,12 +201,15 @@ $(VIEWS_DIR)/$(DESIGN).v: $(FINAL) | $(call stamp,views)
 # failure fails the target.
 SIGNOFF_LOG := build/signoff/$(DESIGN).log
 
+# SIGNOFF_FLAGS=--release runs the release bars, with nothing left open
+SIGNOFF_FLAGS ?=
+
 signoff:
 	$(MAKE) --no-print-directory finish MAX_OVERFLOW=$(CI_MAX_OVERFLOW)
 	$(MAKE) --no-print-directory views
 	@mkdir -p $(dir $(SIGNOFF_LOG))
 	@failed=0; \
-	signoff run signoff/$(DESIGN).toml -j $(THREADS) 2>&1 | tee $(SIGNOFF_LOG); \
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) $(SIGNOFF_FLAGS) 2>&1 | tee $(SIGNOFF_LOG); \
 	grep -q '^SIGNOFF PASS' $(SIGNOFF_LOG) || failed=1; \
 	for check in scan-shift xprop clock-report current-density; do \
 	    $(MAKE) --no-print-directory $$check SCAN_SHIFT_STAGE=final CLOCK_REPORT_STAGE=final || failed=1; \

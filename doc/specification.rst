@@ -819,21 +819,21 @@ listed below from north to south.
        ring, scan and clock pins
    * - North row
      - 118.8 um
-     - ``u_cap_bank0`` and ``u_cap_bank1`` in R0, pins facing south, centred
-       with an 80 um channel between them
+     - ``u_cap_bank0`` and ``u_cap_bank1`` in R0, pins facing south, with an
+       80 um channel between them, 16 um east of the centre
    * - Compute band
      - 700 um
      - sequencer and window at the centre, bank read registers along both
        rows and both end columns, lanes as vertical slices from west to east
    * - South row
      - 118.8 um
-     - ``u_cap_bank2`` and ``u_cap_bank3`` in MX, pins facing north, under
-       the north row
+     - ``u_cap_bank2`` and ``u_cap_bank3`` in MX, pins facing north, with a
+       112 um channel between them, 36 um west of the centre
    * - Lag row
      - 118.8 um
      - ``u_lag_bank0`` under ``u_cap_bank2`` and ``u_lag_bank1`` under
-       ``u_cap_bank3``, in R0, aligned to the inner edges so that the 80 um
-       centre channel runs through both rows
+       ``u_cap_bank3``, in R0, aligned to the inner edges so that the south
+       channel runs through both rows
    * - South band
      - 473 um
      - ingress, lag writer, peak, interpolator, calibration, result, above
@@ -912,12 +912,21 @@ stays near plan size. A 1.6:1 core 2,279 um wide holds about 68,000 cells at
 so five lanes of only 2,200 cells each would still reach that width, and the
 arrangement holds over the whole range.
 
-The centre channels are 80 um wide and offer 333 tracks, 200 wires at 60%.
-The plan's 60 um channels overflowed at the first global route, when lane
+The centre channels were planned 80 um wide, with 333 tracks, 200 wires at
+60%. The plan's 60 um channels overflowed at the first global route, when lane
 logic spread into the north strip and 703 nets crossed the north row. The
 north channel carries the sequencer's configuration and status to ``tmu_regs``
-(60 wires) and the clock trunk. The south channel carries the clock trunk to
-the south band and is otherwise kept in reserve.
+(60 wires) and the clock trunk.
+
+The routed layout showed the crossing of the capture row to be uneven. The
+router put 182 wires through the 80 um south channel, which the plan had kept
+for the clock trunk, 455 through the east passage and 230 through the west
+one, at 89%, 70% and 36% of their derated upright tracks. Across the north
+row the west passage carried 354 wires (56%) and the east one 229 (37%). The
+south and lag rows therefore lie 36 um west of the centre with a 112 um
+channel, and the north row 16 um east of it. At the capture row this gives
+the channel 40% more tracks and the east passage 8% more, and takes 68 um
+from the west passage.
 
 13.4 Pins
 ---------
@@ -996,8 +1005,12 @@ TopMetal2 is left to the chip.
      - 2.2 um straps, a VDD and a VSS strap every 75.6 um
      - the block's ``VDD`` and ``VSS`` pins, full core height
 
-The Metal1 rails join each TopMetal1 strap of their net that crosses them through a stack
-of Via1 to TopVia1. Each Metal5 strap joins every Metal4 supply stripe of its
+The Metal1 rails join the TopMetal1 straps of their net through stacks of
+Via1 to TopVia1, at every second strap that crosses them and alternating from
+rail to rail, so that each strap column has a stack on every fourth rail.
+Each stack takes about four horizontal tracks from its gcell row, and a stack
+at every crossing overflowed the compute band's strap columns at global
+route. Each Metal5 strap joins every Metal4 supply stripe of its
 net that it crosses, and every TopMetal1 strap of its net above it.
 
 The macros' Metal4 supply stripes repeat at 11.24 um. VSS stripes run the full
@@ -1018,13 +1031,13 @@ cycle, and a logic estimate that brings the block to about 0.1 W, or 83 mA
 (estimates, to be measured with the workload's activity). The derivation
 below assumes twice the mean current density in the compute band.
 
-- A Metal1 rail fed every 75.6 um carries at most 11 uA on each side of a
-  via stack and drops 0.06 mV between stacks.
+- A Metal1 rail fed every 151 um carries at most 22 uA on each side of a
+  via stack and drops 0.24 mV between stacks.
 - A via stack with four cuts on each of Via1 to Via4 and one TopVia1 cut,
-  about 24 ohm, carries 22 uA and drops 0.5 mV.
+  about 24 ohm, carries 44 uA and drops 1 mV.
 - A bank's Metal5 strap, fed every 75.6 um, drops about 0.3 mV.
 
-The drop is therefore estimated at about 1 mV, far inside the limit. The
+The drop is therefore estimated at about 1.5 mV, far inside the limit. The
 strap pitch is chosen for routing instead, with the via stacks taking about
 6% of the Metal2 to Metal4 tracks, and it is held to the DC current limits of
 the technology LEF, which are compared below.
@@ -1037,10 +1050,10 @@ the technology LEF, which are compared below.
      - Estimated current
      - DC limit
    * - Metal1 rail, 0.44 um
-     - 11 uA
+     - 22 uA
      - 0.44 mA (1 mA/um)
    * - Via1 to Via4 cut
-     - 6 uA
+     - 11 uA
      - 0.4 mA
    * - Metal5 strap, 2.2 um
      - 0.7 mA
