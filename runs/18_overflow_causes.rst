@@ -205,6 +205,15 @@ compute band's centre (capacity 19 to 22), two at the south channel's
 north-east mouth, and one each at the strap column at x = 1,073 um and the
 east passage's corner. Each is over by one track.
 
+A later fix in the clock tree stage (two SRAM clock taps had been hung on
+the same tree buffer, which then drove nine loads against the limit of
+eight) changed the netlist by that one connection and its repairs. The same
+flow then gave 15 tracks on 14 edges (the layout of run 20):
+six in the strap columns at x = 965 to 1,080 um, six at the east passage's
+corner beside ``u_cap_bank3``, and one each at the south channel's mouth and
+the west passage's corner. The spread from 1 to 15 between netlists that
+differ in one connection shows how thin the margin is.
+
 4. Outcome
 ==========
 
@@ -212,7 +221,7 @@ Zero overflow was not reached. Every change that relieved one place moved
 the last tracks to the next: the compute band's centre runs at the derated
 horizontal capacity, the channel and the passages at the derated upright
 capacity, and one track of spread between netlists decides each edge. The
-figure stays in ``signoff/pending`` at 8 tracks, the last route still runs
+figure stays in ``signoff/pending`` at 15 tracks, the last route still runs
 with congestion allowed, and CI's allowance falls from 100 to 20 tracks. The
 detailed router clears the overflow with no violation.
 

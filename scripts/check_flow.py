@@ -33,6 +33,7 @@ RESULT = {
     "hold_wns_fast_ns": ("hold slack at fast", "cts"),
     "overflow": ("global route overflow", "floorplan"),
     "router_drc": ("router DRC violations", "floorplan"),
+    "electrical_violations": ("slew, capacitance and fanout violations", "cts"),
 }
 
 

@@ -136,12 +136,15 @@ proc tree_taps {} {
     return $taps
 }
 
-# The tap nearest in time to the aim, among those within reach of the pin
-proc best_tap {taps aim xy} {
+# The tap nearest in time to the aim, among those within reach of the pin.
+# A tap whose net already has eight loads is skipped, unless the buffer is
+# one of them, since two SRAMs may seek the same buffer.
+proc best_tap {taps aim xy {own ""}} {
     lassign $xy x y
     set best ""
     set best_cost 1e9
     foreach tap $taps {
+        if {[$tap getNet] ne $own && [llength [[$tap getNet] getITerms]] > 8} continue
         lassign [iterm_xy $tap] tx ty
         set distance [expr {(abs($tx - $x) + abs($ty - $y)) / double($::dbu)}]
         set cost [expr {abs([late_arrival $tap] - $aim) + 0.2e-3 * $distance}]
@@ -149,6 +152,9 @@ proc best_tap {taps aim xy} {
             set best_cost $cost
             set best $tap
         }
+    }
+    if {$best eq ""} {
+        error "cts: no buffer of the core clock's tree has room for another load"
     }
     return $best
 }
@@ -197,7 +203,7 @@ for {set round 0} {$round < 5} {incr round} {
         if {abs($error) < 0.03} continue
         set input [$buffer findITerm A]
         set aim_at_tap [expr {[late_arrival [net_driver [$input getNet]]] - $error}]
-        set tap [best_tap $taps $aim_at_tap [iterm_xy $input]]
+        set tap [best_tap $taps $aim_at_tap [iterm_xy $input] [$input getNet]]
         if {[$tap getNet] ne [$input getNet]} {
             $input disconnect
             $input connect [$tap getNet]
