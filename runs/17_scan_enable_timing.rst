@@ -257,3 +257,54 @@ has not been through the full sign-off run, so routing, DRC, LVS, antennas,
 IR drop, the scan shift simulation and equivalence were not checked on it.
 No hold check applies from ``scan_en`` to chain 15 in either set of
 constraints.
+
+6. On the final layout
+======================
+
+The offset rows of run 18 changed the layout again (commit ``24ffbdc``, the
+same layout as run 20). The overflow of 37 tracks above was the first
+route's; run 18 measures the last route and brings it to 8. The worst
+``scan_en`` paths in ``shift`` on that layout, reported as in section 3 on
+the recording run's exported layout and parasitics, are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 12 44 16 18
+
+   * - Corner
+     - Check
+     - Endpoint
+     - Insertion (ns)
+     - Slack (ns)
+   * - slow
+     - setup
+     - ``u_calib.sum_xx[17]$_SDFFE_PP0P_/SCE``
+     - 3.298
+     - 25.888
+   * - slow
+     - chain 15
+     - ``u_ring.byte_count[0]$_SDFFE_PP0P_/SCE``
+     - 2.487
+     - 25.173
+   * - slow
+     - hold
+     - ``u_align.cap_word[200]$_DFF_P_/SCE``
+     - 0.602
+     - 0.543
+   * - fast
+     - setup
+     - ``u_calib.sum_y[20]$_SDFFE_PP0P_/SCE``
+     - 1.395
+     - 28.182
+   * - fast
+     - chain 15
+     - ``u_ring.byte_count[0]$_SDFFE_PP0P_/SCE``
+     - 1.071
+     - 27.946
+   * - fast
+     - hold
+     - ``u_align.cap_word[200]$_DFF_P_/SCE``
+     - 0.251
+     - 0.178
+
+The full run of this layout judges both modes at every corner (run 20).
