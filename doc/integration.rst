@@ -9,126 +9,561 @@ guaviare-tmu Integration Notes
 1 Block
 =======
 
-guaviare-tmu is delivered as the flat hard macro ``tmu``, placed beside the
-sampling front end with its south edge against the front end. Its function,
-floorplan and budgets are given in the guaviare-tmu Specification, and what
-is seen at its ports and registers in the guaviare-tmu Interface. The outline
-is a 1.6:1 rectangle of 2,463.36 um by 1,553.58 um, frozen with the RTL.
+guaviare-tmu is delivered as the flat hard macro ``tmu`` in IHP SG13G2. It is
+placed with its south edge against the sampling front end, which sends both
+sample streams to it and takes the result bus from it on ``clk``. A host
+reaches its registers over the register ring on ``ring_clk``. The function is
+specified in the guaviare-tmu Specification, and the behaviour at the ports in
+the guaviare-tmu Interface.
 
-2 Pins and sides
-================
+The macro is 2,463.36 um wide and 1,553.58 um tall, with its origin at the
+south-west corner. Signals are routed on Metal1 to Metal5, and the supply
+straps lie on TopMetal1. TopMetal2 holds no shape of the block and is left to
+the chip.
 
-The south edge carries the front end's three pin groups. From west to east
-they are the received stream, the result bus and the reference stream, with
-the result bus at the centre. Within each group the pins follow the front
-end's bit order, listed below from west to east.
+The figures in these notes were measured on the layout of commit ``03605d1``,
+signed off in the run record "Run 20: Full sign-off of the closed layout".
+That layout has +0.279 ns of setup slack at the slow corner and +0.090 ns of
+hold slack at the fast corner.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 25 75
-
-   * - Group
-     - Order from west to east
-   * - Received stream
-     - ``rx_valid``, ``rx_ready``, ``rx_data[0]`` to ``rx_data[63]``,
-       ``rx_ts[0]`` to ``rx_ts[47]``
-   * - Result bus
-     - ``res_valid``, ``res_ready``, ``res_data[0]`` to ``res_data[63]``
-   * - Reference stream
-     - ``ref_valid``, ``ref_ready``, ``ref_data[0]`` to ``ref_data[63]``,
-       ``ref_ts[0]`` to ``ref_ts[47]``
-
-The north edge carries ``clk`` at its centre, ``rst_n`` beside it, the ring
-pins and ``ring_clk`` to one side and the scan pins to the other. The east and
-west edges carry no pins. Signal pins lie on the vertical routing layers,
-Metal2 and Metal4. The pin order is frozen with the outline and does not
-change after RTL freeze.
-
-3 Clocks
-========
-
-``clk`` is the 155 MHz core clock. It comes from the chip's clock tree and is
-the clock on which the front end launches the streams and samples the result
-bus, so the port budgets assume that the two are balanced at the block's
-pins. ``ring_clk`` is the 25 MHz ring clock from the host side and is
-asynchronous to ``clk``. The block synchronizes every crossing itself, so the
-chip declares the two clocks as asynchronous groups and needs no other
-exception at this block. In scan shift both clocks run at 25 MHz.
-
-4 Reset sequencing
-==================
-
-``rst_n`` and ``ring_rst_n`` are synchronous to their own clocks and may be
-asserted and released in any order. Each must be sampled low at one edge at
-least, with its clock running. Either may be asserted alone at any time, with
-the effects given in the guaviare-tmu Specification, section 3.2.
-
-After a core reset the block holds no configuration, so the host commits one
-before the streams open. Ring accesses made shortly after a core reset can be
-refused, as the guaviare-tmu Interface, section 7.3, gives, and the host
-repeats a refused access. After any scan operation both domains are reset
-before functional use.
-
-5 Power
-=======
-
-``VDD`` and ``VSS`` are vertical TopMetal1 straps over the whole height of the
-block, and they are its supply pins. The chip connects to them from TopMetal2,
-which the block leaves free and which belongs to the chip. The block routes no
-signal above Metal5.
-
-The block keeps its static drop within 3% on each rail from its TopMetal1
-pins. The chip's own drop to those pins adds to it and is held by the chip's
-grid. The current drawn is estimated in the guaviare-tmu Specification,
-section 15, and is measured with the workload's activity at sign-off.
-
-6 Hand-off views
-================
-
-The repository's Makefile builds the views below from the routed database of
-the level ``tmu``.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 25 75
-
-   * - View
-     - Content
-   * - GDS
-     - full layout of the block, with the SRAM macros merged in
-   * - LEF
-     - abstract with the outline, pins, supply straps and routing
-       obstructions up to TopMetal1
-   * - Liberty, slow
-     - block timing at ``slow_1p08V_125C``
-   * - Liberty, fast
-     - block timing at the fast corner
-   * - Netlist
-     - flat Verilog netlist with the SRAM macros as instances
-   * - SPEF
-     - extracted parasitics of the routed block
-   * - SDC
-     - constraints of the modes ``func`` and ``shift``
-
-7 Timing budgets
-================
-
-The budgets at the ports, and the time that they leave inside the block, are
-given in the guaviare-tmu Specification, section 16.3. The Liberty views are
-characterized under the following assumptions about the chip's side, which the
-chip must keep.
-
-- Each input is driven through an ``sg13g2_buf_2`` and each output loaded with
-  10 fF.
-- Each clock arrives through an ``sg13g2_buf_8``.
-- The minimum input and output delay is 0 ns.
-- The stream, result and ring delays are taken from the clock at the block's
-  pin.
-
-8 Test
+2 Pins
 ======
 
-The block has full scan with 16 chains. Chains 0 to 14 shift on ``clk`` and
-chain 15 on ``ring_clk``, each from ``scan_in`` to ``scan_out`` of the same
-index, with ``scan_en`` common to all. The chip's test controller drives them
-at 25 MHz.
+Each signal pin is a 0.30 um by 1.00 um rectangle on Metal4 at the die edge.
+The south edge holds 294 pins, the north edge 55, and the east and west edges
+none. The ports, their directions and widths are listed in the guaviare-tmu
+Specification, section 2, and the exact rectangles are given in the LEF.
+
+The pin groups are listed below from west to east, with the x coordinates of
+the centres of their first and last pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 14 48 8 11 11
+
+   * - Edge
+     - Group
+     - Ports in pin order
+     - Pins
+     - First (um)
+     - Last (um)
+   * - south
+     - received
+     - ``rx_valid``, ``rx_ready``, ``rx_data[0]`` to ``rx_data[63]``,
+       ``rx_ts[0]`` to ``rx_ts[47]``
+     - 114
+     - 633.12
+     - 1,067.04
+   * - south
+     - result
+     - ``res_valid``, ``res_ready``, ``res_data[0]`` to ``res_data[63]``
+     - 66
+     - 1,106.88
+     - 1,356.48
+   * - south
+     - reference
+     - ``ref_valid``, ``ref_ready``, ``ref_data[0]`` to ``ref_data[63]``,
+       ``ref_ts[0]`` to ``ref_ts[47]``
+     - 114
+     - 1,396.32
+     - 1,830.24
+   * - north
+     - ring
+     - ``ring_clk``, ``ring_rst_n``, ``ring_in_valid``, ``ring_in_data[0]``
+       to ``ring_in_data[7]``, ``ring_out_valid``, ``ring_out_data[0]`` to
+       ``ring_out_data[7]``
+     - 20
+     - 1,116.96
+     - 1,189.92
+   * - north
+     - core
+     - ``rst_n``, ``clk``
+     - 2
+     - 1,229.76
+     - 1,233.60
+   * - north
+     - scan
+     - ``scan_en``, ``scan_in[0]`` to ``scan_in[15]``, ``scan_out[0]`` to
+       ``scan_out[15]``
+     - 33
+     - 1,273.44
+     - 1,396.32
+
+Within a group the pins follow the order of the table at a pitch of 3.84 um,
+which is eight Metal4 tracks. A bus runs from bit 0 in the west to its highest
+bit in the east, which is the front end's bit order. Neighbouring groups are
+about 40 um apart, and the middle group of each edge is centred on the die, so
+``clk`` enters at the north centre and the result bus leaves at the south
+centre. The pin order was frozen with the outline and will not change, and
+``make check-views`` compares the LEF with it.
+
+3 Supply
+========
+
+``VDD`` and ``VSS`` are the block's supply pins. Each is a set of vertical
+TopMetal1 straps, 2.2 um wide, which run over the whole core from y = 14.49 um
+to y = 1,538.68 um. The straps of the two nets alternate at a pitch of
+74.45 um, with each VSS strap 37.225 um east of a VDD strap, as listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 24 24 20
+
+   * - Net
+     - Straps
+     - First centre x (um)
+     - Last centre x (um)
+     - Pitch (um)
+   * - ``VDD``
+     - 33
+     - 39.18
+     - 2,421.58
+     - 74.45
+   * - ``VSS``
+     - 32
+     - 76.405
+     - 2,384.355
+     - 74.45
+
+The pitch is 74.45 um rather than the plan's 75.6 um, because the grid puts a
+VDD strap over the supply pins of both turned reference banks.
+
+The chip connects to the block from TopMetal2, which runs east to west. Its
+VDD and VSS straps cross the block and must join every TopMetal1 strap of
+their net through TopVia2 cuts at each crossing. The block's drop was judged
+with each strap fed along its whole length, so the drop along a strap between
+two TopMetal2 crossings belongs to the chip. At the workload's mean current of
+about 3.7 mA per strap it is about 0.12 mV for crossings every 200 um, and
+about 7 mV if a strap is joined only at its two ends (estimates, uniform
+current).
+
+4 Clocks
+========
+
+4.1 Sources and modes
+---------------------
+
+The block has two clocks, listed below with their periods in the timing modes
+``func`` and ``shift``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 14 30 30
+
+   * - Clock
+     - ``func``
+     - ``shift``
+     - Source
+     - Registers
+   * - ``clk``
+     - 6.45 ns
+     - 40 ns
+     - chip's clock tree, shared with the front end
+     - everything but the ring node
+   * - ``ring_clk``
+     - 40 ns
+     - 40 ns
+     - host side, shared with the ring's other nodes
+     - ring node and the ring side of the access handshake
+
+The two clocks are asynchronous, and neither frequency nor phase is related.
+Only ring accesses cross between them. The request, the acknowledge and the
+two reset flags pass through two-flop synchronizers, and the access and its
+reply are held stable under them. The block's constraints bound each
+crossing path to one core period (6.45 ns) without clock latency and remove
+the hold check across the clocks, and the crossings pass the sign-off
+command's clock-domain check.
+
+4.2 Exceptions at the block's pins
+----------------------------------
+
+Each port is timed against one clock only, and the timing models contain no
+path from one clock to the other. The chip's constraints therefore need no
+false path, clock group or maximum delay between ``clk`` and ``ring_clk`` for
+this block. If the chip declares the clocks asynchronous for other
+crossings, the block's timing does not change.
+
+In ``func`` the chip must hold ``scan_en`` at 0 by case analysis. The models
+were written with it at 0 and carry no arc from it, so a toggling scan enable
+would go untimed. The ``shift`` mode has no model (section 10).
+
+5 Port budgets
+==============
+
+5.1 Reference edge
+------------------
+
+The port budgets count from the mean clock arrival at the block's registers,
+not from the clock pin. The front end's registers, and those of the
+neighbouring ring nodes, are taken to be clocked at that time. The chip's
+clock tree must therefore reach them later than the block's clock pin by the
+block's mean insertion delay. The models give the insertion delay of each
+clock pin as its clock tree path, and ``views/tmu_wrapper.sdc`` shows the
+budgets written at the macro's pins in this form.
+
+The mean arrivals behind each clock pin are given below, with an
+``sg13g2_buf_8`` driving the pin. The registers at the ports were measured
+with a skew of 0.114 ns at the slow corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Clock
+     - Slow (ns)
+     - Fast (ns)
+   * - ``clk``
+     - 1.713
+     - 0.700
+   * - ``ring_clk``
+     - 0.860
+     - 0.363
+
+5.2 Budgets
+-----------
+
+The external delays that the block was signed off with are listed below. The
+minimum external delay is 0 ns at all ports. The block therefore meets hold
+for an input that changes at the mean arrival, and the chip must meet hold at
+its registers for an output that changes then. The time left inside the
+block is derived in the guaviare-tmu Specification, section 16.3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 14 20 20
+
+   * - Ports
+     - Clock
+     - ``func``
+     - ``shift``
+   * - ``rx_valid``, ``rx_data``, ``rx_ts``, ``ref_valid``, ``ref_data``,
+       ``ref_ts``, ``res_ready``, ``rst_n``, ``scan_in[0]`` to
+       ``scan_in[14]``
+     - ``clk``
+     - input 2.6 ns
+     - input 10 ns
+   * - ``rx_ready``, ``ref_ready``, ``res_valid``, ``res_data``,
+       ``scan_out[0]`` to ``scan_out[14]``
+     - ``clk``
+     - output 2.9 ns
+     - output 10 ns
+   * - ``ring_rst_n``, ``ring_in_valid``, ``ring_in_data``
+     - ``ring_clk``
+     - input 18 ns
+     - input 10 ns
+   * - ``ring_out_valid``, ``ring_out_data``
+     - ``ring_clk``
+     - output 18 ns
+     - output 10 ns
+   * - ``scan_in[15]``
+     - ``ring_clk``
+     - input 2.6 ns
+     - input 10 ns
+   * - ``scan_out[15]``
+     - ``ring_clk``
+     - output 2.9 ns
+     - output 10 ns
+   * - ``scan_en``
+     - ``clk``
+     - held at 0
+     - input 10 ns (section 7)
+
+5.3 Drivers and loads
+---------------------
+
+The budgets were met with the drivers and loads listed below. The models
+carry no driver at their inputs, so the chip's drivers time them, and
+their output arcs are tabled against load.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Pins
+     - Assumed driver or load
+   * - ``clk``, ``ring_clk``
+     - driven by an ``sg13g2_buf_8``
+   * - Other inputs
+     - each driven by an ``sg13g2_buf_2``
+   * - Outputs
+     - each loaded with 10 fF
+
+Each port that switches has a buffer next to the pin. The input
+capacitance in the slow model is 3.2 fF on most stream pins and at most
+74 fF, most of it the wire to the port buffer.
+
+6 Resets
+========
+
+Both resets are active low and synchronous. ``rst_n`` must come from a
+register on ``clk`` and ``ring_rst_n`` from one on ``ring_clk``, within the
+budgets of section 5. Each must be sampled low at one edge at least, with its
+clock running, and the two may be asserted and released in any order. At
+power-up both are asserted, and the host then commits a configuration, which
+opens both streams.
+
+A reset of one domain alone leaves the other running. What the front end and
+the host see is listed below. Edge n is the first edge of the domain's clock
+at which its reset is sampled low, and edge m the first at which it is
+sampled high again. The edge-by-edge behaviour is given in the guaviare-tmu
+Interface, section 7.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - Reset
+     - Front end
+     - Host
+   * - ``rst_n``
+     - A transfer at edge n + 1 is still taken. ``rx_ready``, ``ref_ready``
+       and ``res_valid`` are low from after edge n + 1 and stay low after the
+       reset until the host commits a configuration. The measurement in
+       flight is lost.
+     - An access to this node is refused while the core is in reset, and an
+       access in flight when it starts is returned refused. After the reset
+       an access whose frame ends in the first ``ring_clk`` cycle after
+       ``clk`` edge m + 2 is refused, one that ends 8 or more cycles later
+       is executed, and one in between may go either way, as its flags
+       state. All registers are back at their reset values. Frames for
+       other nodes pass unchanged.
+   * - ``ring_rst_n``
+     - Nothing changes. The measurement in flight completes.
+     - ``ring_out_valid`` is low from after edge n + 1, and bytes held or
+       arriving are dropped, frames for other nodes included. A frame whose
+       first byte arrives at edge m + 1 is dropped, and one that starts at
+       edge m + 2 or later, after a low cycle of ``ring_in_valid``, is taken.
+       An access in flight is executed once or not at all.
+
+7 Scan
+======
+
+The block has full scan with 16 chains, listed below. Each chain runs from
+``scan_in`` to ``scan_out`` of the same index, and no chain crosses between
+the clocks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - Chains
+     - Clock
+     - Flops each
+     - Load at 25 MHz
+   * - 0 to 14
+     - ``clk``
+     - 605
+     - 24.2 us
+   * - 15
+     - ``ring_clk``
+     - 247
+     - 9.9 us
+
+``scan_en`` is active high and common to all chains. It also opens the
+clock gates, so all registers shift. The chip's test controller runs both
+clocks at 25 MHz in shift, with the quarter-period budgets of section 5. The
+``shift`` mode times ``scan_en`` on ``clk`` from its quarter-period port
+budget, an input delay of 10 ns at 40 ns, and reaches the ``ring_clk`` flops
+of chain 15 through a bounded crossing.
+
+While ``scan_en`` is high the functional outputs carry no meaning. After any
+scan operation both domains must be reset before functional use. The chain
+order is written by the layout's scan stitching, and the project's scan shift
+simulation passes a pattern through each chain of the routed netlist.
+
+8 Power
+=======
+
+8.1 Workload power
+------------------
+
+The power on the workload is listed below. Its activity comes from the
+testbench's sustained workload run, which also measures the search
+throughput, run on the final netlist with ``clk`` at 6.45 ns. That run has no
+cell delays, so glitch power is not counted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Figure
+     - Value
+   * - Corner
+     - ``typ_1p20V_25C``
+   * - Power
+     - 141.6 mW
+   * - Of which the SRAMs
+     - 37.3 mW
+   * - Mean supply current at 1.2 V
+     - 118 mA
+
+8.2 Static IR drop
+------------------
+
+The specification's 3% per rail, 36 mV at 1.2 V, is the budget of the whole
+path from the chip's supply to the cells, so the block's drop and the chip's
+add. The drop inside the block, from its TopMetal1 straps to the cell and
+macro pins at the typical corner, is listed below with the share of the budget
+that it uses and what it leaves to the chip.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 16 24 28
+
+   * - Rail
+     - Drop
+     - Of 1.2 V
+     - Share of 3%
+     - Left to the chip
+   * - ``VDD``
+     - 8.62 mV
+     - 0.72%
+     - 23.9%
+     - 27.38 mV
+   * - ``VSS``
+     - 7.72 mV
+     - 0.64%
+     - 21.4%
+     - 28.28 mV
+
+The worst drop lies in the west of the block on both rails, at (403, 1372) um
+on ``VDD`` and at (173, 885) um on ``VSS``. The grid's current density is at
+most 94.6% of the technology LEF's DC limit (VSS, on Metal1), because each
+rail joins a strap at every second crossing.
+
+9 Views
+=======
+
+The views are built from the finished layout by ``make views``, which first
+rebuilds the final stage if its inputs have changed. The abstract and the
+constraints are written in one session of the layout tool, and each corner's
+timing model in a separate session with that corner's parasitics. The
+views land in ``build/tmu/views`` and are listed below. The LEF and both
+Liberty models are also committed in ``views/``, so the chip can start without
+running the flow. The GDS, the netlist and the SPEF are build products only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 56
+
+   * - View
+     - File
+     - Content
+   * - GDS
+     - ``tmu.gds``
+     - full layout with the SRAM macros merged in
+   * - LEF
+     - ``tmu.lef``
+     - outline, signal pins with their antenna data, supply straps, and
+       obstructions on Metal1 to TopMetal1
+   * - Liberty, slow
+     - ``tmu_slow.lib``
+     - timing model at ``slow_1p08V_125C``
+   * - Liberty, fast
+     - ``tmu_fast.lib``
+     - timing model at ``fast_1p32V_m40C`` (SRAMs at their ``m55C`` view)
+   * - Netlist
+     - ``tmu.v``
+     - flat Verilog netlist with the SRAM macros as instances
+   * - SPEF
+     - ``tmu_slow.spef``, ``tmu_fast.spef``
+     - parasitics of the routed block for each corner
+   * - SDC
+     - ``tmu_func.sdc``, ``tmu_shift.sdc``
+     - constraints of each mode as read on the finished layout
+
+``make check-views`` holds the LEF to the outline, pins and straps above, and
+times each model in a wrapper with the budgets of ``views/tmu_wrapper.sdc``
+against the routed block timed flat with its parasitics. It passes on the
+views of this layout.
+
+The models carry the block's 5% derates. The writer applies them to the
+setup and hold checks at the inputs, and ``make views`` scales the
+clock-to-output and clock tree arcs by 1.05 (late) and 0.95 (early). The chip
+must therefore not derate the macro's arcs again. The differences, model
+slack less block slack, are listed below for each port group. A positive
+figure means that the model reads optimistic.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 17 17 17 17
+
+   * - Port group
+     - Slow setup (ps)
+     - Slow hold (ps)
+     - Fast setup (ps)
+     - Fast hold (ps)
+   * - Sample stream inputs
+     - +14
+     - -16
+     - +10
+     - -11
+   * - Handshake inputs
+     - +14
+     - -16
+     - +10
+     - -11
+   * - Handshake outputs
+     - -46
+     - -62
+     - -37
+     - 0
+   * - Result bus
+     - -164
+     - -62
+     - -21
+     - 0
+   * - Core reset
+     - +12
+     - -15
+     - +9
+     - -10
+   * - Ring inputs
+     - +6
+     - -9
+     - +4
+     - -6
+   * - Ring outputs
+     - -87
+     - -61
+     - -41
+     - -24
+   * - Scan inputs
+     - +10
+     - -13
+     - +7
+     - -9
+   * - Scan outputs
+     - -45
+     - -13
+     - -37
+     - -16
+
+The model is at most 14 ps optimistic. The output groups read pessimistic at
+slow setup, mostly by the clock reconvergence credit that the flat block gets
+and a model can't carry.
+
+The LEF closes Metal1 to Metal5 and TopMetal1 over the whole block, except a
+band of 1 um along the edges as deep as the signal pins, where the shapes are
+kept as drawn and each signal pin is free over its whole shape. TopMetal2
+holds no shape.
+
+10 Not checked
+==============
+
+The following were not checked.
+
+- The block's global route overflows by one track on 8 gcell edges, which
+  the detailed router clears with no violation. The figure stands open in
+  the project's pending list.
+- No route of the chip over the abstract was tried, so access to the
+  TopMetal1 straps from TopMetal2 is shown only by the LEF check.
+- The ``shift`` mode has no timing model. Chip timing in shift must use the
+  netlist and SPEF, or rely on the block's shift sign-off at the budgets
+  of section 5.
+- Power and IR drop were judged at the typical corner only, with activity
+  from a run without cell delays.
+- The chip's TopMetal2 grid and its drop along the block's straps are not
+  modelled.
+- No timing across the boundary was run with the front end or the ring's
+  other nodes. The budgets of section 5 are the only link.

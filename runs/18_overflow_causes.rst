@@ -179,6 +179,12 @@ detailed routing follows (for the base and try A the last incremental route).
      - 105%
      - +0.120
 
+One more try (S) on the netlist with the clock tap fix used half-pitch
+straps in the compute band only, with stacks on the regular straps alone
+elsewhere. It gave 7 tracks at the final route on four threads, at the
+south channel's north-east mouth and the east passage's corner, and was not
+taken.
+
 Try A halved the stacks, so that a strap column loses half the tracks, but
 alone it moved nothing, since the overflow lay elsewhere too. Capping the
 passages' density (D, E) pushed their logic into the strips beside the

@@ -114,13 +114,80 @@ where the run reached it. Area is the standard-cell area without fill.
      - 10
      - n/a
      - 1,630,315
+   * - 12
+     - CAL_FULL outside CI
+     - simulation
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - 13
+     - ECO stage
+     - ECO
+     - +0.274
+     - 0
+     - +0.005
+     - 10
+     - 0
+     - 1,630,331
+   * - 16
+     - Hand-off views against the block
+     - views
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - 17
+     - Scan enable timing
+     - sign-off (timing)
+     - +0.213
+     - 0
+     - +0.125
+     - 37
+     - 0
+     - n/a
+   * - 18
+     - Global route overflow at its causes
+     - final
+     - +0.262
+     - 0
+     - +0.029
+     - 8
+     - 0
+     - 1,631,340
+   * - 19
+     - First full sign-off run pass
+     - sign-off
+     - +0.283
+     - 0
+     - +0.084
+     - 10
+     - 0
+     - 1,630,331
+   * - 20
+     - Full sign-off of the closed layout
+     - sign-off
+     - +0.273
+     - 0
+     - +0.083
+     - 15
+     - 0
+     - 1,620,140
 
 Run 03's area is the placed area of its netlist, and run 06's the area of
 its layout, which was not recorded to the square micrometre. DRC counts the
-router's violations, and in run 08 also the kit's DRC deck.
+router's violations, and in runs 08, 19 and 20 also the kit's DRC deck.
 
-The records are ``01_trial_synthesis.rst`` to ``09_signoff_rerun.rst``,
-``11_handoff_views.rst``, ``14_strict_antenna.rst`` and
-``15_overflow_and_scan_enable.rst`` in this folder, one for each row. Runs 11 and 14 checked the views and the GDS of the layout of commit
-``a981eb1``, whose sign-off timing equals run 08's, and add no row. Run 15
-gives the flow's own timer at global route.
+The records are the ``.rst`` files in this folder, one for each row. Runs
+11 and 14 checked the views and the GDS of the layout of commit ``a981eb1``,
+whose sign-off timing equals run 08's, and add no row. Runs 12 and 16 judge
+a simulation and the views and give no layout figure. Run 15 gives the
+flow's own timer at global route, run 17 sign-off's timing of a rebuilt
+layout with the first route's overflow, and run 18 the flow's final stage of
+commit ``ccd4bf2`` with the final route's overflow, which the flow reports
+from run 18 on. Runs 19 and 20 are whole ``make signoff`` runs from a fresh
+clone.
