@@ -14,22 +14,17 @@ interpolator, as the flat hard macro ``tmu`` in IHP SG13G2. The block runs at
 155 MHz with four lanes, holds 114,984 placed cells and eight single-port
 SRAMs, and fits the frozen die of 2,463.36 um by 1,553.58 um.
 
-The release is built from commit ``RELEASE_COMMIT``. Its full sign-off run
-from a clean checkout (the run record "Run 20: Full sign-off of the closed
-layout") ended with:
+The layout of the release is that of commit ``adb51bd``, whose full
+sign-off run from a clean checkout (the run record "Run 20: Full sign-off of
+the closed layout") ended with:
 
 .. code-block:: text
 
-   RUN20_VERDICT
+   SIGNOFF PASS tmu: 31 passed; not applicable: frozen, levels, faults
 
-The release run of the same layout with the release bars (the run record
-"Run 21: Release run") ended with:
-
-.. code-block:: text
-
-   RUN21_VERDICT
-
-RELEASE_STATUS
+Later commits change documents only. The release run with the release bars,
+in which nothing may stand open, is recorded in the run record "Run 21:
+Release run", with its commit and verdict.
 
 2 Contents
 ==========
@@ -95,17 +90,17 @@ The main figures of the released layout, from run 20, are listed below.
    * - Figure
      - Value
    * - Setup slack, ``func``, slow corner
-     - RUN20_SETUP
+     - +0.273 ns
    * - Hold slack, both modes, fast corner
-     - RUN20_HOLD
+     - +0.083 ns
    * - ``scan_en`` setup slack in ``shift``, slow corner
      - +25.888 ns
    * - Router violations, DRC deck, LVS
      - 0, 0, clean
    * - Power on the workload, typical corner
-     - RUN20_POWER
+     - 141.6 mW
    * - Static IR drop, VDD and VSS, typical corner
-     - RUN20_IR
+     - 8.62 mV, 7.72 mV
    * - Search of 512 lags over 512 samples
      - 8,371 cycles
    * - Timing models against the block
