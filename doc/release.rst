@@ -22,9 +22,17 @@ the closed layout") ended with:
 
    SIGNOFF PASS tmu: 31 passed; not applicable: frozen, levels, faults
 
-Later commits change documents only. The release run with the release bars,
-in which nothing may stand open, is recorded in the run record "Run 21:
-Release run", with its commit and verdict.
+The release is commit ``7edff43``, which changes documents only against
+``adb51bd``. Its release run from a clean checkout, with the release bars
+under which nothing may stand open (the run record "Run 21: Release run"),
+ended with:
+
+.. code-block:: text
+
+   SIGNOFF PASS tmu: 31 passed; not applicable: frozen, levels, faults
+
+The sign-off command therefore signs the block off. The project's own flow
+target of zero global route overflow is not met, and stands open (section 5).
 
 2 Contents
 ==========
@@ -125,3 +133,7 @@ The following limitations are known at this release.
 - Power and IR drop were judged at the typical corner only, with activity
   from a run without cell delays, so glitch power is not counted.
 - No route of the chip over the abstract was tried.
+- The release run left out the kit's extra DRC rules, which run 20 ran on the
+  same layout without a finding.
+- The worst DC current density is 94.6% of the technology LEF's limit, on a
+  VSS Metal1 rail.

@@ -234,5 +234,6 @@ given below.
 
 The global route overflow of 15 tracks stands in ``signoff/pending``; the
 command does not judge it, and the flow ran with its allowance of 20. The
-stricter antenna deck of run 14 was not repeated on this GDS. The CAL_FULL
+stricter antenna deck of run 14 was run on this layout's GDS afterwards and
+found no net over a ratio of 200 (run 21). The CAL_FULL
 bench (run 12) is not part of the target.

@@ -177,6 +177,15 @@ where the run reached it. Area is the standard-cell area without fill.
      - 15
      - 0
      - 1,620,140
+   * - 21
+     - Release run
+     - sign-off
+     - +0.273
+     - 0
+     - +0.083
+     - 15
+     - 0
+     - 1,620,140
 
 Run 03's area is the placed area of its netlist, and run 06's the area of
 its layout, which was not recorded to the square micrometre. DRC counts the
@@ -189,5 +198,5 @@ a simulation and the views and give no layout figure. Run 15 gives the
 flow's own timer at global route, run 17 sign-off's timing of a rebuilt
 layout with the first route's overflow, and run 18 the flow's final stage of
 commit ``ccd4bf2`` with the final route's overflow, which the flow reports
-from run 18 on. Runs 19 and 20 are whole ``make signoff`` runs from a fresh
-clone.
+from run 18 on. Runs 19 to 21 are whole ``make signoff`` runs from a fresh clone, run 21
+with the release bars.

@@ -48,6 +48,14 @@ SIGNOFF PASS. A row that names another source gives it.
 
 ## Status
 
+Release 1.0 is commit `7edff43`. Its release run (`runs/21_release_run.rst`),
+`make signoff SIGNOFF_FLAGS=--release` from a fresh clone, printed
+`SIGNOFF PASS tmu: 31 passed; not applicable: frozen, levels, faults` after
+19.5 minutes, and every script of the project passed. The sign-off command
+therefore signs the block off. One target of the project's own flow is not
+met and is released as open: the final global route still overflows by 15
+tracks (first item below). Commits after `7edff43` change documents only.
+
 The sign-off command passes the block: run 20, a whole `make signoff` from a
 fresh clone of commit `adb51bd`, printed `SIGNOFF PASS tmu: 31 passed; not
 applicable: frozen, levels, faults` after 49.5 minutes, and every script of
@@ -79,8 +87,9 @@ Still open:
 - CAL_FULL is simulated by `make cal-full` (65,538 results, 169 s, passed,
   `runs/12_cal_full.rst`); it stands outside CI because it is past the
   bench's time limit.
-- The stricter antenna deck was last run on the GDS of commit `a981eb1`
-  (no net over a ratio of 200, `runs/14_strict_antenna.rst`).
+- The release run left out the kit's extra DRC rules, as the command does
+  for a release of over 10,000 cells; run 20 ran them on the same layout and
+  found nothing.
 - The `shift` mode has no timing model, and no route of the chip over the
   abstract was tried.
 
