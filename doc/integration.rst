@@ -21,9 +21,9 @@ south-west corner. Signals are routed on Metal1 to Metal5, and the supply
 straps lie on TopMetal1. TopMetal2 holds no shape of the block and is left to
 the chip.
 
-The figures in these notes were measured on the layout of commit ``03605d1``,
+The figures in these notes were measured on the layout of commit ``adb51bd``,
 signed off in the run record "Run 20: Full sign-off of the closed layout".
-That layout has +0.279 ns of setup slack at the slow corner and +0.090 ns of
+That layout has +0.273 ns of setup slack at the slow corner and +0.083 ns of
 hold slack at the fast corner.
 
 2 Pins
@@ -201,9 +201,10 @@ block's mean insertion delay. The models give the insertion delay of each
 clock pin as its clock tree path, and ``views/tmu_wrapper.sdc`` shows the
 budgets written at the macro's pins in this form.
 
-The mean arrivals behind each clock pin are given below, with an
-``sg13g2_buf_8`` driving the pin. The registers at the ports were measured
-with a skew of 0.114 ns at the slow corner.
+The mean arrivals at the registers behind each clock pin are given below,
+from the project's clock report in the run record "Run 20: Full sign-off of
+the closed layout", with an ``sg13g2_buf_8`` driving the pin. The registers
+at the ports lie within 0.102 ns of the mean at the slow corner.
 
 .. list-table::
    :header-rows: 1
@@ -213,11 +214,11 @@ with a skew of 0.114 ns at the slow corner.
      - Slow (ns)
      - Fast (ns)
    * - ``clk``
-     - 1.713
-     - 0.700
+     - 1.739
+     - 0.758
    * - ``ring_clk``
-     - 0.860
-     - 0.363
+     - 0.957
+     - 0.451
 
 5.2 Budgets
 -----------
