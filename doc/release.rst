@@ -102,7 +102,7 @@ The main figures of the released layout, from run 20, are listed below.
    * - Hold slack, both modes, fast corner
      - +0.083 ns
    * - ``scan_en`` setup slack in ``shift``, slow corner
-     - +25.888 ns
+     - +25.929 ns
    * - Router violations, DRC deck, LVS
      - 0, 0, clean
    * - Power on the workload, typical corner

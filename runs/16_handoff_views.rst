@@ -222,3 +222,29 @@ connection was tried on the abstract, so access to the TopMetal1 straps under
 the TopMetal1 obstruction is not shown. The shift mode still has no timing
 model, and the models were compared with the block in the functional mode
 only.
+
+8. On the released layout
+=========================
+
+The layout changed twice after this run (run 18 and the clock tap fix). On
+the layout of commit ``adb51bd`` the writer kept three pins' own wires as
+obstructions over most of the pin, and ``make check-views`` failed with
+``FAIL pin access, 3 pins covered, first ['ref_ts[38]', 'ring_out_valid',
+'scan_out[4]']``. The abstract now cuts every signal pin's shape out of the
+obstructions on its layer. ``make check-views`` on that layout then ended:
+
+.. code-block:: text
+
+   PASS  pin access             every signal pin free at the edge, at least 100% of its shape
+   PASS  obstruction Metal1     100.00% inside the 1 um pin band
+   PASS  obstruction Metal5     100.00% inside the 1 um pin band
+   PASS  TopMetal2 free         0 shapes
+   PASS  slow setup models      worst optimism +14 ps
+   PASS  slow hold models       worst optimism -9 ps
+   PASS  fast setup models      worst optimism +10 ps
+   PASS  fast hold models       worst optimism -0 ps
+   check_views: PASS, 0 failed
+
+The per-group differences of this layout are given in the guaviare-tmu
+Integration Notes, section 9. The committed views are those of this layout,
+and run 20's ``rebuilt`` check held them to the ones it built.

@@ -261,11 +261,11 @@ constraints.
 6. On the final layout
 ======================
 
-The offset rows of run 18 changed the layout again (commit ``24ffbdc``, the
-same layout as run 20). The overflow of 37 tracks above was the first
-route's; run 18 measures the last route and brings it to 8. The worst
-``scan_en`` paths in ``shift`` on that layout, reported as in section 3 on
-the recording run's exported layout and parasitics, are listed below.
+The offset rows of run 18 and the clock tap fix changed the layout again.
+The overflow of 37 tracks above was the first route's; run 18 measures the
+last route. The worst ``scan_en`` paths in ``shift`` on the layout of commit
+``adb51bd``, reported as in section 3 on run 20's exported layout and
+extracted parasitics, are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -279,32 +279,32 @@ the recording run's exported layout and parasitics, are listed below.
    * - slow
      - setup
      - ``u_calib.sum_xx[17]$_SDFFE_PP0P_/SCE``
-     - 3.298
-     - 25.888
+     - 3.247
+     - 25.929
    * - slow
      - chain 15
-     - ``u_ring.byte_count[0]$_SDFFE_PP0P_/SCE``
-     - 2.487
-     - 25.173
+     - ``u_ring.wdata[6]$_DFFE_PP_/SCE``
+     - 2.657
+     - 24.974
    * - slow
      - hold
      - ``u_align.cap_word[200]$_DFF_P_/SCE``
-     - 0.602
-     - 0.543
+     - 0.639
+     - 0.609
    * - fast
      - setup
      - ``u_calib.sum_y[20]$_SDFFE_PP0P_/SCE``
-     - 1.395
-     - 28.182
+     - 1.359
+     - 28.210
    * - fast
      - chain 15
      - ``u_ring.byte_count[0]$_SDFFE_PP0P_/SCE``
-     - 1.071
-     - 27.946
+     - 1.111
+     - 27.908
    * - fast
      - hold
      - ``u_align.cap_word[200]$_DFF_P_/SCE``
-     - 0.251
-     - 0.178
+     - 0.259
+     - 0.197
 
-The full run of this layout judges both modes at every corner (run 20).
+Run 20 judges both modes of this layout at every corner and passes them.

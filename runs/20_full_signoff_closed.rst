@@ -73,7 +73,7 @@ The project's scripts passed:
 
    scan_shift: 16 passed, 0 failed
    xprop: 8 passed, 0 failed
-   clock_report: clk slow ... skew_ns=0.2317 sram_lead_ns=0.2082 port_registers=373 port_offset_ns=0.1020 port_beyond=0
+   clock_report: clk slow ... skew_ns=0.2317 ... port_registers=373 port_offset_ns=0.1020 port_beyond=0
    current_density: worst 94.6% of the limit on VSS Metal1
    check_floorplan: 0 failed, 0 pending
 
@@ -144,7 +144,8 @@ Each crosses from the lag row into the south band's interpolator through
 one AND gate. The SRAM's clock to output takes 5.56 ns of the 6.45 ns
 period with the derate, so the path is limited by the macro's access time;
 its capture register sits behind the interpolator's clock gate and is
-clocked 0.46 ns after the SRAM, which the tree's SRAM lead gives. The worst
+clocked 0.46 ns after the SRAM, because the tree clocks each SRAM ahead of
+its read registers. The worst
 paths of the ``path delay`` group are the ring handshake's crossings from
 ``u_ring.wdata`` to ``u_cdc.c_wdata`` at +5.359 ns against their 6.45 ns
 bound.
@@ -175,8 +176,8 @@ The five worst hold paths at the fast corner are listed below.
 
 Four are scan chain links or a stream input, each a short path that the
 flow's hold repair brought to its 0.1 ns margin, less what extraction took.
-``scan_en`` in ``shift`` is listed in run 17, section 6 (3.30 ns insertion
-and +25.888 ns setup slack at slow, +0.178 ns hold slack at fast).
+``scan_en`` in ``shift`` is listed in run 17, section 6 (3.25 ns insertion
+and +25.929 ns setup slack at slow, +0.197 ns hold slack at fast).
 
 3. Power, drop and grid
 =======================

@@ -33,7 +33,7 @@ SIGNOFF PASS. A row that names another source gives it.
 | Uncertainty, setup / hold | 0.2 / 0.05 ns | as specified | run 20 (sdc) |
 | Sample stream inputs, result outputs | 2.6 ns in, 2.9 ns out | met, port registers within 0.102 ns of the mean arrival | run 20 (sdc, slack, clocks, clock report) |
 | Ring ports | 18 ns on `ring_clk` | met | run 20 |
-| Scan shift | 25 MHz, quarter period each way | met; `scan_en` timed, 3.30 ns insertion, +25.888 ns setup, +0.178 ns hold | run 20, `runs/17_scan_enable_timing.rst` |
+| Scan shift | 25 MHz, quarter period each way | met; `scan_en` timed, 3.25 ns insertion, +25.929 ns setup, +0.197 ns hold | run 20 and `runs/17_scan_enable_timing.rst` section 6, commit `adb51bd` |
 | Outline | 1.6:1 from 56% starting utilization | die 2,463.36 x 1,553.58 um, core 1.597:1 at 55.9% | run 20 (goals), floorplan check |
 | Signal layers | Metal1 to Metal5 | none above Metal5 | run 20 (routing), floorplan check |
 | Static IR drop | 3% per rail | 0.72% (8.62 mV, VDD) and 0.64% (7.72 mV, VSS) of the typical 1.2 V | run 20 (ir) |
@@ -43,7 +43,7 @@ SIGNOFF PASS. A row that names another source gives it.
 | Routing | no violation | 0 router, 0 DRC deck, LVS clean | run 20 |
 | Global route overflow | zero (flow target) | 15 tracks on 14 gcell edges (open) | run 20 flow, `runs/18_overflow_causes.rst` |
 | Scan | 15 chains on `clk`, 1 on `ring_clk` | 15 x 605 and 1 x 247 flops, shift simulation passes | run 20 (`make scan-shift`), floorplan check |
-| Hand-off views | match the block | LEF, models and constraints checked; models at most 14 ps optimistic | `make check-views`, `runs/16_handoff_views.rst` |
+| Hand-off views | match the block | LEF, models and constraints checked; models at most 14 ps optimistic | `make check-views`, `runs/16_handoff_views.rst` section 8, commit `adb51bd`; run 20 (rebuilt) |
 | Power on the workload | not specified | 141.6 mW | run 20 |
 
 ## Status
