@@ -94,11 +94,19 @@ CURRENT_DIR  ?= build/signoff/$(DESIGN)/ir
 CURRENT_NETS ?= VDD VSS
 CURRENT_DEF  ?= $(BUILD_DIR)/final/$(DESIGN).def
 TECH_LEF     := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
+MACRO_LEFS   := $(addprefix $(FLOW_HOME)/platforms/ihp-sg13g2/lef/, \
+                    RM_IHPSG13_1P_256x64_c2_bm_bist.lef RM_IHPSG13_1P_256x48_c2_bm_bist.lef)
+
+# The grid is held to 60% of each limit, at the workload's activity raised
+# by the factor that the zero-delay simulation leaves out.
+CURRENT_SHARE   ?= 0.60
+ACTIVITY_FACTOR ?= 1.0
 
 current-density:
 	mkdir -p $(CHECKS_DIR)
-	python3 scripts/current_density.py --lef $(TECH_LEF) --def $(CURRENT_DEF) \
-	    $(foreach net,$(CURRENT_NETS),$(CURRENT_DIR)/$(net).current.csv) \
+	python3 scripts/current_density.py --lef $(TECH_LEF) $(addprefix --macro-lef ,$(MACRO_LEFS)) \
+	    --def $(CURRENT_DEF) $(foreach net,$(CURRENT_NETS),$(CURRENT_DIR)/$(net).current.csv) \
+	    --share $(CURRENT_SHARE) --activity-factor $(ACTIVITY_FACTOR) \
 	    --report $(CHECKS_DIR)/current_density.tsv
 
 # ------------------------------------------------------------------

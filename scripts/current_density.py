@@ -4,6 +4,7 @@
 # ------------------------------------------------------------------
 
 import argparse
+import bisect
 import csv
 import math
 import re
@@ -154,6 +155,83 @@ def read_def(path, nets):
 
 
 # ------------------------------------------------------------------
+# Macro supply pins
+# ------------------------------------------------------------------
+
+def read_macro_lef(path):
+    """Size and supply pin shapes (use, layer, box) of each macro in a LEF"""
+    text = re.sub(r"#[^\n]*", "", Path(path).read_text())
+    macros = {}
+    for match in re.finditer(r"(?ms)^\s*MACRO\s+(\S+)\s*$(.*?)^\s*END\s+\1\s*$", text):
+        name, body = match.group(1), match.group(2)
+        size = re.search(r"\bSIZE\s+([0-9.]+)\s+BY\s+([0-9.]+)\s*;", body)
+        if not size:
+            raise Fault(f"{path}: macro {name} has no SIZE")
+        shapes = []
+        for pin in re.finditer(r"(?ms)^\s*PIN\s+(\S+)\s*$(.*?)^\s*END\s+\1\s*$", body):
+            use = re.search(r"\bUSE\s+(\w+)\s*;", pin.group(2))
+            if not use or use.group(1) not in {"POWER", "GROUND"}:
+                continue
+            layer = None
+            for statement in pin.group(2).split(";"):
+                words = statement.split()
+                if "LAYER" in words[:-1]:
+                    layer = words[words.index("LAYER") + 1]
+                elif len(words) == 5 and words[0] == "RECT":
+                    shapes.append((use.group(1), layer, tuple(float(value) for value in words[1:])))
+        macros[name] = ((float(size.group(1)), float(size.group(2))), shapes)
+    return macros
+
+
+def place_box(box, size, origin, orient):
+    """A macro's box in the layout, for the orientations that DEF names"""
+    (width, height), (x, y) = size, origin
+    x0, y0, x1, y1 = box
+    if orient == "N":
+        corners = [(x + x0, y + y0), (x + x1, y + y1)]
+    elif orient == "S":
+        corners = [(x + width - x0, y + height - y0), (x + width - x1, y + height - y1)]
+    elif orient == "FN":
+        corners = [(x + width - x0, y + y0), (x + width - x1, y + y1)]
+    elif orient == "FS":
+        corners = [(x + x0, y + height - y0), (x + x1, y + height - y1)]
+    elif orient == "W":
+        corners = [(x + height - y0, y + x0), (x + height - y1, y + x1)]
+    elif orient == "E":
+        corners = [(x + y0, y + width - x0), (x + y1, y + width - x1)]
+    else:
+        raise Fault(f"orientation {orient} is not read")
+    (a, b), (c, d) = corners
+    return (min(a, c), min(b, d), max(a, c), max(b, d))
+
+
+def read_macro_pins(path, lef_paths, power, ground):
+    """Supply pin shapes of the placed macros as (layer, box, None) of each net"""
+    masters = {}
+    for lef in lef_paths:
+        masters.update(read_macro_lef(lef))
+    text = Path(path).read_text()
+    scale = float(re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)\s*;", text).group(1))
+    section = re.search(r"(?ms)^COMPONENTS\s+\d+\s*;(.*?)^END COMPONENTS", text)
+    if not section:
+        raise Fault(f"{path}: no COMPONENTS")
+    pins = {power: [], ground: []}
+    for statement in section.group(1).split(";"):
+        words = statement.split()
+        if len(words) < 3 or words[0] != "-" or words[2] not in masters:
+            continue
+        placement = re.search(r"\+\s*(?:PLACED|FIXED)\s*\(\s*(\S+)\s+(\S+)\s*\)\s*(\w+)", statement)
+        if not placement:
+            raise Fault(f"{path}: macro {words[1]} is not placed")
+        origin = (float(placement.group(1)) / scale, float(placement.group(2)) / scale)
+        size, shapes = masters[words[2]]
+        for use, layer, box in shapes:
+            net = power if use == "POWER" else ground
+            pins[net].append((layer, place_box(box, size, origin, placement.group(3)), None))
+    return pins
+
+
+# ------------------------------------------------------------------
 # Current files
 # ------------------------------------------------------------------
 
@@ -209,6 +287,76 @@ def inside(box, x, y, slack=1e-3):
     return box[0] - slack <= x <= box[2] + slack and box[1] - slack <= y <= box[3] + slack
 
 
+# ------------------------------------------------------------------
+# Rail cross-sections
+# ------------------------------------------------------------------
+
+RAIL_LAYER = "Metal1"
+ROW_HEIGHT = 3.78
+
+
+def rail_of(centres, y0, y1):
+    """Height of the rail row whose half row holds both ends, or None"""
+    middle = (y0 + y1) / 2
+    position = bisect.bisect_left(centres, middle)
+    best = None
+    for index in (position - 1, position):
+        if 0 <= index < len(centres) and abs(centres[index] - middle) <= ROW_HEIGHT / 2:
+            if best is None or abs(centres[index] - middle) < abs(centres[best] - middle):
+                best = index
+    if best is None or max(abs(y0 - centres[best]), abs(y1 - centres[best])) > ROW_HEIGHT / 2:
+        return None
+    return best
+
+
+def rail_profiles(rows, rails):
+    """The current across a vertical cut of each rail, at every x
+
+    The solver splits a rail where a cell's supply pin overlaps it and
+    passes that part of the current through the pin's own resistors, whose
+    ends can lie beside the rail. The metal at such a cut is still the
+    whole rail, so every Metal1 segment inside the rail's half row is summed
+    at each x that it spans, and the sum is judged at the rail's width.
+    Returns the rails in order, their profiles, their upright segments and
+    the rows that they took."""
+    rails = sorted(rails)
+    centres = sorted({y for y, _, _, _ in rails})
+    pieces = {}
+    for index, (y, x_min, x_max, _) in enumerate(rails):
+        pieces.setdefault(y, []).append((x_min, x_max, index))
+    segments = {}
+    upright = {}
+    taken = set()
+    for number, (layer0, x0, y0, layer1, x1, y1, amperes) in enumerate(rows):
+        if layer0 != RAIL_LAYER or layer1 != RAIL_LAYER:
+            continue
+        row = rail_of(centres, y0, y1)
+        if row is None:
+            continue
+        low, high = min(x0, x1), max(x0, x1)
+        owners = [index for x_min, x_max, index in pieces[centres[row]]
+                  if x_min - ROW_HEIGHT <= low and high <= x_max + ROW_HEIGHT]
+        if not owners:
+            continue
+        # A segment that spans no x joins two nodes of one pin above the
+        # same point of the rail, and is judged alone at the rail's width.
+        if low == high:
+            upright.setdefault(owners[0], []).append((number, abs(amperes) * 1e3))
+        else:
+            segments.setdefault(owners[0], []).append((low, high, abs(amperes) * 1e3))
+        taken.add(number)
+
+    profiles = {}
+    for index, items in segments.items():
+        edges = sorted({x for low, high, _ in items for x in (low, high)})
+        flow = [0.0] * (len(edges) - 1)
+        for low, high, current in items:
+            for slot in range(bisect.bisect_left(edges, low), bisect.bisect_left(edges, high)):
+                flow[slot] += current
+        profiles[index] = (edges, flow)
+    return rails, profiles, upright, taken
+
+
 def main():
     parser = argparse.ArgumentParser(description="Supply grid current density against the technology LEF")
     parser.add_argument("currents", nargs="+", help="NET.current.csv files")
@@ -218,16 +366,29 @@ def main():
     parser.add_argument("--worst", type=int, default=20)
     parser.add_argument("--via-reach", type=float, default=5.0,
                         help="largest distance in um from a via node to its array's edge")
+    parser.add_argument("--share", type=float, default=1.0,
+                        help="largest allowed share of each DC limit")
+    parser.add_argument("--activity-factor", type=float, default=1.0,
+                        help="factor on every current for activity that the analysis left out")
+    parser.add_argument("--macro-lef", action="append", default=[],
+                        help="LEF of a macro whose supply pins carry grid current")
+    parser.add_argument("--power", default="VDD", help="net of the macros' power pins")
+    parser.add_argument("--ground", default="VSS", help="net of the macros' ground pins")
     args = parser.parse_args()
 
     faults = []
     findings = []
+    if not (0.0 < args.share <= 1.0) or args.activity_factor < 1.0:
+        return finish([f"share {args.share} or activity factor {args.activity_factor} out of range"], [], args)
     try:
         layers, order = read_lef(args.lef)
         nets = [Path(path).name.split(".")[0] for path in args.currents]
         wires, placed, vias = read_def(args.layout, nets)
+        macro_pins = read_macro_pins(args.layout, args.macro_lef, args.power, args.ground)
     except (Fault, OSError) as error:
         return finish([str(error)], [], args)
+    if args.macro_lef and not any(macro_pins.values()):
+        return finish([f"{args.layout}: no placed macro of the given LEFs"], [], args)
 
     for path in args.currents:
         net = Path(path).name.split(".")[0]
@@ -240,6 +401,8 @@ def main():
             faults.append(f"{args.layout}: no special wiring for {net}")
             continue
         index = ShapeIndex(wires[net])
+        pin_index = ShapeIndex(macro_pins.get(net, []))
+        macro_shapes = 0
         via_shapes = []
         for x, y, name in placed[net]:
             if name not in vias:
@@ -250,22 +413,51 @@ def main():
             via_shapes.append((vias[name]["cut"], (x - half_x, y - half_y, x + half_x, y + half_y), (x, y, name)))
         via_index = ShapeIndex(via_shapes)
 
+        # Rails, judged by cross-section
+        strange = sorted({layer for row in rows for layer in (row[0], row[3]) if layer not in layers})
+        if strange:
+            faults.append(f"{path}: layer {strange[0]} is not in the technology LEF")
+            continue
+        rails = [((box[1] + box[3]) / 2, box[0], box[2], width)
+                 for layer, box, width in wires[net] if layer == RAIL_LAYER and box[2] - box[0] > 10 * width]
+        rails, profiles, upright, taken = rail_profiles(rows, rails)
+        for number, (edges, flow) in profiles.items():
+            y, _, _, width = rails[number]
+            limit = limit_of(layers[RAIL_LAYER], width) * width
+            for slot, current in enumerate(flow):
+                findings.append((current / limit, net, RAIL_LAYER, edges[slot], y, edges[slot + 1], y,
+                                 current, limit, f"{width:g} um, rail cut"))
+        for number, items in upright.items():
+            width = rails[number][3]
+            limit = limit_of(layers[RAIL_LAYER], width) * width
+            for row, current in items:
+                _, x0, y0, _, x1, y1, _ = rows[row]
+                findings.append((current / limit, net, RAIL_LAYER, x0, y0, x1, y1, current, limit,
+                                 f"{width:g} um, rail node"))
+
         unmatched = 0
         pins = 0
-        for layer0, x0, y0, layer1, x1, y1, amperes in rows:
+        for number, (layer0, x0, y0, layer1, x1, y1, amperes) in enumerate(rows):
+            if number in taken:
+                continue
             milliamperes = abs(amperes) * 1e3
-            strange = [layer for layer in (layer0, layer1) if layer not in layers]
-            if strange:
-                faults.append(f"{path}: layer {strange[0]} is not in the technology LEF")
-                break
             if layer0 == layer1:
                 # A wire segment: the current spreads over the widest shape
                 # that holds both ends.
                 candidates = [width for box, width in index.near(layer0, x0, y0)
                               if inside(box, x0, y0) and inside(box, x1, y1) and width > 0]
+                # Inside a macro's supply pin: the current crosses the pin's
+                # shape along the segment's direction.
+                crossing = [(box[3] - box[1]) if abs(x1 - x0) >= abs(y1 - y0) else (box[2] - box[0])
+                            for box, _ in pin_index.near(layer0, x0, y0)
+                            if inside(box, x0, y0) and inside(box, x1, y1)]
                 if candidates:
                     width = max(candidates)
                     size = f"{width:g} um"
+                elif crossing:
+                    width = max(crossing)
+                    macro_shapes += 1
+                    size = f"{width:g} um, macro pin"
                 else:
                     # Inside a cell's or a macro's supply pin, which the
                     # layout's wiring does not show: judged at the layer's
@@ -302,12 +494,16 @@ def main():
         if unmatched:
             faults.append(f"{path}: {unmatched} of {len(rows)} segments match no wire or via of {net} in {args.layout}")
         print(f"current_density: {net}: {len(rows)} segments read, {len(rows) - unmatched} judged, "
-              f"{pins} of them inside pins at minimum width")
+              f"{len(taken)} of them in {len(profiles)} rails by cross-section, "
+              f"{macro_shapes} inside macro pins, {pins} inside other pins at minimum width")
 
+    # Activity that the analysis left out scales every current alike
+    findings = [(ratio * args.activity_factor, net, layer, x0, y0, x1, y1, current * args.activity_factor,
+                 limit, size) for ratio, net, layer, x0, y0, x1, y1, current, limit, size in findings]
     for ratio, net, layer, x0, y0, x1, y1, current, limit, size in findings:
-        if ratio > 1.0:
+        if ratio > args.share:
             faults.append(f"{net} {layer} ({x0:g}, {y0:g}) to ({x1:g}, {y1:g}): "
-                          f"{current:.3f} mA over its limit of {limit:.3f} mA ({size})")
+                          f"{current:.3f} mA over {args.share * 100:g}% of its limit of {limit:.3f} mA ({size})")
     return finish(faults, findings, args)
 
 
@@ -319,8 +515,9 @@ def finish(faults, findings, args):
             for item in findings[:args.worst]:
                 stream.write("\t".join(f"{value:.4g}" if isinstance(value, float) else str(value) for value in item) + "\n")
     if findings:
-        ratio, net, layer, *_ = findings[0]
-        print(f"current_density: worst {ratio * 100:.1f}% of the limit on {net} {layer}")
+        ratio, net, layer, x0, y0, *_ = findings[0]
+        print(f"current_density: worst {ratio * 100:.1f}% of the limit on {net} {layer} at ({x0:g}, {y0:g}), "
+              f"activity factor {args.activity_factor:g}, allowed {args.share * 100:g}%")
     for fault in faults[:50]:
         print(f"current_density: FAIL {fault}")
     if len(faults) > 50:
