@@ -56,8 +56,10 @@ if {[llength $turned] != 2} {
     error "expected two turned reference banks, found [llength $turned]"
 }
 
+# Straps of each net every 37 um or so let every rail meet a kept stack every
+# 75 um, with half of the crossings left without one.
 set strap_width 2.2
-set most_pitch  75.6
+set most_pitch  37.8
 set span        [expr {[lindex $turned 1] - [lindex $turned 0]}]
 set strap_pitch [expr {$span / ceil($span / $most_pitch)}]
 set strap_pitch [expr {floor($strap_pitch * 100) / 100.0}]
@@ -122,8 +124,9 @@ pdngen
 # Metal5, so a strap column had four horizontal tracks fewer in each gcell
 # row, and global routing overflowed there. Each rail keeps the stacks at
 # every second strap of its net, alternating from rail to rail, which halves
-# the stacks in every column and still feeds a rail every 149 um. A rail
-# piece short enough to meet only dropped stacks keeps its first one.
+# the stacks in every column and feeds a rail every 74.4 um. The first and
+# last stacks of every rail piece stay, because a piece fed from one end
+# carries its whole current there.
 proc box_centre {box} {
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
@@ -155,21 +158,16 @@ foreach net_name {VDD VSS} {
     foreach rail $rails {
         lassign $rail y x_min x_max
         set row [lsearch -exact $rail_y $y]
-        set kept {}
-        set dropped {}
+        set on_rail {}
         foreach x $strap_x {
-            if {$x < $x_min || $x > $x_max || ![dict exists $stacks [list $x $y]]} continue
-            if {([lsearch -exact $strap_x $x] + $row) % 2 == 0} {
-                lappend kept $x
-            } else {
-                lappend dropped $x
+            if {$x >= $x_min && $x <= $x_max && [dict exists $stacks [list $x $y]]} {
+                lappend on_rail $x
             }
         }
-        if {![llength $kept]} {
-            set dropped [lrange $dropped 1 end]
-        }
-        foreach x $dropped {
-            dict set drop [list $x $y] 1
+        foreach x [lrange $on_rail 1 end-1] {
+            if {([lsearch -exact $strap_x $x] + $row) % 2 != 0} {
+                dict set drop [list $x $y] 1
+            }
         }
     }
 
