@@ -12,3 +12,17 @@ sim_library = -v $(1)
 
 # Netlists run from X with the kit's cell models and no specify timing
 SIM_GATE_FLAGS = -nospecify
+
+# Threads of one simulation
+sim_threads = --threads $(1)
+
+# $(call sim_sdf,SCOPE,FILE): annotates the netlist under SCOPE with the
+# typical values of an SDF file, timing checks included
+sim_sdf = -sdf typ:$(1)=$(2) -sdf_mtm typ
+
+# Every timing check violation of an annotated run, one row each after a
+# header line
+sim_check_report = -tchk_report $(1)
+
+# The simulator's own summary of an annotation, from its log
+sim_sdf_summary = grep -h '^\[sdf\]' $(1)
