@@ -154,3 +154,78 @@ check-views: views
 	done
 	$(PYTHON_EXE) scripts/check_views.py --lef $(VIEWS_DIR)/$(DESIGN).lef --timing $(VIEWS_CHECK_DIR) \
 	    | tee $(VIEWS_CHECK_DIR)/check_views.log
+
+# ------------------------------------------------------------------
+# Glitch share of the switching activity
+# ------------------------------------------------------------------
+
+# The workload runs twice on the routed netlist, once without delays as
+# sign-off's activity does and once with the typical corner's SDF, and the
+# toggles of every net of the block are counted over one window of core
+# cycles. The default window is the third search of 512 lags over 512
+# samples, from the cycle at which both frames are in to the cycle at which
+# its result is presented. The sign-off extraction at the typical corner
+# can replace the flow's own with GLITCH_SPEF.
+GLITCH_DIR       ?= $(CHECKS_DIR)/glitch
+GLITCH_NETLIST   ?= $(BUILD_DIR)/final/$(DESIGN).v
+GLITCH_DEF       ?= $(BUILD_DIR)/final/$(DESIGN).def
+GLITCH_SPEF      ?= $(BUILD_DIR)/final/$(DESIGN).spef
+GLITCH_SDF       ?= $(GLITCH_DIR)/$(DESIGN)_typ.sdf
+GLITCH_FROM      ?= 19107
+GLITCH_TO        ?= 27478
+GLITCH_PERIOD_NS ?= 6.45
+GLITCH_THREADS   ?= 3
+GLITCH_BENCH     := rtl/$(DESIGN)_pkg.sv $(GLITCH_NETLIST) model/tmu_model_pkg.sv +incdir+tb tb/tmu_tb.sv \
+                    +test=workload +seed=1
+GLITCH_LIBERTY   := $(addprefix $(FLOW_HOME)/platforms/ihp-sg13g2/lib/, \
+                        sg13g2_stdcell_typ_1p20V_25C.lib \
+                        RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib \
+                        RM_IHPSG13_1P_256x48_c2_bm_bist_typ_1p20V_25C.lib)
+
+.PHONY: glitch glitch-zero glitch-timed
+
+$(GLITCH_DIR)/$(DESIGN)_typ.sdf: $(GLITCH_DEF) $(GLITCH_SPEF) scripts/write_sdf.tcl
+	mkdir -p $(@D)
+	SDF_DEF=$(GLITCH_DEF) SDF_SPEF=$(GLITCH_SPEF) SDF_FILE=$@ THREADS=$(GLITCH_THREADS) \
+	    $(PNR) scripts/write_sdf.tcl > $(GLITCH_DIR)/sdf.log 2>&1
+
+$(GLITCH_DIR)/net_loads.tsv: $(GLITCH_DEF) $(GLITCH_SPEF) scripts/net_loads.tcl
+	mkdir -p $(@D)
+	SDF_DEF=$(GLITCH_DEF) SDF_SPEF=$(GLITCH_SPEF) NET_LOADS_FILE=$@ THREADS=$(GLITCH_THREADS) \
+	    $(PNR) scripts/net_loads.tcl > $(GLITCH_DIR)/net_loads.log 2>&1
+
+# Each run streams its dump through a FIFO into the counter, so that no
+# dump of several GB is written. The two runs may go side by side (-j 2).
+glitch-zero:
+	@test -f $(GLITCH_NETLIST) || { echo "glitch: $(GLITCH_NETLIST) missing"; exit 1; }
+	rm -rf $(GLITCH_DIR)/zero
+	mkdir -p $(GLITCH_DIR)/zero
+	printf '%s\n' -DFUNCTIONAL $(foreach model,$(KIT_MODELS),$(call sim_library,$(model))) $(GLITCH_BENCH) \
+	    +dump_file=$(GLITCH_DIR)/zero/dump.vcd +dump_from=$(GLITCH_FROM) +dump_to=$(GLITCH_TO) \
+	    > $(GLITCH_DIR)/zero/sim.f
+	python3 scripts/count_toggles.py --vcd $(GLITCH_DIR)/zero/dump.vcd --scope tmu_tb.dut \
+	    --out $(GLITCH_DIR)/zero/toggles.tsv --log $(GLITCH_DIR)/zero/sim.log \
+	    --simulate "$(call sim_run,tmu_tb,$(GLITCH_DIR)/zero/sim.f) $(SIM_GATE_FLAGS) $(call sim_threads,$(GLITCH_THREADS))"
+
+# The timed run leaves FUNCTIONAL undefined, because the SRAM models carry
+# their delays and checks only without it.
+glitch-timed: $(GLITCH_SDF)
+	@test -f $(GLITCH_NETLIST) || { echo "glitch: $(GLITCH_NETLIST) missing"; exit 1; }
+	rm -rf $(GLITCH_DIR)/timed
+	mkdir -p $(GLITCH_DIR)/timed
+	printf '%s\n' $(foreach model,$(KIT_MODELS),$(call sim_library,$(model))) $(GLITCH_BENCH) \
+	    +dump_file=$(GLITCH_DIR)/timed/dump.vcd +dump_from=$(GLITCH_FROM) +dump_to=$(GLITCH_TO) \
+	    > $(GLITCH_DIR)/timed/sim.f
+	python3 scripts/count_toggles.py --vcd $(GLITCH_DIR)/timed/dump.vcd --scope tmu_tb.dut \
+	    --out $(GLITCH_DIR)/timed/toggles.tsv --log $(GLITCH_DIR)/timed/sim.log \
+	    --simulate "$(call sim_run,tmu_tb,$(GLITCH_DIR)/timed/sim.f) \
+	        $(call sim_sdf,tmu_tb.dut,$(GLITCH_SDF)) $(call sim_check_report,$(GLITCH_DIR)/timed/checks.tsv) \
+	        $(call sim_threads,$(GLITCH_THREADS))"
+	$(call sim_sdf_summary,$(GLITCH_DIR)/timed/sim.log)
+	@test -f $(GLITCH_DIR)/timed/checks.tsv || { echo "glitch: no timing check report"; exit 1; }
+	@echo "glitch: $$(tail -n +2 $(GLITCH_DIR)/timed/checks.tsv | wc -l) timing check violations in the timed run"
+
+glitch: glitch-zero glitch-timed $(GLITCH_DIR)/net_loads.tsv
+	python3 scripts/glitch_report.py --zero $(GLITCH_DIR)/zero/toggles.tsv --timed $(GLITCH_DIR)/timed/toggles.tsv \
+	    --loads $(GLITCH_DIR)/net_loads.tsv --liberty $(GLITCH_LIBERTY) --period-ns $(GLITCH_PERIOD_NS) \
+	    --report $(GLITCH_DIR)/glitch_report.txt
