@@ -101,9 +101,10 @@ centre. The pin order was frozen with the outline and will not change, and
 ========
 
 ``VDD`` and ``VSS`` are the block's supply pins. Each is a set of vertical
-TopMetal1 straps, 2.2 um wide, which run over the whole core from y = 14.49 um
-to y = 1,538.68 um. The straps of the two nets alternate at a pitch of
-74.45 um, with each VSS strap 37.225 um east of a VDD strap, as listed below.
+TopMetal1 straps, 2.2 um wide, which run over the whole core, ``VDD`` from
+y = 14.90 um to y = 1,539.09 um and ``VSS`` from y = 14.49 um to
+y = 1,538.68 um. The straps of each net stand at a pitch of 37.22 um, with
+each VSS strap 18.61 um east of a VDD strap, as listed below.
 
 .. list-table::
    :header-rows: 1
@@ -115,26 +116,27 @@ to y = 1,538.68 um. The straps of the two nets alternate at a pitch of
      - Last centre x (um)
      - Pitch (um)
    * - ``VDD``
-     - 33
-     - 39.18
-     - 2,421.58
-     - 74.45
+     - 65
+     - 39.19
+     - 2,421.27
+     - 37.22
    * - ``VSS``
-     - 32
-     - 76.405
-     - 2,384.355
-     - 74.45
+     - 65
+     - 57.80
+     - 2,439.88
+     - 37.22
 
-The pitch is 74.45 um rather than the plan's 75.6 um, because the grid puts a
-VDD strap over the supply pins of both turned reference banks.
+The pitch is 37.22 um rather than half the plan's 75.6 um, because the grid
+puts a VDD strap over the supply pins of both turned reference banks. Release
+1.0 had half as many straps, at a pitch of 74.45 um for each net.
 
 The chip connects to the block from TopMetal2, which runs east to west. Its
 VDD and VSS straps cross the block and must join every TopMetal1 strap of
 their net through TopVia2 cuts at each crossing. The block's drop was judged
 with each strap fed along its whole length, so the drop along a strap between
 two TopMetal2 crossings belongs to the chip. At the workload's mean current of
-about 3.7 mA per strap it is about 0.12 mV for crossings every 200 um, and
-about 7 mV if a strap is joined only at its two ends (estimates, uniform
+about 1.8 mA per strap it is about 0.06 mV for crossings every 200 um, and
+about 3.3 mV if a strap is joined only at its two ends (estimates, uniform
 current).
 
 4 Clocks
@@ -381,7 +383,9 @@ simulation passes a pattern through each chain of the routed netlist.
 The power on the workload is listed below. Its activity comes from the
 testbench's sustained workload run, which also measures the search
 throughput, run on the final netlist with ``clk`` at 6.45 ns. That run has no
-cell delays, so glitch power is not counted.
+cell delays, so glitch power is not counted. A run with the routed delays
+toggles the lanes' nets 2.17 times as often and raises the switching power of
+one search from 44.7 mW to 64.7 mW (``make glitch``).
 
 .. list-table::
    :header-rows: 1
@@ -392,7 +396,7 @@ cell delays, so glitch power is not counted.
    * - Corner
      - ``typ_1p20V_25C``
    * - Power
-     - 141.6 mW
+     - 141.8 mW
    * - Of which the SRAMs
      - 37.3 mW
    * - Mean supply current at 1.2 V
@@ -417,20 +421,21 @@ that it uses and what it leaves to the chip.
      - Share of 3%
      - Left to the chip
    * - ``VDD``
-     - 8.62 mV
-     - 0.72%
-     - 23.9%
-     - 27.38 mV
+     - 3.20 mV
+     - 0.27%
+     - 8.9%
+     - 32.80 mV
    * - ``VSS``
-     - 7.72 mV
-     - 0.64%
-     - 21.4%
-     - 28.28 mV
+     - 3.07 mV
+     - 0.26%
+     - 8.5%
+     - 32.93 mV
 
-The worst drop lies in the west of the block on both rails, at (403, 1372) um
-on ``VDD`` and at (173, 885) um on ``VSS``. The grid's current density is at
-most 94.6% of the technology LEF's DC limit (VSS, on Metal1), because each
-rail joins a strap at every second crossing.
+The worst drop lies in the centre of the compute band on both rails, at
+(1,205, 1,138) um on ``VDD`` and at (1,187, 1,142) um on ``VSS``. The grid's
+current density is at most 20.8% of the technology LEF's DC limit (``VDD``, on
+Metal1) at this activity, and 45.1% with the glitch factor of 2.17 that the
+specification's power grid section applies.
 
 9 Views
 =======

@@ -998,20 +998,23 @@ TopMetal2 is left to the chip.
      - standard-cell supply, rows 3.78 um tall
    * - Metal5
      - horizontal
-     - 2.2 um straps, two per net over each unrotated macro
+     - 2.0 um straps, two per net over each unrotated macro
      - crossing the capture and lag banks' upright Metal4 supply pins
    * - TopMetal1
      - vertical
-     - 2.2 um straps, a VDD and a VSS strap every 75.6 um
+     - 2.2 um straps, a VDD and a VSS strap every 37.22 um
      - the block's ``VDD`` and ``VSS`` pins, full core height
 
 The Metal1 rails join the TopMetal1 straps of their net through stacks of
-Via1 to TopVia1, at every second strap that crosses them and alternating from
-rail to rail, so that each strap column has a stack on every fourth rail.
-Each stack takes about four horizontal tracks from its gcell row, and a stack
-at every crossing overflowed the compute band's strap columns at global
-route. Each Metal5 strap joins every Metal4 supply stripe of its
-net that it crosses, and every TopMetal1 strap of its net above it.
+Via1 to TopVia1, at every second strap of their net that crosses them and
+alternating from rail to rail, so that each strap column has a stack on
+every fourth rail and each rail meets a stack every 74.44 um. The first and
+last stack of every rail piece are kept, so that no piece is fed from one end
+over more than one strap pitch. Each stack takes about four horizontal tracks
+from its gcell row, and a stack at every crossing overflowed the compute
+band's strap columns at global route. Each Metal5 strap joins every Metal4
+supply stripe of its net that it crosses, and every TopMetal1 strap of its
+net above it.
 
 The macros' Metal4 supply stripes repeat at 11.24 um. VSS stripes run the full
 height of the macro, while the VDD stripes are split into a periphery part
@@ -1019,51 +1022,87 @@ height of the macro, while the VDD stripes are split into a periphery part
 unrotated bank one VDD strap therefore lies over the periphery part and one
 over the array part, with the two VSS straps between. In the rotated
 reference banks the Metal4 stripes run east to west, parallel to Metal5, and
-the TopMetal1 straps join them through stacked Via4 and TopVia1. Over each
-reference bank an extra VDD strap is placed on each of the two parts and a VSS
-strap between them, because the regular 75.6 um pitch does not reach both
-parts of a 118.8 um wide bank.
+the TopMetal1 straps join them through stacked Via4 and TopVia1. The strap
+pitch is set so that a VDD strap lies over the middle of the periphery part
+of both reference banks, and the next VDD strap then lies over the array
+part.
+
+15.1 Limits
+-----------
 
 The static drop is at most 3% on each rail, 36 mV at 1.2 V, from the TopMetal1
-pins to every cell and macro pin. The current is estimated from the SRAM
-Liberty's read energy of 49.6 pJ, which gives 6.4 mA per bank read every
-cycle, and a logic estimate that brings the block to about 0.1 W, or 83 mA
-(estimates, to be measured with the workload's activity). The derivation
-below assumes twice the mean current density in the compute band.
+pins to every cell and macro pin. The grid is held to 60% of each DC current
+limit of the technology LEF, on every layer and cut. The margin covers the
+activity, which comes from a simulation without cell delays, the junction
+temperature, which the LEF's limits do not state, and the local accuracy of
+the drop solver. The grid of release 1.0 used 36.8% of the Metal1 limit at the
+zero-delay activity, and 80% with the glitch factor below, on a rail fed from
+one end over 145 um.
 
-- A Metal1 rail fed every 151 um carries at most 22 uA on each side of a
-  via stack and drops 0.24 mV between stacks.
-- A via stack with four cuts on each of Via1 to Via4 and one TopVia1 cut,
-  about 24 ohm, carries 44 uA and drops 1 mV.
-- A bank's Metal5 strap, fed every 75.6 um, drops about 0.3 mV.
+Both the drop and the current density are computed at the typical corner
+(1.2 V, 25 C) from the power of each instance on the testbench's workload
+(seed 1, four lanes, three measurements of which one is 512 lags over 512
+samples), simulated on the routed netlist without cell delays by the
+sign-off command. Glitches are measured once by a simulation with the
+routed delays over the same workload, and the current-density check raises
+every current by the factor found. Over one search of 512 lags the lanes'
+nets toggle 2.168 times as often with delays as without, and the whole
+block's 2.008 times (1.617 and 1.446 weighted by capacitance). The largest
+of these, rounded up to 2.17, is applied to every current, although
+registers, the clock tree, the SRAMs and leakage do not glitch.
 
-The drop is therefore estimated at about 1.5 mV, far inside the limit. The
-strap pitch is chosen for routing instead, with the via stacks taking about
-6% of the Metal2 to Metal4 tracks, and it is held to the DC current limits of
-the technology LEF, which are compared below.
+15.2 Sizing
+-----------
+
+A Metal1 rail fed from both ends over a length L, drawing i per um, carries at
+most i L / 2 at its stacks. The compute band draws 0.43 uA/um of rail on
+average and up to 1.33 uA/um (release 1.0, zero-delay activity), about four
+times the south band. At the largest draw a rail fed every 74.44 um carries
+0.050 mA, 11% of the 0.44 mA limit of a 0.44 um rail, and the rail pieces
+whose load is not uniform carry about 1.3 times that. The shapes are compared
+with their limits below, at the zero-delay activity of release 1.1 (run 24)
+and raised by the glitch factor.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 33 33
+   :widths: 34 22 22 22
 
    * - Shape
-     - Estimated current
+     - Worst current
+     - Share at 2.17
      - DC limit
    * - Metal1 rail, 0.44 um
-     - 22 uA
+     - 0.091 mA
+     - 45.1%
      - 0.44 mA (1 mA/um)
-   * - Via1 to Via4 cut
-     - 11 uA
-     - 0.4 mA
-   * - Metal5 strap, 2.2 um
-     - 0.7 mA
-     - 4.4 mA (2 mA/um)
+   * - Via stack, two cuts on each of Via1 to Via4
+     - 0.076 mA
+     - 20.5%
+     - 0.8 mA (0.4 mA a cut)
+   * - TopVia1, two cuts
+     - 0.103 mA
+     - 8.0%
+     - 2.8 mA (1.4 mA a cut)
+   * - Metal5 strap, 2.0 um
+     - 0.087 mA
+     - 4.7%
+     - 4.0 mA (2 mA/um)
+   * - SRAM Metal4 supply stripe, 2.81 um
+     - 0.080 mA
+     - 3.1%
+     - 5.6 mA (2 mA/um)
    * - TopMetal1 strap, 2.2 um
-     - 5 mA
+     - about 2 mA if fed from one end (estimate)
+     - about 13%
      - 33 mA (15 mA/um)
 
-The drop and the currents are to be measured by the sign-off run and the
-project's current-density script.
+The static drop at the same activity is 3.20 mV on ``VDD`` and 3.07 mV on
+``VSS``, 0.27% and 0.26% of 1.2 V, or about 0.6% with the glitch factor.
+
+The drop and the currents are measured by the sign-off run and the project's
+current-density script, which judges a rail by the current across each of
+its cuts at the rail's width and an SRAM's supply pin at the width of its
+stripe.
 
 16 Timing budgets
 =================

@@ -98,9 +98,11 @@ MACRO_LEFS   := $(addprefix $(FLOW_HOME)/platforms/ihp-sg13g2/lef/, \
                     RM_IHPSG13_1P_256x64_c2_bm_bist.lef RM_IHPSG13_1P_256x48_c2_bm_bist.lef)
 
 # The grid is held to 60% of each limit, at the workload's activity raised
-# by the factor that the zero-delay simulation leaves out.
+# by the factor that the zero-delay simulation leaves out: the lanes' toggle
+# factor of 2.168 from make glitch (run 22), the largest measured, rounded up
+# and applied to every current.
 CURRENT_SHARE   ?= 0.60
-ACTIVITY_FACTOR ?= 1.0
+ACTIVITY_FACTOR ?= 2.17
 
 current-density:
 	mkdir -p $(CHECKS_DIR)
