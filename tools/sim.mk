@@ -26,3 +26,6 @@ sim_check_report = -tchk_report $(1)
 
 # The simulator's own summary of an annotation, from its log
 sim_sdf_summary = grep -h '^\[sdf\]' $(1)
+
+# Another root module beside the bench's top
+sim_top = --top $(1)
