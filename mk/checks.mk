@@ -162,7 +162,8 @@ check-views: views
 # ------------------------------------------------------------------
 
 # The workload runs twice on the routed netlist, once without delays as
-# sign-off's activity does and once with the typical corner's SDF, and the
+# sign-off's activity does and once with the typical corner's SDF, with
+# glitch_dump as a second top that dumps the block over the window, and the
 # toggles of every net of the block are counted over one window of core
 # cycles. The default window is the third search of 512 lags over 512
 # samples, from the cycle at which both frames are in to the cycle at which
@@ -178,7 +179,7 @@ GLITCH_TO        ?= 27478
 GLITCH_PERIOD_NS ?= 6.45
 GLITCH_THREADS   ?= 3
 GLITCH_BENCH     := rtl/$(DESIGN)_pkg.sv $(GLITCH_NETLIST) model/tmu_model_pkg.sv +incdir+tb tb/tmu_tb.sv \
-                    +test=workload +seed=1
+                    tests/cases/glitch_dump.sv +test=workload +seed=1
 GLITCH_LIBERTY   := $(addprefix $(FLOW_HOME)/platforms/ihp-sg13g2/lib/, \
                         sg13g2_stdcell_typ_1p20V_25C.lib \
                         RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib \
@@ -207,7 +208,8 @@ glitch-zero:
 	    > $(GLITCH_DIR)/zero/sim.f
 	python3 scripts/count_toggles.py --vcd $(GLITCH_DIR)/zero/dump.vcd --scope tmu_tb.dut \
 	    --out $(GLITCH_DIR)/zero/toggles.tsv --log $(GLITCH_DIR)/zero/sim.log \
-	    --simulate "$(call sim_run,tmu_tb,$(GLITCH_DIR)/zero/sim.f) $(SIM_GATE_FLAGS) $(call sim_threads,$(GLITCH_THREADS))"
+	    --simulate "$(call sim_run,tmu_tb,$(GLITCH_DIR)/zero/sim.f) $(call sim_top,glitch_dump) $(SIM_GATE_FLAGS) \
+	        $(call sim_threads,$(GLITCH_THREADS))"
 
 # The timed run leaves FUNCTIONAL undefined, because the SRAM models carry
 # their delays and checks only without it.
@@ -220,7 +222,7 @@ glitch-timed: $(GLITCH_SDF)
 	    > $(GLITCH_DIR)/timed/sim.f
 	python3 scripts/count_toggles.py --vcd $(GLITCH_DIR)/timed/dump.vcd --scope tmu_tb.dut \
 	    --out $(GLITCH_DIR)/timed/toggles.tsv --log $(GLITCH_DIR)/timed/sim.log \
-	    --simulate "$(call sim_run,tmu_tb,$(GLITCH_DIR)/timed/sim.f) \
+	    --simulate "$(call sim_run,tmu_tb,$(GLITCH_DIR)/timed/sim.f) $(call sim_top,glitch_dump) \
 	        $(call sim_sdf,tmu_tb.dut,$(GLITCH_SDF)) $(call sim_check_report,$(GLITCH_DIR)/timed/checks.tsv) \
 	        $(call sim_threads,$(GLITCH_THREADS))"
 	$(call sim_sdf_summary,$(GLITCH_DIR)/timed/sim.log)

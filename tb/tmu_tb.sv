@@ -951,31 +951,6 @@ module tmu_tb;
     $finish;
   end
 
-  // Waveform of the block's own nets over a window of core cycles. The
-  // window opens and closes a quarter period after a clock edge, where a
-  // netlist run without delays is quiet. The dump starts only at the
-  // window because a dump slows the simulator from the moment it starts.
-  initial begin : dump_window
-    string   dump_file;
-    longint  dump_from;
-    longint  dump_to;
-    realtime opened;
-
-    if ($value$plusargs("dump_file=%s", dump_file)) begin
-      if (!$value$plusargs("dump_from=%d", dump_from) || !$value$plusargs("dump_to=%d", dump_to))
-        fail("+dump_file needs +dump_from and +dump_to, in core cycles");
-      wait (cycle >= dump_from);
-      #(period_ns / 4.0);
-      $dumpfile(dump_file);
-      $dumpvars(1, dut);
-      opened = $realtime;
-      wait (cycle >= dump_to);
-      #(period_ns / 4.0);
-      $dumpoff;
-      $display("dump window: cycles %0d to %0d, %0.3f ns to %0.3f ns", dump_from, dump_to, opened, $realtime);
-    end
-  end
-
   initial begin : main
     error_count        = 0;
     cycle              = 0;
