@@ -187,12 +187,12 @@ GLITCH_LIBERTY   := $(addprefix $(FLOW_HOME)/platforms/ihp-sg13g2/lib/, \
 
 .PHONY: glitch glitch-zero glitch-timed
 
-$(GLITCH_DIR)/$(DESIGN)_typ.sdf: $(GLITCH_DEF) $(GLITCH_SPEF) scripts/write_sdf.tcl
+$(GLITCH_DIR)/$(DESIGN)_typ.sdf: $(GLITCH_DEF) $(GLITCH_SPEF) scripts/write_sdf.tcl scripts/routed_views.tcl
 	mkdir -p $(@D)
 	SDF_DEF=$(GLITCH_DEF) SDF_SPEF=$(GLITCH_SPEF) SDF_FILE=$@ THREADS=$(GLITCH_THREADS) \
 	    $(PNR) scripts/write_sdf.tcl > $(GLITCH_DIR)/sdf.log 2>&1
 
-$(GLITCH_DIR)/net_loads.tsv: $(GLITCH_DEF) $(GLITCH_SPEF) scripts/net_loads.tcl
+$(GLITCH_DIR)/net_loads.tsv: $(GLITCH_DEF) $(GLITCH_SPEF) scripts/net_loads.tcl scripts/routed_views.tcl
 	mkdir -p $(@D)
 	SDF_DEF=$(GLITCH_DEF) SDF_SPEF=$(GLITCH_SPEF) NET_LOADS_FILE=$@ THREADS=$(GLITCH_THREADS) \
 	    $(PNR) scripts/net_loads.tcl > $(GLITCH_DIR)/net_loads.log 2>&1
