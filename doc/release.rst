@@ -1,13 +1,123 @@
 .. ------------------------------------------------------------------
-.. release.rst   release 1.0 of the tmu macro
+.. release.rst   releases of the tmu macro
 .. ------------------------------------------------------------------
 
-========================
-guaviare-tmu Release 1.0
-========================
+===========================
+guaviare-tmu Release Notes
+===========================
 
-1 Release
-=========
+1 Release 1.1
+=============
+
+1.1 Release
+-----------
+
+Release 1.1 delivers the same block as release 1.0, the flat hard macro
+``tmu`` in IHP SG13G2 at 155 MHz with four lanes, with a new supply grid. The
+RTL, the outline of 2,463.36 um by 1,553.58 um and the pin order are those of
+release 1.0. The layout holds 116,178 placed cells and eight single-port
+SRAMs.
+
+The layout of the release is that of commit ``4516acc``, which every later
+commit rebuilds unchanged. The full sign-off run of commit ``e1b71a8``
+from a clean checkout (the run record "Run 25: Full sign-off of release
+1.1") ended with:
+
+.. code-block:: text
+
+   SIGNOFF PASS tmu: 31 passed; not applicable: frozen, levels, faults
+
+Later commits change documents and the glitch measurement's own scripts,
+which neither the layout nor the sign-off run reads. The release is tagged
+``release-1.1``.
+Its release run with the release bars, in which nothing may stand open, is
+recorded in the run record "Run 26: Release run of release 1.1", with its
+commit and verdict.
+
+1.2 Changes
+-----------
+
+The TopMetal1 straps of each supply net stand 37.22 um apart instead of
+74.45 um. Each Metal1 rail still joins a strap through a via stack at every
+second strap of its net, alternating from rail to rail, so that each strap
+column holds as many stacks as before, but every rail now meets a stack
+every 74.4 um instead of 149 um, and the first and last stacks of every rail
+piece are kept. The block's LEF has 65 TopMetal1 straps on each of ``VDD``
+and ``VSS`` instead of 33 and 32, and the timing models are rebuilt from the
+new layout. The integration notes give the straps.
+
+Release 1.0 met the technology LEF's DC current limits by a margin that its
+own figure put at 5%. That figure (94.6%) came from a rail segment judged at
+the width of a cell's pin finger. Judged across the rail, the grid of
+release 1.0 used 36.8% of the Metal1 limit at the zero-delay activity, on
+rails fed from one end over 145 um, and 80% once the activity is raised by
+the glitch factor of 2.17 that a simulation with routed delays measured.
+Release 1.1 holds every layer and cut to 60% of its limit at that activity,
+as the specification's power grid section now states (run 22 and run 23).
+
+The project's current-density check judges a rail across its cuts, takes the
+glitch factor and fails above 60%, and ``make glitch`` measures the factor.
+
+1.3 Results
+-----------
+
+The main figures of the released layout, from run 25, are listed below with
+those of release 1.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Figure
+     - Release 1.0
+     - Release 1.1
+   * - Worst DC current density, with the glitch factor of 2.17
+     - 80% (Metal1 rail, VSS)
+     - 45.1% (Metal1 rail, VDD)
+   * - Worst DC current density at zero delay
+     - 36.8%
+     - 20.8%
+   * - Static IR drop, VDD and VSS, typical corner
+     - 8.62 mV, 7.72 mV
+     - 3.20 mV, 3.07 mV
+   * - Final global route overflow
+     - 15 tracks
+     - 11 tracks
+   * - Setup slack, ``func``, slow corner
+     - +0.273 ns
+     - +0.262 ns
+   * - Hold slack, both modes, fast corner
+     - +0.083 ns
+     - +0.113 ns
+   * - Power on the workload, typical corner
+     - 141.6 mW
+     - 141.8 mW
+   * - Router violations, DRC deck, LVS
+     - 0, 0, clean
+     - 0, 0, clean
+
+1.4 Known limitations
+---------------------
+
+The limitations of release 1.0 (section 2.5) stand, but for the current
+density, with these changes.
+
+- The global route overflows by 11 tracks on 11 gcell edges, one track each,
+  and 8 on a netlist that differs in one repair margin. The detailed router
+  clears them with no violation.
+- The glitch factor comes from one search with the simulator's inertial
+  delays at the typical corner, and is applied to the current density only.
+  The sign-off command's power and drop figures are those of the zero-delay
+  activity.
+- The drop solver's local accuracy was not measured. The worst reading of
+  release 1.1 (0.091 mA on 2 um of a VDD rail) does not balance with its
+  neighbours and is taken as it stands.
+
+2 Release 1.0
+=============
+
+2.1 Release
+-----------
 
 Release 1.0 delivers guaviare-tmu, the time-of-flight correlator and peak
 interpolator, as the flat hard macro ``tmu`` in IHP SG13G2. The block runs at
@@ -32,10 +142,11 @@ ended with:
    SIGNOFF PASS tmu: 31 passed; not applicable: frozen, levels, faults
 
 The sign-off command therefore signs the block off. The project's own flow
-target of zero global route overflow is not met, and stands open (section 5).
+target of zero global route overflow is not met, and stands open (section 2.5).
+Release 1.0 is tagged ``release-1.0`` and still builds from its own checkout.
 
-2 Contents
-==========
+2.2 Contents
+------------
 
 The repository holds the whole implementation, listed below.
 
@@ -68,8 +179,8 @@ The repository holds the whole implementation, listed below.
      - committed LEF and Liberty views, and the wrapper constraints at the
        macro's pins
 
-3 Views
-=======
+2.3 Views
+---------
 
 The views for chip integration are the GDS, the LEF, the slow and fast
 Liberty models, the netlist, the SPEF of each corner and the SDC of each
@@ -86,8 +197,8 @@ rebuild from a checkout on a machine with the tools named in the README.
    make check-views   # LEF and models against the routed block
    make signoff       # views, sign-off command and the project's own checks
 
-4 Results
-=========
+2.4 Results
+-----------
 
 The main figures of the released layout, from run 20, are listed below.
 
@@ -114,8 +225,8 @@ The main figures of the released layout, from run 20, are listed below.
    * - Timing models against the block
      - at most 14 ps optimistic
 
-5 Known limitations
-===================
+2.5 Known limitations
+---------------------
 
 The following limitations are known at this release.
 
@@ -136,4 +247,5 @@ The following limitations are known at this release.
 - The release run left out the kit's extra DRC rules, which run 20 ran on the
   same layout without a finding.
 - The worst DC current density is 94.6% of the technology LEF's limit, on a
-  VSS Metal1 rail.
+  VSS Metal1 rail, as the current-density script of release 1.0 judged it.
+  Section 1.2 gives the figure judged across the rail.

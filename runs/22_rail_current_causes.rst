@@ -202,14 +202,18 @@ instance at the typical corner (1.2 V, 25 C) with the typical extraction.
 The static drop analysis feeds those powers to the solver with each supply's
 TopMetal1 pins as ideal sources. Run 21's figures were read here.
 
-The glitches that this leaves out were measured once by ``make glitch`` on the
-same layout, with the target of commit ``a99d8b2`` (23.8 min on up to four
-cores). It writes an SDF of the typical corner from the routed layout and the
-typical extraction, and runs the same workload twice on the routed netlist in
-the simulator, without delays and with the SDF. Each net's toggles were
-counted over the third search (cycles 19,107 to 27,478, 8,371 cycles,
-53,993 ns). The SDF annotated all 113,430 cells and 452,417 path rows, and the
-timed run reported no timing check violation. The counts are listed below.
+The glitches that this leaves out were measured by ``make glitch`` on the
+same layout, with the sign-off command's typical extraction as
+``GLITCH_SPEF``: first with the target of commit ``a99d8b2``, whose dump window
+stood in the bench, and again with that of commit ``e1b71a8``, whose window
+stands in ``tests/cases/glitch_dump.sv`` (23.9 min on up to four cores). Both
+gave the same counts. The target writes an SDF of the typical corner from the
+routed layout and the typical extraction, and runs the same workload twice on
+the routed netlist in the simulator, without delays and with the SDF. Each
+net's toggles were counted over the third search (cycles 19,107 to 27,478,
+8,371 cycles, 53,993 ns). The SDF annotated all 113,430 cells and 452,417 path
+rows, and the timed run reported no timing check violation. The counts are
+listed below.
 
 .. list-table::
    :header-rows: 1
@@ -260,7 +264,9 @@ so the weighted factors are lower. Switching power over the window rises
 from 44.7 mW to 64.7 mW. The simulator's delays are inertial, so pulses
 shorter than a cell's delay are dropped, and internal power was not
 weighted. The current-density check applies the largest factor, the lanes'
-2.168 rounded up to 2.17, to every current.
+2.168 rounded up to 2.17, to every current. With it the release 1.0 grid
+reads 80% of the Metal1 limit, above the 60% that the specification now
+sets.
 
 6. Not judged
 =============
