@@ -27,12 +27,19 @@ from a clean checkout (the run record "Run 25: Full sign-off of release
 
    SIGNOFF PASS tmu: 31 passed; not applicable: frozen, levels, faults
 
-Later commits change documents and the glitch measurement's own scripts,
-which neither the layout nor the sign-off run reads. The release is tagged
-``release-1.1``.
-Its release run with the release bars, in which nothing may stand open, is
-recorded in the run record "Run 26: Release run of release 1.1", with its
-commit and verdict.
+The release is commit ``d97fe9d``, tagged ``release-1.1``, which changes
+documents and the glitch measurement's own scripts against ``e1b71a8``. Its
+release run from a clean checkout, with the release bars under which nothing
+may stand open (the run record "Run 26: Release run of release 1.1"), ended
+after 20.4 minutes with:
+
+.. code-block:: text
+
+   SIGNOFF PASS tmu: 31 passed; not applicable: frozen, levels, faults
+
+The sign-off command therefore signs the block off. The project's own flow
+target of zero global route overflow is not met, and stands open
+(section 1.4).
 
 1.2 Changes
 -----------

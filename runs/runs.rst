@@ -222,6 +222,15 @@ where the run reached it. Area is the standard-cell area without fill.
      - 11
      - 0
      - 1,628,230
+   * - 26
+     - Release run of release 1.1
+     - sign-off
+     - +0.262
+     - 0
+     - +0.113
+     - 11
+     - 0
+     - 1,628,230
 
 Run 03's area is the placed area of its netlist, and run 06's the area of
 its layout, which was not recorded to the square micrometre. DRC counts the
@@ -234,7 +243,7 @@ a simulation and the views and give no layout figure. Run 15 gives the
 flow's own timer at global route, run 17 sign-off's timing of a rebuilt
 layout with the first route's overflow, and run 18 the flow's final stage of
 commit ``ccd4bf2`` with the final route's overflow, which the flow reports
-from run 18 on. Runs 19 to 21, 24 and 25 are whole ``make signoff`` runs
-from a fresh clone, run 21 with the release bars. Run 22 reads the
+from run 18 on. Runs 19 to 21 and 24 to 26 are whole ``make signoff`` runs
+from a fresh clone, runs 21 and 26 with the release bars. Run 22 reads the
 drop files of run 21 and measures the glitch share, and run 23 gives the
 chosen grid's flow figures at its final stage.

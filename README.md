@@ -49,15 +49,16 @@ in SIGNOFF PASS. A row that names another source gives it.
 
 ## Status
 
-Release 1.1 is tagged `release-1.1`. Its release run with the release bars,
-under which nothing may stand open, is recorded in
-`runs/26_release_run_1_1.rst` with its commit and verdict. In the layout,
-release 1.1 changes the supply grid alone: the TopMetal1 straps of each net
-stand 37.22 um apart instead of 74.45 um, so that every Metal1 rail meets a
-via stack every 74.4 um, and the block's LEF has 65 straps on each supply
-net. The RTL, the
-outline and the pin order are those of release 1.0 (frozen at commit
-`9ad6fb7`). Release 1.0 is commit `7edff43`; both are described in
+Release 1.1 is commit `d97fe9d` (tag `release-1.1`). Its release run
+(`runs/26_release_run_1_1.rst`), `make signoff SIGNOFF_FLAGS=--release` from
+a fresh clone, printed `SIGNOFF PASS tmu: 31 passed; not applicable: frozen,
+levels, faults` after 20.4 minutes, and every script of the project passed.
+The sign-off command therefore signs the block off. In the layout, release
+1.1 changes the supply grid alone: the TopMetal1 straps of each net stand
+37.22 um apart instead of 74.45 um, so that every Metal1 rail meets a via
+stack every 74.4 um, and the block's LEF has 65 straps on each supply net.
+The RTL, the outline and the pin order are those of release 1.0 (frozen at
+commit `9ad6fb7`). Release 1.0 is commit `7edff43`; both are described in
 `doc/release.rst`.
 
 The sign-off command passes the block: run 25, a whole `make signoff` from a
@@ -65,7 +66,7 @@ fresh clone of commit `e1b71a8`, printed `SIGNOFF PASS tmu: 31 passed; not
 applicable: frozen, levels, faults` after 48.9 minutes, and every script of
 the project passed. Commits after `e1b71a8` change documents and the glitch
 measurement's own scripts, which neither the layout nor the sign-off run
-reads.
+reads, and commits after `d97fe9d` change documents only.
 
 Closed in release 1.1: the grid's current density. Release 1.0's figure of
 94.6% came from a rail segment judged at the minimum width of a cell's pin
