@@ -21,10 +21,10 @@ south-west corner. Signals are routed on Metal1 to Metal5, and the supply
 straps lie on TopMetal1. TopMetal2 holds no shape of the block and is left to
 the chip.
 
-The figures in these notes were measured on the layout of commit ``adb51bd``,
-signed off in the run record "Run 20: Full sign-off of the closed layout".
-That layout has +0.273 ns of setup slack at the slow corner and +0.083 ns of
-hold slack at the fast corner.
+The figures in these notes were measured on the layout of release 1.1, that
+of commit ``4516acc``, signed off in the run record "Run 25: Full sign-off of
+release 1.1". That layout has +0.262 ns of setup slack at the slow corner and
++0.113 ns of hold slack at the fast corner.
 
 2 Pins
 ======
@@ -204,9 +204,9 @@ clock pin as its clock tree path, and ``views/tmu_wrapper.sdc`` shows the
 budgets written at the macro's pins in this form.
 
 The mean arrivals at the registers behind each clock pin are given below,
-from the project's clock report in the run record "Run 20: Full sign-off of
-the closed layout", with an ``sg13g2_buf_8`` driving the pin. The registers
-at the ports lie within 0.102 ns of the mean at the slow corner.
+from the project's clock report in the run record "Run 25: Full sign-off of
+release 1.1", with an ``sg13g2_buf_8`` driving the pin. The registers at the
+ports lie within 0.106 ns of the mean at the slow corner.
 
 .. list-table::
    :header-rows: 1
@@ -216,11 +216,11 @@ at the ports lie within 0.102 ns of the mean at the slow corner.
      - Slow (ns)
      - Fast (ns)
    * - ``clk``
-     - 1.739
-     - 0.758
+     - 1.743
+     - 0.759
    * - ``ring_clk``
-     - 0.957
-     - 0.451
+     - 0.962
+     - 0.454
 
 5.2 Budgets
 -----------
@@ -500,52 +500,52 @@ figure means that the model reads optimistic.
      - Fast setup (ps)
      - Fast hold (ps)
    * - Sample stream inputs
-     - +14
+     - +15
      - -16
      - +10
      - -11
    * - Handshake inputs
-     - +14
+     - +12
      - -16
-     - +10
+     - +8
      - -11
    * - Handshake outputs
      - -46
-     - -62
-     - -37
+     - -29
+     - -22
      - 0
    * - Result bus
-     - -164
      - -62
+     - -29
      - -21
      - 0
    * - Core reset
-     - +12
+     - +13
      - -15
      - +9
      - -10
    * - Ring inputs
      - +6
-     - -9
+     - -8
      - +4
-     - -6
+     - -5
    * - Ring outputs
-     - -87
+     - -86
      - -61
      - -41
      - -24
    * - Scan inputs
      - +10
-     - -13
-     - +7
+     - -15
+     - +9
      - -9
    * - Scan outputs
      - -45
-     - -13
-     - -37
-     - -16
+     - -12
+     - -43
+     - 0
 
-The model is at most 14 ps optimistic. The output groups read pessimistic at
+The model is at most 15 ps optimistic. The output groups read pessimistic at
 slow setup, mostly by the clock reconvergence credit that the flat block gets
 and a model can't carry.
 
