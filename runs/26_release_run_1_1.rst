@@ -67,3 +67,9 @@ and found nothing. The command also noted that density was not checked, as
 it did in runs 20, 21 and 25. ``make ci`` passed on a fresh clone of the
 same commit with an empty home folder and four threads (7 passed, 0 failed,
 465 s).
+
+The stricter antenna deck (run 14's command, ``-rd threads=4``) ran afterwards
+on the GDS of release 1.1's layout, rebuilt from the same DEF as runs 25 and
+26 (KLayout's stream compare finds no difference from run 26's GDS), in
+1,416 s and 4.9 GB, with exit status 0. All 31 rule categories were evaluated
+and the report holds no item: no net over a ratio of 200, none over 220.
