@@ -335,7 +335,7 @@ def rail_profiles(rows, rails):
             continue
         low, high = min(x0, x1), max(x0, x1)
         owners = [index for x_min, x_max, index in pieces[centres[row]]
-                  if x_min - ROW_HEIGHT <= low and high <= x_max + ROW_HEIGHT]
+                  if x_min <= low and high <= x_max]
         if not owners:
             continue
         # A segment that spans no x joins two nodes of one pin above the
@@ -459,9 +459,8 @@ def main():
                     macro_shapes += 1
                     size = f"{width:g} um, macro pin"
                 else:
-                    # Inside a cell's or a macro's supply pin, which the
-                    # layout's wiring does not show: judged at the layer's
-                    # minimum width.
+                    # Inside another supply pin, which the layout's wiring
+                    # does not show: judged at the layer's minimum width.
                     width = layers[layer0]["width"]
                     if not width:
                         unmatched += 1
