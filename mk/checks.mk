@@ -199,32 +199,28 @@ $(GLITCH_DIR)/net_loads.tsv: $(GLITCH_DEF) $(GLITCH_SPEF) scripts/net_loads.tcl 
 
 # Each run streams its dump through a FIFO into the counter, so that no
 # dump of several GB is written. The two runs may go side by side (-j 2).
-glitch-zero:
+# $(call glitch_run,NAME,DEFINES,SIMULATOR FLAGS)
+define glitch_run
 	@test -f $(GLITCH_NETLIST) || { echo "glitch: $(GLITCH_NETLIST) missing"; exit 1; }
-	rm -rf $(GLITCH_DIR)/zero
-	mkdir -p $(GLITCH_DIR)/zero
-	printf '%s\n' -DFUNCTIONAL $(foreach model,$(KIT_MODELS),$(call sim_library,$(model))) $(GLITCH_BENCH) \
-	    +dump_file=$(GLITCH_DIR)/zero/dump.vcd +dump_from=$(GLITCH_FROM) +dump_to=$(GLITCH_TO) \
-	    > $(GLITCH_DIR)/zero/sim.f
-	python3 scripts/count_toggles.py --vcd $(GLITCH_DIR)/zero/dump.vcd --scope tmu_tb.dut \
-	    --out $(GLITCH_DIR)/zero/toggles.tsv --log $(GLITCH_DIR)/zero/sim.log \
-	    --simulate "$(call sim_run,tmu_tb,$(GLITCH_DIR)/zero/sim.f) $(call sim_top,glitch_dump) $(SIM_GATE_FLAGS) \
+	rm -rf $(GLITCH_DIR)/$(1)
+	mkdir -p $(GLITCH_DIR)/$(1)
+	printf '%s\n' $(2) $(foreach model,$(KIT_MODELS),$(call sim_library,$(model))) $(GLITCH_BENCH) \
+	    +dump_file=$(GLITCH_DIR)/$(1)/dump.vcd +dump_from=$(GLITCH_FROM) +dump_to=$(GLITCH_TO) \
+	    > $(GLITCH_DIR)/$(1)/sim.f
+	python3 scripts/count_toggles.py --vcd $(GLITCH_DIR)/$(1)/dump.vcd --scope tmu_tb.dut \
+	    --out $(GLITCH_DIR)/$(1)/toggles.tsv --log $(GLITCH_DIR)/$(1)/sim.log \
+	    --simulate "$(call sim_run,tmu_tb,$(GLITCH_DIR)/$(1)/sim.f) $(call sim_top,glitch_dump) $(3) \
 	        $(call sim_threads,$(GLITCH_THREADS))"
+endef
+
+glitch-zero:
+	$(call glitch_run,zero,-DFUNCTIONAL,$(SIM_GATE_FLAGS))
 
 # The timed run leaves FUNCTIONAL undefined, because the SRAM models carry
 # their delays and checks only without it.
 glitch-timed: $(GLITCH_SDF)
-	@test -f $(GLITCH_NETLIST) || { echo "glitch: $(GLITCH_NETLIST) missing"; exit 1; }
-	rm -rf $(GLITCH_DIR)/timed
-	mkdir -p $(GLITCH_DIR)/timed
-	printf '%s\n' $(foreach model,$(KIT_MODELS),$(call sim_library,$(model))) $(GLITCH_BENCH) \
-	    +dump_file=$(GLITCH_DIR)/timed/dump.vcd +dump_from=$(GLITCH_FROM) +dump_to=$(GLITCH_TO) \
-	    > $(GLITCH_DIR)/timed/sim.f
-	python3 scripts/count_toggles.py --vcd $(GLITCH_DIR)/timed/dump.vcd --scope tmu_tb.dut \
-	    --out $(GLITCH_DIR)/timed/toggles.tsv --log $(GLITCH_DIR)/timed/sim.log \
-	    --simulate "$(call sim_run,tmu_tb,$(GLITCH_DIR)/timed/sim.f) $(call sim_top,glitch_dump) \
-	        $(call sim_sdf,tmu_tb.dut,$(GLITCH_SDF)) $(call sim_check_report,$(GLITCH_DIR)/timed/checks.tsv) \
-	        $(call sim_threads,$(GLITCH_THREADS))"
+	$(call glitch_run,timed,,$(call sim_sdf,tmu_tb.dut,$(GLITCH_SDF)) \
+	    $(call sim_check_report,$(GLITCH_DIR)/timed/checks.tsv))
 	$(call sim_sdf_summary,$(GLITCH_DIR)/timed/sim.log)
 	@test -f $(GLITCH_DIR)/timed/checks.tsv || { echo "glitch: no timing check report"; exit 1; }
 	@echo "glitch: $$(tail -n +2 $(GLITCH_DIR)/timed/checks.tsv | wc -l) timing check violations in the timed run"
