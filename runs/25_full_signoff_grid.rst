@@ -74,6 +74,19 @@ to those of run 24. The project's scripts passed:
    current_density: worst 45.1% of the limit on VDD Metal1 at (2039.63, 1288.98), activity factor 2.17, allowed 60%
    check_floorplan: 0 failed, 0 pending
 
+An earlier attempt on a fresh clone of commit ``7eed053`` was stopped after
+the sign-off command's ``design`` check failed (13 of 14 items):
+
+.. code-block:: text
+
+   FAIL  design       13 of 14 items passed, 2 s
+           fail bench/writes: 2 places where the bench writes a file: tb/tmu_tb.sv:969 $dumpfile, tb/tmu_tb.sv:970 $dumpvars
+
+``make ci`` on the same commit failed the same way (6 passed, 1 failed,
+449 s). The glitch runs' dump window stood in the bench then. It moved to
+``tests/cases/glitch_dump.sv``, a second root used by ``make glitch`` alone
+(commit ``e1b71a8``), and this run followed.
+
 2. Timing
 =========
 

@@ -213,6 +213,15 @@ where the run reached it. Area is the standard-cell area without fill.
      - 11
      - 0
      - 1,628,230
+   * - 25a
+     - Full sign-off of release 1.1, first attempt (failed, design check)
+     - sign-off
+     - n/a
+     - n/a
+     - n/a
+     - 11
+     - n/a
+     - 1,628,230
    * - 25
      - Full sign-off of release 1.1
      - sign-off
@@ -246,4 +255,5 @@ commit ``ccd4bf2`` with the final route's overflow, which the flow reports
 from run 18 on. Runs 19 to 21 and 24 to 26 are whole ``make signoff`` runs
 from a fresh clone, runs 21 and 26 with the release bars. Run 22 reads the
 drop files of run 21 and measures the glitch share, and run 23 gives the
-chosen grid's flow figures at its final stage.
+chosen grid's flow figures at its final stage. Run 25a, recorded in run 25's
+record, stopped at the design check, before any timing was judged.

@@ -38,7 +38,7 @@ in SIGNOFF PASS. A row that names another source gives it.
 | Signal layers | Metal1 to Metal5 | none above Metal5 | run 25 (routing), floorplan check |
 | Static IR drop | 3% per rail | 0.27% (3.20 mV, VDD) and 0.26% (3.07 mV, VSS) of the typical 1.2 V | run 25 (ir) |
 | DC current density | 60% of the technology LEF's limits, with the glitch factor | 45.1% (VDD, Metal1) with the factor 2.17; 20.8% without | run 25 (`make current-density`), `runs/22_rail_current_causes.rst` |
-| Glitch share | measured once | lanes toggle 2.168 times as often with routed delays, the block 2.008 times | `make glitch`, run 22 |
+| Glitch share | measured once | lanes toggle 2.168 times as often with routed delays, the block 2.008 times | `make glitch` of commit `e1b71a8` on release 1.0's layout, run 22 |
 | Throughput, 512 lags over 512 samples | overhead <= 1,024 cycles | 8,371 cycles, overhead 179 | run 25 (bench, goals) |
 | Size | about 105,000 cells | 102,136 synthesized, 116,178 placed | run 25 |
 | Routing | no violation | 0 router, 0 DRC deck, LVS clean | run 25 |
@@ -66,7 +66,10 @@ fresh clone of commit `e1b71a8`, printed `SIGNOFF PASS tmu: 31 passed; not
 applicable: frozen, levels, faults` after 48.9 minutes, and every script of
 the project passed. Commits after `e1b71a8` change documents and the glitch
 measurement's own scripts, which neither the layout nor the sign-off run
-reads, and commits after `d97fe9d` change documents only.
+reads. After `d97fe9d`, `dee6c84` holds the current-density script's rail
+cross-section to the rail's drawn ends (the same segments and the same 45.1%
+on run 25's currents) and `63c1bdd` writes the glitch runs' recipe once (the
+same commands); the rest change documents.
 
 Closed in release 1.1: the grid's current density. Release 1.0's figure of
 94.6% came from a rail segment judged at the minimum width of a cell's pin
