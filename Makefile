@@ -30,6 +30,7 @@ ROUTED    := $(BUILD_DIR)/route/$(DESIGN).odb
 FINAL     := $(BUILD_DIR)/final/$(DESIGN).odb
 FINAL_GDS := $(BUILD_DIR)/final/$(DESIGN).gds
 FINAL_PNG := $(BUILD_DIR)/final/$(DESIGN)_final.png
+SPARE_PNG := $(BUILD_DIR)/final/$(DESIGN)_spares.png
 ECO       := $(BUILD_DIR)/eco/$(DESIGN).odb
 
 .PHONY: synth floorplan pdn place cts grt route finish eco signoff clean FORCE
@@ -41,7 +42,7 @@ place:     $(PLACED) $(PICTURE)
 cts:       $(TREE)
 grt:       $(GLOBAL)
 route:     $(ROUTED)
-finish:    $(FINAL) $(FINAL_GDS) $(FINAL_PNG)
+finish:    $(FINAL) $(FINAL_GDS) $(FINAL_PNG) $(SPARE_PNG)
 eco:       $(ECO)
 
 # ------------------------------------------------------------------
@@ -74,7 +75,7 @@ $(call stamp,pdn): $(call stamp,floorplan) $(LAYOUT_COMMON) $(FLOW)/pdn.tcl FORC
 	$(write_stamp)
 
 $(call stamp,place): $(call stamp,pdn) $(LAYOUT_COMMON) $(FLOW)/place.tcl $(FLOW)/scan_replace.tcl \
-		$(FLOW)/scan_stitch.tcl $(FLOW)/image.tcl FORCE
+		$(FLOW)/scan_stitch.tcl $(FLOW)/spares.tcl $(FLOW)/image.tcl FORCE
 	$(write_stamp)
 
 $(call stamp,cts): $(call stamp,place) $(LAYOUT_COMMON) $(FLOW)/cts.tcl FORCE
@@ -154,6 +155,9 @@ $(FINAL_GDS): $(FINAL) $(call stamp,final)
 
 $(FINAL_PNG): $(FINAL) $(call stamp,final)
 	LAYOUT_DEF=$(FINAL:.odb=.def) LAYOUT_IMAGE=$@ LAYOUT_WIRES=1 $(IMAGE) $(FLOW)/image.tcl > $(@D)/image.log 2>&1
+
+$(SPARE_PNG): $(FINAL) $(call stamp,final)
+	LAYOUT_DEF=$(FINAL:.odb=.def) LAYOUT_IMAGE=$@ LAYOUT_SPARES=1 $(IMAGE) $(FLOW)/image.tcl > $(@D)/spares_image.log 2>&1
 
 # ------------------------------------------------------------------
 # Hand-off views

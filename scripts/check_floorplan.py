@@ -53,6 +53,21 @@ CHAINS[CORE_CHAINS] = "ring_clk"
 CHAIN_SPREAD = 4
 SYNC_FIRST_STAGE = "sync_q1"
 
+# Spare groups: the mix of each, their share of the placed cells, the clear
+# band beyond an SRAM's pin edge, and the edge that each orientation turns
+# the pins to
+SPARE_PREFIX = "spare_"
+SPARE_MIX = {
+    "sg13g2_sdfrbpq_1": 1, "sg13g2_buf_8": 1, "sg13g2_mux2_1": 1, "sg13g2_xor2_1": 1,
+    "sg13g2_buf_4": 1, "sg13g2_a21oi_1": 1, "sg13g2_nand2_1": 2, "sg13g2_nor2_1": 2,
+    "sg13g2_inv_2": 2, "sg13g2_tielo": 4,
+}
+SPARE_SHARE_PCT = (1.0, 2.0)
+SPARE_PIN_CLEARANCE_UM = 40.0
+TIE_FANOUT = 8
+PIN_EDGE = {"R0": "south", "MX": "north", "R90": "east", "R270": "west"}
+FILL_CELL = re.compile(r"^sg13g2_(fill|decap)_")
+
 # DEF orientation names against OpenDB's
 DEF_ORIENT = {
     "N": "R0", "W": "R90", "S": "R180", "E": "R270",
@@ -104,6 +119,7 @@ class Library:
         self.size = {}
         self.block = set()
         self.outputs = defaultdict(list)
+        self.inputs = defaultdict(list)
         self.layers = []
         self.via_layers = {}
         for path in lef_files:
@@ -144,6 +160,8 @@ class Library:
                 pin = words[1]
             elif macro and pin and key == "DIRECTION" and words[1] == "OUTPUT":
                 self.outputs[macro].append(pin)
+            elif macro and pin and key == "DIRECTION" and words[1] == "INPUT":
+                self.inputs[macro].append(pin)
             elif key == "END" and len(words) == 2 and words[1] == pin:
                 pin = None
             elif key == "END" and len(words) == 2 and words[1] == macro:
@@ -595,7 +613,8 @@ def check_scan(layout, chains_file):
                               if (owner, out) in layout.term_net]
         return found
 
-    flops = {name for name, (master, *_rest) in layout.components.items() if SCAN_FLOP.match(master)}
+    flops = {name for name, (master, *_rest) in layout.components.items()
+             if SCAN_FLOP.match(master) and not name.startswith(SPARE_PREFIX)}
     domain = {}
     for clock in ("clk", "ring_clk"):
         net = layout.pin_net.get(clock)
@@ -674,6 +693,87 @@ def check_scan(layout, chains_file):
            "; ".join(disagree[:4]) if disagree else f"{chains_file.name} agrees with the netlist")
 
 
+def check_spares(layout, found):
+    library = layout.library
+    groups = defaultdict(list)
+    placed = 0
+    for name, (master, x, *_rest) in layout.components.items():
+        if master in library.block or x is None or FILL_CELL.match(master):
+            continue
+        placed += 1
+        if name.startswith(SPARE_PREFIX):
+            groups[name.rsplit("_", 1)[0]].append(name)
+
+    # Mix and share
+    wrong = []
+    for group, names in sorted(groups.items()):
+        mix = defaultdict(int)
+        for name in names:
+            mix[layout.components[name][0]] += 1
+        if mix != SPARE_MIX:
+            wrong.append(group)
+    cells = sum(len(names) for names in groups.values())
+    share = 100.0 * cells / placed if placed else 0.0
+    ok = bool(groups) and not wrong and SPARE_SHARE_PCT[0] <= share <= SPARE_SHARE_PCT[1]
+    detail = f"{len(groups)} groups, {cells} cells, {share:.2f}% of {placed} placed cells"
+    if wrong:
+        detail += f"; {len(wrong)} groups off the mix, such as {wrong[0]}"
+    report(ok, "spare groups", detail)
+
+    # Every input on its own group's tie cells, every cell fixed
+    faults = []
+    for group, names in sorted(groups.items()):
+        loads = defaultdict(int)
+        for name in names:
+            master, _x, _y, _orient, status = layout.components[name]
+            if status != "FIXED":
+                faults.append(f"{name} {status.lower()}")
+            for pin in library.inputs[master]:
+                net = layout.term_net.get((name, pin))
+                drivers = [owner for owner, term in layout.net_terms.get(net, [])
+                           if owner != "PIN" and term in library.outputs[layout.components[owner][0]]]
+                if net is None or len(drivers) != 1 or not drivers[0].startswith(group + "_") \
+                        or layout.components[drivers[0]][0] != "sg13g2_tielo":
+                    faults.append(f"{name}/{pin} not tied low in its group")
+                else:
+                    loads[net] += 1
+        faults += [f"{net} ties {count} inputs" for net, count in loads.items() if count > TIE_FANOUT]
+    report(bool(groups) and not faults, "spare ties",
+           f"{len(faults)} faults, such as " + ", ".join(faults[:3]) if faults
+           else f"every input of {cells} spare cells tied low within its group, at most {TIE_FANOUT} a tie cell")
+
+    # Clear of the SRAMs' pin edges
+    clearance = round(SPARE_PIN_CLEARANCE_UM * layout.dbu)
+    zones = []
+    for bank in found.values():
+        x1, y1, x2, y2 = layout.box(bank)
+        edge = PIN_EDGE.get(DEF_ORIENT.get(layout.components[bank][3]), "south")
+        zones.append({"south": (x1, y1 - clearance, x2, y1), "north": (x1, y2, x2, y2 + clearance),
+                      "east": (x2, y1, x2 + clearance, y2), "west": (x1 - clearance, y1, x1, y2)}[edge] + (bank,))
+    near = []
+    for group, names in sorted(groups.items()):
+        for name in names:
+            master, x, y, _orient, _status = layout.components[name]
+            width, height = library.size[master]
+            x2, y2 = x + round(width * layout.dbu), y + round(height * layout.dbu)
+            if any(x < zx2 and x2 > zx1 and y < zy2 and y2 > zy1 for zx1, zy1, zx2, zy2, _bank in zones):
+                near.append(group)
+                break
+    report(bool(groups) and not near, "spare clearance",
+           f"{len(near)} groups within {SPARE_PIN_CLEARANCE_UM:.0f} um of an SRAM's pin edge, such as {near[0]}"
+           if near else f"no group within {SPARE_PIN_CLEARANCE_UM:.0f} um of an SRAM's pin edge")
+
+    # Spare flops stay off the chains, which check_scan holds
+    flops = [name for names in groups.values() for name in names
+             if SCAN_FLOP.match(layout.components[name][0])]
+    on_chain = [name for name in flops
+                if any(owner != name and pin == "SCD" for owner, pin in
+                       layout.net_terms.get(layout.term_net.get((name, "Q")), []))]
+    report(bool(flops) and not on_chain, "spare flops",
+           f"{len(on_chain)} spare flops drive a scan input, such as {on_chain[0]}" if on_chain
+           else f"{len(flops)} spare flops, none on a scan chain")
+
+
 def check_layers(layout, library, top_layer, supply_layer):
     settings = []
     for script in sorted(FLOW.glob("*.tcl")):
@@ -743,6 +843,7 @@ def main():
     check_channel(layout, found)
     check_pins(layout, library, top_layer)
     check_scan(layout, Path(arguments.chains))
+    check_spares(layout, found)
     check_layers(layout, library, top_layer, supply_layer)
 
     global failures

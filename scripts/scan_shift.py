@@ -18,6 +18,9 @@ INVERTER = re.compile(r"sg13g2_inv_\d+$")
 CLOCK_GATE = re.compile(r"sg13g2_s?lgcp_\d+$")
 SCAN_FLOP = re.compile(r"sg13g2_sdf\w+$")
 PLAIN_FLOP = re.compile(r"sg13g2_dfrbpq?_\d+$")
+
+# Spare flops stay off the chains
+SPARE_PREFIX = "spare_"
 OUTPUT_PINS = {"X", "Y", "Q", "Q_N", "GCLK", "L_HI", "L_LO"}
 
 INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*)\)\s*$", re.S)
@@ -203,7 +206,8 @@ def main():
     # Chains from the netlist's connectivity
     start = time.time()
     netlist = Netlist(args.netlist)
-    scan_flops = {name for name, master in netlist.master.items() if SCAN_FLOP.match(master)}
+    scan_flops = {name for name, master in netlist.master.items()
+                  if SCAN_FLOP.match(master) and not name.startswith(SPARE_PREFIX)}
     plain_flops = sorted(name for name, master in netlist.master.items() if PLAIN_FLOP.match(master))
     if not scan_flops:
         faults.append(f"{args.netlist} holds no scan flops")

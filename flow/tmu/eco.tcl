@@ -23,15 +23,19 @@ set counts [dict create eco_cells_added 0 eco_cells_removed 0 eco_cells_resized 
 
 # Failing checks with their worst slack, or their count of slew,
 # capacitance and fanout violations. A slack that is not a number stops the
-# stage rather than pass for a clean one.
+# stage rather than pass for a clean one. Hold counts as failing below
+# 0.05 ns, because sign-off reads hold at the fast corner about 30 ps
+# tighter than this extraction does.
+set hold_floor 0.05
+
 proc timing_faults {} {
     set faults {}
-    foreach {name side corner} {setup max slow hold min slow hold min fast} {
+    foreach {name side corner floor} [list setup max slow 0 hold min slow $::hold_floor hold min fast $::hold_floor] {
         set slack [worst_slack -$side -corner $corner]
         if {![string is double -strict $slack]} {
             error "eco: $name slack at $corner reads '$slack'"
         }
-        if {$slack < 0} {
+        if {$slack < $floor} {
             dict set faults ${name}_$corner [format %.3f $slack]
         }
     }

@@ -8,6 +8,22 @@ proc first_count {text} {
     return 0
 }
 
+# A spare flop whose clock pin sits on a net that only a tie cell drives
+proc spare_tied_clock {pin} {
+    lassign [split $pin /] name port
+    if {![string match spare_* $name]} { return 0 }
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL"} { return 0 }
+    set net [[$inst findITerm $port] getNet]
+    if {$net eq "NULL"} { return 0 }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && ![string match sg13g2_tielo [[[$iterm getInst] getMaster] getName]]} {
+            return 0
+        }
+    }
+    return 1
+}
+
 proc json_value {value} {
     if {[string is double -strict $value]} {
         return $value
@@ -70,8 +86,17 @@ proc report_stage {stage {extra {}}} {
     foreach check {unconstrained_endpoints no_clock no_input_delay no_output_delay loops generated_clocks} {
         with_output_to_variable text [list check_setup -verbose -$check]
         dict set figures $check [first_count $text]
+        dict set ::check_texts $check $text
         append checks $text
     }
+
+    # Spare flops have their clock pin tied low and are counted apart
+    set tied 0
+    foreach {line pin} [regexp -all -inline -line {^\s+(\S+/CLK)$} [dict get $::check_texts no_clock]] {
+        if {[spare_tied_clock $pin]} { incr tied }
+    }
+    dict set figures spare_flops_unclocked $tied
+    dict set figures no_clock [expr {[dict get $figures no_clock] - $tied}]
     set unmatched [regexp -all -line {not found|matches nothing|match nothing} $::sdc_messages]
     dict set figures unmatched_constraints $unmatched
     set file [open $reports/check_setup.rpt w]
