@@ -222,3 +222,4 @@ clean:
 
 include mk/checks.mk
 include mk/ci.mk
+include mk/eco.mk
