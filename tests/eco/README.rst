@@ -1,0 +1,104 @@
+.. ------------------------------------------------------------------
+.. README.rst   logic side of the spare-cell ECO dry run
+.. ------------------------------------------------------------------
+
+===========
+ECO dry run
+===========
+
+Release 1.2 of the block carries spare cells for metal-only fixes. The dry
+run proves them with a small logic change made on the routed database from
+spare cells alone. This folder holds that change as patches to copies of
+the release sources, which stay as they are, and the specification does
+not change.
+
+1 Changes
+=========
+
+The three changes below are made in the RTL and in the reference model
+alike.
+
+======  ===========================================  =============================================
+Change  Rule                                         Registers in the synthesized netlist
+======  ===========================================  =============================================
+a       The identity register's revision field,      ``u_regs.acc_rdata[4]$_SDFFE_PP0P_`` and
+        bits 7 to 4, reads 2 instead of 1.           ``u_regs.acc_rdata[5]$_SDFFE_PP0P_``
+b       STATUS bit 5, LAG_SAT, clears at reset and   ``u_regs.lag_sat_seen$_SDFFE_PP0P_`` (new) and
+        in the cycle of the snapshot pulse. In any   ``u_regs.acc_rdata[5]$_SDFFE_PP0P_``
+        other cycle it sets while the lag writer's
+        ``lag_sat`` is high, and otherwise holds.
+c       A measured result word's LEVEL_SAT, bit 62,  ``u_result.res_data[62]$_SDFFE_PP0P_``
+        is ``level_sat`` OR ``lag_sat``, because a
+        clipped lag understates the level.
+======  ===========================================  =============================================
+
+The lag writer holds ``lag_sat`` until the next measurement starts, so a
+snapshot taken before then clears bit 5 for one cycle only. Change b needs
+one flip-flop and two or three gates, and change c one OR gate in front of
+the multiplexer of ``res_data[62]``.
+
+2 Files
+=======
+
+Each patch is a unified diff that ``patch -p1`` applies to a copy of the
+project, as the following table lists.
+
+=================  ==========================================================
+File               Contents
+=================  ==========================================================
+``rtl.patch``      Changes a to c in the package, register file, result
+                   register and top level
+``model.patch``    The revision, a model of STATUS bit 5 and the new LEVEL_SAT
+``tb.patch``       STATUS bit 5 against the model in every STATUS check, the
+                   identity word from the model, and directed checks at the
+                   end of the peaks run
+``design.json``    The release's design file on the patched copy under
+                   ``build/tmu/eco/src``
+``tmu_eco.toml``   Draft sign-off configuration of the bench and design checks
+=================  ==========================================================
+
+3 Make targets
+==============
+
+The targets below write only below ``$(BUILD_DIR)/eco``, beside the
+database of the layout's own repair stage.
+
+=============  ================================================================
+Target         Action
+=============  ================================================================
+``eco-src``    Copies rtl, model and tb to ``eco/src`` and applies the patches,
+               failing on a hunk that needs fuzz or an offset, then checks the
+               ECO design file against the release's
+``eco-synth``  Synthesizes the patched RTL with the release's script and
+               constraints into ``eco/synth/tmu.v``
+``eco-bench``  Runs the twelve bench runs on the simulator. ``ECO_RTL_DIR=rtl``
+               puts the release RTL under the patched bench and model.
+=============  ================================================================
+
+4 Results
+=========
+
+The following table records the runs of 23 December 2026.
+
+===========================================================  ==========================  ========
+Run                                                          Result                      Time
+===========================================================  ==========================  ========
+``make eco-src``                                             3 patches applied exactly   0.4 s
+``make eco-bench``, patched RTL                              12 passed, 0 failed         10 s
+``signoff run tests/eco/tmu_eco.toml --only bench,design``   design and bench pass       86 s
+``make eco-bench ECO_RTL_DIR=rtl``, release RTL              6 passed, 6 failed          9 s
+The same bench check on the release RTL                      6 of 12 runs fail           95 s
+``make eco-synth``                                           101,589 cells, 9,323 flops  8 s
+``make synth``, release                                      102,144 cells, 9,322 flops  7 s
+===========================================================  ==========================  ========
+
+On the release RTL the peaks run fails each directed check that can fail
+there. The revision reads 1, bit 5 reads 0 after a saturated search, and a
+word with LAG_SAT lacks LEVEL_SAT. The check that a snapshot clears bit 5
+fails on patched RTL without the snapshot term, and the checks that the bit
+holds fail where bit 5 reads ``lag_sat`` directly.
+
+Synthesis restructures the netlist as a whole, so the patched netlist has
+555 cells fewer, mostly buffers and inverters of other paths, and serves
+as the reference for equivalence rather than as a plan for the spare
+cells.
