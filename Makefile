@@ -226,3 +226,4 @@ clean:
 
 include mk/checks.mk
 include mk/ci.mk
+include mk/eco.mk
