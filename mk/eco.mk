@@ -2,16 +2,15 @@
 # eco.mk   patched sources and netlist of the ECO dry run
 # ------------------------------------------------------------------
 
-# The layout's own ECO stage also writes into $(BUILD_DIR)/eco, so these
-# targets touch only the src and synth folders below it.
-ECO_DIR     := $(BUILD_DIR)/eco
+# The dry run is a flow variant with a build folder of its own
+ECO_DIR     := $(BUILD_DIR)_eco
 ECO_SRC     := $(ECO_DIR)/src
 ECO_SYNTH   := $(ECO_DIR)/synth
 ECO_DESIGN  := tests/eco/design.json
 ECO_PATCHES := tests/eco/rtl.patch tests/eco/model.patch tests/eco/tb.patch
 
 # Paths in the ECO design file, as written for the default build folder
-ECO_PREFIX  := build/$(DESIGN)/eco/src/
+ECO_PREFIX  := build/$(DESIGN)_eco/src/
 
 .PHONY: eco-src eco-synth
 
@@ -91,3 +90,34 @@ eco-bench: eco-src
 	done < $(ECO_BENCH_DIR)/runs.txt; \
 	echo "eco-bench: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0 && test $$passed -gt 0
+
+# ------------------------------------------------------------------
+# Metal-only change on the release layout
+# ------------------------------------------------------------------
+
+# The patch's gates go onto the spare cells of the finished release layout,
+# and the variant's final views are written from the result by the
+# release's own finish script.
+ECO_PATCH := tests/eco/patch.tcl
+ECO_ODB   := $(ECO_DIR)/eco/$(DESIGN).odb
+ECO_FINAL := $(ECO_DIR)/final/$(DESIGN).odb
+ECO_GDS   := $(ECO_DIR)/final/$(DESIGN).gds
+
+.PHONY: eco-layout
+
+eco-layout: $(ECO_FINAL) $(ECO_GDS) $(ECO_DIR)/final/$(DESIGN)_final.png
+
+$(ECO_ODB): $(FINAL) $(ECO_PATCH) $(FLOW)/spare_eco.tcl $(LAYOUT_COMMON)
+	mkdir -p $(ECO_DIR)/grt $(@D)
+	cp $(BUILD_DIR)/grt/summary.json $(ECO_DIR)/grt/summary.json
+	ECO_START=$(FINAL) ECO_PATCH=$(ECO_PATCH) BUILD_DIR=$(ECO_DIR) $(PNR) $(FLOW)/spare_eco.tcl 2>&1 | tee $(@D)/eco.log
+
+$(ECO_FINAL): $(ECO_ODB) $(FLOW)/finish.tcl
+	mkdir -p $(@D)
+	BUILD_DIR=$(ECO_DIR) $(PNR) $(FLOW)/finish.tcl 2>&1 | tee $(@D)/finish.log
+
+$(ECO_GDS): $(ECO_FINAL) $(FLOW)/merge_gds.py
+	klayout -zz -rd layout_def=$(ECO_FINAL:.odb=.def) -rd layout_gds=$@ -r $(FLOW)/merge_gds.py 2>&1 | tee $(@D)/gds.log
+
+$(ECO_DIR)/final/$(DESIGN)_final.png: $(ECO_FINAL)
+	LAYOUT_DEF=$(ECO_FINAL:.odb=.def) LAYOUT_IMAGE=$@ LAYOUT_WIRES=1 $(IMAGE) $(FLOW)/image.tcl > $(@D)/image.log 2>&1

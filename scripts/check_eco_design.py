@@ -44,7 +44,7 @@ def main():
     parser = argparse.ArgumentParser(description="ECO design file against the release's")
     parser.add_argument("--release", default="design.json")
     parser.add_argument("--eco", default="tests/eco/design.json")
-    parser.add_argument("--prefix", default="build/tmu/eco/src/")
+    parser.add_argument("--prefix", default="build/tmu_eco/src/")
     parser.add_argument("--src", help="the patched copy, if it lies elsewhere than the prefix")
     args = parser.parse_args()
 
