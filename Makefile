@@ -160,11 +160,12 @@ $(FINAL_PNG): $(FINAL) $(call stamp,final)
 # ------------------------------------------------------------------
 
 # Everything chip integration takes from the finished block. The abstract,
-# the constraints of each mode and the timing model of each corner come
-# from a session of their own.
+# the constraints of each mode and the timing model of each mode and corner
+# come from a session of their own. The func models keep the names that the
+# releases gave them.
 VIEWS_DIR := $(BUILD_DIR)/views
 VIEWS     := $(addprefix $(VIEWS_DIR)/$(DESIGN),.gds .lef .v _func.sdc _shift.sdc _slow.lib _fast.lib \
-                 _slow.spef _fast.spef)
+                 _shift_slow.lib _shift_fast.lib _slow.spef _fast.spef)
 
 .PHONY: views
 

@@ -1,12 +1,17 @@
 # ------------------------------------------------------------------
-# tmu_views.sdc   functional constraints for the block's timing views
+# tmu_views.sdc   mode constraints for the block's timing views
 # ------------------------------------------------------------------
 
-# The functional constraints drive every input from a slow-library buffer,
-# and the timing model would count that driver into each arc at every
-# corner. They are read here with set_driving_cell turned into a no-op, so
-# the ports carry no driver and the chip's own drivers time the views.
-rename set_driving_cell functional_set_driving_cell
+# Mode named by the views script
+if {![info exists ::view_mode] || $::view_mode ni {func shift}} {
+    error "tmu_views.sdc: view_mode must be func or shift"
+}
+
+# Each mode's constraints drive every input from a slow-library buffer, and
+# the timing model would count that driver into each arc at every corner.
+# They are read here with set_driving_cell turned into a no-op, so the ports
+# carry no driver and the chip's own drivers time the views.
+rename set_driving_cell mode_set_driving_cell
 proc set_driving_cell {args} {}
 
 # The design-wide derates are applied as usual and also kept in
@@ -14,7 +19,7 @@ proc set_driving_cell {args} {}
 # arcs and the views script scales those by the same factors. A derate
 # that only some transitions, paths or objects take has no one factor, so
 # it stops the views.
-rename set_timing_derate functional_set_timing_derate
+rename set_timing_derate mode_set_timing_derate
 set ::timing_derates {
     "late cell_delay"  1.0
     "late net_delay"   1.0
@@ -48,12 +53,12 @@ proc set_timing_derate {args} {
     foreach kind $kinds {
         dict set ::timing_derates "$edge $kind" [lindex $words 0]
     }
-    functional_set_timing_derate {*}$args
+    mode_set_timing_derate {*}$args
 }
 
-source constraints/tmu_func.sdc
+source constraints/tmu_$::view_mode.sdc
 
 rename set_driving_cell {}
-rename functional_set_driving_cell set_driving_cell
+rename mode_set_driving_cell set_driving_cell
 rename set_timing_derate {}
-rename functional_set_timing_derate set_timing_derate
+rename mode_set_timing_derate set_timing_derate

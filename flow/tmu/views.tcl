@@ -3,8 +3,9 @@
 # ------------------------------------------------------------------
 
 # VIEW selects the session: abstract writes the LEF, func or shift that
-# mode's constraints, slow or fast that corner's Liberty from a session
-# holding only it.
+# mode's constraints, slow or fast the func mode's Liberty of that corner
+# and shift_slow or shift_fast the shift mode's, each from a session
+# holding only that corner.
 set view      $::env(VIEW)
 set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/tmu"}]
 set views_dir $build_dir/views
@@ -144,11 +145,17 @@ if {$view eq "abstract"} {
 } else {
 
     # ------------------------------------------------------------------
-    # Timing model of one corner
+    # Timing model of one mode at one corner
     # ------------------------------------------------------------------
 
     # With both corners loaded, the fast model takes the slow corner's clock
     # latency, so each corner is written from a session of its own.
+    if {![regexp {^(?:(shift)_)?(slow|fast)$} $view -> view_mode corner]} {
+        error "views: VIEW must be abstract, func, shift, slow, fast, shift_slow or shift_fast, not $view"
+    }
+    if {$view_mode eq ""} {
+        set view_mode func
+    }
     set design   tmu
     set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
     set macros   {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist}
@@ -156,21 +163,19 @@ if {$view eq "abstract"} {
         slow {stdcell slow_1p08V_125C  macro slow_1p08V_125C}
         fast {stdcell fast_1p32V_m40C  macro fast_1p32V_m55C}
     }
-    if {![dict exists $corners $view]} {
-        error "views: VIEW must be abstract, func, shift, slow or fast, not $view"
-    }
 
     set_thread_count $::env(THREADS)
     read_db $build_dir/final/$design.odb
 
-    read_liberty $platform/lib/sg13g2_stdcell_[dict get $corners $view stdcell].lib
+    read_liberty $platform/lib/sg13g2_stdcell_[dict get $corners $corner stdcell].lib
     foreach macro $macros {
-        read_liberty $platform/lib/${macro}_[dict get $corners $view macro].lib
+        read_liberty $platform/lib/${macro}_[dict get $corners $corner macro].lib
     }
 
     # The copy that the final stage wrote with this corner's capacitance scale
-    read_spef $build_dir/final/${design}_$view.spef
+    read_spef $build_dir/final/${design}_$corner.spef
 
+    # The mode's constraints, read by view_mode
     set clock_tree_built 1
     read_sdc constraints/tmu_views.sdc
 
