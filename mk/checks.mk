@@ -138,24 +138,32 @@ cal-full:
 # Hand-off views against the block
 # ------------------------------------------------------------------
 
-# Each corner's model is timed in a wrapper with the functional budgets and
-# compared, port group by port group, with the routed block timed flat.
-VIEWS_CHECK_DIR := $(CHECKS_DIR)/views
+# Each mode's model of each corner is timed in a wrapper with that mode's
+# budgets and compared, port group by port group and clock by clock, with
+# the routed block timed flat. VIEW_MODELS_DIR can point the check at other
+# copies of the models.
+VIEWS_CHECK_DIR ?= $(CHECKS_DIR)/views
+VIEW_MODELS_DIR ?= $(VIEWS_DIR)
+VIEW_MODES      := func shift
 
 .PHONY: check-views
 
 check-views: views
 	rm -rf $(VIEWS_CHECK_DIR)
 	mkdir -p $(VIEWS_CHECK_DIR)
-	for corner in slow fast; do \
-	    VIEW_SOURCE=block VIEW_CORNER=$$corner VIEW_TIMING_DIR=$(VIEWS_CHECK_DIR) \
-	        $(PNR) scripts/view_timing.tcl > $(VIEWS_CHECK_DIR)/block_$$corner.log 2>&1 || exit 1; \
-	    VIEW_SOURCE=model VIEW_CORNER=$$corner VIEW_TIMING_DIR=$(VIEWS_CHECK_DIR) \
-	        VIEW_MODEL=$(VIEWS_DIR)/$(DESIGN)_$$corner.lib \
-	        $(PNR) scripts/view_timing.tcl > $(VIEWS_CHECK_DIR)/model_$$corner.log 2>&1 || exit 1; \
+	for mode in $(VIEW_MODES); do \
+	    for corner in slow fast; do \
+	        model=$(DESIGN)_$$corner.lib; \
+	        test $$mode = func || model=$(DESIGN)_$${mode}_$$corner.lib; \
+	        VIEW_SOURCE=block VIEW_MODE=$$mode VIEW_CORNER=$$corner VIEW_TIMING_DIR=$(VIEWS_CHECK_DIR) \
+	            $(PNR) scripts/view_timing.tcl > $(VIEWS_CHECK_DIR)/block_$${mode}_$$corner.log 2>&1 || exit 1; \
+	        VIEW_SOURCE=model VIEW_MODE=$$mode VIEW_CORNER=$$corner VIEW_TIMING_DIR=$(VIEWS_CHECK_DIR) \
+	            VIEW_MODEL=$(VIEW_MODELS_DIR)/$$model \
+	            $(PNR) scripts/view_timing.tcl > $(VIEWS_CHECK_DIR)/model_$${mode}_$$corner.log 2>&1 || exit 1; \
+	    done; \
 	done
 	$(PYTHON_EXE) scripts/check_views.py --lef $(VIEWS_DIR)/$(DESIGN).lef --timing $(VIEWS_CHECK_DIR) \
-	    | tee $(VIEWS_CHECK_DIR)/check_views.log
+	    --models $(VIEW_MODELS_DIR) --modes $(VIEW_MODES) | tee $(VIEWS_CHECK_DIR)/check_views.log
 
 # ------------------------------------------------------------------
 # Glitch share of the switching activity

@@ -219,50 +219,154 @@ def check_lef(path, pin_script):
 # Timing models against the block
 # ------------------------------------------------------------------
 
-def read_slack(path):
+def read_figures(path):
     slack = {}
+    clocks = {}
     for line in Path(path).read_text().splitlines():
         words = line.split("\t")
-        if words[0] == "slack" and len(words) == 4:
-            slack[words[1]] = (words[2], words[3])
+        if words[0] == "slack" and len(words) == 5:
+            slack.setdefault(words[1], {})[words[2]] = (words[3], words[4])
+        elif words[0] == "clock" and len(words) == 6:
+            clocks[words[1]] = [float(word) for word in words[2:]]
         elif not (words[0] == "reference" and len(words) == 4):
             raise SystemExit(f"check_views: unparsed line in {path}: {line}")
-    if not slack:
-        raise SystemExit(f"check_views: no slack in {path}")
-    return slack
+    if not slack or sorted(clocks) != ["clk", "ring_clk"]:
+        raise SystemExit(f"check_views: no slack or clock figures in {path}")
+    return slack, clocks
 
 
-def check_timing(folder, corners):
-    print(f"{'corner':<6} {'group':<14} {'check':<6} {'block':>9} {'model':>9} {'model-block':>12}")
+# ------------------------------------------------------------------
+# Clock arcs of a model
+# ------------------------------------------------------------------
+
+def group_body(text, name):
+    match = re.search(r"\b%s\s*\{" % re.escape(name), text)
+    if not match:
+        return None
+    depth = 0
+    for index in range(match.end() - 1, len(text)):
+        if text[index] == "{":
+            depth += 1
+        elif text[index] == "}":
+            depth -= 1
+            if depth == 0:
+                return text[match.end():index]
+    raise SystemExit(f"check_views: unbalanced group {name}")
+
+
+def numbers(text):
+    return [float(word) for word in re.sub(r'[\\"\s]', "", text).split(",") if word]
+
+
+def clock_arcs(path, clock):
+    text = Path(path).read_text()
+    templates = {}
+    for name, body in re.findall(r"lu_table_template\((\w+)\)\s*\{(.*?)\}", text, re.S):
+        index = re.search(r"index_1\s*\(([^)]*)\)", body)
+        if index:
+            templates[name] = numbers(index.group(1))
+    pin = group_body(text, 'pin("%s")' % clock)
+    if pin is None:
+        raise SystemExit(f"check_views: {path} has no pin {clock}")
+    arcs = {}
+    for timing in re.split(r"\btiming\s*\(\s*\)", pin)[1:]:
+        kind = re.search(r"timing_type\s*:\s*(\w+)", timing)
+        kind = kind.group(1) if kind else ""
+        if kind == "minimum_period":
+            values = re.search(r"rise_constraint\s*\(\s*scalar\s*\)\s*\{\s*values\s*\(([^)]*)\)", timing)
+            arcs[kind] = numbers(values.group(1))[0]
+        elif kind in ("min_clock_tree_path", "max_clock_tree_path"):
+            table = re.search(r"cell_rise\s*\((\w+)\)\s*\{\s*values\s*\(([^)]*)\)", timing)
+            arcs[kind] = (templates[table.group(1)], numbers(table.group(2)))
+    missing = {"minimum_period", "min_clock_tree_path", "max_clock_tree_path"} - set(arcs)
+    if missing:
+        raise SystemExit(f"check_views: {path} pin {clock} has no {', '.join(sorted(missing))}")
+    return arcs
+
+
+def lookup(table, slew):
+    index, values = table
+    if len(index) != len(values):
+        raise SystemExit("check_views: clock tree table and its template differ in length")
+    for position in range(1, len(index)):
+        if slew <= index[position] or position == len(index) - 1:
+            low, high = index[position - 1], index[position]
+            share = (slew - low) / (high - low)
+            return values[position - 1] + share * (values[position] - values[position - 1])
+
+
+# ------------------------------------------------------------------
+# Timing models against the block
+# ------------------------------------------------------------------
+
+def check_timing(folder, models, modes, corners):
+    print(f"{'mode':<5} {'corner':<6} {'group':<14} {'check':<6} {'block':>9} {'model':>9} {'optimism':>9}  worst port")
     worst = {}
-    for corner in corners:
-        block = read_slack(Path(folder) / f"block_{corner}.tsv")
-        model = read_slack(Path(folder) / f"model_{corner}.tsv")
-        for group, figures in block.items():
-            for index, check in enumerate(("setup", "hold")):
-                flat = figures[index]
-                seen = model.get(group, ("missing", "missing"))[index]
-                if flat == "none" and seen == "none":
+
+    def compare(mode, corner, group, check, flat, seen, optimism, where=""):
+        print(f"{mode:<5} {corner:<6} {group:<14} {check:<6} {flat:9.4f} {seen:9.4f} {optimism:+9.4f}  {where}")
+        key = f"{mode} {corner} {check}"
+        worst[key] = max(worst.get(key, optimism), optimism)
+        if optimism > OPTIMISM_NS:
+            report(False, f"{mode} {corner} {group} {check}",
+                   f"model {optimism * 1000:.0f} ps more optimistic than the block{' at ' + where if where else ''}")
+
+    for mode in modes:
+        for corner in corners:
+            block, block_clocks = read_figures(Path(folder) / f"block_{mode}_{corner}.tsv")
+            model, model_clocks = read_figures(Path(folder) / f"model_{mode}_{corner}.tsv")
+            for group, ports in block.items():
+                for index, check in enumerate(("setup", "hold")):
+                    # Group row: worst slack of each side, and the port
+                    # whose model is the most optimistic
+                    flats, seens, optimism, where = [], [], None, ""
+                    for port, figures in ports.items():
+                        flat = figures[index]
+                        seen = model.get(group, {}).get(port, ("missing", "missing"))[index]
+                        if flat == "none" and seen == "none":
+                            continue
+                        if "none" in (flat, seen) or "missing" in (flat, seen):
+                            report(False, f"{mode} {corner} {group} {check}", f"{port}: block {flat}, model {seen}")
+                            continue
+                        flats.append(float(flat))
+                        seens.append(float(seen))
+                        if optimism is None or float(seen) - float(flat) > optimism:
+                            optimism, where = float(seen) - float(flat), port
+                    extra = set(model.get(group, {})) - set(ports)
+                    if extra:
+                        report(False, f"{mode} {corner} {group}", f"model ports the block lacks: {sorted(extra)[:4]}")
+                    if optimism is not None:
+                        compare(mode, corner, group, check, min(flats), min(seens), optimism, where)
+
+            # The period row compares slack at the mode's period, the
+            # arrival rows the spread of the register clock arrivals, which
+            # the model must not state narrower than the block has it.
+            library = Path(models) / (f"tmu_{corner}.lib" if mode == "func" else f"tmu_{mode}_{corner}.lib")
+            for clock in ("clk", "ring_clk"):
+                period, needed, early, late = block_clocks[clock]
+                wrapper_period, pin_early, pin_late, slew = model_clocks[clock]
+                if abs(period - wrapper_period) > 1e-6:
+                    report(False, f"{mode} {corner} {clock} period",
+                           f"block timed at {period} ns, wrapper at {wrapper_period} ns")
                     continue
-                if "none" in (flat, seen) or "missing" in (flat, seen):
-                    report(False, f"{corner} {group} {check}", f"block {flat}, model {seen}")
-                    continue
-                difference = float(seen) - float(flat)
-                print(f"{corner:<6} {group:<14} {check:<6} {float(flat):9.4f} {float(seen):9.4f} {difference:+12.4f}")
-                key = f"{corner} {check}"
-                worst[key] = max(worst.get(key, difference), difference)
-                if difference > OPTIMISM_NS:
-                    report(False, f"{corner} {group} {check}",
-                           f"model {difference * 1000:.0f} ps more optimistic than the block")
-    for key, difference in worst.items():
-        report(difference <= OPTIMISM_NS, f"{key} models", f"worst optimism {difference * 1000:+.0f} ps")
+                arcs = clock_arcs(library, clock)
+                compare(mode, corner, clock, "period", period - needed, period - arcs["minimum_period"],
+                        needed - arcs["minimum_period"])
+                model_early = pin_early + lookup(arcs["min_clock_tree_path"], slew)
+                model_late = pin_late + lookup(arcs["max_clock_tree_path"], slew)
+                compare(mode, corner, clock, "early", early, model_early, model_early - early)
+                compare(mode, corner, clock, "late", late, model_late, late - model_late)
+    for key, optimism in worst.items():
+        report(optimism <= OPTIMISM_NS, f"{key} models", f"worst optimism {optimism * 1000:+.0f} ps")
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--lef", required=True)
     parser.add_argument("--pins", default=str(ROOT / "flow" / "tmu" / "pins.tcl"))
-    parser.add_argument("--timing", help="folder of block_CORNER.tsv and model_CORNER.tsv")
+    parser.add_argument("--timing", help="folder of block_MODE_CORNER.tsv and model_MODE_CORNER.tsv")
+    parser.add_argument("--models", help="folder of the timing models")
+    parser.add_argument("--modes", nargs="+", default=["func", "shift"])
     parser.add_argument("--corners", nargs="+", default=["slow", "fast"])
     arguments = parser.parse_args()
 
@@ -271,7 +375,9 @@ def main():
     else:
         check_lef(arguments.lef, arguments.pins)
     if arguments.timing:
-        check_timing(arguments.timing, arguments.corners)
+        if not arguments.models:
+            parser.error("--timing needs --models")
+        check_timing(arguments.timing, arguments.models, arguments.modes, arguments.corners)
 
     print(f"check_views: {'FAIL' if failures else 'PASS'}, {failures} failed")
     return 1 if failures else 0
