@@ -179,15 +179,19 @@ command's clock-domain check.
 4.2 Exceptions at the block's pins
 ----------------------------------
 
-Each port is timed against one clock only, and the timing models contain no
-path from one clock to the other. The chip's constraints therefore need no
-false path, clock group or maximum delay between ``clk`` and ``ring_clk`` for
-this block. If the chip declares the clocks asynchronous for other
-crossings, the block's timing does not change.
+In ``func`` each port is timed against one clock only, and the timing models
+contain no path from one clock to the other. The chip's constraints therefore
+need no false path, clock group or maximum delay between ``clk`` and
+``ring_clk`` for this block. If the chip declares the clocks asynchronous for
+other crossings, the block's timing does not change.
 
-In ``func`` the chip must hold ``scan_en`` at 0 by case analysis. The models
-were written with it at 0 and carry no arc from it, so a toggling scan enable
-would go untimed. The ``shift`` mode has no model (section 10).
+In ``func`` the chip must hold ``scan_en`` at 0 by case analysis. The
+``func`` models were written with it at 0 and carry no arc from it, so a
+toggling scan enable would go untimed. In ``shift`` the chip leaves
+``scan_en`` free and times the block with the ``shift`` models, which carry
+setup and hold arcs from ``scan_en`` to ``clk`` and a setup arc from it to
+``ring_clk`` for chain 15. That one path crosses between the clocks, and
+section 7.2 gives its bound.
 
 5 Port budgets
 ==============
@@ -269,7 +273,7 @@ block is derived in the guaviare-tmu Specification, section 16.3.
    * - ``scan_en``
      - ``clk``
      - held at 0
-     - input 10 ns (section 7)
+     - input 10 ns (section 7.2)
 
 5.3 Drivers and loads
 ---------------------
@@ -341,6 +345,9 @@ Interface, section 7.
 7 Scan
 ======
 
+7.1 Chains
+----------
+
 The block has full scan with 16 chains, listed below. Each chain runs from
 ``scan_in`` to ``scan_out`` of the same index, and no chain crosses between
 the clocks.
@@ -373,6 +380,68 @@ While ``scan_en`` is high the functional outputs carry no meaning. After any
 scan operation both domains must be reset before functional use. The chain
 order is written by the layout's scan stitching, and the project's scan shift
 simulation passes a pattern through each chain of the routed netlist.
+
+7.2 Shift timing
+----------------
+
+The chip times scan shift through the block with ``tmu_shift_slow.lib`` and
+``tmu_shift_fast.lib`` (section 9) and the budgets below, which are those of
+the ``shift`` constraints. Each budget counts from the mean clock arrival at
+the block's registers, as in section 5.1. The slack is that of the routed
+block timed flat at the slow corner for setup and at the fast corner for
+hold, with the budget fully spent by the chip. A chip that spends less of a
+budget gains the difference.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 12 22 20 20
+
+   * - Ports
+     - Clock
+     - Budget
+     - Setup slack, slow (ns)
+     - Hold slack, fast (ns)
+   * - ``scan_in[0]`` to ``scan_in[14]``
+     - ``clk``
+     - input 10 ns
+     - 28.21
+     - 0.18
+   * - ``scan_in[15]``
+     - ``ring_clk``
+     - input 10 ns
+     - 28.32
+     - 0.28
+   * - ``scan_out[0]`` to ``scan_out[14]``
+     - ``clk``
+     - output 10 ns
+     - 27.39
+     - 0.22
+   * - ``scan_out[15]``
+     - ``ring_clk``
+     - output 10 ns
+     - 27.92
+     - 0.50
+   * - ``scan_en`` to the ``clk`` flops and clock gates
+     - ``clk``
+     - input 10 ns
+     - 25.95
+     - 0.18
+   * - ``scan_en`` to the chain 15 flops
+     - ``clk``
+     - input 10 ns, settled within 40 ns
+     - 25.24
+     - not timed across the clocks
+
+The minimum external delay is 0 ns at every scan port, as in ``func``. The
+path from ``scan_en`` to the ``ring_clk`` flops of chain 15 is bounded to
+the 40 ns test period from the core clock's reference edge, with the input
+delay included and the ring clock's latency ignored. The ``shift`` model
+states this path as a setup arc to ``ring_clk`` from which the block's ring
+clock tree is already taken, so at the macro's pins the bound is shorter by
+that tree. ``views/tmu_shift_wrapper.sdc`` writes it as 40 ns less the early
+ring clock arrival of the reference register (0.95 ns slow, 0.42 ns fast).
+The 247 flops of chain 15 see their ring clock within 8 ps of each other,
+which bounds the error of taking one register's arrival for all.
 
 8 Power
 =======
@@ -444,7 +513,7 @@ The views are built from the finished layout by ``make views``, which first
 rebuilds the final stage if its inputs have changed. The abstract and the
 constraints are written in one session of the layout tool, and each corner's
 timing model in a separate session with that corner's parasitics. The
-views land in ``build/tmu/views`` and are listed below. The LEF and both
+views land in ``build/tmu/views`` and are listed below. The LEF and the four
 Liberty models are also committed in ``views/``, so the chip can start without
 running the flow. The GDS, the netlist and the SPEF are build products only.
 
@@ -464,10 +533,18 @@ running the flow. The GDS, the netlist and the SPEF are build products only.
        obstructions on Metal1 to TopMetal1
    * - Liberty, slow
      - ``tmu_slow.lib``
-     - timing model at ``slow_1p08V_125C``
+     - ``func`` timing model at ``slow_1p08V_125C``
    * - Liberty, fast
      - ``tmu_fast.lib``
-     - timing model at ``fast_1p32V_m40C`` (SRAMs at their ``m55C`` view)
+     - ``func`` timing model at ``fast_1p32V_m40C`` (SRAMs at their ``m55C``
+       view)
+   * - Liberty, shift slow
+     - ``tmu_shift_slow.lib``
+     - ``shift`` timing model at ``slow_1p08V_125C``
+   * - Liberty, shift fast
+     - ``tmu_shift_fast.lib``
+     - ``shift`` timing model at ``fast_1p32V_m40C`` (SRAMs at their ``m55C``
+       view)
    * - Netlist
      - ``tmu.v``
      - flat Verilog netlist with the SRAM macros as instances
@@ -478,17 +555,47 @@ running the flow. The GDS, the netlist and the SPEF are build products only.
      - ``tmu_func.sdc``, ``tmu_shift.sdc``
      - constraints of each mode as read on the finished layout
 
-``make check-views`` holds the LEF to the outline, pins and straps above, and
-times each model in a wrapper with the budgets of ``views/tmu_wrapper.sdc``
-against the routed block timed flat with its parasitics. It passes on the
-views of this layout.
+Each timing mode has its own pair of models, listed below. The cell is
+``tmu`` in all four, so the chip reads the pair of the mode and corner that
+it times.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 24 24 36
+
+   * - Mode
+     - Slow model
+     - Fast model
+     - Constraints written from
+   * - ``func``
+     - ``tmu_slow.lib``
+     - ``tmu_fast.lib``
+     - ``tmu_func.sdc``, ``scan_en`` held at 0
+   * - ``shift``
+     - ``tmu_shift_slow.lib``
+     - ``tmu_shift_fast.lib``
+     - ``tmu_shift.sdc``, ``scan_en`` free
+
+The port arcs of the two modes agree where both time a path. The clocks'
+minimum periods (6.18 ns for ``clk`` and 4.16 ns for ``ring_clk`` at the
+slow corner) are those of the registers' own paths in both modes, so a
+``shift`` model does not state the 40 ns test period itself.
+
+``make check-views`` holds the LEF to the outline, pins and straps above. It
+times each model in a wrapper with the budgets of its mode,
+``views/tmu_wrapper.sdc`` for ``func`` and ``views/tmu_shift_wrapper.sdc``
+for ``shift``, against the routed block timed flat with its parasitics, port
+by port. It also compares each model's minimum period with the period that
+the block's registers need, and its clock tree arcs with the earliest and
+latest clock arrival at them. It passes on the views of this layout.
 
 The models carry the block's 5% derates. The writer applies them to the
 setup and hold checks at the inputs, and ``make views`` scales the
 clock-to-output and clock tree arcs by 1.05 (late) and 0.95 (early). The chip
 must therefore not derate the macro's arcs again. The differences, model
-slack less block slack, are listed below for each port group. A positive
-figure means that the model reads optimistic.
+slack less block slack, are listed below for the ``func`` models, the worst
+over the ports of each group. A positive figure means that the model reads
+optimistic.
 
 .. list-table::
    :header-rows: 1
@@ -505,9 +612,9 @@ figure means that the model reads optimistic.
      - +10
      - -11
    * - Handshake inputs
-     - +12
+     - +15
      - -16
-     - +8
+     - +10
      - -11
    * - Handshake outputs
      - -46
@@ -515,7 +622,7 @@ figure means that the model reads optimistic.
      - -22
      - 0
    * - Result bus
-     - -62
+     - -61
      - -29
      - -21
      - 0
@@ -525,9 +632,9 @@ figure means that the model reads optimistic.
      - +9
      - -10
    * - Ring inputs
-     - +6
-     - -8
-     - +4
+     - +8
+     - -7
+     - +5
      - -5
    * - Ring outputs
      - -86
@@ -535,19 +642,97 @@ figure means that the model reads optimistic.
      - -41
      - -24
    * - Scan inputs
-     - +10
-     - -15
-     - +9
+     - +13
      - -9
+     - +9
+     - -6
    * - Scan outputs
      - -45
      - -12
-     - -43
+     - -22
      - 0
 
 The model is at most 15 ps optimistic. The output groups read pessimistic at
 slow setup, mostly by the clock reconvergence credit that the flat block gets
 and a model can't carry.
+
+The ``shift`` models differ from the block by the same figures at the
+functional port groups. Their scan ports are listed below, in picoseconds as
+above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 17 17 17 17
+
+   * - Port group
+     - Slow setup (ps)
+     - Slow hold (ps)
+     - Fast setup (ps)
+     - Fast hold (ps)
+   * - Scan inputs
+     - +13
+     - -9
+     - +9
+     - -6
+   * - Scan outputs
+     - -45
+     - -12
+     - -22
+     - 0
+   * - ``scan_en`` to ``clk``
+     - +13
+     - -15
+     - +8
+     - -10
+   * - ``scan_en`` to ``ring_clk``
+     - -37
+     - not timed
+     - -9
+     - not timed
+
+The clock figures of the ``shift`` models are compared below. The period row
+is the period that the block's registers need less the model's minimum
+period, so that a positive figure is optimistic as above. The early and late
+rows compare the earliest and latest register clock arrival that the model's
+clock tree arcs give, with an ``sg13g2_buf_8`` driving the pin, against the
+block's. A positive figure there means that the model states a narrower
+spread than the block has. The ``func`` models give the same figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 20 20
+
+   * - Clock
+     - Figure
+     - Slow (ps)
+     - Fast (ps)
+   * - ``clk``
+     - period
+     - 0
+     - 0
+   * - ``clk``
+     - early arrival
+     - +15
+     - +10
+   * - ``clk``
+     - late arrival
+     - -17
+     - -11
+   * - ``ring_clk``
+     - period
+     - 0
+     - 0
+   * - ``ring_clk``
+     - early arrival
+     - +12
+     - +8
+   * - ``ring_clk``
+     - late arrival
+     - -13
+     - -9
+
+The ``shift`` models are at most 15 ps optimistic, within the check's bound
+of 30 ps.
 
 The LEF closes Metal1 to Metal5 and TopMetal1 over the whole block, except a
 band of 1 um along the edges as deep as the signal pins, where the shapes are
@@ -564,9 +749,9 @@ The following were not checked.
   the project's pending list.
 - No route of the chip over the abstract was tried, so access to the
   TopMetal1 straps from TopMetal2 is shown only by the LEF check.
-- The ``shift`` mode has no timing model. Chip timing in shift must use the
-  netlist and SPEF, or rely on the block's shift sign-off at the budgets
-  of section 5.
+- The models' minimum pulse width arcs are not compared with the block. They
+  ask for 0.64 ns of high ``clk`` pulse at the slow corner, against 3.2 ns in
+  ``func`` and 20 ns in ``shift``.
 - Power and IR drop were judged at the typical corner only, with activity
   from a run without cell delays.
 - The chip's TopMetal2 grid and its drop along the block's straps are not

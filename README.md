@@ -44,7 +44,7 @@ in SIGNOFF PASS. A row that names another source gives it.
 | Routing | no violation | 0 router, 0 DRC deck, LVS clean | run 25 |
 | Global route overflow | zero (flow target) | 11 tracks on 11 gcell edges (open) | run 25 flow, `runs/23_grid_candidates.rst` |
 | Scan | 15 chains on `clk`, 1 on `ring_clk` | 15 x 605 and 1 x 247 flops, shift simulation passes | run 25 (`make scan-shift`), floorplan check |
-| Hand-off views | match the block | LEF, models and constraints checked; models at most 15 ps optimistic | `make check-views` on commit `4516acc`; run 25 (rebuilt) |
+| Hand-off views | match the block | LEF, models of both modes and constraints checked; models at most 15 ps optimistic | `make check-views` on the layout of commit `4516acc`; run 25 (rebuilt) |
 | Power on the workload | not specified | 141.8 mW at zero delay | run 25 |
 
 ## Status
@@ -100,8 +100,7 @@ Still open:
   The glitch factor comes from one search with inertial delays, and is
   applied to the current density, not to the sign-off command's power and
   drop figures.
-- The `shift` mode has no timing model, and no route of the chip over the
-  abstract was tried.
+- No route of the chip over the abstract was tried.
 
 The integration notes are in `doc/integration.rst`.
 
