@@ -11,10 +11,10 @@ SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
 CI_FLOW_STAGE ?= finish
 
 # The final global route still overflows by one track at a few gcell edges
-# (8 and 11 tracks on the netlists of run 23), which the detailed router
-# clears; signoff/pending lists the figure. The allowance is release 1.0's
-# figure, so that a regression fails.
-CI_MAX_OVERFLOW ?= 15
+# (9 tracks with the spare cells), which the detailed router clears;
+# signoff/pending lists the figure. The allowance is release 1.1's figure,
+# so that a regression fails.
+CI_MAX_OVERFLOW ?= 11
 CI_LAYOUT     := $(BUILD_DIR)/$(patsubst finish,final,$(CI_FLOW_STAGE))
 CI_PLACED     := $(BUILD_DIR)/place/$(DESIGN).def
 CI_LOG_DIR    := $(BUILD_DIR)/ci
