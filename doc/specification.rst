@@ -1215,3 +1215,111 @@ gates on the ready and ``res_valid`` pins crosses the die from the north strip
 and is the tightest output path, estimated at 2.7 ns of its 3.35 ns. It is to
 be measured at the first placement, and the second reset stage is duplicated
 next to the south pins if it falls short.
+
+17 Spare cells
+==============
+
+The base layers hold groups of unused cells, so that a logic fix found after
+the masks are made can be built in the metal and via layers alone. The
+groups are placed with the design, tied off, and left out of every repair.
+
+17.1 Group
+----------
+
+Each group holds the sixteen cells listed below, two rows tall and 30.7 um
+wide (215.9 um\ :sup:`2`).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 8 68
+
+   * - Cell
+     - Count
+     - Reason
+   * - ``sg13g2_nand2_1``
+     - 2
+     - any function, with the inverters; the commonest gates of the netlist
+   * - ``sg13g2_nor2_1``
+     - 2
+     - decodes and enables without an inverter in front
+   * - ``sg13g2_inv_2``
+     - 2
+     - polarity fixes; with its input left tied, a constant 1
+   * - ``sg13g2_buf_4``
+     - 1
+     - drives a rerouted net over a few hundred micrometres
+   * - ``sg13g2_mux2_1``
+     - 1
+     - a select or a hold path in one cell, and a late input on its select
+   * - ``sg13g2_a21oi_1``
+     - 1
+     - an AND-OR term, such as a read-data bit and its decode
+   * - ``sg13g2_xor2_1``
+     - 1
+     - parity and compare fixes
+   * - ``sg13g2_sdfrbpq_1``
+     - 1
+     - a new register, the design's own scan flip-flop
+   * - ``sg13g2_buf_8``
+     - 1
+     - a clock buffer, the tree's own cell, for a new clock load
+   * - ``sg13g2_tielo``
+     - 4
+     - tie every input low, at most eight inputs each
+
+Every input of a group is tied low through the group's own tie cells, the
+flip-flop's clock and reset among them, and every output is left open. No
+spare cell switches, and each draws only its leakage. A NAND2, NOR2,
+inverter or AOI21 so tied holds its output at 1, and the flip-flop is held
+in reset. The cells and their tie nets are fixed in place and marked as not
+to be touched, so that no repair resizes, moves or removes them. Instances
+are named ``spare_gNNN_ROLE`` (for example ``spare_g043_flop``) and tie nets
+``spare_gNNN_lowK``.
+
+17.2 Count and pattern
+----------------------
+
+One group stands on every node of a 175 um lattice over the cell rows, and a
+second lattice, offset by half a pitch, doubles the density over the south
+band and the peak finder's strip. Late fixes are likeliest in the register
+block, the sequencer, the result path, the interpolator, the calibration
+unit and the peak finder, which are the units that hold the host-visible
+behaviour and the flags, while the lanes and the lag path are regular
+datapath. The south band holds all of these but the peak finder. A fix can
+reach a group within about 90 um in those areas and within about 125 um
+elsewhere.
+
+Groups keep 40 um clear of an SRAM's pin edge and 10 um clear of its other
+edges, because the pin edges carry the densest wiring and the hold buffers of
+the SRAM inputs. They also stay out of the channel blockages and 50 um clear
+of the gcells that overflowed at release 1.1's final global route. A node
+that falls on a keep-out moves by up to 40 um, and is dropped otherwise.
+
+At release 1.2 this gives 104 groups on the regular lattice and 37 on the
+dense one, 141 groups and 2,256 cells, or 1.9% of the placed cells, in
+30,444 um\ :sup:`2` of cell area. The share was sized to stay within 1 to
+2% of the placed cells.
+
+17.3 Flow
+---------
+
+The groups are created and placed after the first global placement and the
+scan stitching, before the ports are buffered and the design is legalized.
+The design's own cells, repair buffers and the clock tree are then placed
+around them. The floorplan check holds every group to its mix, its ties,
+its clearance from the SRAMs' pin edges and its place off the scan chains.
+
+17.4 Use in a metal-only fix
+----------------------------
+
+A fix is written as a list of gates of the spare cells' kinds with their
+connections to existing nets, and the pins of existing cells that move to the
+new nets. The ECO stage maps each gate onto the nearest free spare of its
+kind, reconnects only the spares' pins and the moved pins, and routes the
+touched nets again on the routed database. No cell moves, appears or goes.
+An input left tied stays on its tie cell, and a spare inverter with its
+input tied gives a constant 1.
+
+The spare flip-flops are not stitched into the scan chains (15 x 605 and
+1 x 247 flip-flops), and their scan enable and scan input stay tied low. A
+flip-flop brought in by a metal-only fix is therefore not scan tested.

@@ -1,12 +1,13 @@
 # ------------------------------------------------------------------
-# tmu_eco.toml   draft sign-off configuration of the ECO dry run
+# tmu_eco.toml   sign-off configuration of the ECO dry run
 # ------------------------------------------------------------------
 
 include = "signoff/tmu.limits.toml"
 design  = "tests/eco/design.json"
 patience = 3
 
-# The sources come from make eco-src, the layout from a build of its own
+# The patched sources and netlist come from make eco-src and eco-synth,
+# the layout from make eco-layout on the release layout in build/tmu
 [vars]
 layout = "build/tmu_eco"
 
@@ -14,6 +15,17 @@ layout = "build/tmu_eco"
 synth = "$layout/synth/tmu.v"
 def   = "$layout/final/tmu.def"
 gds   = "$layout/final/tmu.gds"
+
+# ------------------------------------------------------------------
+# Metal-only change
+# ------------------------------------------------------------------
+
+# Against the release layout that the change starts from, the cells, fill,
+# pins and outline stay as they were.
+[frozen]
+start  = "build/tmu/final/tmu.def"
+keep   = ["base_layers", "pins", "pin_order", "outline"]
+reason = "the dry run changes metal and via layers only"
 
 # ------------------------------------------------------------------
 # Memories
