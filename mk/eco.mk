@@ -121,3 +121,20 @@ $(ECO_GDS): $(ECO_FINAL) $(FLOW)/merge_gds.py
 
 $(ECO_DIR)/final/$(DESIGN)_final.png: $(ECO_FINAL)
 	LAYOUT_DEF=$(ECO_FINAL:.odb=.def) LAYOUT_IMAGE=$@ LAYOUT_WIRES=1 $(IMAGE) $(FLOW)/image.tcl > $(@D)/image.log 2>&1
+
+# ------------------------------------------------------------------
+# Sign-off of the dry run
+# ------------------------------------------------------------------
+
+# The whole sign-off command on the variant, with the patched design and
+# the release layout as the frozen start
+ECO_SIGNOFF_LOG := build/signoff/$(DESIGN)_eco.log
+
+.PHONY: eco-signoff
+
+eco-signoff:
+	$(MAKE) --no-print-directory finish MAX_OVERFLOW=$(CI_MAX_OVERFLOW)
+	$(MAKE) --no-print-directory eco-synth eco-layout
+	@mkdir -p $(dir $(ECO_SIGNOFF_LOG))
+	signoff run signoff/$(DESIGN)_eco.toml -j $(THREADS) 2>&1 | tee $(ECO_SIGNOFF_LOG)
+	@grep -q '^SIGNOFF PASS' $(ECO_SIGNOFF_LOG)

@@ -23,6 +23,7 @@ routing_adjustments
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
+set eco_names {}
 source $patch
 
 # ------------------------------------------------------------------
@@ -265,9 +266,10 @@ proc signal_net {signal gate} {
     if {[dict exists $::tree_roots $signal]} {
         return [tree_net $signal [centre [dict get $::assigned $gate]]]
     }
-    set net [$::block findNet eco_$signal]
+    set name [expr {[dict exists $::eco_names $signal] ? [dict get $::eco_names $signal] : "eco_$signal"}]
+    set net [$::block findNet $name]
     if {$net eq "NULL"} {
-        set net [odb::dbNet_create $::block eco_$signal]
+        set net [odb::dbNet_create $::block $name]
     }
     return $net
 }
@@ -328,8 +330,9 @@ foreach {gate master pins} $eco_gates {
     }
 }
 foreach {iterm target} $moved {
-    puts "eco: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] moves to eco_$target"
-    reconnect $iterm [signal_net $target {}]
+    set net [signal_net $target {}]
+    puts "eco: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] moves to [$net getName]"
+    reconnect $iterm $net
 }
 dict for {gate inst} $assigned {
     $inst setDoNotTouch 1
@@ -400,7 +403,7 @@ set longest {0 none}
 dict for {name net} $touched {
     set wire [$net getWire]
     set length [expr {$wire eq "NULL" ? 0.0 : [$wire getLength] / double($dbu)}]
-    if {[string match eco_* $name] && $length > [lindex $longest 0]} { set longest [list $length $name] }
+    if {![dict exists $pins_before $name] && $length > [lindex $longest 0]} { set longest [list $length $name] }
     puts $file [format "%-40s %10.1f" $name $length]
 }
 puts $file ""

@@ -25,7 +25,7 @@ set eco_signals {
     snapshot  {net u_regs.snapshot}
     lag_sat   {net u_lag_writer.lag_sat}
     level_sat {net u_interp.level_sat}
-    reset     {tree rst_n}
+    reset     {tree core_rst_n}
     clock     {tree clk}
     rdata4    {pin u_regs.acc_rdata[4]$_SDFFE_PP0P_ D}
     rdata5    {pin u_regs.acc_rdata[5]$_SDFFE_PP0P_ D}
@@ -38,8 +38,8 @@ set eco_signals {
 
 # Name, cell and pin connections; a name that is not a signal above is a
 # new net. Register reads of the identity (address 0x00) and status (0x01)
-# words first. The reset input arrives late in the cycle, so it joins each
-# register's logic at its last gate.
+# words first. The core reset joins each register's logic at its last gate,
+# so that its large tree adds little to the paths.
 set eco_gates {
     addr_12      sg13g2_nor2_1    {A addr1 B addr2 Y addr_12_low}
     addr_34      sg13g2_nor2_1    {A addr3 B addr4 Y addr_34_low}
@@ -70,6 +70,13 @@ set eco_gates {
 
     level_or     sg13g2_nor2_1    {A level_sat B lag_sat Y level_or_n}
     level_or_p   sg13g2_inv_2     {A level_or_n Y level_or_lag}
+}
+
+# New nets are named eco_SIGNAL, except a new register's output, which takes
+# the register's name in the patched RTL so that the equivalence check can
+# pair the two.
+set eco_names {
+    lag_sat_seen u_regs.lag_sat_seen
 }
 
 # ------------------------------------------------------------------
