@@ -9,8 +9,9 @@ ECO dry run
 Release 1.2 of the block carries spare cells for metal-only fixes. The dry
 run proves them with a small logic change made on the routed database from
 spare cells alone. This folder holds that change as patches to copies of
-the release sources, which stay as they are, and the specification does
-not change.
+the release sources, which stay as they are, and as the gates that build
+it on the spares. The specification does not change, and the dry run's
+layout is not released.
 
 1 Changes
 =========
@@ -40,52 +41,77 @@ the multiplexer of ``res_data[62]``.
 2 Files
 =======
 
-Each patch is a unified diff that ``patch -p1`` applies to a copy of the
-project, as the following table lists.
+The files of the dry run are listed below.
 
-=================  ==========================================================
-File               Contents
-=================  ==========================================================
-``rtl.patch``      Changes a to c in the package, register file, result
-                   register and top level
-``model.patch``    The revision, a model of STATUS bit 5 and the new LEVEL_SAT
-``tb.patch``       STATUS bit 5 against the model in every STATUS check, the
-                   identity word from the model, and directed checks at the
-                   end of the peaks run
-``design.json``    The release's design file on the patched copy under
-                   ``build/tmu/eco/src``
-``tmu_eco.toml``   Draft sign-off configuration of the bench and design checks
-=================  ==========================================================
+=========================  =====================================================
+File                       Contents
+=========================  =====================================================
+``rtl.patch``              Changes a to c in the package, register file, result
+                           register and top level
+``model.patch``            The revision, a model of STATUS bit 5 and the new
+                           LEVEL_SAT
+``tb.patch``               STATUS bit 5 against the model in every STATUS check,
+                           the identity word from the model, and directed checks
+                           at the end of the peaks run
+``design.json``            The release's design file on the patched copy under
+                           ``build/tmu_eco/src``
+``patch.tcl``              The gates of the change on spare cells, the nets of
+                           the block they read and the pins that move
+``signoff/tmu_eco.toml``   Sign-off configuration of the dry run, with the
+                           ``[frozen]`` table against the release layout
+=========================  =====================================================
 
-3 Make targets
+3 Gates
+=======
+
+``patch.tcl`` was written from the patched RTL's cones, in terms of the
+registers of the routed block, and the equivalence checks of the sign-off
+command prove it against the patched netlist and RTL. It uses 26 spares:
+ten NOR2, five NAND2, eight inverters, one AOI21, one MUX2 and one
+flip-flop. Change a and the read of bit 5 decode addresses 0x00 and 0x01
+from ``u_cdc.c_addr``, ``c_valid`` and ``c_write``, and patch the D inputs
+of ``u_regs.acc_rdata[4]`` and ``[5]``. Change b builds
+``u_regs.lag_sat_seen`` on a spare flip-flop, whose output net takes that
+name so that the checks pair the registers, with a spare inverter on a tie
+cell as its reset's constant 1. Change c puts a NOR2 and an inverter
+(``level_or``, ``level_or_p``) between ``u_interp.level_sat`` and its load
+in the cone of ``u_result.res_data[62]``.
+
+4 Make targets
 ==============
 
-The targets below write only below ``$(BUILD_DIR)/eco``, beside the
-database of the layout's own repair stage.
+The targets below write into ``build/tmu_eco``, a build folder of the
+variant's own.
 
-=============  ================================================================
-Target         Action
-=============  ================================================================
-``eco-src``    Copies rtl, model and tb to ``eco/src`` and applies the patches,
-               failing on a hunk that needs fuzz or an offset, then checks the
-               ECO design file against the release's
-``eco-synth``  Synthesizes the patched RTL with the release's script and
-               constraints into ``eco/synth/tmu.v``
-``eco-bench``  Runs the twelve bench runs on the simulator. ``ECO_RTL_DIR=rtl``
-               puts the release RTL under the patched bench and model.
-=============  ================================================================
+=================  ============================================================
+Target             Action
+=================  ============================================================
+``eco-src``        Copies rtl, model and tb to ``src`` and applies the patches,
+                   failing on a hunk that needs fuzz or an offset, then checks
+                   the ECO design file against the release's
+``eco-synth``      Synthesizes the patched RTL with the release's script and
+                   constraints into ``synth/tmu.v``
+``eco-bench``      Runs the twelve bench runs on the simulator.
+                   ``ECO_RTL_DIR=rtl`` puts the release RTL under the patched
+                   bench and model.
+``eco-layout``     Runs ``flow/tmu/spare_eco.tcl`` on the release's finished
+                   database and writes the variant's final views, GDS and
+                   picture
+``eco-signoff``    Builds the release layout and the variant, and runs the
+                   whole sign-off command with ``signoff/tmu_eco.toml``
+=================  ============================================================
 
-4 Results
-=========
+5 Logic results
+===============
 
-The following table records the runs of 23 December 2026.
+The following table records the first runs of the patched design.
 
 ===========================================================  ==========================  ========
 Run                                                          Result                      Time
 ===========================================================  ==========================  ========
 ``make eco-src``                                             3 patches applied exactly   0.4 s
 ``make eco-bench``, patched RTL                              12 passed, 0 failed         10 s
-``signoff run tests/eco/tmu_eco.toml --only bench,design``   design and bench pass       86 s
+Sign-off bench and design checks, patched design             design and bench pass       86 s
 ``make eco-bench ECO_RTL_DIR=rtl``, release RTL              6 passed, 6 failed          9 s
 The same bench check on the release RTL                      6 of 12 runs fail           95 s
 ``make eco-synth``                                           101,589 cells, 9,323 flops  8 s
@@ -101,4 +127,5 @@ holds fail where bit 5 reads ``lag_sat`` directly.
 Synthesis restructures the netlist as a whole, so the patched netlist has
 555 cells fewer, mostly buffers and inverters of other paths, and serves
 as the reference for equivalence rather than as a plan for the spare
-cells.
+cells. The layout results are in the run record "Run 28: ECO dry run on
+the spare cells".
