@@ -19,7 +19,7 @@ CI_LAYOUT     := $(BUILD_DIR)/$(patsubst finish,final,$(CI_FLOW_STAGE))
 CI_PLACED     := $(BUILD_DIR)/place/$(DESIGN).def
 CI_LOG_DIR    := $(BUILD_DIR)/ci
 
-CI_PARTS := signoff interp_table flow flow_results early floorplan equiv
+CI_PARTS := signoff interp_table flow flow_results early floorplan equiv eco
 CI_MAKE  := $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
 .PHONY: ci ci_tools $(addprefix ci_,$(CI_PARTS))
@@ -92,3 +92,14 @@ ci_floorplan:
 ci_equiv:
 	@test -f $(CI_LAYOUT)/$(DESIGN).odb || { echo "ci: $(CI_LAYOUT)/$(DESIGN).odb missing"; exit 1; }
 	$(CI_MAKE) equiv EQUIV_STAGE=$(notdir $(CI_LAYOUT))
+
+# The ECO dry run on the spare cells: the patched bench, the metal-only
+# stage on the finished layout, and the frozen and equivalence checks
+ci_eco:
+	@test -f $(CI_LAYOUT)/$(DESIGN).odb || { echo "ci: $(CI_LAYOUT)/$(DESIGN).odb missing"; exit 1; }
+	$(CI_MAKE) eco-bench eco-synth eco-layout
+	@mkdir -p $(CI_LOG_DIR)
+	signoff run signoff/$(DESIGN)_eco.toml --only frozen,equiv --out $(ECO_DIR)/signoff 2>&1 \
+	    | tee $(CI_LOG_DIR)/eco_signoff.log
+	grep -q '^PASS  frozen' $(CI_LOG_DIR)/eco_signoff.log
+	grep -q '^PASS  equiv' $(CI_LOG_DIR)/eco_signoff.log
