@@ -739,7 +739,62 @@ band of 1 um along the edges as deep as the signal pins, where the shapes are
 kept as drawn and each signal pin is free over its whole shape. TopMetal2
 holds no shape.
 
-10 Not checked
+10 Spare cells
+==============
+
+10.1 Groups
+-----------
+
+The base layers hold 141 groups of spare cells, 2,256 cells in all, for
+metal-only fixes. Each group holds one scan flip-flop
+(``sg13g2_sdfrbpq_1``), one clock buffer (``sg13g2_buf_8``), one each of
+``sg13g2_mux2_1``, ``sg13g2_xor2_1``, ``sg13g2_buf_4`` and
+``sg13g2_a21oi_1``, two each of ``sg13g2_nand2_1``, ``sg13g2_nor2_1`` and
+``sg13g2_inv_2``, and four ``sg13g2_tielo`` cells that hold every input
+low. Outputs are open, so the spares draw leakage only. The reasons for the
+mix and the pattern are given in the guaviare-tmu Specification, section 17.
+
+Every spare instance is named ``spare_gNNN_ROLE`` with NNN from 000 to 140,
+and the roles ``flop``, ``clock``, ``mux``, ``xor``, ``buf``, ``aoi``,
+``nand0``, ``nand1``, ``nor0``, ``nor1``, ``inv0``, ``inv1`` and
+``tie0`` to ``tie3``. Tie nets are named ``spare_gNNN_low0`` to
+``spare_gNNN_low3``. The build writes the lower-left corner of each group
+to ``build/tmu/place/spares.txt``, and the map below shows them with the
+SRAMs.
+
+.. image:: images/tmu_spares.png
+   :width: 100%
+
+The map is drawn by ``flow/tmu/image.tcl`` (``LAYOUT_SPARES=1``) at the
+finish stage.
+
+The spare flip-flops are on no scan chain. Their clock pins are tied low,
+so a timing tool lists them as unclocked registers (141 at release 1.2,
+one fewer in the dry run below). Sign-off's constraint check passes with
+them.
+
+10.2 Metal-only fix
+-------------------
+
+A fix is made in a copy of the sources first, so that the patched RTL can
+be synthesized and proved. The gates are then written in a patch file of
+the form of ``tests/eco/patch.tcl``: the existing nets that the fix reads
+(by name, by a pin of an existing cell, or as the nearest branch of the
+reset or clock tree with room for one more load), the gates with their cell
+and connections, and the pins of existing cells that move to a new net.
+``make eco-layout`` then runs ``flow/tmu/spare_eco.tcl`` on the finished
+release database. The stage maps each gate onto the nearest free spare of
+its cell, reconnects only those pins, routes the touched nets again, stops
+if any cell differs from the start, and writes the variant into
+``build/tmu_eco``. ``signoff/tmu_eco.toml`` judges the variant with a
+``[frozen]`` table that keeps the base layers, pins, pin order and outline
+of the release, and with the patched RTL, model and netlist as its design.
+
+The dry run of release 1.2 used 26 spares for three changes and moved only
+metal and via shapes. It is recorded in the run record "Run 28: ECO dry run
+on the spare cells". Its layout is not released.
+
+11 Not checked
 ==============
 
 The following were not checked.
