@@ -102,10 +102,11 @@ ECO_PATCH := tests/eco/patch.tcl
 ECO_ODB   := $(ECO_DIR)/eco/$(DESIGN).odb
 ECO_FINAL := $(ECO_DIR)/final/$(DESIGN).odb
 ECO_GDS   := $(ECO_DIR)/final/$(DESIGN).gds
+ECO_LAYERS := $(ECO_DIR)/eco/reports/layers.rpt
 
 .PHONY: eco-layout
 
-eco-layout: $(ECO_FINAL) $(ECO_GDS) $(ECO_DIR)/final/$(DESIGN)_final.png
+eco-layout: $(ECO_FINAL) $(ECO_GDS) $(ECO_DIR)/final/$(DESIGN)_final.png $(ECO_LAYERS)
 
 $(ECO_ODB): $(FINAL) $(ECO_PATCH) $(FLOW)/spare_eco.tcl $(LAYOUT_COMMON)
 	mkdir -p $(ECO_DIR)/grt $(@D)
@@ -118,6 +119,11 @@ $(ECO_FINAL): $(ECO_ODB) $(FLOW)/finish.tcl
 
 $(ECO_GDS): $(ECO_FINAL) $(FLOW)/merge_gds.py
 	klayout -zz -rd layout_def=$(ECO_FINAL:.odb=.def) -rd layout_gds=$@ -r $(FLOW)/merge_gds.py 2>&1 | tee $(@D)/gds.log
+
+# Routing and cut layers whose shapes the change added or removed, from the
+# start and final DEF of the variant
+$(ECO_LAYERS): $(ECO_FINAL) scripts/eco_layers.py
+	python3 scripts/eco_layers.py $(FINAL:.odb=.def) $(ECO_FINAL:.odb=.def) --out $@
 
 $(ECO_DIR)/final/$(DESIGN)_final.png: $(ECO_FINAL)
 	LAYOUT_DEF=$(ECO_FINAL:.odb=.def) LAYOUT_IMAGE=$@ LAYOUT_WIRES=1 $(IMAGE) $(FLOW)/image.tcl > $(@D)/image.log 2>&1
