@@ -1,18 +1,18 @@
 name,figure,value
 tmu,bench_lanes,4
 tmu,bench_search_cycles,8371
-tmu,cell_area_um2,1.62823e+06
+tmu,cell_area_um2,1.65906e+06
 tmu,core_area_um2,3.70574e+06
 tmu,die_area_um2,3.82703e+06
 tmu,excepted_endpoints,1061
 tmu,exceptions,10
-tmu,hold_slack_ns,0.112995
+tmu,hold_slack_ns,0.122816
 tmu,max_delays_ns,46.45
 tmu,period_ns,6.45
-tmu,power_mw,141.835
+tmu,power_mw,143.722
 tmu,search_cycles,8371
 tmu,search_overhead_cycles,179
-tmu,setup_slack_ns,0.261811
+tmu,setup_slack_ns,0.2357
 tmu,synth_cells,102136
 tmu,timed_endpoints,47806
-tmu,wire_length_um,6.14648e+06
+tmu,wire_length_um,6.16106e+06
