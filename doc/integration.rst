@@ -790,6 +790,16 @@ if any cell differs from the start, and writes the variant into
 ``[frozen]`` table that keeps the base layers, pins, pin order and outline
 of the release, and with the patched RTL, model and netlist as its design.
 
+The stage writes three reports into ``build/tmu_eco/eco/reports``:
+``changes.rpt`` lists each gate with its spare and each touched net with
+its routed length, and ``layers.rpt`` lists the wire length and vias that
+the change added and removed on each routing and cut layer, from the start
+and final DEF. ``make eco-layout ECO_PATCH=FILE`` takes another patch file,
+and ``make eco-signoff`` builds the release layout and the variant and runs
+the whole sign-off command on the variant. A fix that needs a cell type
+that no group holds, or more of one than lie within reach of its loads,
+needs new base layers.
+
 The dry run of release 1.2 used 26 spares for three changes and moved only
 metal and via shapes. It is recorded in the run record "Run 28: ECO dry run
 on the spare cells". Its layout is not released.
@@ -799,7 +809,7 @@ on the spare cells". Its layout is not released.
 
 The following were not checked.
 
-- The block's global route overflows by one track on 8 gcell edges, which
+- The block's global route overflows by one track on 9 gcell edges, which
   the detailed router clears with no violation. The figure stands open in
   the project's pending list.
 - No route of the chip over the abstract was tried, so access to the
