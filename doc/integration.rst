@@ -21,10 +21,12 @@ south-west corner. Signals are routed on Metal1 to Metal5, and the supply
 straps lie on TopMetal1. TopMetal2 holds no shape of the block and is left to
 the chip.
 
-The figures in these notes were measured on the layout of release 1.1, that
-of commit ``4516acc``, signed off in the run record "Run 25: Full sign-off of
-release 1.1". That layout has +0.262 ns of setup slack at the slow corner and
-+0.113 ns of hold slack at the fast corner.
+The figures in these notes were measured on the layout of release 1.2, in
+the run record "Run 29: Recorded figures of release 1.2", unless a section
+names another run. The full sign-off runs of release 1.2 rebuilt the same
+layout and figures. That layout has +0.236 ns of setup slack at the slow
+corner and +0.123 ns of hold slack at the fast corner, and holds 141 groups
+of spare cells (section 10).
 
 2 Pins
 ======
@@ -208,9 +210,9 @@ clock pin as its clock tree path, and ``views/tmu_wrapper.sdc`` shows the
 budgets written at the macro's pins in this form.
 
 The mean arrivals at the registers behind each clock pin are given below,
-from the project's clock report in the run record "Run 25: Full sign-off of
-release 1.1", with an ``sg13g2_buf_8`` driving the pin. The registers at the
-ports lie within 0.106 ns of the mean at the slow corner.
+from the project's clock report in the run record "Run 29: Recorded figures
+of release 1.2", with an ``sg13g2_buf_8`` driving the pin. The registers at
+the ports lie within 0.105 ns of the mean at the slow corner.
 
 .. list-table::
    :header-rows: 1
@@ -220,11 +222,11 @@ ports lie within 0.106 ns of the mean at the slow corner.
      - Slow (ns)
      - Fast (ns)
    * - ``clk``
-     - 1.743
-     - 0.759
+     - 1.688
+     - 0.737
    * - ``ring_clk``
-     - 0.962
-     - 0.454
+     - 1.050
+     - 0.477
 
 5.2 Budgets
 -----------
@@ -389,8 +391,10 @@ The chip times scan shift through the block with ``tmu_shift_slow.lib`` and
 the ``shift`` constraints. Each budget counts from the mean clock arrival at
 the block's registers, as in section 5.1. The slack is that of the routed
 block timed flat at the slow corner for setup and at the fast corner for
-hold, with the budget fully spent by the chip. A chip that spends less of a
-budget gains the difference.
+hold, with the budget fully spent by the chip, as ``make check-views``
+measured it on the layout of release 1.2 (the run record "Run 29: Recorded
+figures of release 1.2"). A chip that spends less of a budget gains the
+difference.
 
 .. list-table::
    :header-rows: 1
@@ -404,32 +408,32 @@ budget gains the difference.
    * - ``scan_in[0]`` to ``scan_in[14]``
      - ``clk``
      - input 10 ns
-     - 28.21
+     - 27.50
      - 0.18
    * - ``scan_in[15]``
      - ``ring_clk``
      - input 10 ns
-     - 28.32
-     - 0.28
+     - 28.36
+     - 0.26
    * - ``scan_out[0]`` to ``scan_out[14]``
      - ``clk``
      - output 10 ns
-     - 27.39
-     - 0.22
+     - 27.65
+     - 0.23
    * - ``scan_out[15]``
      - ``ring_clk``
      - output 10 ns
-     - 27.92
-     - 0.50
+     - 27.93
+     - 0.49
    * - ``scan_en`` to the ``clk`` flops and clock gates
      - ``clk``
      - input 10 ns
-     - 25.95
-     - 0.18
+     - 25.84
+     - 0.20
    * - ``scan_en`` to the chain 15 flops
      - ``clk``
      - input 10 ns, settled within 40 ns
-     - 25.24
+     - 25.08
      - not timed across the clocks
 
 The minimum external delay is 0 ns at every scan port, as in ``func``. The
@@ -439,8 +443,8 @@ delay included and the ring clock's latency ignored. The ``shift`` model
 states this path as a setup arc to ``ring_clk`` from which the block's ring
 clock tree is already taken, so at the macro's pins the bound is shorter by
 that tree. ``views/tmu_shift_wrapper.sdc`` writes it as 40 ns less the early
-ring clock arrival of the reference register (0.95 ns slow, 0.42 ns fast).
-The 247 flops of chain 15 see their ring clock within 8 ps of each other,
+ring clock arrival of the reference register (1.04 ns slow, 0.43 ns fast).
+The 247 flops of chain 15 see their ring clock within 15 ps of each other,
 which bounds the error of taking one register's arrival for all.
 
 8 Power
@@ -465,11 +469,13 @@ one search from 44.7 mW to 64.7 mW (``make glitch``).
    * - Corner
      - ``typ_1p20V_25C``
    * - Power
-     - 141.8 mW
+     - 143.7 mW
    * - Of which the SRAMs
      - 37.3 mW
+   * - Of which leakage
+     - 0.02 mW
    * - Mean supply current at 1.2 V
-     - 118 mA
+     - 120 mA
 
 8.2 Static IR drop
 ------------------
@@ -490,21 +496,23 @@ that it uses and what it leaves to the chip.
      - Share of 3%
      - Left to the chip
    * - ``VDD``
-     - 3.20 mV
-     - 0.27%
-     - 8.9%
-     - 32.80 mV
+     - 2.94 mV
+     - 0.25%
+     - 8.2%
+     - 33.06 mV
    * - ``VSS``
-     - 3.07 mV
+     - 3.18 mV
      - 0.26%
-     - 8.5%
-     - 32.93 mV
+     - 8.8%
+     - 32.82 mV
 
-The worst drop lies in the centre of the compute band on both rails, at
-(1,205, 1,138) um on ``VDD`` and at (1,187, 1,142) um on ``VSS``. The grid's
-current density is at most 20.8% of the technology LEF's DC limit (``VDD``, on
-Metal1) at this activity, and 45.1% with the glitch factor of 2.17 that the
-specification's power grid section applies.
+The worst drop on ``VDD`` lies in the centre of the compute band, at
+(1,212, 1,153) um, and on ``VSS`` at (759, 749) um, at the core clock
+tree's buffer ``clkbuf_4_0__f_clk``. With the glitch factor of
+2.17 that the specification's power grid section applies, the grid's current
+density is at most 34.2% of the technology LEF's DC limit (``VDD``, on
+Metal1, at (2,039, 1,289) um); that segment's current without the factor
+gives 15.8%.
 
 9 Views
 =======
@@ -607,52 +615,52 @@ optimistic.
      - Fast setup (ps)
      - Fast hold (ps)
    * - Sample stream inputs
-     - +15
-     - -16
-     - +10
-     - -11
-   * - Handshake inputs
-     - +15
-     - -16
-     - +10
-     - -11
-   * - Handshake outputs
-     - -46
-     - -29
-     - -22
-     - 0
-   * - Result bus
-     - -61
-     - -29
-     - -21
-     - 0
-   * - Core reset
-     - +13
-     - -15
-     - +9
-     - -10
-   * - Ring inputs
-     - +8
+     - +7
      - -7
-     - +5
-     - -5
-   * - Ring outputs
-     - -86
-     - -61
-     - -41
-     - -24
-   * - Scan inputs
-     - +13
-     - -9
-     - +9
+     - +4
+     - -4
+   * - Handshake inputs
+     - +6
+     - -7
+     - +4
+     - -4
+   * - Handshake outputs
+     - -62
+     - -28
+     - -42
+     - -10
+   * - Result bus
+     - -42
+     - -28
+     - -18
+     - -10
+   * - Core reset
+     - +4
      - -6
+     - +3
+     - -3
+   * - Ring inputs
+     - +6
+     - -6
+     - +3
+     - -3
+   * - Ring outputs
+     - -95
+     - -72
+     - -41
+     - -28
+   * - Scan inputs
+     - +5
+     - -3
+     - +3
+     - -2
    * - Scan outputs
-     - -45
-     - -12
-     - -22
-     - 0
+     - -42
+     - -28
+     - -19
+     - -10
 
-The model is at most 15 ps optimistic. The output groups read pessimistic at
+At the port groups the model is at most 7 ps optimistic. The output groups read pessimistic at
 slow setup, mostly by the clock reconvergence credit that the flat block gets
 and a model can't carry.
 
@@ -670,24 +678,24 @@ above.
      - Fast setup (ps)
      - Fast hold (ps)
    * - Scan inputs
-     - +13
-     - -9
-     - +9
-     - -6
+     - +5
+     - -3
+     - +3
+     - -2
    * - Scan outputs
-     - -45
-     - -12
-     - -22
-     - 0
-   * - ``scan_en`` to ``clk``
-     - +13
-     - -15
-     - +8
+     - -42
+     - -28
+     - -19
      - -10
+   * - ``scan_en`` to ``clk``
+     - +4
+     - -5
+     - +2
+     - -3
    * - ``scan_en`` to ``ring_clk``
-     - -37
+     - -35
      - not timed
-     - -9
+     - -12
      - not timed
 
 The clock figures of the ``shift`` models are compared below. The period row
@@ -712,27 +720,29 @@ spread than the block has. The ``func`` models give the same figures.
      - 0
    * - ``clk``
      - early arrival
-     - +15
-     - +10
+     - +7
+     - +4
    * - ``clk``
      - late arrival
-     - -17
-     - -11
+     - -7
+     - -5
    * - ``ring_clk``
      - period
      - 0
      - 0
    * - ``ring_clk``
      - early arrival
-     - +12
-     - +8
+     - +11
+     - +7
    * - ``ring_clk``
      - late arrival
-     - -13
-     - -9
+     - -12
+     - -7
 
-The ``shift`` models are at most 15 ps optimistic, within the check's bound
-of 30 ps.
+The ``shift`` models are at most 11 ps optimistic, at the ring clock's
+early arrival at the slow corner, within the check's bound of 30 ps. The
+figures of this section are those of ``make check-views`` on the layout of
+release 1.2 (the run record "Run 29: Recorded figures of release 1.2").
 
 The LEF closes Metal1 to Metal5 and TopMetal1 over the whole block, except a
 band of 1 um along the edges as deep as the signal pins, where the shapes are
