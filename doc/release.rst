@@ -6,10 +6,133 @@
 guaviare-tmu Release Notes
 ===========================
 
-1 Release 1.1
+1 Release 1.2
 =============
 
 1.1 Release
+-----------
+
+Release 1.2 delivers the block of releases 1.0 and 1.1, the flat hard macro
+``tmu`` in IHP SG13G2 at 155 MHz with four lanes, with spare cells in its
+base layers for metal-only fixes and timing models of the ``shift`` mode.
+The RTL, the outline of 2,463.36 um by 1,553.58 um and the pin order are
+those of release 1.0, and the supply grid is that of release 1.1. The layout
+holds 118,272 placed cells, 2,256 of them spare cells, and eight single-port
+SRAMs.
+
+The full sign-off run of commit ``6950b12`` from a clean checkout (the run
+record "Run 30: Full sign-off of release 1.2") ended with:
+
+.. code-block:: text
+
+   SIGNOFF PASS tmu: 31 passed; not applicable: frozen, levels, faults
+
+Later commits change documents, the tools' notes and the dry run's row of
+recorded figures, which neither the layout nor its sign-off run reads. The
+release is tagged
+``release-1.2``. Its release run with the release bars, in which nothing
+may stand open, is recorded in the run record "Run 31: Release run of
+release 1.2", with its commit and verdict.
+
+The sign-off command therefore signs the block off. The project's own flow
+target of zero global route overflow is not met, and stands open
+(section 1.4).
+
+1.2 Changes
+-----------
+
+- Spare cells. 141 groups of sixteen cells, 2,256 cells in all (1.91% of
+  the placed cells, 30,444 um2), stand on a 175 um lattice over the cell
+  rows and on a second lattice, offset by half a pitch, over the south band
+  and the peak finder's strip. Each group holds a scan flip-flop, a clock
+  buffer, a MUX2, an XOR2, a buffer, an AOI21, two each of NAND2, NOR2 and
+  inverters, and four tie cells that hold every input low. The
+  guaviare-tmu Specification, section 17, gives the mix, the pattern and
+  their reasons. A scripted stage creates and places them after global
+  placement and scan stitching, and the floorplan check holds them to their
+  mix, ties, clearance and place off the scan chains (the run record
+  "Run 27: Spare cell groups").
+- Metal-only fixes. ``flow/tmu/spare_eco.tcl`` maps the gates of a fix onto
+  the nearest free spares of the routed database, reconnects them in metal
+  and via layers and routes the touched nets again, and stops if any cell
+  differs from the start. The dry run under ``tests/eco`` made three logic
+  changes with 26 spares, and its own sign-off configuration holds the base
+  layers, pins, pin order and outline of the release layout (the run record
+  "Run 28: ECO dry run on the spare cells"). The dry run's layout is not
+  released.
+- Scan shift models. ``views/tmu_shift_slow.lib`` and
+  ``views/tmu_shift_fast.lib`` model the ``shift`` mode beside the ``func``
+  models, and ``make check-views`` holds them to the block's own shift
+  timing port by port. The integration notes give the model of each mode
+  and the chip's budgets for the scan ports.
+- The ECO stage of the flow now repairs hold below 0.05 ns at the fast
+  corner, not only below zero.
+
+1.3 Results
+-----------
+
+The main figures of the released layout, from run 30, are listed below with
+those of release 1.1 (run 25).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Figure
+     - Release 1.1
+     - Release 1.2
+   * - Placed cells, of which spare cells
+     - 116,178, none
+     - 118,272, 2,256
+   * - Standard-cell area
+     - 1,628,230 um2
+     - 1,659,064 um2
+   * - Final global route overflow
+     - 11 tracks
+     - 9 tracks
+   * - Setup slack, ``func``, slow, typical, fast corner
+     - +0.262, +1.708, +2.407 ns
+     - +0.236, +1.689, +2.377 ns
+   * - Setup slack, ``shift``, slow, typical, fast corner
+     - +5.365, +5.786, +6.030 ns
+     - +5.389, +5.816, +6.039 ns
+   * - Hold slack, both modes, slow, typical, fast corner
+     - +0.404, +0.238, +0.113 ns
+     - +0.401, +0.235, +0.123 ns
+   * - Worst DC current density, with the glitch factor of 2.17
+     - 45.1% (Metal1 rail, VDD)
+     - 34.2% (Metal1 rail, VDD)
+   * - Static IR drop, VDD and VSS, typical corner
+     - 3.20 mV, 3.07 mV
+     - 2.94 mV, 3.18 mV
+   * - Power on the workload, typical corner
+     - 141.8 mW
+     - 143.7 mW
+   * - Router violations, DRC deck, LVS
+     - 0, 0, clean
+     - 0, 0, clean
+
+1.4 Known limitations
+---------------------
+
+The limitations of release 1.1 (section 2.4) and release 1.0 (section 3.5)
+stand, with these changes.
+
+- The global route overflows by 9 tracks on 9 gcell edges, one track each:
+  five at the south channel's north-east mouth, two at the compute band's
+  centre and two at the east passage's corner. The detailed router clears
+  them with no violation.
+- The ``shift`` mode now has timing models, so the limitation of release
+  1.0 that it had none is closed.
+- A flip-flop brought in by a metal-only fix is not scan tested, since the
+  spare flip-flops are on no scan chain.
+- The spare cells' leakage is part of the sign-off power figure but was not
+  read apart.
+
+2 Release 1.1
+=============
+
+2.1 Release
 -----------
 
 Release 1.1 delivers the same block as release 1.0, the flat hard macro
@@ -19,7 +142,7 @@ release 1.0. The layout holds 116,178 placed cells and eight single-port
 SRAMs.
 
 The layout of the release is that of commit ``4516acc``, which every later
-commit rebuilds unchanged. The full sign-off run of commit ``e1b71a8``
+commit up to the release rebuilds unchanged. The full sign-off run of commit ``e1b71a8``
 from a clean checkout (the run record "Run 25: Full sign-off of release
 1.1") ended with:
 
@@ -39,9 +162,11 @@ after 20.4 minutes with:
 
 The sign-off command therefore signs the block off. The project's own flow
 target of zero global route overflow is not met, and stands open
-(section 1.4).
+(section 2.4).
+Release 1.1 is tagged ``release-1.1`` and still builds from its own
+checkout.
 
-1.2 Changes
+2.2 Changes
 -----------
 
 The TopMetal1 straps of each supply net stand 37.22 um apart instead of
@@ -65,7 +190,7 @@ as the specification's power grid section now states (run 22 and run 23).
 The project's current-density check judges a rail across its cuts, takes the
 glitch factor and fails above 60%, and ``make glitch`` measures the factor.
 
-1.3 Results
+2.3 Results
 -----------
 
 The main figures of the released layout, from run 25, are listed below with
@@ -103,10 +228,10 @@ those of release 1.0.
      - 0, 0, clean
      - 0, 0, clean
 
-1.4 Known limitations
+2.4 Known limitations
 ---------------------
 
-The limitations of release 1.0 (section 2.5) stand, but for the current
+The limitations of release 1.0 (section 3.5) stand, but for the current
 density, with these changes.
 
 - The global route overflows by 11 tracks on 11 gcell edges, one track each,
@@ -120,10 +245,10 @@ density, with these changes.
   release 1.1 (0.091 mA on 2 um of a VDD rail) does not balance with its
   neighbours and is taken as it stands.
 
-2 Release 1.0
+3 Release 1.0
 =============
 
-2.1 Release
+3.1 Release
 -----------
 
 Release 1.0 delivers guaviare-tmu, the time-of-flight correlator and peak
@@ -149,10 +274,10 @@ ended with:
    SIGNOFF PASS tmu: 31 passed; not applicable: frozen, levels, faults
 
 The sign-off command therefore signs the block off. The project's own flow
-target of zero global route overflow is not met, and stands open (section 2.5).
+target of zero global route overflow is not met, and stands open (section 3.5).
 Release 1.0 is tagged ``release-1.0`` and still builds from its own checkout.
 
-2.2 Contents
+3.2 Contents
 ------------
 
 The repository holds the whole implementation, listed below.
@@ -186,7 +311,7 @@ The repository holds the whole implementation, listed below.
      - committed LEF and Liberty views, and the wrapper constraints at the
        macro's pins
 
-2.3 Views
+3.3 Views
 ---------
 
 The views for chip integration are the GDS, the LEF, the slow and fast
@@ -204,7 +329,7 @@ rebuild from a checkout on a machine with the tools named in the README.
    make check-views   # LEF and models against the routed block
    make signoff       # views, sign-off command and the project's own checks
 
-2.4 Results
+3.4 Results
 -----------
 
 The main figures of the released layout, from run 20, are listed below.
@@ -232,7 +357,7 @@ The main figures of the released layout, from run 20, are listed below.
    * - Timing models against the block
      - at most 14 ps optimistic
 
-2.5 Known limitations
+3.5 Known limitations
 ---------------------
 
 The following limitations are known at this release.
@@ -255,4 +380,4 @@ The following limitations are known at this release.
   same layout without a finding.
 - The worst DC current density is 94.6% of the technology LEF's limit, on a
   VSS Metal1 rail, as the current-density script of release 1.0 judged it.
-  Section 1.2 gives the figure judged across the rail.
+  Section 2.2 gives the figure judged across the rail.

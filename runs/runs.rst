@@ -240,6 +240,42 @@ where the run reached it. Area is the standard-cell area without fill.
      - 11
      - 0
      - 1,628,230
+   * - 27
+     - Spare cell groups
+     - final
+     - +0.238
+     - 0
+     - +0.131
+     - 9
+     - 0
+     - 1,659,064
+   * - 28
+     - ECO dry run on the spare cells
+     - sign-off
+     - +0.236
+     - 0
+     - +0.123
+     - 9
+     - 0
+     - 1,659,064
+   * - 29
+     - Recorded figures of release 1.2
+     - sign-off
+     - +0.236
+     - 0
+     - +0.123
+     - 9
+     - 0
+     - 1,659,064
+   * - 30
+     - Full sign-off of release 1.2
+     - sign-off
+     - +0.236
+     - 0
+     - +0.123
+     - 9
+     - 0
+     - 1,659,064
 
 Run 03's area is the placed area of its netlist, and run 06's the area of
 its layout, which was not recorded to the square micrometre. DRC counts the
@@ -257,3 +293,9 @@ from a fresh clone, runs 21 and 26 with the release bars. Run 22 reads the
 drop files of run 21 and measures the glitch share, and run 23 gives the
 chosen grid's flow figures at its final stage. Run 25a, recorded in run 25's
 record, stopped at the design check, before any timing was judged.
+
+Run 27 gives the flow's own timer at the final stage of the layout with
+spare cells. Run 28 is the metal-only dry run on that layout, judged by its
+own sign-off configuration; its slack is sign-off's on the changed layout.
+Runs 29 and 30 are whole ``make signoff`` runs of release 1.2 from a fresh
+clone, run 29 writing the record.
