@@ -27,12 +27,15 @@ record "Run 30: Full sign-off of release 1.2") ended with:
 
    SIGNOFF PASS tmu: 31 passed; not applicable: frozen, levels, faults
 
-Later commits change documents, the tools' notes and the dry run's row of
-recorded figures, which neither the layout nor its sign-off run reads. The
-release is tagged
-``release-1.2``. Its release run with the release bars, in which nothing
-may stand open, is recorded in the run record "Run 31: Release run of
-release 1.2", with its commit and verdict.
+The release is commit ``bfa3566``, tagged ``release-1.2``, which changes
+documents, the tools' notes and the dry run's rows of recorded figures
+against ``6950b12``. Its release run from a clean checkout, with the release
+bars under which nothing may stand open (the run record "Run 31: Release
+run of release 1.2"), ended after 22.8 minutes with:
+
+.. code-block:: text
+
+   SIGNOFF PASS tmu: 31 passed; not applicable: frozen, levels, faults
 
 The sign-off command therefore signs the block off. The project's own flow
 target of zero global route overflow is not met, and stands open

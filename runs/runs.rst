@@ -276,6 +276,15 @@ where the run reached it. Area is the standard-cell area without fill.
      - 9
      - 0
      - 1,659,064
+   * - 31
+     - Release run of release 1.2
+     - sign-off
+     - +0.236
+     - 0
+     - +0.123
+     - 9
+     - 0
+     - 1,659,064
 
 Run 03's area is the placed area of its netlist, and run 06's the area of
 its layout, which was not recorded to the square micrometre. DRC counts the
@@ -297,5 +306,5 @@ record, stopped at the design check, before any timing was judged.
 Run 27 gives the flow's own timer at the final stage of the layout with
 spare cells. Run 28 is the metal-only dry run on that layout, judged by its
 own sign-off configuration; its slack is sign-off's on the changed layout.
-Runs 29 and 30 are whole ``make signoff`` runs of release 1.2 from a fresh
-clone, run 29 writing the record.
+Runs 29 to 31 are whole ``make signoff`` runs of release 1.2 from a fresh
+clone, run 29 writing the record and run 31 with the release bars.

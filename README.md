@@ -53,9 +53,11 @@ in SIGNOFF PASS. A row that names another source gives it.
 
 ## Status
 
-Release 1.2 is tagged `release-1.2`. Its release run with the release bars,
-under which nothing may stand open, is recorded in
-`runs/31_release_run_1_2.rst` with its commit and verdict.
+Release 1.2 is commit `bfa3566` (tag `release-1.2`). Its release run
+(`runs/31_release_run_1_2.rst`), `make signoff SIGNOFF_FLAGS=--release` from
+a fresh clone, printed `SIGNOFF PASS tmu: 31 passed; not applicable: frozen,
+levels, faults` after 22.8 minutes, and every script of the project passed.
+The sign-off command therefore signs the block off.
 Release 1.2 adds to the layout of release 1.1 141 groups of spare cells for
 metal-only fixes, and gives the `shift` mode slow and fast timing models.
 The RTL, the outline and the pin order are those of release 1.0 (frozen at
@@ -69,9 +71,9 @@ minutes, and every script of the project passed. Run 29, the run that wrote
 the recorded figures, built the same layout and figures. Commits after
 `6950b12` change documents, the tools' notes and the dry run's row of
 recorded figures, which neither the layout nor its sign-off run reads.
-CI's entry `.ci/run` passed on a fresh clone of commit `37c577c` with an
-empty home folder (`8 passed, 0 failed`, 11.3 minutes), the dry run's part
-among them.
+CI's entry `.ci/run` passed on a fresh clone of the release commit
+`bfa3566` with an empty home folder (`8 passed, 0 failed`, 12.4 minutes),
+the dry run's part among them.
 
 Closed in release 1.2:
 
