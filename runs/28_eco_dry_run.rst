@@ -63,6 +63,17 @@ other 2,230 still tied, equal to the patched RTL's synthesized netlist
 (101,581 cells, 9,323 registers, the new ``u_regs.lag_sat_seen`` among
 them), and ``rtl`` proves that netlist equal to the patched RTL.
 
+Last, ``make eco-signoff THREADS=4`` ran again on a fresh clone of the
+release commit ``bfa3566``, which holds those rows, with an empty build
+folder. It rebuilt the release layout and the variant, whose layer report
+equals the one in section 4, and ran the whole command, the record check
+now comparing the figures. It ended with exit status 0 after 3,871 s
+(64.5 min) and a peak of 10.1 GB:
+
+.. code-block:: text
+
+   SIGNOFF PASS tmu_eco: 31 passed; not applicable: rebuilt, levels, faults
+
 2. Checks left out
 ==================
 
@@ -70,7 +81,9 @@ them), and ``rtl`` proves that netlist equal to the patched RTL.
   dry run's layout is not released and has no committed views.
 - ``levels`` and ``faults``: not applicable, as for the release (no
   hardened block, no listed fault).
-- ``record``: see section 1.
+- ``record``: failed in the first run for want of a row, had nothing to
+  judge in the run that wrote the row, and passed in the last run
+  (section 1).
 
 3. Metal-only stage
 ===================

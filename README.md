@@ -90,9 +90,9 @@ Closed in release 1.2:
   on Via1 to Metal5 only, the longest new net 281.5 um and 1 ps of setup
   lost in the flow. Its own sign-off configuration, with the base layers,
   pins, pin order and outline of the release frozen, printed
-  `SIGNOFF PASS tmu_eco: 30 passed; not applicable: rebuilt, levels, faults,
-  record`, the record check having nothing to judge in the run that wrote its
-  figures (`runs/28_eco_dry_run.rst`).
+  `SIGNOFF PASS tmu_eco: 31 passed; not applicable: rebuilt, levels, faults`
+  in a whole `make eco-signoff` from a fresh clone of the release commit
+  (`runs/28_eco_dry_run.rst`).
 - Scan shift timing: `views/tmu_shift_slow.lib` and `tmu_shift_fast.lib`,
   held by `make check-views` to the block's shift timing port by port (PASS,
   at most 11 ps optimistic; a model with a damaged arc fails it), and the
