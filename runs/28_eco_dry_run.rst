@@ -14,8 +14,8 @@ The dry run of ``tests/eco`` (the changes, files and gates are described in
 ``6a1be8f`` with an empty build folder. ``make eco-signoff THREADS=4``
 built the release layout through the finish stage, synthesized the patched
 RTL, ran the metal-only stage ``flow/tmu/spare_eco.tcl`` on the finished
-release database, wrote the variant's final views and GDS into
-``build/tmu_eco``, and ran the whole sign-off command with
+release database, wrote the variant's final database, DEF, netlist,
+parasitics and GDS into ``build/tmu_eco``, and ran the whole sign-off command with
 ``signoff/tmu_eco.toml``. The target took 4,130 s (68.8 min) and ended in
 the verdict below.
 
