@@ -87,7 +87,7 @@ $(call stamp,grt): $(call stamp,cts) $(LAYOUT_COMMON) $(FLOW)/grt.tcl FORCE
 $(call stamp,route): $(call stamp,grt) $(LAYOUT_COMMON) $(FLOW)/route.tcl FORCE
 	$(write_stamp)
 
-$(call stamp,eco): $(call stamp,route) $(LAYOUT_COMMON) $(FLOW)/eco.tcl FORCE
+$(call stamp,eco): $(call stamp,route) $(LAYOUT_COMMON) $(FLOW)/eco.tcl $(FLOW)/db_state.tcl FORCE
 	$(write_stamp)
 
 $(call stamp,final): $(call stamp,eco) $(LAYOUT_COMMON) $(FLOW)/finish.tcl $(FLOW)/merge_gds.py \

@@ -108,7 +108,7 @@ ECO_LAYERS := $(ECO_DIR)/eco/reports/layers.rpt
 
 eco-layout: $(ECO_FINAL) $(ECO_GDS) $(ECO_DIR)/final/$(DESIGN)_final.png $(ECO_LAYERS)
 
-$(ECO_ODB): $(FINAL) $(ECO_PATCH) $(FLOW)/spare_eco.tcl $(LAYOUT_COMMON)
+$(ECO_ODB): $(FINAL) $(ECO_PATCH) $(FLOW)/spare_eco.tcl $(FLOW)/db_state.tcl $(LAYOUT_COMMON)
 	mkdir -p $(ECO_DIR)/grt $(@D)
 	cp $(BUILD_DIR)/grt/summary.json $(ECO_DIR)/grt/summary.json
 	ECO_START=$(FINAL) ECO_PATCH=$(ECO_PATCH) BUILD_DIR=$(ECO_DIR) $(PNR) $(FLOW)/spare_eco.tcl 2>&1 | tee $(@D)/eco.log

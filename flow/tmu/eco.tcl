@@ -24,8 +24,8 @@ set counts [dict create eco_cells_added 0 eco_cells_removed 0 eco_cells_resized 
 # Failing checks with their worst slack, or their count of slew,
 # capacitance and fanout violations. A slack that is not a number stops the
 # stage rather than pass for a clean one. Hold counts as failing below
-# 0.05 ns, because sign-off reads hold at the fast corner about 30 ps
-# tighter than this extraction does.
+# 0.05 ns, because sign-off read hold at the fast corner up to 27 ps tighter
+# than this extraction does (release 1.1; 8 ps at release 1.2).
 set hold_floor 0.05
 
 proc timing_faults {} {
@@ -110,26 +110,7 @@ remove_fillers
 
 # Master, place and status of each cell, the pins of each net and the shape
 # of each wire
-proc cell_states {} {
-    set states {}
-    foreach inst [$::block getInsts] {
-        set master [[$inst getMaster] getName]
-        if {[string match sg13g2_fill_* $master]} continue
-        dict set states [$inst getName] [list $master [$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]]
-    }
-    return $states
-}
-
-proc net_pins {} {
-    set pins {}
-    foreach net [$::block getNets] {
-        if {[$net isSpecial]} continue
-        set names [lmap iterm [$net getITerms] { expr {"[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"} }]
-        lappend names {*}[lmap bterm [$net getBTerms] { $bterm getName }]
-        dict set pins [$net getName] [lsort $names]
-    }
-    return $pins
-}
+source flow/tmu/db_state.tcl
 
 proc wire_shapes {} {
     set shapes {}
@@ -147,7 +128,7 @@ proc wire_shapes {} {
     return $shapes
 }
 
-set cells_before  [cell_states]
+set cells_before  [cell_states sg13g2_fill_*]
 set pins_before   [net_pins]
 set shapes_before [wire_shapes]
 
@@ -192,7 +173,7 @@ foreach inst $locked {
 # Changed cells and nets
 # ------------------------------------------------------------------
 
-set cells_after [cell_states]
+set cells_after [cell_states sg13g2_fill_*]
 set pins_after  [net_pins]
 set lines {}
 set touched {}

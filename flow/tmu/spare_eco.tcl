@@ -80,25 +80,8 @@ proc distance {a b} {
 # State before the change
 # ------------------------------------------------------------------
 
-proc cell_states {} {
-    set states {}
-    foreach inst [$::block getInsts] {
-        dict set states [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] \
-            [$inst getOrient] [$inst getPlacementStatus]]
-    }
-    return $states
-}
-
-proc net_pins {} {
-    set pins {}
-    foreach net [$::block getNets] {
-        if {[$net isSpecial]} continue
-        set names [lmap iterm [$net getITerms] { expr {"[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"} }]
-        lappend names {*}[lmap bterm [$net getBTerms] { $bterm getName }]
-        dict set pins [$net getName] [lsort $names]
-    }
-    return $pins
-}
+# Every cell, fill included, and the pins of every signal net
+source flow/tmu/db_state.tcl
 
 set cells_before [cell_states]
 set pins_before  [net_pins]
