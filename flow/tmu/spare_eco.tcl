@@ -257,14 +257,18 @@ proc signal_net {signal gate} {
     return $net
 }
 
-# Reconnects a pin; the spare's own keep flags are lifted for it
+# Reconnects a pin; the keep flags of its cell and of the net it leaves are
+# lifted for it, and the old net's flag is set again, so that the tie nets
+# of the spares left unused stay kept
 proc reconnect {iterm net} {
     set inst [$iterm getInst]
     $inst setDoNotTouch 0
     set old [$iterm getNet]
     if {$old ne "NULL"} {
+        set kept [$old isDoNotTouch]
         $old setDoNotTouch 0
         $iterm disconnect
+        $old setDoNotTouch $kept
     }
     $iterm connect $net
 }
