@@ -136,7 +136,6 @@ def read_routing(path, net, toks):
                 layer, last, i = toks[i + 2], None, i + 3
                 # A special net's routing carries a width after the layer.
                 if i < n and re.fullmatch(r'-?\d+', toks[i]):
-                    layer = f'{layer}'
                     i += 1
                 continue
             if key in ('SHAPE', 'MASK', 'STYLE'):
