@@ -250,7 +250,17 @@ the same start database into a scratch folder, stopped with:
 
    Error: spare_eco_probe.tcl, 378 eco: 1 cells differ from the start database
 
-7. Not checked
+7. Later fix
+============
+
+After these runs, the dry run's database was found to hold 13 tie nets of
+the spares whose inputs the change took (551 of the 564 tie nets) without
+their ``dont_touch`` mark: the stage lifted it to disconnect a pin and did
+not set it again. Commit ``278fb3b`` sets it again; on the rebuilt dry run
+all 564 tie nets keep the mark and the final DEF equals this run's byte for
+byte. The sign-off command reads no such mark, and was not run again.
+
+8. Not checked
 ==============
 
 The variant's timing views were not written or checked, since its layout

@@ -40,15 +40,15 @@ in SIGNOFF PASS. A row that names another source gives it.
 | Signal layers | Metal1 to Metal5 | none above Metal5 | run 30 (routing), floorplan check |
 | Static IR drop | 3% per rail | 0.25% (2.94 mV, VDD) and 0.26% (3.18 mV, VSS) of the typical 1.2 V | run 30 (ir) |
 | DC current density | 60% of the technology LEF's limits, with the glitch factor | 34.2% (VDD, Metal1) with the factor 2.17 | run 30 (`make current-density`) |
-| Glitch share | measured once | lanes toggle 2.168 times as often with routed delays, the block 2.008 times | `make glitch` on release 1.0's layout, run 22 |
+| Glitch share | measured once | lanes toggle 2.168 times as often with routed delays, the block 2.008 times | `make glitch` of commit `e1b71a8` on release 1.0's layout, run 22 |
 | Throughput, 512 lags over 512 samples | overhead <= 1,024 cycles | 8,371 cycles, overhead 179 | run 30 (bench, goals) |
 | Size | about 105,000 cells | 102,136 synthesized, 118,272 placed | run 30 |
-| Spare cells | 1 to 2% of the placed cells, fixed mix, regular and denser pitch | 141 groups of 16, 2,256 cells (1.91%), 30,444 um2 | floorplan check in run 30, `runs/27_spare_cells.rst` |
-| Metal-only fix | a change made on spares alone, base layers frozen | 3 changes on 26 spares, 0 base cells changed, whole sign-off of the variant passes | `runs/28_eco_dry_run.rst` |
+| Spare cells | 1 to 2% of the placed cells, fixed mix, regular and denser pitch | 141 groups of 16, 2,256 cells (1.91%), 30,444 um2 | floorplan check in run 30; run 27 (`runs/27_spare_cells.rst`, commit `7a4c09c`) |
+| Metal-only fix | a change made on spares alone, base layers frozen | 3 changes on 26 spares, 0 base cells changed, whole sign-off of the variant passes | run 28 (`runs/28_eco_dry_run.rst`), last whole run on commit `bfa3566` |
 | Routing | no violation | 0 router, 0 DRC deck, LVS clean | run 30 |
 | Global route overflow | zero (flow target); no worse than release 1.1's 11 | 9 tracks on 9 gcell edges (open) | run 30 flow |
 | Scan | 15 chains on `clk`, 1 on `ring_clk` | 15 x 605 and 1 x 247 flops, spares on no chain, shift simulation passes | run 30 (`make scan-shift`), floorplan check |
-| Hand-off views | match the block | LEF, `func` and `shift` models at both corners and constraints checked; models at most 11 ps optimistic | `make check-views` in run 29; run 30 (rebuilt) |
+| Hand-off views | match the block | LEF, `func` and `shift` models at both corners and constraints checked; models at most 11 ps optimistic | `make check-views` in run 29 (commit `6a1be8f`); run 30 (rebuilt) |
 | Power on the workload | not specified | 143.7 mW at zero delay | run 30 |
 
 ## Status
@@ -70,7 +70,13 @@ fresh clone of commit `6950b12`, printed `SIGNOFF PASS tmu: 31 passed; not appli
 minutes, and every script of the project passed. Run 29, the run that wrote
 the recorded figures, built the same layout and figures. Commits after
 `6950b12` change documents, the tools' notes and the dry run's row of
-recorded figures, which neither the layout nor its sign-off run reads.
+recorded figures, which neither the layout nor its sign-off run reads. After
+the release, `7f13f98` moves the cell and net-pin snapshots of the ECO round
+and the metal-only stage into one script, and `278fb3b` keeps the tie nets
+of unused spares marked `dont_touch` after a metal-only change (13 of the
+dry run's tie nets had lost the mark). With both, `make finish` rebuilt the
+release layout and `make eco-synth eco-layout` the dry run's layout equal to
+runs 30 and 28, DEF for DEF; the sign-off command was not run again on them.
 CI's entry `.ci/run` passed on a fresh clone of the release commit
 `bfa3566` with an empty home folder (`8 passed, 0 failed`, 12.4 minutes),
 the dry run's part among them.
