@@ -258,7 +258,8 @@ the spares whose inputs the change took (551 of the 564 tie nets) without
 their ``dont_touch`` mark: the stage lifted it to disconnect a pin and did
 not set it again. Commit ``278fb3b`` sets it again; on the rebuilt dry run
 all 564 tie nets keep the mark and the final DEF equals this run's byte for
-byte. The sign-off command reads no such mark, and was not run again.
+byte. The DEF holds no such mark, and the sign-off command was not run
+again.
 
 8. Not checked
 ==============
