@@ -76,7 +76,9 @@ and the metal-only stage into one script, and `278fb3b` keeps the tie nets
 of unused spares marked `dont_touch` after a metal-only change (13 of the
 dry run's tie nets had lost the mark). With both, `make finish` rebuilt the
 release layout and `make eco-synth eco-layout` the dry run's layout equal to
-runs 30 and 28, DEF for DEF; the sign-off command was not run again on them.
+runs 30 and 28, DEF for DEF; the sign-off command was not run again on them. CI's
+entry passed on `d5473c5`, after both, with an empty home folder (`8 passed,
+0 failed`, 11.5 minutes).
 CI's entry `.ci/run` passed on a fresh clone of the release commit
 `bfa3566` with an empty home folder (`8 passed, 0 failed`, 12.4 minutes),
 the dry run's part among them.
