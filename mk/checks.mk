@@ -112,6 +112,31 @@ current-density:
 	    --report $(CHECKS_DIR)/current_density.tsv
 
 # ------------------------------------------------------------------
+# A chip's route around and over the abstract
+# ------------------------------------------------------------------
+
+# The committed abstract in a die with a margin of about 100 um, its pins wired to top
+# pins spread along the same edges, eight feed-throughs over the block on
+# TopMetal2 and a TopMetal2 grid joined to the block's straps. Fails on an
+# unrouted net, global route overflow, a router violation, a feed-through
+# that leaves TopMetal2 over the block or a strap without a TopVia2 cut.
+# CHIP_TRIAL_SHIFT moves the block off the chip's track grid (um across).
+CHIP_TRIAL_DIR   ?= $(BUILD_DIR)/chip_trial
+CHIP_TRIAL_LEF   ?= views/$(DESIGN).lef
+CHIP_TRIAL_SHIFT ?= 0
+
+.PHONY: chip-trial
+
+chip-trial:
+	rm -rf $(CHIP_TRIAL_DIR)
+	mkdir -p $(CHIP_TRIAL_DIR)
+	TRIAL_DIR=$(CHIP_TRIAL_DIR) TRIAL_LEF=$(CHIP_TRIAL_LEF) TRIAL_SHIFT=$(CHIP_TRIAL_SHIFT) THREADS=$(THREADS) \
+	    $(PNR) tests/chip/route_trial.tcl > $(CHIP_TRIAL_DIR)/route_trial.log 2>&1; \
+	    status=$$?; grep '^route_trial:' $(CHIP_TRIAL_DIR)/route_trial.log; \
+	    grep -q '^route_trial: PASS' $(CHIP_TRIAL_DIR)/route_trial.log && test $$status -eq 0 || \
+	    { echo "chip-trial: FAIL, exit $$status, see $(CHIP_TRIAL_DIR)/route_trial.log"; exit 1; }
+
+# ------------------------------------------------------------------
 # Calibration shot count at its limit
 # ------------------------------------------------------------------
 

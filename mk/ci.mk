@@ -19,7 +19,7 @@ CI_LAYOUT     := $(BUILD_DIR)/$(patsubst finish,final,$(CI_FLOW_STAGE))
 CI_PLACED     := $(BUILD_DIR)/place/$(DESIGN).def
 CI_LOG_DIR    := $(BUILD_DIR)/ci
 
-CI_PARTS := signoff interp_table flow flow_results early floorplan equiv eco
+CI_PARTS := signoff interp_table flow flow_results early floorplan equiv eco chip
 CI_MAKE  := $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
 .PHONY: ci ci_tools $(addprefix ci_,$(CI_PARTS))
@@ -103,3 +103,7 @@ ci_eco:
 	    | tee $(CI_LOG_DIR)/eco_signoff.log
 	grep -q '^PASS  frozen' $(CI_LOG_DIR)/eco_signoff.log
 	grep -q '^PASS  equiv' $(CI_LOG_DIR)/eco_signoff.log
+
+# A chip's route around and over the committed abstract
+ci_chip:
+	$(CI_MAKE) chip-trial
