@@ -136,6 +136,19 @@ chip-trial:
 	    grep -q '^route_trial: PASS' $(CHIP_TRIAL_DIR)/route_trial.log && test $$status -eq 0 || \
 	    { echo "chip-trial: FAIL, exit $$status, see $(CHIP_TRIAL_DIR)/route_trial.log"; exit 1; }
 
+# Power by group of instances (spare cells, SRAMs, clock network, registers,
+# repair buffers, logic) from the sign-off command's per-instance table of its
+# power check; POWER_BASE names a second table, of another layout, to compare.
+POWER_TABLE ?= build/signoff/$(DESIGN)/power/instances.tsv
+POWER_BASE  ?=
+
+.PHONY: power-groups
+
+power-groups:
+	mkdir -p $(CHECKS_DIR)
+	python3 scripts/power_groups.py $(POWER_BASE) $(POWER_TABLE) \
+	    $(if $(POWER_BASE),--labels base this,--labels this) --out $(CHECKS_DIR)/power_groups.txt
+
 # ------------------------------------------------------------------
 # Calibration shot count at its limit
 # ------------------------------------------------------------------
