@@ -99,6 +99,13 @@ about 40 um apart, and the middle group of each edge is centred on the die, so
 centre. The pin order was frozen with the outline and will not change, and
 ``make check-views`` compares the LEF with it.
 
+Every pin's centre stands at a multiple of 0.48 um from the block's origin,
+on the block's own Metal4 tracks. The chip places the block with its origin
+at a multiple of 0.48 um across and 0.42 um up from the origin of its own
+tracks, so that each pin lies on a chip track. In the chip route trial of
+section 11, the block on the grid routed with no violation; moved 0.16 um
+across, off the grid, it left three spacing violations at the pins.
+
 3 Supply
 ========
 
@@ -814,7 +821,38 @@ The dry run of release 1.2 used 26 spares for three changes and moved only
 metal and via shapes. It is recorded in the run record "Run 28: ECO dry run
 on the spare cells". Its layout is not released.
 
-11 Not checked
+11 Chip route trial
+===================
+
+``make chip-trial`` runs ``tests/chip/route_trial.tcl`` on the committed
+LEF, as a chip would see the block. The block stands in a die with a
+margin of about 100 um on every side, its origin on the track grid. Each of
+its 349 signal pins is wired to a top pin on the same edge, the top pins
+spread evenly along the edge in the pins' order, so that most wires turn in
+the margin and reach the pin through a via from a horizontal layer. Eight
+feed-throughs cross the die from west to east over the block. A chip grid
+of 4 um TopMetal2 straps at a pitch of 100 um joins the block's TopMetal1
+straps through a macro grid with ``add_pdn_connect`` alone. The trial
+routes globally and in detail on Metal2 to TopMetal2.
+
+On the LEF of release 1.2 it printed:
+
+.. code-block:: text
+
+   route_trial: 130 TopMetal1 straps of the block, 0 without a TopVia2 cut of their net, fewest cuts on one strap 30
+   route_trial: 349 pin nets and 8 feed-throughs; 0 unrouted; 0 overflow; 0 router violations; 0 feed-throughs off TopMetal2; 0 of 130 straps unjoined; longest pin net ring_clk 1194.4 um
+   route_trial: PASS
+
+Each feed-through ran 2,663 to 2,667 um on TopMetal2, straight over the
+block. The trial runs in CI. It shows that the pins are reachable and the
+straps joinable from a chip's router; it judges no timing, antenna ratio or
+kit DRC deck across the boundary, and routes to top pins rather than to
+the front end's or the ring's own pins. A pin buried under an obstruction
+is not caught by it (the router still reached such a pin in a test with a
+damaged LEF); ``make check-views`` catches that case.
+The run record is "Run 32: Chip route trial over the abstract".
+
+12 Not checked
 ==============
 
 The following were not checked.
@@ -822,8 +860,8 @@ The following were not checked.
 - The block's global route overflows by one track on 9 gcell edges, which
   the detailed router clears with no violation. The figure stands open in
   the project's pending list.
-- No route of the chip over the abstract was tried, so access to the
-  TopMetal1 straps from TopMetal2 is shown only by the LEF check.
+- The chip route trial of section 11 routes to top pins on a bare die,
+  with no timing, antenna or kit DRC deck judged across the boundary.
 - The models' minimum pulse width arcs are not compared with the block. They
   ask for 0.64 ns of high ``clk`` pulse at the slow corner, against 3.2 ns in
   ``func`` and 20 ns in ``shift``.

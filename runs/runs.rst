@@ -285,6 +285,15 @@ where the run reached it. Area is the standard-cell area without fill.
      - 9
      - 0
      - 1,659,064
+   * - 32
+     - Chip route trial over the abstract
+     - chip trial
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 0
+     - n/a
 
 Run 03's area is the placed area of its netlist, and run 06's the area of
 its layout, which was not recorded to the square micrometre. DRC counts the
@@ -307,4 +316,6 @@ Run 27 gives the flow's own timer at the final stage of the layout with
 spare cells. Run 28 is the metal-only dry run on that layout, judged by its
 own sign-off configuration; its slack is sign-off's on the changed layout.
 Runs 29 to 31 are whole ``make signoff`` runs of release 1.2 from a fresh
-clone, run 29 writing the record and run 31 with the release bars.
+clone, run 29 writing the record and run 31 with the release bars. Run 32
+routes a chip's test top around and over the block's abstract; its overflow
+and DRC are the chip's global route and router.

@@ -172,6 +172,7 @@ proc cut_boxes {net} {
 
 set unjoined 0
 set straps 0
+set fewest_cuts ""
 set transform [$inst getTransform]
 foreach name {VDD VSS} {
     set cuts [cut_boxes [$block findNet $name]]
@@ -192,10 +193,13 @@ foreach name {VDD VSS} {
             if {!$joined} {
                 incr unjoined
             }
+            if {$fewest_cuts eq "" || $joined < $fewest_cuts} {
+                set fewest_cuts $joined
+            }
         }
     }
 }
-puts "route_trial: $straps TopMetal1 straps of the block, $unjoined without a TopVia2 cut of their net"
+puts "route_trial: $straps TopMetal1 straps of the block, $unjoined without a TopVia2 cut of their net, fewest cuts on one strap $fewest_cuts"
 
 # ------------------------------------------------------------------
 # Route

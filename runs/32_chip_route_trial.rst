@@ -1,0 +1,103 @@
+.. ------------------------------------------------------------------
+.. 32_chip_route_trial.rst   a chip's route around and over the abstract
+.. ------------------------------------------------------------------
+
+=============================================
+Run 32: Chip route trial over the abstract
+=============================================
+
+1. What ran
+===========
+
+``make chip-trial`` ran ``tests/chip/route_trial.tcl`` in the layout tool on
+the committed abstract ``views/tmu.lef`` of release 1.2, at the commit that
+adds this record. The script builds a top of the abstract alone: a die of
+2,664.00 um by 1,754.34 um with the block in the middle, its origin at
+(100.32, 100.38) um, on the chip's track grid. Each of the 349 signal pins
+gets a net to a top pin on the same die edge, 0.30 um by 1.00 um on Metal4.
+The top pins spread evenly along the edge in the pins' order (every 8.38 um
+on the south edge and every 44.79 um on the north), so most nets turn in the
+margin and reach the block's pin through a via from Metal3 or Metal5. Eight
+feed-through nets join a TopMetal2 pin on the west edge to one on the east,
+between the chip's straps. The chip's grid is one pair of 4 um TopMetal2
+straps every 100 um, and a macro grid over the block with ``add_pdn_connect``
+between TopMetal1 and TopMetal2 alone. The trial routes globally and in
+detail on Metal2 to TopMetal2.
+
+2. Result
+=========
+
+.. code-block:: text
+
+   route_trial: 55 pins on the north edge, top pins every 44.79 um
+   route_trial: 294 pins on the south edge, top pins every 8.38 um
+   route_trial: 130 TopMetal1 straps of the block, 0 without a TopVia2 cut of their net, fewest cuts on one strap 30
+   route_trial: 349 pin nets and 8 feed-throughs; 0 unrouted; 0 overflow; 0 router violations; 0 feed-throughs off TopMetal2; 0 of 130 straps unjoined; longest pin net ring_clk 1194.4 um
+   route_trial: PASS
+
+Six feed-throughs have 2,663.24 um of TopMetal2 and nothing else; two have
+2,667.24 um and a 4 um piece of TopMetal1 in the margin. The target
+took 0.5 s on eight threads, the detailed route 0.17 s.
+
+3. The track grid
+=================
+
+The first version of the script put the block at (100, 100) um, 0.16 um
+off the chip's 0.48 um Metal4 grid. The router then left one spacing
+violation at ``clk``: its track at x = 1,333.92 um missed the pin's
+centre at 1,333.60 um, so it reached the pin with a short Metal4 jog,
+which came 0.18 um from an obstruction beside the pin (the block's own
+``clk`` via to Metal5, at y = 1,552.58 to 1,552.84 um in the block), where
+Metal4 needs 0.21 um. The pins' centres stand at multiples of 0.48 um from
+the block's origin, so the script now places the origin on the grid, and
+``CHIP_TRIAL_SHIFT`` moves it across. The outcomes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Origin across
+     - Router violations
+     - Target
+   * - 100.32 um, on the grid
+     - 0
+     - PASS
+   * - 100.48 um, 0.16 um off
+     - 3
+     - FAIL
+   * - 100.56 um, 0.24 um off
+     - 0
+     - PASS
+
+The integration notes, section 2, ask for an origin on the grid.
+
+4. Damaged abstracts
+====================
+
+Two damaged copies of the LEF were given to the trial and to the LEF part
+of ``scripts/check_views.py``. Neither copy was kept.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Damage
+     - Route trial
+     - Views check
+   * - an obstruction on TopMetal2 over the whole block
+     - FAIL (the grid stops with PDN-0006: TopMetal1 blocked)
+     - FAIL (``TopMetal2 free``: 1 shape)
+   * - an obstruction on Metal4 over the whole ``clk`` pin
+     - PASS
+     - FAIL (``pin access``: ``clk`` covered)
+
+The router reached the buried pin through the obstruction, so the trial does
+not catch a pin covered by the abstract; the views check does, and both run
+in CI.
+
+5. Not checked
+==============
+
+The trial judges no timing, antenna ratio or kit DRC deck across the
+boundary, merges no GDS, and routes to top pins on a bare die rather than to
+the front end's or the ring's own pins.
