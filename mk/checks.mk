@@ -99,8 +99,9 @@ MACRO_LEFS   := $(addprefix $(FLOW_HOME)/platforms/ihp-sg13g2/lef/, \
 
 # The grid is held to 60% of each limit, at the workload's activity raised
 # by the factor that the zero-delay simulation leaves out: the lanes' toggle
-# factor of 2.168 from make glitch (run 22), the largest measured, rounded up
-# and applied to every current.
+# factor of 2.168 from make glitch (run 22, release 1.0's layout), the largest
+# measured, rounded up and applied to every current. Release 1.2's layout
+# gave 2.139 (run 33).
 CURRENT_SHARE   ?= 0.60
 ACTIVITY_FACTOR ?= 2.17
 

@@ -294,6 +294,15 @@ where the run reached it. Area is the standard-cell area without fill.
      - 0
      - 0
      - n/a
+   * - 33
+     - Power by group and glitch share, release 1.2
+     - power
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 Run 03's area is the placed area of its netlist, and run 06's the area of
 its layout, which was not recorded to the square micrometre. DRC counts the
@@ -318,4 +327,6 @@ own sign-off configuration; its slack is sign-off's on the changed layout.
 Runs 29 to 31 are whole ``make signoff`` runs of release 1.2 from a fresh
 clone, run 29 writing the record and run 31 with the release bars. Run 32
 routes a chip's test top around and over the block's abstract; its overflow
-and DRC are the chip's global route and router.
+and DRC are the chip's global route and router. Run 33 reads the power of
+release 1.1's and 1.2's layouts by group and the glitch share of release
+1.2's, and gives no layout figure.
