@@ -464,8 +464,10 @@ The power on the workload is listed below. Its activity comes from the
 testbench's sustained workload run, which also measures the search
 throughput, run on the final netlist with ``clk`` at 6.45 ns. That run has no
 cell delays, so glitch power is not counted. A run with the routed delays
-toggles the lanes' nets 2.17 times as often and raises the switching power of
-one search from 44.7 mW to 64.7 mW (``make glitch``).
+of release 1.2 toggles the lanes' nets 2.14 times as often and raises the
+switching power of one search from 45.5 mW to 65.0 mW (``make glitch``, the
+run record "Run 33: Power by group and glitch share, release 1.2"; 2.17 on
+release 1.0's layout).
 
 .. list-table::
    :header-rows: 1
@@ -479,8 +481,12 @@ one search from 44.7 mW to 64.7 mW (``make glitch``).
      - 143.7 mW
    * - Of which the SRAMs
      - 37.3 mW
+   * - Of which the clock network
+     - 17.4 mW
    * - Of which leakage
      - 0.02 mW
+   * - Of which the spare cells
+     - 0.4 uW, leakage
    * - Mean supply current at 1.2 V
      - 120 mA
 
