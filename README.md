@@ -145,6 +145,7 @@ The integration notes are in `doc/integration.rst`.
 | `tb/` | the self-checking top-level testbench |
 | `tests/cases/` | benches of the scan shift and four-state checks |
 | `tests/eco/` | the metal-only dry run: patches of the RTL, model and bench, its gates on the spare cells |
+| `tests/chip/` | the chip route trial over the committed abstract |
 | `constraints/` | SDC of the `func` and `shift` modes, and the layout flow's own |
 | `flow/tmu/` | floorplan, pins, power grid, scan, placement, clock tree, routing, finish and ECO scripts |
 | `scripts/` | the project's own checks and the interpolation table generator |
@@ -171,9 +172,12 @@ sign-off on the placed design and the floorplan and scan target check, and
 proves the final netlist equal to the RTL. It also runs the dry run of a
 metal-only fix: the patched bench, the patched synthesis, the stage that
 builds the fix on the spare cells of the routed layout, and the sign-off
-command's frozen and equivalence checks on the result. `make finish` builds the layout
+command's frozen and equivalence checks on the result, and the chip route
+trial, which routes a chip's test top around and over the committed
+abstract. `make finish` builds the layout
 alone, through the ECO round, and `make signoff` builds the views, runs the
-whole sign-off command and the project's own checks on it;
+whole sign-off command and the project's own checks on it (scan shift,
+four-state, clock report, current density, views and chip route trial);
 `make signoff SIGNOFF_FLAGS=--release` runs the release bars instead.
 `make views` writes the hand-off views into `build/tmu/views`, `make
 check-views` holds them to the routed block, and `make cal-full` runs the
@@ -183,4 +187,6 @@ eco-signoff` runs the whole sign-off command on it with
 `signoff/tmu_eco.toml` (`tests/eco/README.rst`). `make glitch` counts each
 net's toggles over one search with and without the routed delays (about
 25 minutes); its factor is set in `mk/checks.mk` for the current-density
-check.
+check. `make power-groups` sorts the sign-off command's per-instance
+power into spare cells, SRAMs, clock network, registers, repair buffers and
+logic, and compares two layouts with `POWER_BASE`.
