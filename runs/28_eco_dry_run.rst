@@ -258,8 +258,23 @@ the spares whose inputs the change took (551 of the 564 tie nets) without
 their ``dont_touch`` mark: the stage lifted it to disconnect a pin and did
 not set it again. Commit ``278fb3b`` sets it again; on the rebuilt dry run
 all 564 tie nets keep the mark and the final DEF equals this run's byte for
-byte. The DEF holds no such mark, and the sign-off command was not run
-again.
+byte. The DEF holds no such mark.
+
+The whole ``make eco-signoff THREADS=4`` was then run again on a fresh
+clone of commit ``e2d1908``, which holds that fix and the shared snapshot
+script of ``7f13f98``, with an empty build folder and beside another run of
+eight threads. It rebuilt the release layout and the variant, both final
+DEFs equal to this run's byte for byte, and the layer report equal to
+section 4. It ended with exit status 0 after 3,472 s (57.9 min):
+
+.. code-block:: text
+
+   PASS  frozen       4 of 4 items passed, 377 s
+   SIGNOFF PASS tmu_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+``frozen`` again read 0 changes in ``base_layers``, ``pins``, ``pin_order``
+and ``outline``, 0 cells added, removed, resized or moved, and 56 nets
+rerouted.
 
 8. Not checked
 ==============

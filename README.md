@@ -44,7 +44,7 @@ in SIGNOFF PASS. A row that names another source gives it.
 | Throughput, 512 lags over 512 samples | overhead <= 1,024 cycles | 8,371 cycles, overhead 179 | run 30 (bench, goals) |
 | Size | about 105,000 cells | 102,136 synthesized, 118,272 placed | run 30 |
 | Spare cells | 1 to 2% of the placed cells, fixed mix, regular and denser pitch | 141 groups of 16, 2,256 cells (1.91%), 30,444 um2 | floorplan check in run 30; run 27 (`runs/27_spare_cells.rst`, commit `7a4c09c`) |
-| Metal-only fix | a change made on spares alone, base layers frozen | 3 changes on 26 spares, 0 base cells changed, whole sign-off of the variant passes | run 28 (`runs/28_eco_dry_run.rst`), last whole run on commit `bfa3566` |
+| Metal-only fix | a change made on spares alone, base layers frozen | 3 changes on 26 spares, 0 base cells changed, whole sign-off of the variant passes | run 28 (`runs/28_eco_dry_run.rst`), last whole run on commit `e2d1908` |
 | Routing | no violation | 0 router, 0 DRC deck, LVS clean | run 30 |
 | Global route overflow | zero (flow target); no worse than release 1.1's 11 | 9 tracks on 9 gcell edges (open) | run 30 flow |
 | Scan | 15 chains on `clk`, 1 on `ring_clk` | 15 x 605 and 1 x 247 flops, spares on no chain, shift simulation passes | run 30 (`make scan-shift`), floorplan check |
@@ -76,7 +76,9 @@ and the metal-only stage into one script, and `278fb3b` keeps the tie nets
 of unused spares marked `dont_touch` after a metal-only change (13 of the
 dry run's tie nets had lost the mark). With both, `make finish` rebuilt the
 release layout and `make eco-synth eco-layout` the dry run's layout equal to
-runs 30 and 28, DEF for DEF; the sign-off command was not run again on them. CI's
+runs 30 and 28, DEF for DEF, and a whole `make eco-signoff` from a fresh
+clone of `e2d1908` printed `SIGNOFF PASS tmu_eco: 31 passed; not
+applicable: rebuilt, levels, faults` after 57.9 minutes (run 28, section 7). CI's
 entry passed on `d5473c5`, after both, with an empty home folder (`8 passed,
 0 failed`, 11.5 minutes).
 CI's entry `.ci/run` passed on a fresh clone of the release commit
