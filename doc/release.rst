@@ -132,6 +132,28 @@ stand, with these changes.
 - The spare cells' leakage is part of the sign-off power figure but was not
   read apart.
 
+1.5 After the release
+---------------------
+
+The commits after ``bfa3566`` leave the layout, the views and the RTL of
+release 1.2 as they are, and add checks and measurements on them.
+
+- A chip route trial, ``make chip-trial``, routes a test top around and over
+  the committed LEF: 349 pin nets and eight feed-throughs over the block on
+  TopMetal2, with no violation and every TopMetal1 strap joined from
+  TopMetal2. The block's origin must lie on the chip's track grid (0.48 um
+  across, 0.42 um up); 0.16 um off it, the router left three violations at
+  the pins (the run record "Run 32: Chip route trial over the abstract").
+  It runs in CI and after the sign-off command in ``make signoff``, as does
+  ``make check-views`` now.
+- The spare cells draw 0.4 uW, all leakage, and the 1.9 mW that release 1.2
+  draws above release 1.1 is the clock tree's, which has 134 more buffers
+  (+1.58 mW), and the repair buffers' (+0.21 mW). ``make glitch`` on release
+  1.2's layout gives a factor of 2.139 in the lanes, below the 2.17 that the
+  current-density check applies (the run record "Run 33: Power by group
+  and glitch share, release 1.2"). This settles the last item of section
+  1.4.
+
 2 Release 1.1
 =============
 

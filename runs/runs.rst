@@ -303,6 +303,15 @@ where the run reached it. Area is the standard-cell area without fill.
      - n/a
      - n/a
      - n/a
+   * - 34
+     - Full sign-off after release 1.2
+     - sign-off
+     - +0.236
+     - 0
+     - +0.123
+     - 9
+     - 0
+     - 1,659,064
 
 Run 03's area is the placed area of its netlist, and run 06's the area of
 its layout, which was not recorded to the square micrometre. DRC counts the
@@ -329,4 +338,5 @@ clone, run 29 writing the record and run 31 with the release bars. Run 32
 routes a chip's test top around and over the block's abstract; its overflow
 and DRC are the chip's global route and router. Run 33 reads the power of
 release 1.1's and 1.2's layouts by group and the glitch share of release
-1.2's, and gives no layout figure.
+1.2's, and gives no layout figure. Run 34 is a whole ``make signoff`` from a
+fresh clone of a commit after the release, on the release's layout.

@@ -22,7 +22,9 @@ spare cell map is `doc/images/tmu_spares.png`, drawn by the same script.
 
 The figures below come from run 30 (`runs/30_full_signoff_1_2.rst`), a
 whole `make signoff` from a fresh clone of commit `6950b12`, which ended
-in SIGNOFF PASS. A row that names another source gives it.
+in SIGNOFF PASS. Run 34 (`runs/34_full_signoff_after_1_2.rst`), the same
+from commit `93b352f` after the release, rebuilt the same layout and gave
+every figure again. A row that names another source gives it.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -40,7 +42,7 @@ in SIGNOFF PASS. A row that names another source gives it.
 | Signal layers | Metal1 to Metal5 | none above Metal5 | run 30 (routing), floorplan check |
 | Static IR drop | 3% per rail | 0.25% (2.94 mV, VDD) and 0.26% (3.18 mV, VSS) of the typical 1.2 V | run 30 (ir) |
 | DC current density | 60% of the technology LEF's limits, with the glitch factor | 34.2% (VDD, Metal1) with the factor 2.17 | run 30 (`make current-density`) |
-| Glitch share | measured once | lanes toggle 2.168 times as often with routed delays, the block 2.008 times | `make glitch` of commit `e1b71a8` on release 1.0's layout, run 22 |
+| Glitch share | measured on the layout | lanes toggle 2.139 times as often with routed delays, the block 1.966 times (2.168 and 2.008 on release 1.0's layout) | `make glitch` of commit `e2d1908` on release 1.2's layout, run 33 (`runs/33_power_and_glitch_1_2.rst`); run 22 |
 | Throughput, 512 lags over 512 samples | overhead <= 1,024 cycles | 8,371 cycles, overhead 179 | run 30 (bench, goals) |
 | Size | about 105,000 cells | 102,136 synthesized, 118,272 placed | run 30 |
 | Spare cells | 1 to 2% of the placed cells, fixed mix, regular and denser pitch | 141 groups of 16, 2,256 cells (1.91%), 30,444 um2 | floorplan check in run 30; run 27 (`runs/27_spare_cells.rst`, commit `7a4c09c`) |
@@ -48,8 +50,9 @@ in SIGNOFF PASS. A row that names another source gives it.
 | Routing | no violation | 0 router, 0 DRC deck, LVS clean | run 30 |
 | Global route overflow | zero (flow target); no worse than release 1.1's 11 | 9 tracks on 9 gcell edges (open) | run 30 flow |
 | Scan | 15 chains on `clk`, 1 on `ring_clk` | 15 x 605 and 1 x 247 flops, spares on no chain, shift simulation passes | run 30 (`make scan-shift`), floorplan check |
-| Hand-off views | match the block | LEF, `func` and `shift` models at both corners and constraints checked; models at most 11 ps optimistic | `make check-views` in run 29 (commit `6a1be8f`); run 30 (rebuilt) |
-| Power on the workload | not specified | 143.7 mW at zero delay | run 30 |
+| Hand-off views | match the block | LEF, `func` and `shift` models at both corners and constraints checked; models at most 11 ps optimistic | `make check-views` in runs 29 (commit `6a1be8f`) and 34; run 30 (rebuilt) |
+| Chip route over the abstract | not specified | 349 pin nets and 8 feed-throughs over the block routed with 0 violations, all 130 straps joined from TopMetal2; origin on the 0.48 um track grid | `make chip-trial`, run 32 (`runs/32_chip_route_trial.rst`) and run 34 |
+| Power on the workload | not specified | 143.7 mW at zero delay, 1.9 mW above release 1.1 in the clock tree and repair buffers; spare cells 0.4 uW | run 30; run 33 (`make power-groups`) |
 
 ## Status
 
@@ -84,6 +87,28 @@ entry passed on `d5473c5`, after both, with an empty home folder (`8 passed,
 CI's entry `.ci/run` passed on a fresh clone of the release commit
 `bfa3566` with an empty home folder (`8 passed, 0 failed`, 12.4 minutes),
 the dry run's part among them.
+
+After the release, the layout, views and RTL stay those of release 1.2, and
+these were added:
+
+- A chip route trial (`make chip-trial`, `runs/32_chip_route_trial.rst`)
+  routes a test top around and over the committed LEF: 349 pin nets and
+  eight feed-throughs on TopMetal2 over the block with no router violation,
+  and every TopMetal1 strap joined from a TopMetal2 grid. It found that the
+  block's origin must stand on the chip's track grid: 0.16 um off it, the
+  router left three violations at the pins. The integration notes, section
+  2, now ask for it. The trial runs in CI.
+- The power of releases 1.1 and 1.2 by group of instances
+  (`runs/33_power_and_glitch_1_2.rst`): the spare cells draw 0.4 uW, all
+  leakage; the rise of 1.9 mW is the clock tree's (134 more buffers,
+  +1.58 mW) and the repair buffers' (+0.21 mW). `make glitch` on release
+  1.2's layout gives 2.139 in the lanes, below the factor of 2.17 that the
+  current-density check applies.
+- `make signoff` also runs `make check-views` and `make chip-trial`. Run 34,
+  a whole `make signoff` from a fresh clone of `93b352f`, printed
+  `SIGNOFF PASS tmu: 31 passed; not applicable: frozen, levels, faults`
+  after 45.4 minutes, with every project script passing and the same final
+  DEF and views as the release.
 
 Closed in release 1.2:
 
@@ -127,13 +152,16 @@ Still open:
   for a release of over 10,000 cells; runs 29 and 30 ran them on the same
   layout and found nothing.
 - Power, drop and current density are judged at the typical corner only.
-  The glitch factor comes from one search with inertial delays on release
-  1.0's layout, and is applied to the current density, not to the sign-off
-  command's power and drop figures.
+  The glitch factor comes from one search with inertial delays (on release
+  1.0's layout, and measured again on release 1.2's in run 33), and is
+  applied to the current density, not to the sign-off command's power and
+  drop figures. Why the clock tree took 134 more buffers with the spare
+  cells in place was not traced.
 - A flip-flop that a metal-only fix takes from the spares is on no scan
-  chain and so is not scan tested. The spare cells' leakage was not read
-  apart from the block's (0.02 mW in all at the typical corner).
-- No route of the chip over the abstract was tried.
+  chain and so is not scan tested.
+- The chip route trial routes to top pins on a bare die; it judges no
+  timing, antenna ratio or kit DRC deck across the boundary. It does not
+  catch a pin buried under an obstruction, which the views check does.
 
 The integration notes are in `doc/integration.rst`.
 
