@@ -106,6 +106,19 @@ tracks, so that each pin lies on a chip track. In the chip route trial of
 section 11, the block on the grid routed with no violation; moved 0.16 um
 across, off the grid, it left three spacing violations at the pins.
 
+Each pin carries its antenna data in the LEF: gate area, diffusion area
+where the block has a diode or a driver on the net, and the block's own
+ratios. 250 of the 257 inputs have no diode inside the block and present
+only a gate of 0.11 to 1.93 um2 (200 of them 0.18 um2); seven bits of
+``scan_in`` and ``ring_in_data`` carry a diode. The block's own cumulative
+ratio reaches 195.9 of the kit's 200 on ``ring_clk`` at Metal5, so a chip
+wire on Metal5 to that pin crosses the limit almost at once, and in the
+chip route trial ``rx_ts[17]``, whose wire ran 135 um on Metal5, 100 um on
+Metal4 and 117 um on Metal3, reached 99.7% of the limit. The chip's antenna
+check and repair read these figures from the LEF; a diode beside each
+input whose chip wire is longer than a few tens of micrometres, or on
+Metal5, keeps the ratios in hand.
+
 3 Supply
 ========
 
@@ -841,18 +854,20 @@ of 4 um TopMetal2 straps at a pitch of 100 um joins the block's TopMetal1
 straps through a macro grid with ``add_pdn_connect`` alone. The trial
 routes globally and in detail on Metal2 to TopMetal2.
 
-On the LEF of release 1.2 it printed:
+The antenna check then reads the abstract's antenna data with the chip's
+wires. On the LEF of release 1.2 the trial printed:
 
 .. code-block:: text
 
    route_trial: 130 TopMetal1 straps of the block, 0 without a TopVia2 cut of their net, fewest cuts on one strap 30
    route_trial: 349 pin nets and 8 feed-throughs; 0 unrouted; 0 overflow; 0 router violations; 0 feed-throughs off TopMetal2; 0 of 130 straps unjoined; longest pin net ring_clk 1194.4 um
+   route_trial: 0 antenna violations; 257 of 257 block inputs read; worst cumulative area ratio 99.7% of its limit
    route_trial: PASS
 
 Each feed-through ran 2,663 to 2,667 um on TopMetal2, straight over the
 block. The trial runs in CI. It shows that the pins are reachable and the
-straps joinable from a chip's router; it judges no timing, antenna ratio or
-kit DRC deck across the boundary, and routes to top pins rather than to
+straps joinable from a chip's router; it judges no timing or kit DRC deck
+across the boundary, and routes to top pins rather than to
 the front end's or the ring's own pins. A pin buried under an obstruction
 is not caught by it (the router still reached such a pin in a test with a
 damaged LEF); ``make check-views`` catches that case.
@@ -867,7 +882,8 @@ The following were not checked.
   the detailed router clears with no violation. The figure stands open in
   the project's pending list.
 - The chip route trial of section 11 routes to top pins on a bare die,
-  with no timing, antenna or kit DRC deck judged across the boundary.
+  with no timing or kit DRC deck judged across the boundary; its antenna
+  check reads the chip's trial wires, not a chip's real ones.
 - The models' minimum pulse width arcs are not compared with the block. They
   ask for 0.64 ns of high ``clk`` pulse at the slow corner, against 3.2 ns in
   ``func`` and 20 ns in ``shift``.

@@ -33,7 +33,11 @@ detail on Metal2 to TopMetal2.
    route_trial: 294 pins on the south edge, top pins every 8.38 um
    route_trial: 130 TopMetal1 straps of the block, 0 without a TopVia2 cut of their net, fewest cuts on one strap 30
    route_trial: 349 pin nets and 8 feed-throughs; 0 unrouted; 0 overflow; 0 router violations; 0 feed-throughs off TopMetal2; 0 of 130 straps unjoined; longest pin net ring_clk 1194.4 um
+   route_trial: 0 antenna violations; 257 of 257 block inputs read; worst cumulative area ratio 99.7% of its limit
    route_trial: PASS
+
+The antenna line was added after run 34, whose trial printed the others
+alike.
 
 Six feed-throughs have 2,663.24 um of TopMetal2 and nothing else; two have
 2,667.24 um and a 4 um piece of TopMetal1 in the margin. The target
@@ -71,7 +75,20 @@ the block's origin, so the script now places the origin on the grid, and
 
 The integration notes, section 2, ask for an origin on the grid.
 
-4. Damaged abstracts
+4. Antennas
+===========
+
+After routing, the trial runs the antenna check, which adds the chip's
+wires to each block pin's antenna data from the LEF. It found no violation
+and read all 257 block inputs. The worst was ``rx_ts[17]``, at 199.45 of the
+cumulative area limit of 200 on Metal5 (99.7%), with 135 um of Metal5, 100
+um of Metal4 and 117 um of Metal3 on its net; 16 inputs stood above 97%.
+250 of the 257 inputs have no diode inside the block (gates of 0.11 to
+1.93 um2), and ``ring_clk``'s own cumulative ratio at Metal5 is 195.9 of
+200. The trial fails on an antenna violation or on a block input that the
+check does not read.
+
+5. Damaged abstracts
 ====================
 
 Two damaged copies of the LEF were given to the trial and to the LEF part
@@ -95,9 +112,9 @@ The router reached the buried pin through the obstruction, so the trial does
 not catch a pin covered by the abstract; the views check does, and both run
 in CI.
 
-5. Not checked
+6. Not checked
 ==============
 
-The trial judges no timing, antenna ratio or kit DRC deck across the
-boundary, merges no GDS, and routes to top pins on a bare die rather than to
-the front end's or the ring's own pins.
+The trial judges no timing or kit DRC deck across the boundary, its antenna
+figures are those of its own wires, it merges no GDS, and it routes to top
+pins on a bare die rather than to the front end's or the ring's own pins.

@@ -11,9 +11,10 @@
 # of the chip joins the block's TopMetal1 straps through a macro grid with
 # add_pdn_connect alone, as the integration notes ask. The trial then
 # routes globally and in detail on Metal2 to TopMetal2 and fails unless:
-# every net is routed, the router leaves no violation, each feed-through
-# stays on TopMetal2 over the block, and every TopMetal1 strap of the block
-# meets TopVia2 cuts of its own net.
+# every net is routed, the router leaves no violation, the antenna check
+# with the abstract's antenna data finds none and reads every block pin,
+# each feed-through stays on TopMetal2 over the block, and every TopMetal1
+# strap of the block meets TopVia2 cuts of its own net.
 #
 #   TRIAL_DIR   output folder
 #   TRIAL_LEF   the abstract (default views/tmu.lef)
@@ -231,6 +232,29 @@ if {[file exists $drc_report]} {
     close $handle
 }
 
+# The abstract's pins carry their antenna data (gate and diffusion areas and
+# the block's own ratios), which the chip's check adds its wires to.
+set antennas [check_antennas -report_file $out/antenna.rpt -verbose]
+set handle [open $out/antenna.rpt]
+set antenna_text [read $handle]
+close $handle
+# Each gate pin lists its cumulative area ratio with the required one; the
+# worst share of the limit is kept. The block's input pins are the gates.
+set worst_share 0.0
+foreach {- ratio limit} [regexp -all -inline \
+        {Cumulative area ratio:\s+([0-9.]+)\s+Required ratio:\s+([0-9.]+) \(Cumulative area\)} $antenna_text] {
+    if {$limit > 0} {
+        set worst_share [expr {max($worst_share, $ratio / $limit)}]
+    }
+}
+set block_pins [regexp -all {Pin:\s+u_tmu/} $antenna_text]
+set gate_pins 0
+foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ni {POWER GROUND} && [$mterm getIoType] eq "INPUT"} {
+        incr gate_pins
+    }
+}
+
 # ------------------------------------------------------------------
 # Judge
 # ------------------------------------------------------------------
@@ -317,13 +341,16 @@ set summary [format "route_trial: %d pin nets and %d feed-throughs; %d unrouted;
     [llength $pin_nets] [llength $feed_nets] [llength $unrouted] $overflow $violations \
     [llength $feed_off] $unjoined $straps $longest_net [expr {$longest / double($dbu)}]]
 puts $summary
+puts [format "route_trial: %d antenna violations; %d of %d block inputs read; worst cumulative area ratio %.1f%% of its limit" \
+    $antennas $block_pins $gate_pins [expr {100.0 * $worst_share}]]
 if {[llength $unrouted]} {
     puts "route_trial: unrouted: [join [lrange $unrouted 0 19] { }]"
 }
 if {[llength $feed_off]} {
     puts "route_trial: feed-throughs off TopMetal2: [join $feed_off { }]"
 }
-if {[llength $unrouted] || $overflow || $violations || [llength $feed_off] || $unjoined || !$straps} {
+if {[llength $unrouted] || $overflow || $violations || [llength $feed_off] || $unjoined || !$straps ||
+        $antennas || $block_pins != $gate_pins} {
     puts "route_trial: FAIL"
     exit 1
 }

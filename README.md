@@ -97,7 +97,10 @@ these were added:
   and every TopMetal1 strap joined from a TopMetal2 grid. It found that the
   block's origin must stand on the chip's track grid: 0.16 um off it, the
   router left three violations at the pins. The integration notes, section
-  2, now ask for it. The trial runs in CI.
+  2, now ask for it. The trial's antenna check, on the LEF's antenna data,
+  found no violation, but inputs reach close to the limit (99.7% on
+  `rx_ts[17]`; `ring_clk`'s own ratio is 195.9 of 200), so section 2 asks the
+  chip for diodes at its inputs' long wires. The trial runs in CI.
 - The power of releases 1.1 and 1.2 by group of instances
   (`runs/33_power_and_glitch_1_2.rst`): the spare cells draw 0.4 uW, all
   leakage; the rise of 1.9 mW is the clock tree's (134 more buffers,
@@ -163,7 +166,7 @@ Still open:
 - A flip-flop that a metal-only fix takes from the spares is on no scan
   chain and so is not scan tested.
 - The chip route trial routes to top pins on a bare die; it judges no
-  timing, antenna ratio or kit DRC deck across the boundary. It does not
+  timing or kit DRC deck across the boundary. It does not
   catch a pin buried under an obstruction, which the views check does.
 
 The integration notes are in `doc/integration.rst`.
