@@ -107,10 +107,15 @@ of ``scripts/check_views.py``. Neither copy was kept.
    * - an obstruction on Metal4 over the whole ``clk`` pin
      - PASS
      - FAIL (``pin access``: ``clk`` covered)
+   * - ``rx_ts[17]``'s gate area cut from 0.1807 to 0.0001 um2
+     - FAIL (1 antenna violation, 3,416% of the limit)
+     - not run
 
 The router reached the buried pin through the obstruction, so the trial does
 not catch a pin covered by the abstract; the views check does, and both run
-in CI.
+in CI. A gate area cut to 0.02 um2 gave no violation: the router
+then routed that net otherwise and kept it at 29% of the limit, so only the
+extreme copy shows the antenna part failing.
 
 6. Not checked
 ==============
