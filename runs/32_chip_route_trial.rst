@@ -113,9 +113,11 @@ of ``scripts/check_views.py``. Neither copy was kept.
 
 The router reached the buried pin through the obstruction, so the trial does
 not catch a pin covered by the abstract; the views check does, and both run
-in CI. A gate area cut to 0.02 um2 gave no violation: the router
-then routed that net otherwise and kept it at 29% of the limit, so only the
-extreme copy shows the antenna part failing.
+in CI. A gate area cut to 0.02 um2 gave no violation: the net was
+routed otherwise (less Metal5) and its worst ratio read 34% of the limit.
+Why its ratios did not rise with the smaller gate was not traced, so the
+trial's antenna figures are taken as the layout tool's reading of the LEF
+data, and only the extreme copy shows the antenna part failing.
 
 6. Not checked
 ==============
