@@ -112,9 +112,10 @@ these were added:
   `SIGNOFF PASS tmu: 31 passed; not applicable: frozen, levels, faults`
   after 45.4 minutes, with every project script passing and the same final
   DEF and views as the release.
-- CI's entry `.ci/run` passed on a fresh clone of `c40bf40`, whose later
-  commits change only documents and run records, with an empty home folder
-  (`9 passed, 0 failed`, 9.7 minutes), the chip route trial among them.
+- CI's entry `.ci/run` passed on a fresh clone of `9050135`, the last
+  commit that changes a script (the chip trial's antenna part), with an
+  empty home folder (`9 passed, 0 failed`, 9.5 minutes), the chip route
+  trial among them; it had passed on `c40bf40` before (9.7 minutes).
 
 Closed in release 1.2:
 
