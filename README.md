@@ -112,8 +112,8 @@ these were added:
   `SIGNOFF PASS tmu: 31 passed; not applicable: frozen, levels, faults`
   after 45.4 minutes, with every project script passing and the same final
   DEF and views as the release.
-- CI's entry `.ci/run` passed on a fresh clone of `9050135`, the last
-  commit that changes a script (the chip trial's antenna part), with an
+- CI's entry `.ci/run` passed on a fresh clone of `9050135`, after the
+  last change of a script (the chip trial's antenna part, `234dfb5`), with an
   empty home folder (`9 passed, 0 failed`, 9.5 minutes), the chip route
   trial among them; it had passed on `c40bf40` before (9.7 minutes).
 
