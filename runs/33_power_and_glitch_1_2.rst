@@ -88,8 +88,15 @@ and no output loaded. The rise is the clock tree's: the tree builder placed
 134 more buffers around the spare groups, mostly ``sg13g2_buf_8`` at the
 leaves (334 against 124), and the tree's internal power rose by 1.23 mW
 and its switching power by 0.34 mW. Repair added 797 buffers for 0.21 mW.
-Why the builder chose larger leaf buffers with the spares in place was not
-traced.
+
+The clock tree stages' logs of both builds show where the buffers came
+from. For ``clk`` (9,075 sinks in both) the builder created 1,616 buffers
+against 1,482, with 1,300 leaf buffers against 1,202: it filled fewer
+leaves to the fanout limit of eight (595 buffers of fanout 8 and 577 of
+fanout 6 or 7, against 1,016 and 103). The tree came out one level
+shallower, with latency 1,782 to 1,880 ps against 1,843 to 1,945 ps, and a
+skew of 98.2 ps against 102.5 ps. Why the builder clustered the leaves
+more loosely with the spare groups in place was not traced.
 
 2. Glitch share
 ===============
