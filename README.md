@@ -168,7 +168,10 @@ Still open:
   chain and so is not scan tested.
 - The chip route trial routes to top pins on a bare die; it judges no
   timing or kit DRC deck across the boundary. It does not
-  catch a pin buried under an obstruction, which the views check does.
+  catch a pin buried under an obstruction, which the views check does, and
+  its antenna ratios did not rise as expected when a pin's gate area was cut
+  to 0.02 um2 in a damaged copy (only a cut to 0.0001 um2 failed it); why
+  was not traced (`runs/32_chip_route_trial.rst`, section 5).
 
 The integration notes are in `doc/integration.rst`.
 
