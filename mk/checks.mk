@@ -116,11 +116,13 @@ current-density:
 # A chip's route around and over the abstract
 # ------------------------------------------------------------------
 
-# The committed abstract in a die with a margin of about 100 um, its pins wired to top
-# pins spread along the same edges, eight feed-throughs over the block on
-# TopMetal2 and a TopMetal2 grid joined to the block's straps. Fails on an
-# unrouted net, global route overflow, a router violation, a feed-through
-# that leaves TopMetal2 over the block or a strap without a TopVia2 cut.
+# The committed abstract in a die with a margin of about 100 um, its pins
+# wired to top pins spread along the same edges, eight feed-throughs over
+# the block on TopMetal2 and a TopMetal2 grid joined to the block's straps.
+# Fails on an unrouted net, global route overflow, a router violation, an
+# antenna violation or a block input that the antenna check does not read,
+# a feed-through that leaves TopMetal2 over the block or a strap without a
+# TopVia2 cut.
 # CHIP_TRIAL_SHIFT moves the block off the chip's track grid (um across).
 CHIP_TRIAL_DIR   ?= $(BUILD_DIR)/chip_trial
 CHIP_TRIAL_LEF   ?= views/$(DESIGN).lef
