@@ -10,8 +10,8 @@ Run 32: Chip route trial over the abstract
 ===========
 
 ``make chip-trial`` ran ``tests/chip/route_trial.tcl`` in the layout tool on
-the committed abstract ``views/tmu.lef`` of release 1.2, at the commit that
-adds this record. The script builds a top of the abstract alone: a die of
+the committed abstract ``views/tmu.lef`` of release 1.2, first at commit
+``b944a2e`` and, with the antenna part of section 4, at ``234dfb5``. The script builds a top of the abstract alone: a die of
 2,664.00 um by 1,754.34 um with the block in the middle, its origin at
 (100.32, 100.38) um, on the chip's track grid. Each of the 349 signal pins
 gets a net to a top pin on the same die edge, 0.30 um by 1.00 um on Metal4.

@@ -42,7 +42,7 @@ every figure again. A row that names another source gives it.
 | Signal layers | Metal1 to Metal5 | none above Metal5 | run 30 (routing), floorplan check |
 | Static IR drop | 3% per rail | 0.25% (2.94 mV, VDD) and 0.26% (3.18 mV, VSS) of the typical 1.2 V | run 30 (ir) |
 | DC current density | 60% of the technology LEF's limits, with the glitch factor | 34.2% (VDD, Metal1) with the factor 2.17 | run 30 (`make current-density`) |
-| Glitch share | measured on the layout | lanes toggle 2.139 times as often with routed delays, the block 1.966 times (2.168 and 2.008 on release 1.0's layout) | `make glitch` of commit `e2d1908` on release 1.2's layout, run 33 (`runs/33_power_and_glitch_1_2.rst`); run 22 |
+| Glitch share | measured on the layout | lanes toggle 2.139 times as often with routed delays, the block 1.966 times (2.168 and 2.008 on release 1.0's layout) | `make glitch` of commit `e2d1908` on release 1.2's layout, run 33 (`runs/33_power_and_glitch_1_2.rst`); run 22, commit `e1b71a8` |
 | Throughput, 512 lags over 512 samples | overhead <= 1,024 cycles | 8,371 cycles, overhead 179 | run 30 (bench, goals) |
 | Size | about 105,000 cells | 102,136 synthesized, 118,272 placed | run 30 |
 | Spare cells | 1 to 2% of the placed cells, fixed mix, regular and denser pitch | 141 groups of 16, 2,256 cells (1.91%), 30,444 um2 | floorplan check in run 30; run 27 (`runs/27_spare_cells.rst`, commit `7a4c09c`) |
@@ -50,9 +50,9 @@ every figure again. A row that names another source gives it.
 | Routing | no violation | 0 router, 0 DRC deck, LVS clean | run 30 |
 | Global route overflow | zero (flow target); no worse than release 1.1's 11 | 9 tracks on 9 gcell edges (open) | run 30 flow |
 | Scan | 15 chains on `clk`, 1 on `ring_clk` | 15 x 605 and 1 x 247 flops, spares on no chain, shift simulation passes | run 30 (`make scan-shift`), floorplan check |
-| Hand-off views | match the block | LEF, `func` and `shift` models at both corners and constraints checked; models at most 11 ps optimistic | `make check-views` in runs 29 (commit `6a1be8f`) and 34; run 30 (rebuilt) |
-| Chip route over the abstract | not specified | 349 pin nets and 8 feed-throughs over the block routed with 0 violations, all 130 straps joined from TopMetal2; origin on the 0.48 um track grid | `make chip-trial`, run 32 (`runs/32_chip_route_trial.rst`) and run 34 |
-| Power on the workload | not specified | 143.7 mW at zero delay, 1.9 mW above release 1.1 in the clock tree and repair buffers; spare cells 0.4 uW | run 30; run 33 (`make power-groups`) |
+| Hand-off views | match the block | LEF, `func` and `shift` models at both corners and constraints checked; models at most 11 ps optimistic | `make check-views` in runs 29 (commit `6a1be8f`) and 34 (commit `93b352f`); run 30 (rebuilt) |
+| Chip route over the abstract | not specified | 349 pin nets and 8 feed-throughs over the block routed with 0 violations, all 130 straps joined from TopMetal2, 0 antenna violations (worst input at 99.7% of the limit); origin on the 0.48 um track grid | `make chip-trial`, run 32 (`runs/32_chip_route_trial.rst`, commit `234dfb5`); run 34 (commit `93b352f`, before the antenna part) |
+| Power on the workload | not specified | 143.7 mW at zero delay, 1.9 mW above release 1.1 in the clock tree and repair buffers; spare cells 0.4 uW | run 30; run 33 (`make power-groups` on the power tables of run 31, commit `bfa3566`, and of release 1.1, commit `d97fe9d`) |
 
 ## Status
 
