@@ -19,7 +19,9 @@ release run (run 31, a fresh clone of ``bfa3566``). For release 1.1, a fresh
 clone of ``release-1.1`` (``d97fe9d``) was built with ``make finish
 THREADS=4 MAX_OVERFLOW=11`` (its own allowance; 349 s with the check below)
 and judged with ``signoff run signoff/tmu.toml --only power -j 4`` into a
-folder of its own. It printed ``power_mw=141.83``, release 1.1's recorded
+folder of its own. A first build without ``MAX_OVERFLOW`` stopped after 81 s
+at the route stage, since the overflow of 11 tracks exceeded the default
+allowance of 0; the second build passed it release 1.1's own allowance. It printed ``power_mw=141.83``, release 1.1's recorded
 figure. ``scripts/power_groups.py`` (``make power-groups`` with
 ``POWER_BASE``) sorted both tables. Powers are in mW at the typical corner
 on the workload, without delays.

@@ -9,7 +9,10 @@ Run 34: Full sign-off after release 1.2
 1. Run
 ======
 
-``make signoff THREADS=8`` ran on a fresh clone of commit ``93b352f`` with
+A first start on commit ``11a4659`` was stopped during synthesis, before
+any check, so that ``make signoff`` would also run the views check and the
+chip trial; it gave no figure. Then ``make signoff THREADS=8`` ran on a
+fresh clone of commit ``93b352f`` with
 an empty build folder, on eight threads, beside the dry run's sign-off on
 four. Against the release commit ``bfa3566``, the commit adds the chip route
 trial (run 32), the power report by group (run 33), the ECO scripts' later
