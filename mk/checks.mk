@@ -3,6 +3,7 @@
 # ------------------------------------------------------------------
 
 include tools/sim.mk
+include tools/trial.mk
 
 CHECKS_DIR := $(BUILD_DIR)/checks
 
@@ -127,6 +128,10 @@ current-density:
 CHIP_TRIAL_DIR   ?= $(BUILD_DIR)/chip_trial
 CHIP_TRIAL_LEF   ?= views/$(DESIGN).lef
 CHIP_TRIAL_SHIFT ?= 0
+# CHIP_TRIAL_CURE=0 routes without the router's antenna cure, to show the
+# nets that a chip's route breaks the antenna rule on before any repair;
+# the trial then fails on them.
+CHIP_TRIAL_CURE  ?= 1
 
 .PHONY: chip-trial
 
@@ -134,6 +139,7 @@ chip-trial:
 	rm -rf $(CHIP_TRIAL_DIR)
 	mkdir -p $(CHIP_TRIAL_DIR)
 	TRIAL_DIR=$(CHIP_TRIAL_DIR) TRIAL_LEF=$(CHIP_TRIAL_LEF) TRIAL_SHIFT=$(CHIP_TRIAL_SHIFT) THREADS=$(THREADS) \
+	    TRIAL_ROUTE_ARGS="$(if $(filter 0,$(CHIP_TRIAL_CURE)),$(ROUTE_NO_ANTENNA_CURE))" \
 	    $(PNR) tests/chip/route_trial.tcl > $(CHIP_TRIAL_DIR)/route_trial.log 2>&1; \
 	    status=$$?; grep '^route_trial:' $(CHIP_TRIAL_DIR)/route_trial.log; \
 	    grep -q '^route_trial: PASS' $(CHIP_TRIAL_DIR)/route_trial.log && test $$status -eq 0 || \
@@ -278,3 +284,23 @@ glitch: glitch-zero glitch-timed $(GLITCH_DIR)/net_loads.tsv
 	python3 scripts/glitch_report.py --zero $(GLITCH_DIR)/zero/toggles.tsv --timed $(GLITCH_DIR)/timed/toggles.tsv \
 	    --loads $(GLITCH_DIR)/net_loads.tsv --liberty $(GLITCH_LIBERTY) --period-ns $(GLITCH_PERIOD_NS) \
 	    --report $(GLITCH_DIR)/glitch_report.txt
+
+# The clock tree of the placed layout with spare cells taken away or their
+# inputs cut, one tree a variant of tests/cts/spare_trace.txt, three at a
+# time: explains the tree's size with spare cells (run 35). Reads the
+# placement stage and changes no build file.
+CTS_TRACE_DIR ?= $(BUILD_DIR)/cts_trace
+CTS_TRACE_THREADS ?= 4
+
+.PHONY: cts-spare-trace
+
+cts-spare-trace: $(call stamp,place)
+	rm -rf $(CTS_TRACE_DIR)
+	mkdir -p $(CTS_TRACE_DIR)
+	grep -v '^#' tests/cts/spare_trace.txt | xargs -P 3 -L 1 sh -c \
+	    'TRACE_NAME=$$0 TRACE_DROP=$$1 TRACE_CUT=$$2 THREADS=$(CTS_TRACE_THREADS) \
+	     $(PNR) tests/cts/spare_trace.tcl > $(CTS_TRACE_DIR)/$$0.log 2>&1'
+	@status=0; for name in $$(grep -v '^#' tests/cts/spare_trace.txt | cut -d' ' -f1); do \
+	    grep -h '^spare_trace:' $(CTS_TRACE_DIR)/$$name.log || \
+	    { echo "cts-spare-trace: $$name gave no figures, see $(CTS_TRACE_DIR)/$$name.log"; status=1; }; \
+	done; exit $$status

@@ -19,10 +19,14 @@
 #   TRIAL_DIR   output folder
 #   TRIAL_LEF   the abstract (default views/tmu.lef)
 #   THREADS     threads of the router
+#   TRIAL_ROUTE_ARGS  further options of the detailed route (none by
+#               default; make chip-trial CHIP_TRIAL_CURE=0 passes the
+#               router's option that leaves out its antenna cure)
 
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set out      $::env(TRIAL_DIR)
 set lef      [expr {[info exists ::env(TRIAL_LEF)] ? $::env(TRIAL_LEF) : "views/tmu.lef"}]
+set route_args [expr {[info exists ::env(TRIAL_ROUTE_ARGS)] ? $::env(TRIAL_ROUTE_ARGS) : ""}]
 file mkdir $out
 set_thread_count $::env(THREADS)
 
@@ -223,7 +227,7 @@ regexp {(\d+) gcell edges exceed} $route_text -> overflow
 set drc_report $out/drc.rpt
 file delete $drc_report
 detailed_route -output_drc $drc_report -bottom_routing_layer Metal2 -top_routing_layer TopMetal2 \
-    -verbose 1
+    -verbose 1 {*}$route_args
 # The router writes its report only when it leaves violations.
 set violations 0
 if {[file exists $drc_report]} {
