@@ -114,10 +114,18 @@ only a gate of 0.11 to 1.93 um2 (200 of them 0.18 um2); seven bits of
 ratio reaches 195.9 of the kit's 200 on ``ring_clk`` at Metal5, so a chip
 wire on Metal5 to that pin crosses the limit almost at once, and in the
 chip route trial ``rx_ts[17]``, whose wire ran 135 um on Metal5, 100 um on
-Metal4 and 117 um on Metal3, reached 99.7% of the limit. The chip's antenna
-check and repair read these figures from the LEF; a diode beside each
-input whose chip wire is longer than a few tens of micrometres, or on
-Metal5, keeps the ratios in hand.
+Metal4 and 117 um on Metal3, reached 99.7% of the limit. That figure is
+after the trial's router had cured its antenna violations by moving
+stretches of the nets to higher layers and routing some again. Routed
+without that cure, the same trial broke the rule on 164 of the 257 inputs,
+all on Metal5, up to 5.3 times the limit (``ring_in_data[0]``), most of
+them bits of ``rx_data``, ``ref_data``, ``ref_ts`` and ``rx_ts`` (run record
+"Run 35: The chip trial's antenna figures and the clock tree with spares",
+section 1). The chip's router must therefore repair antennas on the block's
+input nets, with layer changes near the pin or diodes: its antenna check and
+repair read these figures from the LEF, and a diode beside each input whose
+chip wire is longer than a few tens of micrometres, or on Metal5, keeps the
+ratios in hand.
 
 3 Supply
 ========
@@ -870,8 +878,13 @@ straps joinable from a chip's router; it judges no timing or kit DRC deck
 across the boundary, and routes to top pins rather than to
 the front end's or the ring's own pins. A pin buried under an obstruction
 is not caught by it (the router still reached such a pin in a test with a
-damaged LEF); ``make check-views`` catches that case.
-The run record is "Run 32: Chip route trial over the abstract".
+damaged LEF); ``make check-views`` catches that case. Its router cures
+antenna violations as it routes, so the trial shows that a route within the
+antenna rule exists, not that every route keeps to it: ``make chip-trial
+CHIP_TRIAL_CURE=0`` routes without the cure and fails on 164 nets.
+The run records are "Run 32: Chip route trial over the abstract" and, for
+the antenna cure, "Run 35: The chip trial's antenna figures and the clock
+tree with spares".
 
 12 Not checked
 ==============
@@ -883,7 +896,8 @@ The following were not checked.
   the project's pending list.
 - The chip route trial of section 11 routes to top pins on a bare die,
   with no timing or kit DRC deck judged across the boundary; its antenna
-  check reads the chip's trial wires, not a chip's real ones.
+  check reads the chip's trial wires after its router's antenna cure, not
+  a chip's real ones.
 - The models' minimum pulse width arcs are not compared with the block. They
   ask for 0.64 ns of high ``clk`` pulse at the slow corner, against 3.2 ns in
   ``func`` and 20 ns in ``shift``.

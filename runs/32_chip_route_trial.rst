@@ -115,9 +115,10 @@ The router reached the buried pin through the obstruction, so the trial does
 not catch a pin covered by the abstract; the views check does, and both run
 in CI. A gate area cut to 0.02 um2 gave no violation: the net was
 routed otherwise (less Metal5) and its worst ratio read 34% of the limit.
-Why its ratios did not rise with the smaller gate was not traced, so the
-trial's antenna figures are taken as the layout tool's reading of the LEF
-data, and only the extreme copy shows the antenna part failing.
+Run 35 traced why: the router cures antenna violations at the end of
+detailed routing, and routed that net again on other layers. The trial's
+antenna figures are therefore those of a cured route; without the cure, 164
+of the 257 inputs break the rule (``runs/35_traces_1_2.rst``, section 1).
 
 6. Not checked
 ==============

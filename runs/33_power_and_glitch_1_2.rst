@@ -97,8 +97,10 @@ against 1,482, with 1,300 leaf buffers against 1,202: it filled fewer
 leaves to the fanout limit of eight (595 buffers of fanout 8 and 577 of
 fanout 6 or 7, against 1,016 and 103). The tree came out one level
 shallower, with latency 1,782 to 1,880 ps against 1,843 to 1,945 ps, and a
-skew of 98.2 ps against 102.5 ps. Why the builder clustered the leaves
-more loosely with the spare groups in place was not traced.
+skew of 98.2 ps against 102.5 ps. Run 35 traced the looser leaves to the
+spare clock buffers: on release 1.2's placement without them the builder
+made 1,479 buffers with 1,026 full leaves (``runs/35_traces_1_2.rst``,
+section 2).
 
 2. Glitch share
 ===============

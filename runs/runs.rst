@@ -312,6 +312,15 @@ where the run reached it. Area is the standard-cell area without fill.
      - 9
      - 0
      - 1,659,064
+   * - 35
+     - Chip trial's antenna figures and clock tree with spares, traced
+     - trace
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 Run 03's area is the placed area of its netlist, and run 06's the area of
 its layout, which was not recorded to the square micrometre. DRC counts the
@@ -339,4 +348,7 @@ routes a chip's test top around and over the block's abstract; its overflow
 and DRC are the chip's global route and router. Run 33 reads the power of
 release 1.1's and 1.2's layouts by group and the glitch share of release
 1.2's, and gives no layout figure. Run 34 is a whole ``make signoff`` from a
-fresh clone of a commit after the release, on the release's layout.
+fresh clone of a commit after the release, on the release's layout. Run 35
+traces the chip trial's antenna figures to the router's antenna cure and the
+clock tree's growth with spare cells to the spare clock buffers, and gives
+no layout figure.

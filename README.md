@@ -51,7 +51,7 @@ every figure again. A row that names another source gives it.
 | Global route overflow | zero (flow target); no worse than release 1.1's 11 | 9 tracks on 9 gcell edges (open) | run 30 flow |
 | Scan | 15 chains on `clk`, 1 on `ring_clk` | 15 x 605 and 1 x 247 flops, spares on no chain, shift simulation passes | run 30 (`make scan-shift`), floorplan check |
 | Hand-off views | match the block | LEF, `func` and `shift` models at both corners and constraints checked; models at most 11 ps optimistic | `make check-views` in runs 29 (commit `6a1be8f`) and 34 (commit `93b352f`); run 30 (rebuilt) |
-| Chip route over the abstract | not specified | 349 pin nets and 8 feed-throughs over the block routed with 0 violations, all 130 straps joined from TopMetal2, 0 antenna violations (worst input at 99.7% of the limit); origin on the 0.48 um track grid | `make chip-trial`, run 32 (`runs/32_chip_route_trial.rst`, commit `234dfb5`); run 34 (commit `93b352f`, before the antenna part) |
+| Chip route over the abstract | not specified | 349 pin nets and 8 feed-throughs over the block routed with 0 violations, all 130 straps joined from TopMetal2, 0 antenna violations after the router's antenna cure (worst input at 99.7% of the limit; 164 inputs over it without the cure); origin on the 0.48 um track grid | `make chip-trial`, run 32 (`runs/32_chip_route_trial.rst`, commit `234dfb5`); run 34 (commit `93b352f`, before the antenna part); run 35 (`runs/35_traces_1_2.rst`, commit `071d580`, the cure) |
 | Power on the workload | not specified | 143.7 mW at zero delay, 1.9 mW above release 1.1 in the clock tree and repair buffers; spare cells 0.4 uW | run 30; run 33 (`make power-groups` on the power tables of run 31, commit `bfa3566`, and of release 1.1, commit `d97fe9d`) |
 
 ## Status
@@ -107,6 +107,16 @@ these were added:
   +1.58 mW) and the repair buffers' (+0.21 mW). `make glitch` on release
   1.2's layout gives 2.139 in the lanes, below the factor of 2.17 that the
   current-density check applies.
+- Two traces (`runs/35_traces_1_2.rst`, commit `071d580`). The chip
+  trial's router cures antenna violations at the end of its route; without
+  the cure (`make chip-trial CHIP_TRIAL_CURE=0`) 164 of the 257 inputs
+  break the rule, up to 5.3 times the limit, so the integration notes,
+  section 2, ask the chip's router for antenna repair on the block's
+  inputs. This is why a gate area cut to 0.02 um2 gave no violation: the
+  net was routed again. And on release 1.2's placement, taking away the
+  141 spare clock buffers alone brings the clock tree from 1,616 back to
+  1,479 buffers (`make cts-spare-trace`), where taking away any other kind
+  of spare cell, or cutting their inputs, does not.
 - `make signoff` also runs `make check-views` and `make chip-trial`. Run 34,
   a whole `make signoff` from a fresh clone of `93b352f`, printed
   `SIGNOFF PASS tmu: 31 passed; not applicable: frozen, levels, faults`
@@ -162,16 +172,19 @@ Still open:
   The glitch factor comes from one search with inertial delays (on release
   1.0's layout, and measured again on release 1.2's in run 33), and is
   applied to the current density, not to the sign-off command's power and
-  drop figures. Why the clock tree took 134 more buffers with the spare
-  cells in place was not traced.
+  drop figures. The clock tree's 134 more buffers with the spare cells in
+  place come with the 141 spare clock buffers on the rows (run 35); what in
+  the tree builder turns on them was not found, and the layout was not
+  changed for it.
 - A flip-flop that a metal-only fix takes from the spares is on no scan
   chain and so is not scan tested.
 - The chip route trial routes to top pins on a bare die; it judges no
   timing or kit DRC deck across the boundary. It does not
-  catch a pin buried under an obstruction, which the views check does, and
-  its antenna ratios did not rise as expected when a pin's gate area was cut
-  to 0.02 um2 in a damaged copy (only a cut to 0.0001 um2 failed it); why
-  was not traced (`runs/32_chip_route_trial.rst`, section 5).
+  catch a pin buried under an obstruction, which the views check does. Its
+  router cures antenna violations as it routes, so the trial shows that a
+  route within the antenna rule exists, not that every route keeps to it:
+  without the cure 164 of the 257 inputs break the rule
+  (`runs/35_traces_1_2.rst`, section 1).
 
 The integration notes are in `doc/integration.rst`.
 
@@ -229,4 +242,8 @@ net's toggles over one search with and without the routed delays (about
 25 minutes); its factor is set in `mk/checks.mk` for the current-density
 check. `make power-groups` sorts the sign-off command's per-instance
 power into spare cells, SRAMs, clock network, registers, repair buffers and
-logic, and compares two layouts with `POWER_BASE`.
+logic, and compares two layouts with `POWER_BASE`. `make chip-trial
+CHIP_TRIAL_CURE=0` routes the chip trial without the router's antenna cure
+(it then fails, as run 35 records), and `make cts-spare-trace` builds the
+clock trees of the placed layout with spare cells taken away, to explain
+the tree's size.
