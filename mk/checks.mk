@@ -304,3 +304,14 @@ cts-spare-trace: $(call stamp,place)
 	    grep -h '^spare_trace:' $(CTS_TRACE_DIR)/$$name.log || \
 	    { echo "cts-spare-trace: $$name gave no figures, see $(CTS_TRACE_DIR)/$$name.log"; status=1; }; \
 	done; exit $$status
+
+# Formal proofs that surviving mutants 21 and 93 change no output, with a
+# control for each that must fail (tests/formal/README.rst). Reads only
+# the RTL; about 2.5 minutes with eight proofs at a time.
+PROOF_DIR  ?= $(BUILD_DIR)/formal
+PROOF_JOBS ?= $(THREADS)
+
+.PHONY: mutant-proofs
+
+mutant-proofs:
+	python3 tests/formal/mutant_proofs.py --out $(PROOF_DIR) --jobs $(PROOF_JOBS)

@@ -19,7 +19,7 @@ CI_LAYOUT     := $(BUILD_DIR)/$(patsubst finish,final,$(CI_FLOW_STAGE))
 CI_PLACED     := $(BUILD_DIR)/place/$(DESIGN).def
 CI_LOG_DIR    := $(BUILD_DIR)/ci
 
-CI_PARTS := signoff interp_table flow flow_results early floorplan equiv eco chip
+CI_PARTS := signoff proofs interp_table flow flow_results early floorplan equiv eco chip
 CI_MAKE  := $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
 .PHONY: ci ci_tools $(addprefix ci_,$(CI_PARTS))
@@ -54,7 +54,7 @@ ci:
 ci_tools:
 	@missing=0; \
 	for tool in $(sort $(firstword $(SYNTH)) $(firstword $(PNR)) $(firstword $(SIM)) $(firstword $(EQUIV)) \
-	            $(firstword $(EQUIV_REF)) openroad signoff python3); do \
+	            $(firstword $(EQUIV_REF)) openroad signoff python3 sby yosys yices-smt2); do \
 	    if command -v $$tool > /dev/null; then echo "ci: $$tool at $$(command -v $$tool)"; \
 	    else echo "ci: $$tool is not on PATH; it comes with the machine image and can't be installed"; missing=1; fi; \
 	done; \
@@ -69,6 +69,9 @@ ci_tools:
 
 ci_signoff:
 	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_CI_CHECKS)
+
+ci_proofs:
+	$(CI_MAKE) mutant-proofs
 
 ci_interp_table:
 	python3 scripts/gen_interp_table.py --check

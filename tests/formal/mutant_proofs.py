@@ -1,0 +1,457 @@
+#!/usr/bin/env python3
+# ------------------------------------------------------------------
+# mutant_proofs.py   formal proofs that surviving mutants change no
+#                    output, and their failing controls
+# ------------------------------------------------------------------
+"""Proves, for a surviving mutant of the sign-off command's mutant check,
+that the mutated RTL gives the same outputs as the RTL, and shows that the
+same proof fails on a control mutant that does change an output.
+
+Each proof builds a miter: two copies of the RTL modules concerned, one of
+them mutated, share every input, and the miter asserts that their outputs
+agree in every cycle after a first cycle in reset. The copies are written
+from the committed RTL by text edits that must each match exactly once, so
+that a change of the RTL stops the proof rather than passing it unedited.
+Probe ports bring out the registers that the proof's lemmas compare. The
+miters are in this folder; SymbiYosys runs them.
+
+A proof passes when SymbiYosys reports PASS for it; a control passes when
+SymbiYosys reports FAIL with a counterexample. Anything else (UNKNOWN, an
+error, a time-out, a missing status) fails the script.
+
+    mutant_proofs.py --out DIR [--only NAME ...] [--timeout S] [--jobs N]
+"""
+
+import argparse
+import concurrent.futures
+import pathlib
+import re
+import shutil
+import subprocess
+import sys
+import time
+
+ROOT = pathlib.Path(__file__).resolve().parents[2]
+HERE = pathlib.Path(__file__).resolve().parent
+
+
+# ------------------------------------------------------------------
+# Text edits of the RTL
+# ------------------------------------------------------------------
+
+def replace_once(text, old, new, what):
+    count = text.count(old)
+    if count != 1:
+        raise SystemExit(f"mutant_proofs: {what}: the text to edit occurs {count} times, not once")
+    return text.replace(old, new)
+
+
+def rename(text, module, name):
+    return replace_once(text, f"module {module} (", f"module {name} (", f"rename {module}")
+
+
+def add_probes(text, anchor, probes, what):
+    """Adds an output port f_NAME after the port line ANCHOR for each probe
+    (name, width, expression) and assigns it before endmodule."""
+    ports = "".join(f",\n  output logic [{width - 1}:0] f_{name}" for name, width, _ in probes)
+    text = replace_once(text, anchor, anchor.rstrip("\n") + ports + "\n", f"{what} ports")
+    assigns = "".join(f"  assign f_{name} = {expression};\n" for name, _, expression in probes)
+    end = text.rindex("endmodule")
+    return text[:end] + assigns + "\n" + text[end:]
+
+
+# ------------------------------------------------------------------
+# Mutant 93: tmu_peak.sv, the clear of save_carry at meas_start stuck off
+# ------------------------------------------------------------------
+
+PEAK_ANCHOR = "  output logic [8:0]  peak_index\n"
+
+PEAK_PROBES = [
+    ("save_carry", 96, "{save_carry[1], save_carry[0]}"),
+    ("save_en", 2, "save_en"),
+    ("magnitude", 96, "{magnitude[1], magnitude[0]}"),
+    ("magnitude_en", 2, "magnitude_en"),
+    ("pair_valid", 1, "pair_valid"),
+    ("pair_index", 9, "pair_index"),
+    ("pair_magnitude", 48, "pair_magnitude"),
+    ("best_magnitude", 48, "best_magnitude"),
+    ("upstream", 221, "{snoop_en, snoop_addr, snoop_data, save_sum[1], save_sum[0], save_addr, "
+                      "magnitude_addr, done_delay}"),
+]
+
+SAVE_BLOCK = """\
+      save_sum[0] <= '0;
+      save_sum[1] <= '0;
+      save_carry[0] <= '0;
+      save_carry[1] <= '0;
+    end
+    else begin
+      save_en <= snoop_en;
+      save_addr <= snoop_addr;
+      save_sum[0] <= square_sum[0];
+      save_sum[1] <= square_sum[1];
+      save_carry[0] <= square_carry[0];
+      save_carry[1] <= square_carry[1];
+    end
+  end
+"""
+
+# Mutant 93 as the mutant check draws it: in the logic of save_carry alone,
+# meas_start reads 0 in '!rst_n || meas_start'.
+SAVE_BLOCK_93 = """\
+      save_sum[0] <= '0;
+      save_sum[1] <= '0;
+    end
+    else begin
+      save_en <= snoop_en;
+      save_addr <= snoop_addr;
+      save_sum[0] <= square_sum[0];
+      save_sum[1] <= square_sum[1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || 1'b0) begin
+      save_carry[0] <= '0;
+      save_carry[1] <= '0;
+    end
+    else begin
+      save_carry[0] <= square_carry[0];
+      save_carry[1] <= square_carry[1];
+    end
+  end
+"""
+
+# The control: mutant 93 with the clear of save_en at meas_start stuck off as
+# well, so that the stale carry row is enabled.
+SAVE_EN_CLEAR = """\
+    if (!rst_n || meas_start) begin
+      save_en <= '0;
+      save_addr <= '0;
+"""
+SAVE_EN_CLEAR_CONTROL = """\
+    if (!rst_n || 1'b0) save_en <= '0;
+    else save_en <= snoop_en;
+    if (!rst_n || meas_start) begin
+      save_addr <= '0;
+"""
+SAVE_EN_LOAD = """\
+    else begin
+      save_en <= snoop_en;
+      save_addr <= snoop_addr;
+"""
+SAVE_EN_LOAD_CONTROL = """\
+    else begin
+      save_addr <= snoop_addr;
+"""
+
+
+def peak_copies(control):
+    rtl = (ROOT / "rtl/tmu_peak.sv").read_text()
+    mutant = replace_once(rtl, SAVE_BLOCK, SAVE_BLOCK_93, "mutant 93")
+    if control:
+        mutant = replace_once(mutant, SAVE_EN_CLEAR, SAVE_EN_CLEAR_CONTROL, "control of 93, clear")
+        mutant = replace_once(mutant, SAVE_EN_LOAD, SAVE_EN_LOAD_CONTROL, "control of 93, load")
+    return {
+        "peak_rtl": add_probes(rename(rtl, "tmu_peak", "peak_rtl"), PEAK_ANCHOR, PEAK_PROBES, "peak"),
+        "peak_mutant": add_probes(rename(mutant, "tmu_peak", "peak_mutant"), PEAK_ANCHOR, PEAK_PROBES, "peak"),
+    }
+
+
+# ------------------------------------------------------------------
+# Mutant 21: tmu_lane.sv, the reset of one partial-sum register moved to
+# its neighbour
+# ------------------------------------------------------------------
+
+def concat(items):
+    return "{" + ", ".join(items) + "}"
+
+
+LANE_ANCHOR = "  output logic [31:0]  pass_q\n"
+
+LANE_PROBES = [
+    ("partial_sum", 96, concat(f"partial_sum[{p}][{j}]" for p in (1, 0) for j in (3, 2, 1, 0))),
+    ("tree_rows", 76, concat(["tree_sum_row[1]", "tree_sum_row[0]", "tree_carry_high[1]", "tree_carry_high[0]",
+                              "tree_carry_low[1]", "tree_carry_low[0]"])),
+    ("accumulator", 64, "{accumulator[1], accumulator[0]}"),
+    ("data_enable", 1, "data_enable"),
+    ("pass_enable", 1, "pass_enable"),
+    ("operand_first", 1, "operand_first"),
+    ("partial_first", 1, "partial_first"),
+    ("tree_first", 1, "tree_first"),
+    ("operand_group", 10, "operand_group"),
+    ("partial_group", 10, "partial_group"),
+    ("tree_group", 10, "tree_group"),
+    ("upstream", 438, concat(["operand_rx"] + [f"operand_c[{m}]" for m in range(8)]
+                             + [f"operand_d[{m}]" for m in range(8)]
+                             + [f"partial_carry[{p}][{j}]" for p in (1, 0) for j in (3, 2, 1, 0)]
+                             + ["partial_c_sign", "partial_d_sign", "operand_valid", "operand_first",
+                                "partial_valid", "partial_first", "tree_valid", "tree_first"])),
+]
+
+WRITER_ANCHOR = "  output logic                   lag_sat\n"
+
+WRITER_PROBES = [
+    ("hold", 256, "{hold_i, hold_q}"),
+    ("hold_group", 10, "hold_group"),
+    ("step_active", 1, "step_active"),
+    ("step", 2, "step"),
+    ("shift_data", 132, "{shift_even_i, shift_even_q, shift_odd_i, shift_odd_q}"),
+    ("shift_take", 2, "{shift_odd_take, shift_even_take}"),
+    ("writer_upstream", 10, "{shift_last, shift_addr, write_last}"),
+]
+
+PARTIAL_RESET = """\
+          partial_sum[p][j]   <= '0;
+          partial_carry[p][j] <= '0;"""
+
+
+def partial_reset_21(entry):
+    # The mutant check gives no register number: each of the eight is
+    # proved in turn. Moving its reset to the neighbour leaves it unreset,
+    # and the neighbour, reset anyway, is unchanged.
+    return f"""\
+          if (p * 4 + j != {entry}) partial_sum[p][j] <= '0;
+          partial_carry[p][j] <= '0;"""
+
+
+def ungate(text):
+    """Registers on the lane's gated clocks become registers on clk that
+    load while the gate's enable is high (scan_en low)."""
+    text = replace_once(text, "always_ff @(posedge pass_clk) begin",
+                        "always_ff @(posedge clk) if (pass_enable) begin", "pass clock")
+    count = text.count("always_ff @(posedge data_clk) begin")
+    if count != 4:
+        raise SystemExit(f"mutant_proofs: data clock: {count} register blocks, not 4")
+    return text.replace("always_ff @(posedge data_clk) begin", "always_ff @(posedge clk) if (data_enable) begin")
+
+
+def lane_copies(entry):
+    lane = (ROOT / "rtl/tmu_lane.sv").read_text()
+    mutant = replace_once(lane, PARTIAL_RESET, partial_reset_21(entry), "mutant 21")
+    writer = (ROOT / "rtl/tmu_lag_writer.sv").read_text()
+    copies = {}
+    for name, text in (("lane_rtl", lane), ("lane_mutant", mutant)):
+        copies[name] = add_probes(rename(ungate(text), "tmu_lane", name), LANE_ANCHOR, LANE_PROBES, "lane")
+    for name in ("writer_rtl", "writer_mutant"):
+        text = replace_once(writer, "module tmu_lag_writer\n", f"module {name}\n", "rename tmu_lag_writer")
+        copies[name] = add_probes(text, WRITER_ANCHOR, WRITER_PROBES, "writer")
+    return copies
+
+
+# ------------------------------------------------------------------
+# tmu_peak reads the write data only where its write enable is high
+# ------------------------------------------------------------------
+
+PEAK_DATA_PROBES = [
+    ("snoop_en", 2, "snoop_en"),
+    ("snoop_data", 96, "snoop_data"),
+    ("square", 192, "{square_carry[1], square_carry[0], square_sum[1], square_sum[0]}"),
+    ("save_sum", 96, "{save_sum[1], save_sum[0]}"),
+    ("save_carry", 96, "{save_carry[1], save_carry[0]}"),
+    ("save_en", 2, "save_en"),
+    ("magnitude", 96, "{magnitude[1], magnitude[0]}"),
+    ("magnitude_en", 2, "magnitude_en"),
+    ("pair_valid", 1, "pair_valid"),
+    ("pair_index", 9, "pair_index"),
+    ("pair_magnitude", 48, "pair_magnitude"),
+    ("best_magnitude", 48, "best_magnitude"),
+    ("upstream", 27, "{snoop_addr, save_addr, magnitude_addr, done_delay}"),
+]
+
+SQUARES = """\
+    assign square_sum[bank] = g_depth[LEVELS-1].rows_out[0];
+    assign square_carry[bank] = g_depth[LEVELS-1].rows_out[1];"""
+
+SQUARES_TWIN = """\
+    assign square_sum[bank] = snoop_data[48*bank +: 48] == f_twin_data[48*bank +: 48]
+                              ? f_twin_square[48*bank +: 48] : g_depth[LEVELS-1].rows_out[0];
+    assign square_carry[bank] = snoop_data[48*bank +: 48] == f_twin_data[48*bank +: 48]
+                                ? f_twin_square[96+48*bank +: 48] : g_depth[LEVELS-1].rows_out[1];"""
+
+TWIN_PORTS = "  output logic [8:0]  peak_index,\n  input  logic [95:0] f_twin_data,\n  input  logic [191:0] f_twin_square\n"
+
+
+def peak_data_copies(control):
+    rtl = (ROOT / "rtl/tmu_peak.sv").read_text()
+    if control:
+        rtl = replace_once(rtl, "pair_valid <= |magnitude_en;", "pair_valid <= 1'b1;", "control of peak data")
+    twin = replace_once(rtl, SQUARES, SQUARES_TWIN, "twin squares")
+    twin = replace_once(twin, PEAK_ANCHOR, TWIN_PORTS, "twin ports")
+    return {
+        "peak_rtl": add_probes(rename(rtl, "tmu_peak", "peak_rtl"), PEAK_ANCHOR, PEAK_DATA_PROBES, "peak"),
+        "peak_twin": add_probes(rename(twin, "tmu_peak", "peak_twin"), "  input  logic [191:0] f_twin_square\n",
+                                PEAK_DATA_PROBES, "peak twin"),
+    }
+
+
+# ------------------------------------------------------------------
+# The sequencer and aligner give group 0 until the first group
+# ------------------------------------------------------------------
+
+SEQUENCER_PROBES = [
+    ("search", 1, "state == SEARCH"),
+    ("cycle_zero", 1, "cycle == '0"),
+    ("group", 10, "group"),
+    ("plan_first", 1, "plan_first"),
+    ("plan_group", 10, "plan_group"),
+]
+
+ALIGN_PROBES = [
+    ("access_first", 1, "access_first"),
+    ("access_group", 10, "access_group"),
+    ("bank_first", 1, "bank_first"),
+    ("bank_group", 10, "bank_group"),
+]
+
+
+def first_group_copies(control):
+    sequencer = (ROOT / "rtl/tmu_sequencer.sv").read_text()
+    if control:
+        sequencer = replace_once(sequencer, "        group     <= '0;", "        group     <= 10'd1;",
+                                 "control of the first group")
+    sequencer = replace_once(sequencer, "module tmu_sequencer\n", "module sequencer_probe\n", "rename sequencer")
+    align = replace_once((ROOT / "rtl/tmu_align.sv").read_text(), "module tmu_align\n", "module align_probe\n",
+                         "rename aligner")
+    return {
+        "sequencer_probe": add_probes(sequencer, "  input  logic        result_taken\n", SEQUENCER_PROBES,
+                                      "sequencer"),
+        "align_probe": add_probes(align, "  output logic [127:0]         win_ref\n", ALIGN_PROBES, "aligner"),
+    }
+
+
+# ------------------------------------------------------------------
+# Proofs
+# ------------------------------------------------------------------
+
+PACKAGE = ["rtl/tmu_pkg.sv"]
+GATE = ["tests/formal/clock_gate_stub.sv"]
+
+
+def proof(what, expect, copies, miter, mode, depth, defines=(), extra=()):
+    return {"what": what, "expect": expect, "copies": copies, "miter": miter, "mode": mode, "depth": depth,
+            "defines": list(defines), "extra": list(extra)}
+
+
+PROOFS = {
+    "mutant_93": proof(
+        "mutant 93 (tmu_peak.sv:207, save_carry not cleared at meas_start) changes no output of tmu_peak",
+        "PASS", lambda: peak_copies(control=False), "peak_93_miter.sv", "prove", 2),
+    "mutant_93_control": proof(
+        "control: mutant 93 with save_en not cleared at meas_start either changes an output of tmu_peak",
+        "FAIL", lambda: peak_copies(control=True), "peak_93_miter.sv", "bmc", 16, ["OUTPUTS_ONLY"]),
+}
+for _entry in range(8):
+    PROOFS[f"mutant_21_register_{_entry}"] = proof(
+        f"mutant 21 on partial-sum register {_entry} (reset moved to its neighbour) changes neither the lag "
+        "writer's enables, address, done and saturation flags nor any write data that is enabled",
+        "PASS", (lambda entry=_entry: lane_copies(entry)), "lane_21_miter.sv", "prove", 2, extra=PACKAGE + GATE)
+PROOFS.update({
+    "mutant_21_control": proof(
+        "control: without the sequencer's group 0 before the first group, mutant 21 reaches the lag writes",
+        "FAIL", lambda: lane_copies(0), "lane_21_miter.sv", "bmc", 12,
+        ["OUTPUTS_ONLY", "NO_FIRST_GROUP_ASSUMPTION"], PACKAGE + GATE),
+    "peak_write_data": proof(
+        "tmu_peak's outputs do not depend on a half of the lag write data whose write enable is low",
+        "PASS", lambda: peak_data_copies(control=False), "peak_data_miter.sv", "prove", 2),
+    "peak_write_data_control": proof(
+        "control: with every pair counted as valid, disabled write data reaches tmu_peak's outputs",
+        "FAIL", lambda: peak_data_copies(control=True), "peak_data_miter.sv", "bmc", 12, ["OUTPUTS_ONLY"]),
+    "first_group": proof(
+        "the sequencer and aligner give the lanes group tag 0 from a core reset until the first group starts",
+        "PASS", lambda: first_group_copies(control=False), "first_group_check.sv", "prove", 2, extra=PACKAGE),
+    "first_group_control": proof(
+        "control: a sequencer that counts from group 1 breaks it",
+        "FAIL", lambda: first_group_copies(control=True), "first_group_check.sv", "bmc", 40, ["OUTPUTS_ONLY"],
+        PACKAGE),
+})
+
+
+def sby_text(proof, copies):
+    extra = [pathlib.Path(path).name for path in proof["extra"]]
+    sources = extra + [f"{name}.sv" for name in copies]
+    defines = "".join(f" -D{name}" for name in proof["defines"])
+    return "\n".join([
+        "[options]",
+        f"mode {proof['mode']}",
+        f"depth {proof['depth']}",
+        "",
+        "[engines]",
+        "smtbmc yices",
+        "",
+        "[script]",
+        "read_slang " + " ".join(f"--top {name}" for name in copies) + " " + " ".join(sources),
+        f"read_verilog -formal -sv{defines} {proof['miter']}",
+        f"prep -top {pathlib.Path(proof['miter']).stem}",
+        "flatten",
+        "opt -full",
+        "opt_merge -share_all",
+        "opt_clean",
+        "",
+        "[files]",
+        *sources,
+        proof["miter"],
+        "",
+    ])
+
+
+def run(name, proof, out, timeout):
+    work = out / name
+    if work.exists():
+        shutil.rmtree(work)
+    work.mkdir(parents=True)
+    copies = proof["copies"]()
+    for module, text in copies.items():
+        (work / f"{module}.sv").write_text(
+            f"// Written by tests/formal/mutant_proofs.py from the RTL for the proof {name}.\n" + text)
+    for path in proof["extra"]:
+        shutil.copy(ROOT / path, work / pathlib.Path(path).name)
+    shutil.copy(HERE / proof["miter"], work / proof["miter"])
+    (work / f"{name}.sby").write_text(sby_text(proof, copies))
+    start = time.time()
+    try:
+        result = subprocess.run(["sby", "-f", f"{name}.sby"], cwd=work, capture_output=True, text=True,
+                                timeout=timeout)
+        log = result.stdout + result.stderr
+    except subprocess.TimeoutExpired:
+        log = f"timed out after {timeout} s\n"
+    except FileNotFoundError:
+        log = "sby is not on PATH\n"
+    seconds = time.time() - start
+    (work / f"{name}.log").write_text(log)
+    status_file = work / name / "status"
+    status = status_file.read_text().split()[0] if status_file.exists() else "NONE"
+    step = re.search(r"failed assertion .* step (\d+)", log)
+    detail = f", counterexample at step {step.group(1)}" if status == "FAIL" and step else ""
+    line = (f"mutant_proofs: {name}: {status} (expected {proof['expect']}){detail}, {seconds:.1f} s; "
+            f"{proof['what']}")
+    return status == proof["expect"], line
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("--out", required=True, type=pathlib.Path)
+    parser.add_argument("--only", nargs="*", default=None)
+    parser.add_argument("--timeout", type=int, default=900)
+    parser.add_argument("--jobs", type=int, default=4)
+    args = parser.parse_args()
+    names = args.only or list(PROOFS)
+    unknown = [name for name in names if name not in PROOFS]
+    if unknown:
+        raise SystemExit(f"mutant_proofs: no proof named {', '.join(unknown)}")
+    out = args.out.resolve()
+    failed = []
+    with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
+        results = {name: pool.submit(run, name, PROOFS[name], out, args.timeout) for name in names}
+        for name in names:
+            ok, line = results[name].result()
+            print(line, flush=True)
+            if not ok:
+                failed.append(name)
+    print(f"mutant_proofs: {len(names) - len(failed)} of {len(names)} as expected"
+          + (f"; not as expected: {', '.join(failed)}" if failed else ""))
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
