@@ -153,6 +153,18 @@ release 1.2 as they are, and add checks and measurements on them.
   current-density check applies (the run record "Run 33: Power by group
   and glitch share, release 1.2"). This settles the last item of section
   1.4.
+- The chip trial's router cures antenna violations at the end of its
+  route; without the cure, 164 of the 257 block inputs break the rule, up
+  to 5.3 times the limit, so the integration notes, section 2, ask the
+  chip's router for antenna repair on the block's inputs. On release 1.2's
+  placement, taking away the 141 spare clock buffers alone brings the
+  clock tree from 1,616 back to 1,479 buffers; what in the tree builder
+  turns on them was not found (the run record "Run 35: The chip trial's
+  antenna figures and the clock tree with spares").
+- Surviving mutants 21 and 93 are proved formally to change no output of
+  the block, each proof with a control that fails; ``make mutant-proofs``
+  runs them in CI (the run record "Run 36: Proofs of surviving mutants 21
+  and 93"). Mutants 7 and 109 are not proved.
 
 2 Release 1.1
 =============

@@ -147,3 +147,12 @@ mutants and gave every one the same verdict, as the following table shows.
 The cases lengthen the ``core_reset`` run from 105 us to 194 us of simulated
 time and the ``ring_reset`` run from 75 us to 101 us. The twelve runs took
 3.5 s together in sign-off's bench check after the change.
+
+Proofs of mutants 21 and 93
+===========================
+
+Run 36 (``runs/36_mutant_proofs.rst``) proves formally, under the
+assumptions stated there, that mutants 21 and 93 change no output of the
+block, each proof with a control that fails. They stay survivors of the
+mutant check. Mutants 7 and 109 keep the directed cases above and are not
+proved.

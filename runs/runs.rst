@@ -321,6 +321,15 @@ where the run reached it. Area is the standard-cell area without fill.
      - n/a
      - n/a
      - n/a
+   * - 36
+     - Proofs of surviving mutants 21 and 93
+     - RTL
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 Run 03's area is the placed area of its netlist, and run 06's the area of
 its layout, which was not recorded to the square micrometre. DRC counts the
@@ -351,4 +360,5 @@ release 1.1's and 1.2's layouts by group and the glitch share of release
 fresh clone of a commit after the release, on the release's layout. Run 35
 traces the chip trial's antenna figures to the router's antenna cure and the
 clock tree's growth with spare cells to the spare clock buffers, and gives
-no layout figure.
+no layout figure. Run 36 proves formally that surviving mutants 21 and 93
+change no output of the block, and reads only the RTL.

@@ -117,6 +117,11 @@ these were added:
   141 spare clock buffers alone brings the clock tree from 1,616 back to
   1,479 buffers (`make cts-spare-trace`), where taking away any other kind
   of spare cell, or cutting their inputs, does not.
+- Proofs of two surviving mutants (`runs/36_mutant_proofs.rst`, commit
+  `e9b66c9`): `make mutant-proofs` proves with SymbiYosys that mutants 21
+  and 93 change no output of the block, through 11 proofs in 2.4 minutes,
+  and that each of 4 controls, a mutation that does change the outputs,
+  fails. It runs in CI.
 - `make signoff` also runs `make check-views` and `make chip-trial`. Run 34,
   a whole `make signoff` from a fresh clone of `93b352f`, printed
   `SIGNOFF PASS tmu: 31 passed; not applicable: frozen, levels, faults`
@@ -160,8 +165,13 @@ Still open:
   `runs/27_spare_cells.rst`). The detailed router clears it with no
   violation. It stands in `signoff/pending`, the route runs with congestion
   allowed, and CI allows release 1.1's 11 tracks.
-- Four mutants survive, each with the reason that no port shows it; the
-  directed cases for 7 and 109 pass and do not kill them (`runs/07_mutants.rst`).
+- Four mutants survive the sign-off command's mutant check (28 of 30 and 18
+  of 20 caught, against bars of 26 and 14). Mutants 21 and 93 are proved
+  formally to change no output (`make mutant-proofs`, run 36,
+  `runs/36_mutant_proofs.rst`, commit `e9b66c9`), given that an SRAM write
+  with its enable low stores nothing. Mutants 7 and 109, in the clock domain
+  crossing, are not proved: their directed cases pass and do not kill them
+  (`runs/07_mutants.rst`).
 - CAL_FULL is simulated by `make cal-full` (65,538 results, 169 s, passed,
   `runs/12_cal_full.rst`); it stands outside CI because it is past the
   bench's time limit.
@@ -199,6 +209,8 @@ The integration notes are in `doc/integration.rst`.
 | `tests/cases/` | benches of the scan shift and four-state checks |
 | `tests/eco/` | the metal-only dry run: patches of the RTL, model and bench, its gates on the spare cells |
 | `tests/chip/` | the chip route trial over the committed abstract |
+| `tests/cts/` | the clock tree trace with spare cells taken away |
+| `tests/formal/` | formal proofs of the surviving mutants 21 and 93 |
 | `constraints/` | SDC of the `func` and `shift` modes, and the layout flow's own |
 | `flow/tmu/` | floorplan, pins, power grid, scan, placement, clock tree, routing, finish and ECO scripts |
 | `scripts/` | the project's own checks and the interpolation table generator |
@@ -210,7 +222,8 @@ The integration notes are in `doc/integration.rst`.
 ## Building and testing
 
 The project needs the machine's EDA image: the four tools listed in
-`tools/README.rst`, OpenROAD, KLayout, Verilator, the IHP SG13G2 kit under
+`tools/README.rst`, OpenROAD, KLayout, Verilator, Yosys with SymbiYosys and
+the Yices solver, the IHP SG13G2 kit under
 `$PDK_ROOT` with its OpenROAD platform under `$FLOW_HOME`, and the `signoff`
 command, which is the project's sign-off.
 
@@ -218,7 +231,8 @@ The test command, which CI runs, is
 
     make ci
 
-It runs the sign-off command's lock, design, bench and mutant checks, holds
+It runs the sign-off command's lock, design, bench and mutant checks, the
+formal proofs of the surviving mutants 21 and 93 (`tests/formal`), holds
 the generated interpolation table to its generator, runs the flow at full
 size through detailed routing, checks the flow's results, runs the early
 sign-off on the placed design and the floorplan and scan target check, and
@@ -246,4 +260,5 @@ logic, and compares two layouts with `POWER_BASE`. `make chip-trial
 CHIP_TRIAL_CURE=0` routes the chip trial without the router's antenna cure
 (it then fails, as run 35 records), and `make cts-spare-trace` builds the
 clock trees of the placed layout with spare cells taken away, to explain
-the tree's size.
+the tree's size. `make mutant-proofs` runs the formal proofs of the
+surviving mutants 21 and 93 and their controls (`tests/formal/README.rst`).
