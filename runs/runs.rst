@@ -330,6 +330,15 @@ where the run reached it. Area is the standard-cell area without fill.
      - n/a
      - n/a
      - n/a
+   * - 37
+     - Full sign-off after the traces and proofs
+     - sign-off
+     - +0.236
+     - 0
+     - +0.123
+     - 9
+     - 0
+     - 1,659,064
 
 Run 03's area is the placed area of its netlist, and run 06's the area of
 its layout, which was not recorded to the square micrometre. DRC counts the
@@ -361,4 +370,5 @@ fresh clone of a commit after the release, on the release's layout. Run 35
 traces the chip trial's antenna figures to the router's antenna cure and the
 clock tree's growth with spare cells to the spare clock buffers, and gives
 no layout figure. Run 36 proves formally that surviving mutants 21 and 93
-change no output of the block, and reads only the RTL.
+change no output of the block, and reads only the RTL. Run 37 is a whole
+``make signoff`` from a fresh clone after runs 35 and 36.

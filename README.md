@@ -122,6 +122,13 @@ these were added:
   and 93 change no output of the block, through 11 proofs in 2.4 minutes,
   and that each of 4 controls, a mutation that does change the outputs,
   fails. It runs in CI.
+- Run 37 (`runs/37_full_signoff_after_proofs.rst`), a whole `make
+  signoff` from a fresh clone of `9bb039e` after the traces and proofs,
+  printed `SIGNOFF PASS tmu: 30 passed; not applicable: lock, frozen,
+  levels, faults` after 44.8 minutes, with every project script passing
+  and the release's final DEF; the lock check had nothing to compare in
+  that clone's folder and passed in runs 30, 31 and 34. CI's entry passed
+  on the same commit (`10 passed, 0 failed`, 12.4 minutes).
 - `make signoff` also runs `make check-views` and `make chip-trial`. Run 34,
   a whole `make signoff` from a fresh clone of `93b352f`, printed
   `SIGNOFF PASS tmu: 31 passed; not applicable: frozen, levels, faults`
