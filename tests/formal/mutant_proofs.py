@@ -66,7 +66,9 @@ def add_probes(text, anchor, probes, what):
 
 PEAK_ANCHOR = "  output logic [8:0]  peak_index\n"
 
-PEAK_PROBES = [
+# The stages from the carry-save register to the running maximum, probed by
+# both proofs on tmu_peak.
+PEAK_STAGE_PROBES = [
     ("save_carry", 96, "{save_carry[1], save_carry[0]}"),
     ("save_en", 2, "save_en"),
     ("magnitude", 96, "{magnitude[1], magnitude[0]}"),
@@ -75,6 +77,9 @@ PEAK_PROBES = [
     ("pair_index", 9, "pair_index"),
     ("pair_magnitude", 48, "pair_magnitude"),
     ("best_magnitude", 48, "best_magnitude"),
+]
+
+PEAK_PROBES = PEAK_STAGE_PROBES + [
     ("upstream", 221, "{snoop_en, snoop_addr, snoop_data, save_sum[1], save_sum[0], save_addr, "
                       "magnitude_addr, done_delay}"),
 ]
@@ -248,14 +253,7 @@ PEAK_DATA_PROBES = [
     ("snoop_data", 96, "snoop_data"),
     ("square", 192, "{square_carry[1], square_carry[0], square_sum[1], square_sum[0]}"),
     ("save_sum", 96, "{save_sum[1], save_sum[0]}"),
-    ("save_carry", 96, "{save_carry[1], save_carry[0]}"),
-    ("save_en", 2, "save_en"),
-    ("magnitude", 96, "{magnitude[1], magnitude[0]}"),
-    ("magnitude_en", 2, "magnitude_en"),
-    ("pair_valid", 1, "pair_valid"),
-    ("pair_index", 9, "pair_index"),
-    ("pair_magnitude", 48, "pair_magnitude"),
-    ("best_magnitude", 48, "best_magnitude"),
+] + PEAK_STAGE_PROBES + [
     ("upstream", 27, "{snoop_addr, save_addr, magnitude_addr, done_delay}"),
 ]
 
