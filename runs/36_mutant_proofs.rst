@@ -38,6 +38,14 @@ low: the lag banks do not store it, and ``peak_write_data`` proves that
 ``tmu_peak`` ignores it. Since the check gives no register number for
 mutant 21, each of the eight partial-sum registers of lane 1 is proved.
 
+Earlier attempts that were stopped, and are not part of the script: the
+proof of mutant 93 by property-directed reachability (``abc pdr``) without
+lemmas ran 15 minutes without an answer; the first proof of ``tmu_peak``'s
+write data, with each copy's squarer its own, gave no answer by induction
+in 20 minutes with Yices nor in 15 with Z3 or ``abc pdr``, which led to
+the shared squares; and the lane's proof by ``abc pdr`` stalled for over
+ten minutes, which led to the ghost registers and lemmas.
+
 2. Result
 =========
 
