@@ -216,7 +216,7 @@ signoff:
 	@failed=0; \
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) $(SIGNOFF_FLAGS) 2>&1 | tee $(SIGNOFF_LOG); \
 	grep -q '^SIGNOFF PASS' $(SIGNOFF_LOG) || failed=1; \
-	for check in scan-shift xprop clock-report current-density check-views chip-trial; do \
+	for check in scan-shift xprop clock-report power-fast current-density check-views chip-trial; do \
 	    $(MAKE) --no-print-directory $$check SCAN_SHIFT_STAGE=final CLOCK_REPORT_STAGE=final || failed=1; \
 	done; \
 	$(MAKE) --no-print-directory ci_floorplan || failed=1; \

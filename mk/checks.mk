@@ -90,8 +90,12 @@ clock-report:
 # ------------------------------------------------------------------
 
 # Sign-off's static drop analysis leaves one current file for each supply
-# net, for the layout that its configuration names.
-CURRENT_DIR  ?= build/signoff/$(DESIGN)/ir
+# net, for the layout that its configuration names, at its power corner.
+# The whole run judges the slow corner; the fast corner, where the currents
+# are largest, comes from the power and drop checks alone (power-fast).
+POWER_FAST_CORNER := fast_1p32V_m40C
+POWER_FAST_DIR    := build/signoff/$(DESIGN)_fast
+CURRENT_DIRS ?= build/signoff/$(DESIGN)/ir $(POWER_FAST_DIR)/ir
 CURRENT_NETS ?= VDD VSS
 CURRENT_DEF  ?= $(BUILD_DIR)/final/$(DESIGN).def
 TECH_LEF     := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
@@ -106,12 +110,25 @@ MACRO_LEFS   := $(addprefix $(FLOW_HOME)/platforms/ihp-sg13g2/lef/, \
 CURRENT_SHARE   ?= 0.60
 ACTIVITY_FACTOR ?= 2.17
 
+.PHONY: power-fast
+
+power-fast:
+	@mkdir -p $(dir $(POWER_FAST_DIR))
+	signoff run signoff/$(DESIGN).toml --only power,ir -j $(THREADS) -D power_corner=$(POWER_FAST_CORNER) \
+	    --out $(POWER_FAST_DIR) 2>&1 | tee $(POWER_FAST_DIR).log
+	@grep -q '^PASS  power' $(POWER_FAST_DIR).log && grep -q '^PASS  ir' $(POWER_FAST_DIR).log || \
+	    { echo "power-fast: FAIL, see $(POWER_FAST_DIR).log"; exit 1; }
+
+# One report for each folder of current files, named after the run
 current-density:
 	mkdir -p $(CHECKS_DIR)
-	python3 scripts/current_density.py --lef $(TECH_LEF) $(addprefix --macro-lef ,$(MACRO_LEFS)) \
-	    --def $(CURRENT_DEF) $(foreach net,$(CURRENT_NETS),$(CURRENT_DIR)/$(net).current.csv) \
-	    --share $(CURRENT_SHARE) --activity-factor $(ACTIVITY_FACTOR) \
-	    --report $(CHECKS_DIR)/current_density.tsv
+	for dir in $(CURRENT_DIRS); do \
+	    run=$$(basename $$(dirname $$dir)); \
+	    python3 scripts/current_density.py --lef $(TECH_LEF) $(addprefix --macro-lef ,$(MACRO_LEFS)) \
+	        --def $(CURRENT_DEF) $(foreach net,$(CURRENT_NETS),$$dir/$(net).current.csv) \
+	        --share $(CURRENT_SHARE) --activity-factor $(ACTIVITY_FACTOR) \
+	        --report $(CHECKS_DIR)/current_density_$$run.tsv || exit 1; \
+	done
 
 # ------------------------------------------------------------------
 # A chip's route around and over the abstract
