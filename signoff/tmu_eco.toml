@@ -11,6 +11,10 @@ patience = 3
 [vars]
 layout = "build/tmu_eco"
 
+# Power and the static drop at the slow corner, as for the release
+[power]
+corner = "slow_1p08V_125C"
+
 [files]
 synth = "$layout/synth/tmu.v"
 def   = "$layout/final/tmu.def"
