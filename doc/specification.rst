@@ -1030,26 +1030,28 @@ part.
 15.1 Limits
 -----------
 
-The static drop is at most 3% on each rail, 36 mV at 1.2 V, from the TopMetal1
-pins to every cell and macro pin. The grid is held to 60% of each DC current
-limit of the technology LEF, on every layer and cut. The margin covers the
-activity, which comes from a simulation without cell delays, the junction
-temperature, which the LEF's limits do not state, and the local accuracy of
-the drop solver. The grid of release 1.0 used 36.8% of the Metal1 limit at the
-zero-delay activity, and 80% with the glitch factor below, on a rail fed from
-one end over 145 um.
+The static drop is at most 3% on each rail from the TopMetal1 pins to every
+cell and macro pin, 32.4 mV at the slow corner's 1.08 V. The grid is held to
+60% of each DC current limit of the technology LEF, on every layer and cut.
+The margin covers the activity, which comes from a simulation without cell
+delays, the junction temperature, which the LEF's limits do not state, and the
+local accuracy of the drop solver. The grid of release 1.0 used 36.8% of the
+Metal1 limit at the zero-delay activity, and 80% with the glitch factor below,
+on a rail fed from one end over 145 um.
 
-Both the drop and the current density are computed at the typical corner
-(1.2 V, 25 C) from the power of each instance on the testbench's workload
-(seed 1, four lanes, three measurements of which one is 512 lags over 512
-samples), simulated on the routed netlist without cell delays by the
-sign-off command. Glitches are measured once by a simulation with the
-routed delays over the same workload, and the current-density check raises
-every current by the factor found. Over one search of 512 lags the lanes'
-nets toggle 2.168 times as often with delays as without, and the whole
-block's 2.008 times (1.617 and 1.446 weighted by capacitance). The largest
-of these, rounded up to 2.17, is applied to every current, although
-registers, the clock tree, the SRAMs and leakage do not glitch.
+The drop is judged at the slow corner (1.08 V, 125 C), at which the
+specification's targets stand. The current density is judged at the slow
+corner and at the fast corner (1.32 V, -40 C), which draws the largest
+currents. Both come from the power of each instance on the testbench's
+workload (seed 1, four lanes, three measurements of which one is 512 lags over
+512 samples), simulated on the routed netlist without cell delays by the
+sign-off command. Glitches are measured once by a simulation with the routed
+delays over the same workload, and the current-density check raises every
+current by the factor found. Over one search of 512 lags the lanes' nets
+toggle 2.168 times as often with delays as without, and the whole block's
+2.008 times (1.617 and 1.446 weighted by capacitance). The largest of these,
+rounded up to 2.17, is applied to every current, although registers, the clock
+tree, the SRAMs and leakage do not glitch.
 
 15.2 Sizing
 -----------
@@ -1096,10 +1098,12 @@ and raised by the glitch factor.
      - about 13%
      - 33 mA (15 mA/um)
 
-The static drop at the same activity is 3.20 mV on ``VDD`` and 3.07 mV on
-``VSS``, 0.27% and 0.26% of 1.2 V, or about 0.6% with the glitch factor.
+The static drop at the same activity and the typical corner is 3.20 mV on
+``VDD`` and 3.07 mV on ``VSS``, 0.27% and 0.26% of 1.2 V, or about 0.6% with
+the glitch factor.
 
-The drop and the currents are measured by the sign-off run and the project's
+The drop and the currents are measured by the sign-off run (at the fast
+corner by its power and drop checks alone) and by the project's
 current-density script, which judges a rail by the current across each of
 its cuts at the rail's width and an SRAM's supply pin at the width of its
 stripe.

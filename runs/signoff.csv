@@ -9,7 +9,7 @@ tmu,exceptions,10
 tmu,hold_slack_ns,0.122816
 tmu,max_delays_ns,46.45
 tmu,period_ns,6.45
-tmu,power_mw,143.722
+tmu,power_mw,119.702
 tmu,search_cycles,8371
 tmu,search_overhead_cycles,179
 tmu,setup_slack_ns,0.2357
