@@ -322,9 +322,9 @@ cts-spare-trace: $(call stamp,place)
 	    { echo "cts-spare-trace: $$name gave no figures, see $(CTS_TRACE_DIR)/$$name.log"; status=1; }; \
 	done; exit $$status
 
-# Formal proofs that surviving mutants 21 and 93 change no output, with a
-# control for each that must fail (tests/formal/README.rst). Reads only
-# the RTL; about 2.5 minutes with eight proofs at a time.
+# Formal proofs that surviving mutants 21, 93 and 109 change no output, with
+# a control for each that must fail (tests/formal/README.rst). Reads only
+# the RTL; about 6 minutes with four proofs at a time.
 PROOF_DIR  ?= $(BUILD_DIR)/formal
 PROOF_JOBS ?= $(THREADS)
 

@@ -319,16 +319,155 @@ def first_group_copies(control):
 
 
 # ------------------------------------------------------------------
+# Mutant 109: tmu_cdc.sv, the load condition of the reply data inverted
+# ------------------------------------------------------------------
+
+REPLY_BLOCK = """\
+  always_ff @(posedge clk) begin
+    if (c_done) begin
+      r_refused <= c_refused;
+      r_rdata <= c_rdata;
+    end
+  end
+"""
+
+# Mutant 109 as the mutant check draws it: c_done inverted in the logic of
+# r_rdata alone.
+REPLY_BLOCK_109 = """\
+  always_ff @(posedge clk) begin
+    if (c_done) begin
+      r_refused <= c_refused;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!c_done) begin
+      r_rdata <= c_rdata;
+    end
+  end
+"""
+
+# The control: a ring node that never marks its access lost, so a reply
+# taken just before the core's reset flag arrives is granted.
+ACCESS_LOST = """\
+        if (core_down) begin
+          access_lost <= 1'b1;
+        end
+"""
+
+
+def tick(text, clock, enable, count, what):
+    """Registers on CLOCK become registers on the solver's clock that load
+    at the steps where ENABLE is high."""
+    old = f"always_ff @(posedge {clock}) begin"
+    found = text.count(old)
+    if found != count:
+        raise SystemExit(f"mutant_proofs: {what}: {found} register blocks on {clock}, not {count}")
+    return text.replace(old, f"always_ff @(posedge {clock}) if ({enable}) begin")
+
+
+def add_port(text, anchor, ports, what):
+    return replace_once(text, anchor, anchor + "".join(f"  input  logic        {port},\n" for port in ports),
+                        f"{what} ports")
+
+
+RING_ANCHOR = "  input  logic        core_down\n"
+
+RING_PROBES = [
+    ("ring_control", 159, "{ring_rst_q_n, in_valid, in_data, hunt, discard, byte_count, frame_exec, pipe_valid, "
+                          + ", ".join(f"pipe_data[{stage}]" for stage in range(1, 10))
+                          + ", pipe_mark, access_state, req, write, addr, wdata, frame_refused, access_done, "
+                          "access_refused, access_lost}"),
+    ("reply_path", 80, "{access_rdata, " + ", ".join(f"pipe_data[{stage}]" for stage in range(10, 15))
+                       + ", out_data}"),
+    ("access_rdata", 32, "access_rdata"),
+    ("pipe_mark", 8, "pipe_mark"),
+    ("access_state", 2, "access_state"),
+    ("access_flags", 4, "{frame_refused, access_done, access_refused, access_lost}"),
+    ("frame", 7, "{in_valid, hunt, discard, byte_count, frame_exec}"),
+    ("start", 1, "start"),
+]
+
+CDC_ANCHOR = "  input  logic [31:0] c_rdata\n"
+
+CDC_SYNCS = ["u_ack_sync", "u_core_flag_sync", "u_ring_flag_ack_sync", "u_req_sync", "u_core_flag_ack_sync",
+             "u_ring_flag_sync"]
+
+CDC_PROBES = [
+    ("syncs", 12, concat(f"{sync}.sync_q{stage}" for sync in CDC_SYNCS for stage in (1, 2))),
+    ("flags", 4, "{ring_rst_flag, core_flag_ack, core_rst_flag, ring_flag_ack}"),
+    ("access", 5, "{armed, executing, c_valid, core_ack, r_refused}"),
+    ("fields", 41, "{c_write, c_addr, c_wdata}"),
+    ("r_rdata", 32, "r_rdata"),
+]
+
+REGS_PROBES = [
+    ("bus", 3, "{bus_read, bus_wait}"),
+]
+
+
+def reply_copies(control):
+    sync = replace_once((ROOT / "rtl/tmu_sync.sv").read_text(), "module tmu_sync #(", "module sync_tick #(",
+                        "rename tmu_sync")
+    sync = replace_once(sync, "  input  logic clk,\n", "  input  logic clk,\n  input  logic tick,\n", "sync ports")
+    sync = tick(sync, "clk", "tick", 1, "sync")
+
+    cdc = (ROOT / "rtl/tmu_cdc.sv").read_text()
+    copies = {"sync_tick": sync}
+    for name, text, blocks in (("cdc_rtl", cdc, 7),
+                               ("cdc_mutant", replace_once(cdc, REPLY_BLOCK, REPLY_BLOCK_109, "mutant 109"), 8)):
+        text = replace_once(text, "module tmu_cdc (", f"module {name} (", "rename tmu_cdc")
+        text = add_port(text, "  input  logic        ring_clk,\n", ["ring_tick", "core_tick"], "cdc")
+        count = text.count("tmu_sync #(")
+        if count != 6:
+            raise SystemExit(f"mutant_proofs: cdc: {count} synchronizers, not 6")
+        text = text.replace("tmu_sync #(", "sync_tick #(")
+        for clock, enable in (("ring_clk", "ring_tick"), ("clk", "core_tick")):
+            old = f"    .clk   ({clock}),\n"
+            if text.count(old) != 3:
+                raise SystemExit(f"mutant_proofs: cdc: {text.count(old)} synchronizers on {clock}, not 3")
+            text = text.replace(old, old + f"    .tick  ({enable}),\n")
+        text = tick(text, "ring_clk", "ring_tick", 2, "cdc")
+        text = tick(text, "clk", "core_tick", blocks, "cdc")
+        copies[name] = add_probes(text, CDC_ANCHOR, CDC_PROBES, "cdc")
+
+    ring = (ROOT / "rtl/tmu_ring.sv").read_text()
+    if control:
+        ring = replace_once(ring, ACCESS_LOST, "", "control of 109")
+    ring = replace_once(ring, "module tmu_ring\n", "module ring_node\n", "rename tmu_ring")
+    ring = add_port(ring, "  input  logic        ring_clk,\n", ["ring_tick"], "ring")
+    ring = tick(ring, "ring_clk", "ring_tick", 12, "ring")
+    copies["ring_node"] = add_probes(ring, RING_ANCHOR, RING_PROBES, "ring")
+
+    regs = replace_once((ROOT / "rtl/tmu_regs.sv").read_text(), "module tmu_regs\n", "module regs_tick\n",
+                        "rename tmu_regs")
+    regs = add_port(regs, "  input  logic        clk,\n", ["core_tick"], "regs")
+    regs = tick(regs, "clk", "core_tick", 6, "regs")
+    copies["regs_tick"] = add_probes(regs, "  input  logic [31:0] result_rdata\n", REGS_PROBES, "regs")
+    return copies
+
+
+# ------------------------------------------------------------------
 # Proofs
 # ------------------------------------------------------------------
 
 PACKAGE = ["rtl/tmu_pkg.sv"]
 GATE = ["tests/formal/clock_gate_stub.sv"]
 
+# The modules' own assertions sample the real clocks, which the proofs of
+# the crossing replace by enables.
+NO_ASSERTIONS = ["--ignore-assertions"]
 
-def proof(what, expect, copies, miter, mode, depth, defines=(), extra=()):
+# The ring node's byte pipeline is an array, which the solver handles
+# faster as single registers.
+MAP_MEMORY = ["memory_map"]
+
+
+def proof(what, expect, copies, miter, mode, depth, defines=(), extra=(), slang=(), passes=(),
+          engine="smtbmc yices"):
     return {"what": what, "expect": expect, "copies": copies, "miter": miter, "mode": mode, "depth": depth,
-            "defines": list(defines), "extra": list(extra)}
+            "defines": list(defines), "extra": list(extra), "slang": list(slang), "passes": list(passes),
+            "engine": engine}
 
 
 PROOFS = {
@@ -362,6 +501,19 @@ PROOFS.update({
         "control: a sequencer that counts from group 1 breaks it",
         "FAIL", lambda: first_group_copies(control=True), "first_group_check.sv", "bmc", 40, ["OUTPUTS_ONLY"],
         PACKAGE),
+    "mutant_109": proof(
+        "mutant 109 (tmu_cdc.sv:207, the reply data loaded except when c_done) changes neither the ring node's "
+        "outputs nor the crossing's outputs to the core, with at least three core edges in each ring cycle",
+        "PASS", lambda: reply_copies(control=False), "reply_109_miter.sv", "prove", 2, extra=PACKAGE,
+        slang=NO_ASSERTIONS, passes=MAP_MEMORY),
+    "mutant_109_control": proof(
+        "control: with a ring node that never marks its access lost, mutant 109 changes the ring node's output",
+        "FAIL", lambda: reply_copies(control=True), "reply_109_miter.sv", "prove", 2, ["OUTPUTS_ONLY"], PACKAGE,
+        NO_ASSERTIONS, MAP_MEMORY, "abc pdr"),
+    "mutant_109_clock_control": proof(
+        "control: with only two core edges in each ring cycle, mutant 109 changes the ring node's output",
+        "FAIL", lambda: reply_copies(control=False), "reply_109_miter.sv", "prove", 2,
+        ["OUTPUTS_ONLY", "CORE_EDGES=2"], PACKAGE, NO_ASSERTIONS, MAP_MEMORY, "abc pdr"),
 })
 
 
@@ -375,12 +527,14 @@ def sby_text(proof, copies):
         f"depth {proof['depth']}",
         "",
         "[engines]",
-        "smtbmc yices",
+        proof["engine"],
         "",
         "[script]",
-        "read_slang " + " ".join(f"--top {name}" for name in copies) + " " + " ".join(sources),
+        "read_slang " + "".join(f"{option} " for option in proof["slang"])
+        + " ".join(f"--top {name}" for name in copies) + " " + " ".join(sources),
         f"read_verilog -formal -sv{defines} {proof['miter']}",
         f"prep -top {pathlib.Path(proof['miter']).stem}",
+        *proof["passes"],
         "flatten",
         "opt -full",
         "opt_merge -share_all",
