@@ -3,6 +3,7 @@
 # ------------------------------------------------------------------
 
 include tools/tools.mk
+include tools/layout.mk
 
 SHELL       := bash
 .SHELLFLAGS := -o pipefail -c
@@ -78,7 +79,7 @@ $(call stamp,place): $(call stamp,pdn) $(LAYOUT_COMMON) $(FLOW)/place.tcl $(FLOW
 		$(FLOW)/scan_stitch.tcl $(FLOW)/spares.tcl $(FLOW)/image.tcl FORCE
 	$(write_stamp)
 
-$(call stamp,cts): $(call stamp,place) $(LAYOUT_COMMON) $(FLOW)/cts.tcl FORCE
+$(call stamp,cts): $(call stamp,place) $(LAYOUT_COMMON) $(FLOW)/cts.tcl tools/layout.mk FORCE
 	$(write_stamp)
 
 $(call stamp,grt): $(call stamp,cts) $(LAYOUT_COMMON) $(FLOW)/grt.tcl FORCE

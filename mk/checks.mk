@@ -302,21 +302,22 @@ glitch: glitch-zero glitch-timed $(GLITCH_DIR)/net_loads.tsv
 	    --loads $(GLITCH_DIR)/net_loads.tsv --liberty $(GLITCH_LIBERTY) --period-ns $(GLITCH_PERIOD_NS) \
 	    --report $(GLITCH_DIR)/glitch_report.txt
 
-# The clock tree of the placed layout with spare cells taken away or their
-# inputs cut, one tree a variant of tests/cts/spare_trace.txt, three at a
-# time: explains the tree's size with spare cells (run 35). Reads the
+# The clock tree of the placed layout with spare cells taken away or
+# changed, one tree a variant of tests/cts/spare_trace.txt, three at a
+# time: explains the tree's size with spare cells (runs 35 and 39). Reads the
 # placement stage and changes no build file.
 CTS_TRACE_DIR ?= $(BUILD_DIR)/cts_trace
 CTS_TRACE_THREADS ?= 4
+CTS_TRACE_JOBS ?= 3
 
 .PHONY: cts-spare-trace
 
 cts-spare-trace: $(call stamp,place)
 	rm -rf $(CTS_TRACE_DIR)
 	mkdir -p $(CTS_TRACE_DIR)
-	grep -v '^#' tests/cts/spare_trace.txt | xargs -P 3 -L 1 sh -c \
-	    'TRACE_NAME=$$0 TRACE_DROP=$$1 TRACE_CUT=$$2 THREADS=$(CTS_TRACE_THREADS) \
-	     $(PNR) tests/cts/spare_trace.tcl > $(CTS_TRACE_DIR)/$$0.log 2>&1'
+	grep -v '^#' tests/cts/spare_trace.txt | xargs -P $(CTS_TRACE_JOBS) -L 1 sh -c \
+	    'TRACE_NAME=$$0 TRACE_DROP=$$1 TRACE_CHANGE=$$2 TRACE_HOW=$$3 TRACE_OPTIONS="$$4" \
+	     THREADS=$(CTS_TRACE_THREADS) $(PNR) tests/cts/spare_trace.tcl > $(CTS_TRACE_DIR)/$$0.log 2>&1'
 	@status=0; for name in $$(grep -v '^#' tests/cts/spare_trace.txt | cut -d' ' -f1); do \
 	    grep -h '^spare_trace:' $(CTS_TRACE_DIR)/$$name.log || \
 	    { echo "cts-spare-trace: $$name gave no figures, see $(CTS_TRACE_DIR)/$$name.log"; status=1; }; \

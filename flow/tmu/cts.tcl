@@ -31,9 +31,9 @@ foreach inst [$block getInsts] {
 # ------------------------------------------------------------------
 
 # The kit's fanout limit of 8 holds on clock nets too, so clusters take at
-# most eight sinks. The skew bound keeps the builder from spending skew on
-# data paths, and the port registers stay near the mean arrival.
-clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.15
+# most eight sinks. The builder's skew bound comes from the tool settings
+# (CTS_TOOL_ARGS); it keeps the port registers near the mean arrival.
+clock_tree_synthesis -sink_clustering_size 8 {*}$::env(CTS_TOOL_ARGS)
 
 estimate_parasitics -placement
 

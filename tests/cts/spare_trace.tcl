@@ -4,19 +4,23 @@
 # ------------------------------------------------------------------
 
 # Reads the placement stage's database of a build, takes away the spare
-# cells whose names match TRACE_DROP, or cuts the inputs of those that
-# match TRACE_CUT, and builds the clock trees as the clock tree stage does
-# (SRAM clock pins off, eight sinks a cluster, the same skew bound). It
-# prints one line with the buffers of each tree, its leaf buffers and the
-# leaves that drive the fanout limit of eight, counted in the database.
-# Nothing is written back: the trace only explains the tree's size.
+# cells whose names match TRACE_DROP, changes those that match TRACE_CHANGE
+# as TRACE_HOW says, and builds the clock trees as the clock tree stage does
+# (SRAM clock pins off, eight sinks a cluster, the same skew bound), with
+# TRACE_OPTIONS added. It prints one line with the buffers of each tree, its
+# leaf buffers and the leaves that drive the fanout limit of eight, counted
+# in the database. Nothing is written back: the trace only explains the
+# tree's size.
 #
-#   BUILD_DIR    build folder whose place/tmu.odb is read
-#   TRACE_NAME   name of the variant, printed
-#   TRACE_DROP   regular expression of spare cells taken away (- or empty: none)
-#   TRACE_CUT    regular expression of spare cells whose inputs are cut (- or
-#                empty: none)
-#   THREADS      threads
+#   BUILD_DIR      build folder whose place/tmu.odb is read
+#   TRACE_NAME     name of the variant, printed
+#   TRACE_DROP     regular expression of spare cells taken away (- or empty: none)
+#   TRACE_CHANGE   regular expression of spare cells changed (- or empty: none)
+#   TRACE_HOW      cut (inputs cut, the default), a cell name (that cell in the
+#                  same place) or a placement status (PLACED, FIRM, LOCKED)
+#   TRACE_OPTIONS  name of a tool setting (tools/layout.mk) that holds further
+#                  options of the tree builder (- or empty: none)
+#   THREADS        threads
 
 source flow/tmu/setup.tcl
 load_design place
@@ -24,16 +28,29 @@ set_dont_use $repair_dont_use
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set block [ord::get_db_block]
 
-set name [expr {[info exists ::env(TRACE_NAME)] ? $::env(TRACE_NAME) : "trace"}]
-set drop [expr {[info exists ::env(TRACE_DROP)] ? $::env(TRACE_DROP) : ""}]
-set cut  [expr {[info exists ::env(TRACE_CUT)]  ? $::env(TRACE_CUT)  : ""}]
-if {$drop eq "-"} { set drop "" }
-if {$cut eq "-"} { set cut "" }
+proc trace_setting {variable default} {
+    set value [expr {[info exists ::env($variable)] ? $::env($variable) : ""}]
+    expr {$value in {"" -} ? $default : $value}
+}
+set name    [trace_setting TRACE_NAME trace]
+set drop    [trace_setting TRACE_DROP ""]
+set change  [trace_setting TRACE_CHANGE ""]
+set how     [trace_setting TRACE_HOW cut]
+set options [trace_setting TRACE_OPTIONS ""]
+set db      [ord::get_db]
+if {$how ni {cut PLACED FIRM LOCKED} && [$db findMaster $how] eq "NULL"} {
+    error "spare_trace: TRACE_HOW $how is neither cut, a placement status nor a cell"
+}
+if {$options ne ""} {
+    if {![info exists ::env($options)]} { error "spare_trace: no tool setting $options" }
+    set options $::env($options)
+}
 
 # Spare cells and their tie nets are dont_touch; the trace lifts that on
 # the ones it changes.
 set spares 0
 set dropped 0
+set changed 0
 set cut_pins 0
 foreach net [$block getNets] {
     if {[string match spare_* [$net getName]]} { $net setDoNotTouch 0 }
@@ -46,13 +63,46 @@ foreach inst [$block getInsts] {
         $inst setDoNotTouch 0
         odb::dbInst_destroy $inst
         incr dropped
-    } elseif {$cut ne "" && [regexp $cut $inst_name]} {
-        $inst setDoNotTouch 0
-        foreach iterm [$inst getITerms] {
-            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-                $iterm disconnect
-                incr cut_pins
+        continue
+    }
+    if {$change eq "" || ![regexp $change $inst_name]} continue
+    incr changed
+    switch -- $how {
+        cut {
+            $inst setDoNotTouch 0
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                    $iterm disconnect
+                    incr cut_pins
+                }
             }
+        }
+        PLACED - FIRM - LOCKED {
+            $inst setPlacementStatus $how
+        }
+        default {
+            # The new cell takes the old one's nets on pins of the same
+            # name; other pins stay open, which the cut variants show to
+            # make no difference.
+            set nets {}
+            foreach iterm [$inst getITerms] {
+                if {[$iterm getNet] ne "NULL"} { dict set nets [[$iterm getMTerm] getName] [$iterm getNet] }
+            }
+            lassign [$inst getLocation] x y
+            set orient [$inst getOrient]
+            set status [$inst getPlacementStatus]
+            set dont_touch [$inst isDoNotTouch]
+            $inst setDoNotTouch 0
+            odb::dbInst_destroy $inst
+            set inst [odb::dbInst_create $block [$db findMaster $how] $inst_name]
+            $inst setOrient $orient
+            $inst setLocation $x $y
+            $inst setPlacementStatus $status
+            dict for {pin net} $nets {
+                set iterm [$inst findITerm $pin]
+                if {$iterm ne "NULL"} { $iterm connect $net }
+            }
+            $inst setDoNotTouch $dont_touch
         }
     }
 }
@@ -65,7 +115,7 @@ foreach inst [$block getInsts] {
         [$inst findITerm A_CLK] disconnect
     }
 }
-clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.15
+clock_tree_synthesis -sink_clustering_size 8 {*}$::env(CTS_TOOL_ARGS) {*}$options
 
 # The builder names its buffers clkbuf_*, its leaf buffers clkbuf_leaf_*,
 # each after the net it buffers: those of ring_clk end in _ring_clk, and
@@ -96,5 +146,5 @@ foreach clock {clk ring_clk} {
     }
     lappend figures "$clock $buffers buffers $leaves leaves $full of fanout 8"
 }
-puts [format "spare_trace: %-8s %4d of %d spare cells taken away, %4d inputs cut; %s" \
-    $name $dropped $spares $cut_pins [join $figures "; "]]
+puts [format "spare_trace: %-12s %4d of %d spare cells taken away, %3d changed, %4d inputs cut; %s" \
+    $name $dropped $spares $changed $cut_pins [join $figures "; "]]
