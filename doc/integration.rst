@@ -481,44 +481,59 @@ which bounds the error of taking one register's arrival for all.
 8.1 Workload power
 ------------------
 
-The power on the workload is listed below. Its activity comes from the
-testbench's sustained workload run, which also measures the search
-throughput, run on the final netlist with ``clk`` at 6.45 ns. That run has no
-cell delays, so glitch power is not counted. A run with the routed delays
-of release 1.2 toggles the lanes' nets 2.14 times as often and raises the
-switching power of one search from 45.5 mW to 65.0 mW (``make glitch``, the
-run record "Run 33: Power by group and glitch share, release 1.2"; 2.17 on
-release 1.0's layout).
+The power on the workload is listed below at the three corners. Its
+activity comes from the testbench's sustained workload run, which also
+measures the search throughput, run on the final netlist with ``clk`` at
+6.45 ns. That run has no cell delays, so glitch power is not counted. A run
+with the routed delays of release 1.2 toggles the lanes' nets 2.14 times as
+often and raises the switching power of one search from 45.5 mW to 65.0 mW
+at the typical corner (``make glitch``, the run record "Run 33: Power by
+group and glitch share, release 1.2"; 2.17 on release 1.0's layout). The
+sign-off run judges the slow corner, at which the specification's targets
+stand, and ``make signoff`` adds the fast corner, which draws the most
+current (the run record "Run 38: Power and static drop at the slow and fast
+corners"; the typical corner from run 30).
 
 .. list-table::
    :header-rows: 1
-   :widths: 60 40
+   :widths: 40 20 20 20
 
    * - Figure
-     - Value
-   * - Corner
+     - ``slow_1p08V_125C``
      - ``typ_1p20V_25C``
+     - ``fast_1p32V_m40C``
    * - Power
+     - 119.7 mW
      - 143.7 mW
+     - 178.2 mW
    * - Of which the SRAMs
+     - 31.6 mW
      - 37.3 mW
+     - 49.2 mW
    * - Of which the clock network
-     - 17.4 mW
+     - 14.1 mW
+     - 17.5 mW
+     - 21.6 mW
    * - Of which leakage
+     - 0.10 mW
      - 0.02 mW
-   * - Of which the spare cells
-     - 0.4 uW, leakage
-   * - Mean supply current at 1.2 V
+     - 0.05 mW
+   * - Mean supply current
+     - 111 mA
      - 120 mA
+     - 135 mA
+
+The spare cells draw 0.4 uW at the typical corner, all of it leakage (run
+33).
 
 8.2 Static IR drop
 ------------------
 
-The specification's 3% per rail, 36 mV at 1.2 V, is the budget of the whole
-path from the chip's supply to the cells, so the block's drop and the chip's
-add. The drop inside the block, from its TopMetal1 straps to the cell and
-macro pins at the typical corner, is listed below with the share of the budget
-that it uses and what it leaves to the chip.
+The specification's 3% per rail, 32.4 mV at the slow corner's 1.08 V, is the
+budget of the whole path from the chip's supply to the cells, so the block's
+drop and the chip's add. The drop inside the block, from its TopMetal1
+straps to the cell and macro pins, is listed below at the slow corner with
+the share of the budget that it uses and what it leaves to the chip.
 
 .. list-table::
    :header-rows: 1
@@ -526,27 +541,30 @@ that it uses and what it leaves to the chip.
 
    * - Rail
      - Drop
-     - Of 1.2 V
+     - Of 1.08 V
      - Share of 3%
      - Left to the chip
    * - ``VDD``
-     - 2.94 mV
+     - 2.73 mV
      - 0.25%
-     - 8.2%
-     - 33.06 mV
+     - 8.4%
+     - 29.67 mV
    * - ``VSS``
-     - 3.18 mV
-     - 0.26%
-     - 8.8%
-     - 32.82 mV
+     - 2.99 mV
+     - 0.28%
+     - 9.2%
+     - 29.41 mV
 
-The worst drop on ``VDD`` lies in the centre of the compute band, at
-(1,212, 1,153) um, and on ``VSS`` at (759, 749) um, at the core clock
-tree's buffer ``clkbuf_4_0__f_clk``. With the glitch factor of
-2.17 that the specification's power grid section applies, the grid's current
-density is at most 34.2% of the technology LEF's DC limit (``VDD``, on
+At the fast corner the drop is 3.22 mV on ``VDD`` and 3.41 mV on ``VSS``,
+0.24% and 0.26% of 1.32 V, and at the typical corner 2.94 mV and 3.18 mV,
+0.25% and 0.26% of 1.2 V. At every corner the worst drop on ``VDD`` lies in
+the centre of the compute band, at (1,211, 1,153) um, and on ``VSS`` at
+(759, 749) um, at the core clock tree's buffer ``clkbuf_4_0__f_clk``. With
+the glitch factor of 2.17 that the specification's power grid section
+applies, the grid's current density is at most 37.0% of the technology
+LEF's DC limit at the fast corner and 32.4% at the slow one (``VDD``, on
 Metal1, at (2,039, 1,289) um); that segment's current without the factor
-gives 15.8%.
+gives 17.1% at the fast corner.
 
 9 Views
 =======
@@ -901,8 +919,8 @@ The following were not checked.
 - The models' minimum pulse width arcs are not compared with the block. They
   ask for 0.64 ns of high ``clk`` pulse at the slow corner, against 3.2 ns in
   ``func`` and 20 ns in ``shift``.
-- Power and IR drop were judged at the typical corner only, with activity
-  from a run without cell delays.
+- Power and IR drop come from activity of a run without cell delays. The
+  glitch factor is applied to the current density alone.
 - The chip's TopMetal2 grid and its drop along the block's straps are not
   modelled.
 - No timing across the boundary was run with the front end or the ring's

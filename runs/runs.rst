@@ -339,6 +339,24 @@ where the run reached it. Area is the standard-cell area without fill.
      - 9
      - 0
      - 1,659,064
+   * - 38
+     - Power and static drop at the slow and fast corners
+     - sign-off
+     - +0.236
+     - 0
+     - +0.123
+     - 9
+     - 0
+     - 1,659,064
+   * - 39
+     - Clock tree's size traced to its slew aim
+     - trace
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 Run 03's area is the placed area of its netlist, and run 06's the area of
 its layout, which was not recorded to the square micrometre. DRC counts the
@@ -371,4 +389,9 @@ traces the chip trial's antenna figures to the router's antenna cure and the
 clock tree's growth with spare cells to the spare clock buffers, and gives
 no layout figure. Run 36 proves formally that surviving mutants 21 and 93
 change no output of the block, and reads only the RTL. Run 37 is a whole
-``make signoff`` from a fresh clone after runs 35 and 36.
+``make signoff`` from a fresh clone after runs 35 and 36. Run 38 is a whole
+``make signoff`` that judges power and the static drop at the slow corner
+and adds the fast corner's; its record check failed on the recorded power
+of the typical corner, which was then recorded again. Run 39 traces the
+clock tree's size with spare cells to the tree builder's slew aim, and
+gives no layout figure.
