@@ -26,7 +26,7 @@ tmu_eco,exceptions,10
 tmu_eco,hold_slack_ns,0.122816
 tmu_eco,max_delays_ns,46.45
 tmu_eco,period_ns,6.45
-tmu_eco,power_mw,143.731
+tmu_eco,power_mw,119.71
 tmu_eco,search_cycles,8371
 tmu_eco,search_overhead_cycles,179
 tmu_eco,setup_slack_ns,0.236073
