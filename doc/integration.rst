@@ -372,6 +372,21 @@ Interface, section 7.
        edge m + 2 or later, after a low cycle of ``ring_in_valid``, is taken.
        An access in flight is executed once or not at all.
 
+Two core resets close together break the table above (run 40, listed in
+``signoff/pending``). When a second ``rst_n`` pulse of 1 to 5 ``clk``
+cycles begins 10 to 15 cycles after the first ends, the core takes the
+ring side's acknowledge of the first reset flag, which is still high, as
+the acknowledge of its new flag, and clears that flag before the ring has
+seen it. A write whose frame ends in the first ``ring_clk`` cycle after
+edge m + 2 of the second reset is then done, or executed and returned
+refused. ``make core-reset-twice`` found 80 such cases in 9,840. Until the
+crossing is mended, the chip must hold ``rst_n`` low for at least two
+``ring_clk`` periods (80 ns) each time it resets the core. The ring side
+then samples the core's reset flag high before the release, and refuses
+the accesses of the first cycles after it, whatever the flag handshake
+before. No second reset of 6 ``clk`` cycles or longer broke the interface
+in the sweep.
+
 7 Scan
 ======
 

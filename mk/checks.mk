@@ -199,6 +199,33 @@ cal-full:
 	    echo "cal-full: PASS"
 
 # ------------------------------------------------------------------
+# Two core resets in one flag handshake
+# ------------------------------------------------------------------
+
+# A second core reset lands in the tail of the first one's reset flag
+# handshake, and a write to LAG_SHIFT ends in one of the first four ring
+# cycles after it: 9,840 cases, about a minute. The RTL fails it (run 40),
+# and the miss stands in signoff/pending.
+CORE_RESET_TWICE_DIR := $(CHECKS_DIR)/core_reset_twice
+
+.PHONY: core-reset-twice
+
+core-reset-twice:
+	rm -rf $(CORE_RESET_TWICE_DIR)
+	mkdir -p $(CORE_RESET_TWICE_DIR)
+	printf '%s\n' -DFUNCTIONAL $(foreach model,$(KIT_MODELS),$(call sim_library,$(model))) \
+	    +incdir+tb $(RTL) model/tmu_model_pkg.sv tb/tmu_tb.sv +test=core_reset_twice \
+	    > $(CORE_RESET_TWICE_DIR)/sim.f
+	$(call sim_run,tmu_tb,$(CORE_RESET_TWICE_DIR)/sim.f) > $(CORE_RESET_TWICE_DIR)/sim.log 2>&1; \
+	    status=$$?; \
+	    grep -E '^(core_reset_twice|run core_reset_twice|BENCH)' $(CORE_RESET_TWICE_DIR)/sim.log; \
+	    if [ $$status -ne 0 ]; then \
+	        echo "core-reset-twice: FAIL, simulator exit $$status, see $(CORE_RESET_TWICE_DIR)/sim.log"; exit 1; fi; \
+	    grep -q '^BENCH PASS' $(CORE_RESET_TWICE_DIR)/sim.log || \
+	        { echo "core-reset-twice: FAIL, no BENCH PASS in $(CORE_RESET_TWICE_DIR)/sim.log"; exit 1; }; \
+	    echo "core-reset-twice: PASS"
+
+# ------------------------------------------------------------------
 # Hand-off views against the block
 # ------------------------------------------------------------------
 

@@ -931,14 +931,15 @@ module tmu_tb;
 
   function automatic real watchdog_for(input string name);
     case (name)
-      "workload":    return 400_000.0;
-      "random":      return 900_000.0;
-      "limits":      return 900_000.0;
-      "core_reset":  return 400_000.0;
-      "ring_reset":  return 400_000.0;
-      "ring":        return 400_000.0;
-      "cal_full":    return 300_000_000.0;
-      default:       return 400_000.0;
+      "workload":         return 400_000.0;
+      "random":           return 900_000.0;
+      "limits":           return 900_000.0;
+      "core_reset":       return 400_000.0;
+      "ring_reset":       return 400_000.0;
+      "ring":             return 400_000.0;
+      "cal_full":         return 300_000_000.0;
+      "core_reset_twice": return 60_000_000.0;
+      default:            return 400_000.0;
     endcase
   endfunction
 
@@ -1014,10 +1015,10 @@ module tmu_tb;
     reset_all();
 
     case (test_name)
-      "workload":     run_workload();
-      "random":       run_random();
-      "limits":       run_limits();
-      "peaks":        run_peaks();
+      "workload":         run_workload();
+      "random":           run_random();
+      "limits":           run_limits();
+      "peaks":            run_peaks();
       "core_reset": begin
         run_core_reset();
         run_reset_under_reply();
@@ -1026,13 +1027,14 @@ module tmu_tb;
         run_ring_reset();
         run_resets_overlapping();
       end
-      "commit":       run_commit();
-      "calib":        run_calib();
-      "backpressure": run_backpressure();
-      "ring":         run_ring();
-      "lanes":        run_lanes();
-      "cal_full":     run_cal_full();
-      default:        fail($sformatf("unknown run %s", test_name));
+      "commit":           run_commit();
+      "calib":            run_calib();
+      "backpressure":     run_backpressure();
+      "ring":             run_ring();
+      "lanes":            run_lanes();
+      "cal_full":         run_cal_full();
+      "core_reset_twice": run_core_reset_twice();
+      default:            fail($sformatf("unknown run %s", test_name));
     endcase
 
     wait_quiet();

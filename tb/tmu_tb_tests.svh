@@ -731,6 +731,166 @@
   endtask
 
   // ------------------------------------------------------------------
+  // core_reset_twice: a second core reset in the first one's handshake
+  // ------------------------------------------------------------------
+
+  // Waits for a falling ring_clk edge, at time ring_fall, that the next
+  // falling clk edge follows by phase fifths of a core period, so that a
+  // case meets the same order of edges wherever it runs.
+  task automatic align_to_ring(input int phase, output real ring_fall);
+    real offset;
+
+    offset = -period_ns;
+    while ($rtoi(5.0 * offset / period_ns) != phase) begin
+      @(negedge ring_clk);
+      ring_fall = $realtime;
+      step();
+      offset = $realtime - 0.001 - ring_fall;
+    end
+  endtask
+
+  // Rising ring_clk edges after the one that follows ring_fall, up to the
+  // first edge after core edge m + 2 of a release made at time released.
+  // The edges are counted from the case's own start, because the
+  // simulators round the two periods differently over a long run.
+  function automatic longint edges_to_active(input real ring_fall, input real released);
+    real active;
+
+    active = released + 2.5 * period_ns - 0.001;
+    return longint'($rtoi($floor((active - ring_fall - RING_PERIOD_NS / 2.0) / RING_PERIOD_NS))) + 1;
+  endfunction
+
+  // A core reset of first cycles, a second of length cycles from gap
+  // cycles after the first ends, and a write to LAG_SHIFT whose frame ends
+  // at the after-th ring edge following edge m + 2 of the second. LAG_SHIFT
+  // is read after the reply and again after a second write, so an access
+  // that is executed but refused, done without effect or executed late is
+  // seen.
+  task automatic core_reset_twice(input int phase, input int first, input int gap, input int length,
+                                  input int after, input logic [31:0] value, output outcome_t outcome,
+                                  output bit violated);
+    localparam int LEAD = 32;
+    logic [7:0]  bytes [24];
+    logic [7:0]  response [7];
+    longint      first_edge;
+    longint      end_edge;
+    longint      active_edge;
+    longint      start;
+    longint      resets [4];
+    int          valid_count;
+    real         ring_fall;
+    real         released;
+    logic [31:0] data;
+    logic [31:0] later;
+    string       name;
+
+    ring_frame_bytes(8'd1, 8'h01, REG_LAG_SHIFT, value, bytes);
+    align_to_ring(phase, ring_fall);
+    first_edge = ring_edge + 1;
+    released   = $realtime + real'(LEAD + first + gap + length) * period_ns;
+    end_edge   = first_edge + edges_to_active(ring_fall, released) + after - 1;
+    violated   = 1'b0;
+    fork
+      begin
+        wait_cycles(LEAD);
+        resets[0] = cycle;
+        rst_n     = 1'b0;
+        wait_cycles(first);
+        resets[1] = cycle;
+        rst_n     = 1'b1;
+        wait_cycles(gap);
+        resets[2] = cycle;
+        rst_n     = 1'b0;
+        wait_cycles(length);
+        resets[3] = cycle;
+        rst_n     = 1'b1;
+        repeat (3) @(posedge clk);
+        active_edge = ring_edge;
+      end
+      begin
+        @(negedge ring_clk);
+        while (ring_edge + 1 < end_edge - 7)
+          @(negedge ring_clk);
+        ring_send(bytes, 7, start, 1'b1);
+      end
+    join
+
+    name = {$sformatf("phase %0d, gap %0d, length %0d, after %0d", phase, gap, length, after),
+            $sformatf(" (core resets from cycles %0d and %0d to %0d and %0d,", resets[0], resets[2], resets[1],
+                      resets[3]),
+            $sformatf(" edge m + 2 after ring edge %0d, frame end at ring edge %0d)", active_edge, end_edge)};
+    if (start != end_edge - 7 || active_edge + after != end_edge)
+      fail($sformatf("%s: the bench placed the frame from ring edge %0d", name, start));
+
+    // reply and the register
+    ring_collect(start, response, valid_count);
+    outcome = ring_outcome(response[1]);
+    if (valid_count != 7) begin
+      fail($sformatf("%s: %0d bytes came back", name, valid_count));
+      outcome  = OUTCOME_DROPPED;
+      violated = 1'b1;
+    end
+    if (outcome == OUTCOME_DONE && after == 1) begin
+      fail($sformatf("%s: done in the first ring cycle after the second reset", name));
+      violated = 1'b1;
+    end
+    if (outcome == OUTCOME_DONE)
+      staging_shadow[REG_LAG_SHIFT] = value & 32'h1F;
+    read_reg(REG_LAG_SHIFT, data);
+    if (data !== staging_shadow[REG_LAG_SHIFT]) begin
+      fail($sformatf("%s: %s, but LAG_SHIFT reads %08h, expected %08h", name, outcome.name(), data,
+                     staging_shadow[REG_LAG_SHIFT]));
+      violated = 1'b1;
+    end
+
+    // the write must not come back
+    later = 32'(value[4:0] % 31 + 1);
+    write_reg(REG_LAG_SHIFT, later);
+    read_reg(REG_LAG_SHIFT, data);
+    if (data !== later) begin
+      fail($sformatf("%s: LAG_SHIFT reads %08h after a later write of %08h", name, data, later));
+      violated = 1'b1;
+    end
+  endtask
+
+  task automatic run_core_reset_twice();
+    outcome_t outcome;
+    bit       violated;
+    int       cases;
+    int       refused;
+    int       done;
+    int       violations;
+    string    line;
+
+    cases      = 0;
+    refused    = 0;
+    done       = 0;
+    violations = 0;
+    for (int phase = 0; phase < 5; phase++) begin
+      for (int gap = 0; gap <= 40; gap++) begin
+        for (int length = 1; length <= 12; length++) begin
+          line = "";
+          for (int after = 1; after <= 4; after++) begin
+            core_reset_twice(phase, 20, gap, length, after, 32'(cases % 31 + 1), outcome, violated);
+            cases++;
+            if (outcome == OUTCOME_REFUSED)
+              refused++;
+            if (outcome == OUTCOME_DONE)
+              done++;
+            if (violated)
+              violations++;
+            line = {line, outcome == OUTCOME_DONE ? " D" : (outcome == OUTCOME_REFUSED ? " R" : " -"),
+                    violated ? "!" : " "};
+          end
+          $display("phase %0d gap %2d length %2d:%s", phase, gap, length, line);
+        end
+      end
+    end
+    $display("core_reset_twice: %0d cases, %0d refused, %0d done, %0d violations", cases, refused, done,
+             violations);
+  endtask
+
+  // ------------------------------------------------------------------
   // commit: two commits during one measurement
   // ------------------------------------------------------------------
 
