@@ -165,6 +165,34 @@ release 1.2 as they are, and add checks and measurements on them.
   the block, each proof with a control that fails; ``make mutant-proofs``
   runs them in CI (the run record "Run 36: Proofs of surviving mutants 21
   and 93"). Mutants 7 and 109 are not proved.
+- Power, the static drop and the current density are judged at the slow
+  corner, where the specification's targets stand, and at the fast corner,
+  which draws the largest currents: 0.28% of 1.08 V on ``VSS`` at slow, and
+  37.0% of the DC limit at fast (the run record "Run 38: Power and static
+  drop at the slow and fast corners"). This settles release 1.0's
+  limitation that they were judged at the typical corner only. ``make
+  cal-full`` runs in CI, which settles another.
+- The clock tree's 137 more buffers follow from the tree builder holding
+  its leaf slew aim while fixed spare clock buffers stand on the rows (the
+  run record "Run 39: The clock tree's size traced to its slew aim").
+- Mutant 109 is proved formally to change no output of the block with at
+  least three core edges in each ring cycle. That work found a fault in the
+  RTL of every release, described below (the run record "Run 40: Mutant
+  109 proved, and two core resets break the interface").
+
+1.6 Known fault of releases 1.0 to 1.2
+---------------------------------------
+
+A second core reset of 1 to 5 ``clk`` cycles that starts 10 to 15 cycles
+after the first one ends can make the block execute a ring write whose
+frame ends in the first ``ring_clk`` cycle after edge m + 2, which the
+guaviare-tmu Interface, section 7.3, requires it to refuse. The write is
+then returned done, or returned refused although it took effect. The core
+takes the ring side's acknowledge of the first reset flag, still high, as
+the acknowledge of its new flag. ``make core-reset-twice`` shows 80 such
+cases in 9,840. Until the crossing is mended, the chip must hold ``rst_n``
+low for two ``ring_clk`` periods each time it resets the core (integration
+notes, section 6).
 
 2 Release 1.1
 =============

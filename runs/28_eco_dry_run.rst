@@ -276,7 +276,27 @@ section 4. It ended with exit status 0 after 3,472 s (57.9 min):
 and ``outline``, 0 cells added, removed, resized or moved, and 56 nets
 rerouted.
 
-8. Not checked
+8. Power corner
+===============
+
+After release 1.2 the dry run's configuration, as the release's, judges
+power and the static drop at the slow corner (run 38). Its recorded power
+was written again by the command's power check alone with ``--record``
+(``6f9fb29``: 119.71 mW), and the whole ``make eco-signoff THREADS=8`` ran on
+a clone of that commit, on a build folder whose release layout and variant
+had been built from the commit before, with the same stage inputs. It
+ended with exit status 0 after 52.9 min:
+
+.. code-block:: text
+
+   PASS  frozen       4 of 4 items passed, 409 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS tmu_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+``frozen`` read 0 changes again, the final DEF equals this run's, and the
+drop at the slow corner is 2.99 mV (0.28%), as the release's.
+
+9. Not checked
 ==============
 
 The variant's timing views were not written or checked, since its layout

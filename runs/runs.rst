@@ -357,6 +357,15 @@ where the run reached it. Area is the standard-cell area without fill.
      - n/a
      - n/a
      - n/a
+   * - 40
+     - Mutant 109 proved, and two core resets break the interface
+     - RTL
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 Run 03's area is the placed area of its netlist, and run 06's the area of
 its layout, which was not recorded to the square micrometre. DRC counts the
@@ -394,4 +403,6 @@ change no output of the block, and reads only the RTL. Run 37 is a whole
 and adds the fast corner's; its record check failed on the recorded power
 of the typical corner, which was then recorded again. Run 39 traces the
 clock tree's size with spare cells to the tree builder's slew aim, and
-gives no layout figure.
+gives no layout figure. Run 40 proves surviving mutant 109 formally and
+finds, with a new bench run, that two core resets close together break the
+interface; it reads only the RTL.
