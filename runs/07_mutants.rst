@@ -156,3 +156,11 @@ assumptions stated there, that mutants 21 and 93 change no output of the
 block, each proof with a control that fails. They stay survivors of the
 mutant check. Mutants 7 and 109 keep the directed cases above and are not
 proved.
+
+Mutant 109 was later proved formally to change no output with at least
+three core edges in each ring cycle (run 40). The same work gave a formal
+trace, with three core edges in a ring cycle and three core resets, in
+which mutant 7 is done where the RTL refuses, so the statement above that
+it only moves an access within the window does not hold for every clock
+ratio. No such case was found at the block's own clocks, and mutant 7
+stays a survivor (run 40, section 3).
