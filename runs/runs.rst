@@ -366,6 +366,15 @@ where the run reached it. Area is the standard-cell area without fill.
      - n/a
      - n/a
      - n/a
+   * - 41
+     - Full sign-off after runs 38 to 40
+     - sign-off
+     - +0.236
+     - 0
+     - +0.123
+     - 9
+     - 0
+     - 1,659,064
 
 Run 03's area is the placed area of its netlist, and run 06's the area of
 its layout, which was not recorded to the square micrometre. DRC counts the
@@ -405,4 +414,6 @@ of the typical corner, which was then recorded again. Run 39 traces the
 clock tree's size with spare cells to the tree builder's slew aim, and
 gives no layout figure. Run 40 proves surviving mutant 109 formally and
 finds, with a new bench run, that two core resets close together break the
-interface; it reads only the RTL.
+interface; it reads only the RTL. Run 41 is a whole ``make signoff`` from a fresh clone
+after runs 38 to 40, in which the command passes and the new bench run
+fails as listed.

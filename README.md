@@ -22,9 +22,13 @@ spare cell map is `doc/images/tmu_spares.png`, drawn by the same script.
 
 The figures below come from run 30 (`runs/30_full_signoff_1_2.rst`), a
 whole `make signoff` from a fresh clone of commit `6950b12`, which ended
-in SIGNOFF PASS. Run 34 (`runs/34_full_signoff_after_1_2.rst`), the same
-from commit `93b352f` after the release, rebuilt the same layout and gave
-every figure again. A row that names another source gives it.
+in SIGNOFF PASS. Runs 34, 38 and 41 (`runs/34_full_signoff_after_1_2.rst`,
+`runs/38_power_corners.rst`, `runs/41_full_signoff_after_corners.rst`),
+the same from commits `93b352f`, `8d66094` and `e6c19df` after the
+release, rebuilt the same layout and gave every figure again; runs 38 and
+41 judged power, drop and current density at the slow and fast corners,
+where run 30 had judged them at the typical one. A row that names
+another source gives it.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -40,27 +44,42 @@ every figure again. A row that names another source gives it.
 | Scan shift | 25 MHz, quarter period each way | met, shift simulation of all 16 chains passes | run 30 (slack, `make scan-shift`) |
 | Outline | 1.6:1 from 56% starting utilization | die 2,463.36 x 1,553.58 um, core 1.597:1 at 55.9% | run 30 (goals), floorplan check |
 | Signal layers | Metal1 to Metal5 | none above Metal5 | run 30 (routing), floorplan check |
-| Static IR drop | 3% per rail | 0.25% (2.94 mV, VDD) and 0.26% (3.18 mV, VSS) of the typical 1.2 V | run 30 (ir) |
-| DC current density | 60% of the technology LEF's limits, with the glitch factor | 34.2% (VDD, Metal1) with the factor 2.17 | run 30 (`make current-density`) |
+| Static IR drop | 3% per rail, at slow | 0.25% (2.73 mV, VDD) and 0.28% (2.99 mV, VSS) of the slow 1.08 V; at fast 0.24% and 0.26% of 1.32 V | run 38 (ir; `make power-fast`) |
+| DC current density | 60% of the technology LEF's limits, with the glitch factor | 32.4% at slow and 37.0% at fast (VDD, Metal1) with the factor 2.17 | run 38 (`make current-density`) |
 | Glitch share | measured on the layout | lanes toggle 2.139 times as often with routed delays, the block 1.966 times (2.168 and 2.008 on release 1.0's layout) | `make glitch` of commit `e2d1908` on release 1.2's layout, run 33 (`runs/33_power_and_glitch_1_2.rst`); run 22, commit `e1b71a8` |
 | Throughput, 512 lags over 512 samples | overhead <= 1,024 cycles | 8,371 cycles, overhead 179 | run 30 (bench, goals) |
 | Size | about 105,000 cells | 102,136 synthesized, 118,272 placed | run 30 |
 | Spare cells | 1 to 2% of the placed cells, fixed mix, regular and denser pitch | 141 groups of 16, 2,256 cells (1.91%), 30,444 um2 | floorplan check in run 30; run 27 (`runs/27_spare_cells.rst`, commit `7a4c09c`) |
-| Metal-only fix | a change made on spares alone, base layers frozen | 3 changes on 26 spares, 0 base cells changed, whole sign-off of the variant passes | run 28 (`runs/28_eco_dry_run.rst`), last whole run on commit `e2d1908` |
+| Metal-only fix | a change made on spares alone, base layers frozen | 3 changes on 26 spares, 0 base cells changed, whole sign-off of the variant passes | run 28 (`runs/28_eco_dry_run.rst`), last whole run on commit `6f9fb29` (section 8) |
 | Routing | no violation | 0 router, 0 DRC deck, LVS clean | run 30 |
 | Global route overflow | zero (flow target); no worse than release 1.1's 11 | 9 tracks on 9 gcell edges (open) | run 30 flow |
 | Scan | 15 chains on `clk`, 1 on `ring_clk` | 15 x 605 and 1 x 247 flops, spares on no chain, shift simulation passes | run 30 (`make scan-shift`), floorplan check |
 | Hand-off views | match the block | LEF, `func` and `shift` models at both corners and constraints checked; models at most 11 ps optimistic | `make check-views` in runs 29 (commit `6a1be8f`) and 34 (commit `93b352f`); run 30 (rebuilt) |
 | Chip route over the abstract | not specified | 349 pin nets and 8 feed-throughs over the block routed with 0 violations, all 130 straps joined from TopMetal2, 0 antenna violations after the router's antenna cure (worst input at 99.7% of the limit; 164 inputs over it without the cure); origin on the 0.48 um track grid | `make chip-trial`, run 32 (`runs/32_chip_route_trial.rst`, commit `234dfb5`); run 34 (commit `93b352f`, before the antenna part); run 35 (`runs/35_traces_1_2.rst`, commit `071d580`, the cure) |
-| Power on the workload | not specified | 143.7 mW at zero delay, 1.9 mW above release 1.1 in the clock tree and repair buffers; spare cells 0.4 uW | run 30; run 33 (`make power-groups` on the power tables of run 31, commit `bfa3566`, and of release 1.1, commit `d97fe9d`) |
+| Power on the workload | not specified | 119.7 mW at slow, 143.7 mW at typical, 178.2 mW at fast, at zero delay; at typical 1.9 mW above release 1.1 in the clock tree and repair buffers, spare cells 0.4 uW | run 38; run 30; run 33 (`make power-groups` on the power tables of run 31, commit `bfa3566`, and of release 1.1, commit `d97fe9d`) |
 
 ## Status
+
+A fault of the ring's clock domain crossing, found after release 1.2, is
+open. When a second core reset of 1 to 5 cycles lands in the tail of the
+first one's reset flag handshake, the block can execute a ring write that
+the guaviare-tmu Interface, section 7.3, requires it to refuse, or execute
+one that it returns refused (`runs/40_crossing_proof_and_resets.rst`). The
+bench run `make core-reset-twice` fails on it in 80 of 9,840 cases, and the
+miss stands in `signoff/pending`. The fault is in the RTL of every release.
+Until the crossing is mended, the chip must hold `rst_n` low for two
+`ring_clk` periods each time it resets the core (integration notes, section
+6). The block is therefore not signed off in full: the last whole `make
+signoff`, run 41 (`runs/41_full_signoff_after_corners.rst`, commit
+`e6c19df`), printed `SIGNOFF PASS tmu: 31 passed; not applicable: frozen,
+levels, faults` after 60.8 minutes, and every other script of the project
+passed.
 
 Release 1.2 is commit `bfa3566` (tag `release-1.2`). Its release run
 (`runs/31_release_run_1_2.rst`), `make signoff SIGNOFF_FLAGS=--release` from
 a fresh clone, printed `SIGNOFF PASS tmu: 31 passed; not applicable: frozen,
-levels, faults` after 22.8 minutes, and every script of the project passed.
-The sign-off command therefore signs the block off.
+levels, faults` after 22.8 minutes, and every script of the project that
+existed then passed.
 Release 1.2 adds to the layout of release 1.1 141 groups of spare cells for
 metal-only fixes, and gives the `shift` mode slow and fast timing models.
 The RTL, the outline and the pin order are those of release 1.0 (frozen at
@@ -91,6 +110,32 @@ the dry run's part among them.
 After the release, the layout, views and RTL stay those of release 1.2, and
 these were added:
 
+- Power, the static drop and the current density are judged at the slow
+  corner, where the specification's targets stand, and at the fast corner,
+  which draws the largest currents (`runs/38_power_corners.rst`): 0.28% of
+  1.08 V on `VSS` at slow and 37.0% of the DC limit at fast, where the
+  typical corner had given 0.26% and 34.2%. The workload's power reads
+  119.7 mW at slow and 178.2 mW at fast. Run 38, a whole `make signoff` of
+  `8d66094`, failed only the record check on the typical power recorded
+  before, which the command recorded again.
+- The clock tree's 137 more buffers with the spare cells come from the
+  tree builder holding its own leaf slew aim of 83.6 ps while fixed `buf_8`
+  spare clock buffers stand on the rows; without them, or with them
+  PLACED, it eases the aim to about 100 ps (`runs/39_tree_slew_aim.rst`,
+  `make cts-spare-trace`). The builder's skew bound, an option of the
+  layout tool's own, now stands in `tools/layout.mk`.
+- `make mutant-proofs` also proves that mutant 109 changes no output of
+  the block, with at least three core edges in each ring cycle, and its two
+  controls fail (run 40). That work found the fault above. `make cal-full`
+  runs in CI, and `make signoff` runs `make core-reset-twice`.
+- The dry run's whole `make eco-signoff`, with its power judged at the
+  slow corner too, printed `SIGNOFF PASS tmu_eco: 31 passed; not
+  applicable: rebuilt, levels, faults` on `6f9fb29` (run 28, section 8).
+  The bench run added after it made the dry run's bench patch apply only
+  with an offset, which CI's dry-run part refuses; `169b2c4` rebased the
+  patch, and that part passed again.
+- CI's entry passed on a fresh clone of `169b2c4` with an empty
+  home folder (`11 passed, 0 failed`, 16.5 minutes).
 - A chip route trial (`make chip-trial`, `runs/32_chip_route_trial.rst`)
   routes a test top around and over the committed LEF: 349 pin nets and
   eight feed-throughs on TopMetal2 over the block with no router violation,
@@ -164,6 +209,9 @@ Closed in release 1.2:
 
 Still open:
 
+- The crossing's fault with two core resets close together, described at
+  the top of this section (`make core-reset-twice`, run 40). Its mend
+  needs a new RTL, proof and layout.
 - The final global route overflows by 9 tracks, one on each of 9 gcell
   edges: five at the south channel's north-east mouth, two at the compute
   band's centre and two at the east passage's corner. Floorplan, grid and
@@ -175,24 +223,23 @@ Still open:
 - Four mutants survive the sign-off command's mutant check (28 of 30 and 18
   of 20 caught, against bars of 26 and 14). Mutants 21 and 93 are proved
   formally to change no output (`make mutant-proofs`, run 36,
-  `runs/36_mutant_proofs.rst`, commit `e9b66c9`), given that an SRAM write
-  with its enable low stores nothing. Mutants 7 and 109, in the clock domain
-  crossing, are not proved: their directed cases pass and do not kill them
-  (`runs/07_mutants.rst`).
-- CAL_FULL is simulated by `make cal-full` (65,538 results, 169 s, passed,
-  `runs/12_cal_full.rst`); it stands outside CI because it is past the
-  bench's time limit.
+  `runs/36_mutant_proofs.rst`), given that an SRAM write with its enable
+  low stores nothing, and mutant 109 with at least three core edges in each
+  ring cycle (run 40). Mutant 7, in the clock domain crossing, is not
+  proved and no test kills it: with three core edges in a ring cycle a
+  formal trace tells it apart at the ports, but the bench found no such
+  case at the block's clocks (`runs/07_mutants.rst`, run 40).
 - The release run leaves out the kit's extra DRC rules, as the command does
   for a release of over 10,000 cells; runs 29 and 30 ran them on the same
   layout and found nothing.
-- Power, drop and current density are judged at the typical corner only.
+- Power, drop and current density come from activity without cell delays.
   The glitch factor comes from one search with inertial delays (on release
   1.0's layout, and measured again on release 1.2's in run 33), and is
   applied to the current density, not to the sign-off command's power and
-  drop figures. The clock tree's 134 more buffers with the spare cells in
-  place come with the 141 spare clock buffers on the rows (run 35); what in
-  the tree builder turns on them was not found, and the layout was not
-  changed for it.
+  drop figures. The clock tree's 137 more buffers with the spare cells in
+  place follow from the tree builder holding its slew aim (run 39); the
+  rule inside the builder is not visible, and the layout was not changed
+  for it.
 - A flip-flop that a metal-only fix takes from the spares is on no scan
   chain and so is not scan tested.
 - The chip route trial routes to top pins on a bare die; it judges no
@@ -216,8 +263,8 @@ The integration notes are in `doc/integration.rst`.
 | `tests/cases/` | benches of the scan shift and four-state checks |
 | `tests/eco/` | the metal-only dry run: patches of the RTL, model and bench, its gates on the spare cells |
 | `tests/chip/` | the chip route trial over the committed abstract |
-| `tests/cts/` | the clock tree trace with spare cells taken away |
-| `tests/formal/` | formal proofs of the surviving mutants 21 and 93 |
+| `tests/cts/` | the clock tree trace with spare cells taken away or changed |
+| `tests/formal/` | formal proofs of the surviving mutants 21, 93 and 109 |
 | `constraints/` | SDC of the `func` and `shift` modes, and the layout flow's own |
 | `flow/tmu/` | floorplan, pins, power grid, scan, placement, clock tree, routing, finish and ECO scripts |
 | `scripts/` | the project's own checks and the interpolation table generator |
@@ -239,8 +286,9 @@ The test command, which CI runs, is
     make ci
 
 It runs the sign-off command's lock, design, bench and mutant checks, the
-formal proofs of the surviving mutants 21 and 93 (`tests/formal`), holds
-the generated interpolation table to its generator, runs the flow at full
+formal proofs of the surviving mutants 21, 93 and 109 (`tests/formal`), the
+calibration bench at its shot limit (`make cal-full`), holds the generated
+interpolation table to its generator, runs the flow at full
 size through detailed routing, checks the flow's results, runs the early
 sign-off on the placed design and the floorplan and scan target check, and
 proves the final netlist equal to the RTL. It also runs the dry run of a
@@ -251,11 +299,13 @@ trial, which routes a chip's test top around and over the committed
 abstract. `make finish` builds the layout
 alone, through the ECO round, and `make signoff` builds the views, runs the
 whole sign-off command and the project's own checks on it (scan shift,
-four-state, clock report, current density, views and chip route trial);
+four-state, clock report, the command's power and drop checks at the fast
+corner, current density at the slow and fast corners, views and chip
+route trial);
 `make signoff SIGNOFF_FLAGS=--release` runs the release bars instead.
 `make views` writes the hand-off views into `build/tmu/views`, `make
 check-views` holds them to the routed block, and `make cal-full` runs the
-calibration limit bench that stands outside CI. `make eco-layout` builds the
+calibration limit bench, which is too long for sign-off's bench check. `make eco-layout` builds the
 dry run's fix on the spare cells into `build/tmu_eco`, and `make
 eco-signoff` runs the whole sign-off command on it with
 `signoff/tmu_eco.toml` (`tests/eco/README.rst`). `make glitch` counts each
@@ -266,6 +316,7 @@ power into spare cells, SRAMs, clock network, registers, repair buffers and
 logic, and compares two layouts with `POWER_BASE`. `make chip-trial
 CHIP_TRIAL_CURE=0` routes the chip trial without the router's antenna cure
 (it then fails, as run 35 records), and `make cts-spare-trace` builds the
-clock trees of the placed layout with spare cells taken away, to explain
-the tree's size. `make mutant-proofs` runs the formal proofs of the
-surviving mutants 21 and 93 and their controls (`tests/formal/README.rst`).
+clock trees of the placed layout with spare cells taken away or changed, or
+with the tree builder's slew aim given, to explain the tree's size (runs 35
+and 39). `make mutant-proofs` runs the formal proofs of the surviving
+mutants 21, 93 and 109 and their controls (`tests/formal/README.rst`).
