@@ -202,28 +202,30 @@ cal-full:
 # Two core resets in one flag handshake
 # ------------------------------------------------------------------
 
-# A second core reset lands in the tail of the first one's reset flag
-# handshake, and a write to LAG_SHIFT ends in one of the first four ring
-# cycles after it: 9,840 cases, about a minute. The RTL fails it (run 40),
-# and the miss stands in signoff/pending.
-CORE_RESET_TWICE_DIR := $(CHECKS_DIR)/core_reset_twice
+# core-reset-twice: a second core reset lands in the tail of the first
+# one's reset flag handshake, and a write to LAG_SHIFT ends in one of the
+# first four ring cycles after it: 9,840 cases, about a minute. The RTL
+# fails it (run 40), and the miss stands in signoff/pending.
+# core-reset-rule: the same with every reset held for two ring_clk periods
+# or more, the chip's rule of the integration notes: 6,120 cases.
+RESET_RUNS := core-reset-twice core-reset-rule
 
-.PHONY: core-reset-twice
+.PHONY: $(RESET_RUNS)
 
-core-reset-twice:
-	rm -rf $(CORE_RESET_TWICE_DIR)
-	mkdir -p $(CORE_RESET_TWICE_DIR)
+$(RESET_RUNS):
+	rm -rf $(CHECKS_DIR)/$(subst -,_,$@)
+	mkdir -p $(CHECKS_DIR)/$(subst -,_,$@)
 	printf '%s\n' -DFUNCTIONAL $(foreach model,$(KIT_MODELS),$(call sim_library,$(model))) \
-	    +incdir+tb $(RTL) model/tmu_model_pkg.sv tb/tmu_tb.sv +test=core_reset_twice \
-	    > $(CORE_RESET_TWICE_DIR)/sim.f
-	$(call sim_run,tmu_tb,$(CORE_RESET_TWICE_DIR)/sim.f) > $(CORE_RESET_TWICE_DIR)/sim.log 2>&1; \
+	    +incdir+tb $(RTL) model/tmu_model_pkg.sv tb/tmu_tb.sv +test=$(subst -,_,$@) \
+	    > $(CHECKS_DIR)/$(subst -,_,$@)/sim.f
+	$(call sim_run,tmu_tb,$(CHECKS_DIR)/$(subst -,_,$@)/sim.f) > $(CHECKS_DIR)/$(subst -,_,$@)/sim.log 2>&1; \
 	    status=$$?; \
-	    grep -E '^(core_reset_twice|run core_reset_twice|BENCH)' $(CORE_RESET_TWICE_DIR)/sim.log; \
+	    grep -E '^($(subst -,_,$@)|run $(subst -,_,$@)|BENCH)' $(CHECKS_DIR)/$(subst -,_,$@)/sim.log; \
 	    if [ $$status -ne 0 ]; then \
-	        echo "core-reset-twice: FAIL, simulator exit $$status, see $(CORE_RESET_TWICE_DIR)/sim.log"; exit 1; fi; \
-	    grep -q '^BENCH PASS' $(CORE_RESET_TWICE_DIR)/sim.log || \
-	        { echo "core-reset-twice: FAIL, no BENCH PASS in $(CORE_RESET_TWICE_DIR)/sim.log"; exit 1; }; \
-	    echo "core-reset-twice: PASS"
+	        echo "$@: FAIL, simulator exit $$status, see $(CHECKS_DIR)/$(subst -,_,$@)/sim.log"; exit 1; fi; \
+	    grep -q '^BENCH PASS' $(CHECKS_DIR)/$(subst -,_,$@)/sim.log || \
+	        { echo "$@: FAIL, no BENCH PASS in $(CHECKS_DIR)/$(subst -,_,$@)/sim.log"; exit 1; }; \
+	    echo "$@: PASS"
 
 # ------------------------------------------------------------------
 # Hand-off views against the block

@@ -19,7 +19,7 @@ CI_LAYOUT     := $(BUILD_DIR)/$(patsubst finish,final,$(CI_FLOW_STAGE))
 CI_PLACED     := $(BUILD_DIR)/place/$(DESIGN).def
 CI_LOG_DIR    := $(BUILD_DIR)/ci
 
-CI_PARTS := signoff proofs cal_full interp_table flow flow_results early floorplan equiv eco chip
+CI_PARTS := signoff proofs cal_full reset_rule interp_table flow flow_results early floorplan equiv eco chip
 CI_MAKE  := $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
 .PHONY: ci ci_tools $(addprefix ci_,$(CI_PARTS))
@@ -76,6 +76,10 @@ ci_proofs:
 # The calibration bench at its shot limit, too long for sign-off's bench
 ci_cal_full:
 	$(CI_MAKE) cal-full
+
+# Two core resets held to the chip's rule of the integration notes
+ci_reset_rule:
+	$(CI_MAKE) core-reset-rule
 
 ci_interp_table:
 	python3 scripts/gen_interp_table.py --check

@@ -939,6 +939,7 @@ module tmu_tb;
       "ring":             return 400_000.0;
       "cal_full":         return 300_000_000.0;
       "core_reset_twice": return 60_000_000.0;
+      "core_reset_rule":  return 60_000_000.0;
       default:            return 400_000.0;
     endcase
   endfunction
@@ -1034,6 +1035,7 @@ module tmu_tb;
       "lanes":            run_lanes();
       "cal_full":         run_cal_full();
       "core_reset_twice": run_core_reset_twice();
+      "core_reset_rule":  run_core_reset_rule();
       default:            fail($sformatf("unknown run %s", test_name));
     endcase
 

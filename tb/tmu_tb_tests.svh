@@ -853,7 +853,11 @@
     end
   endtask
 
-  task automatic run_core_reset_twice();
+  // Sweeps phase, gap, second reset length and frame end with the first
+  // reset held for first cycles, and prints one line per phase, gap and
+  // length and a summary line under name.
+  task automatic core_reset_sweep(input string name, input int first, input int length_min, input int length_max,
+                                  input int gap_max, input int after_max);
     outcome_t outcome;
     bit       violated;
     int       cases;
@@ -867,11 +871,11 @@
     done       = 0;
     violations = 0;
     for (int phase = 0; phase < 5; phase++) begin
-      for (int gap = 0; gap <= 40; gap++) begin
-        for (int length = 1; length <= 12; length++) begin
+      for (int gap = 0; gap <= gap_max; gap++) begin
+        for (int length = length_min; length <= length_max; length++) begin
           line = "";
-          for (int after = 1; after <= 4; after++) begin
-            core_reset_twice(phase, 20, gap, length, after, 32'(cases % 31 + 1), outcome, violated);
+          for (int after = 1; after <= after_max; after++) begin
+            core_reset_twice(phase, first, gap, length, after, 32'(cases % 31 + 1), outcome, violated);
             cases++;
             if (outcome == OUTCOME_REFUSED)
               refused++;
@@ -886,8 +890,18 @@
         end
       end
     end
-    $display("core_reset_twice: %0d cases, %0d refused, %0d done, %0d violations", cases, refused, done,
-             violations);
+    $display("%s: %0d cases, %0d refused, %0d done, %0d violations", name, cases, refused, done, violations);
+  endtask
+
+  task automatic run_core_reset_twice();
+    core_reset_sweep("core_reset_twice", 20, 1, 12, 40, 4);
+  endtask
+
+  // The same with every core reset held for two ring_clk periods or more,
+  // as the integration notes ask of the chip until the crossing is mended
+  task automatic run_core_reset_rule();
+    core_reset_sweep("core_reset_rule, first reset 13 cycles", 13, 13, 16, 50, 3);
+    core_reset_sweep("core_reset_rule, first reset 40 cycles", 40, 13, 16, 50, 3);
   endtask
 
   // ------------------------------------------------------------------
