@@ -192,7 +192,8 @@ takes the ring side's acknowledge of the first reset flag, still high, as
 the acknowledge of its new flag. ``make core-reset-twice`` shows 80 such
 cases in 9,840. Until the crossing is mended, the chip must hold ``rst_n``
 low for two ``ring_clk`` periods each time it resets the core (integration
-notes, section 6).
+notes, section 6). ``make core-reset-rule`` holds the block to the interface
+under that rule in 6,120 cases.
 
 2 Release 1.1
 =============

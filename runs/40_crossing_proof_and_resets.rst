@@ -106,9 +106,25 @@ the ring never saw the first flag drop; it needs its own proof and a new
 layout. Until then the integration notes, section 6, ask the chip to hold
 ``rst_n`` low for two ``ring_clk`` periods each time: the ring side then
 samples the flag high, two flops deep, before the release, and refuses the
-frames of the first cycles after it. That rule rests on this reasoning and
-on the sweep, in which no second reset of 6 cycles or more broke the
-interface; it is not proved.
+frames of the first cycles after it. That rule rests on this reasoning, on
+the sweep, in which no second reset of 6 cycles or more broke the
+interface, and on the run below; it is not proved.
+
+The rule is held by a second bench run, ``core_reset_rule`` (commit
+``bd789f7``, ``make core-reset-rule``), which runs the same sweep with every
+reset of 13 cycles or more, two ``ring_clk`` periods: first resets of 13
+and 40 cycles, second ones of 13 to 16, gaps of 0 to 50 cycles and frames
+ending 1 to 3 ring cycles after edge m + 2. It passed in 39 s:
+
+.. code-block:: text
+
+   core_reset_rule, first reset 13 cycles: 3060 cases, 2664 refused, 396 done, 0 violations
+   core_reset_rule, first reset 40 cycles: 3060 cases, 2707 refused, 353 done, 0 violations
+   BENCH PASS
+
+Its checks are those of ``core_reset_twice``, which fails on the RTL. Both
+runs share one sweep task, and ``core_reset_twice`` gave the same 80
+violations after the change. ``make signoff`` and CI run the rule.
 
 3. Mutant 7
 ===========

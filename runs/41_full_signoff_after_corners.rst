@@ -52,4 +52,7 @@ an offset after the bench gained the new run, which the part does not
 allow (``10 passed, 1 failed``, 14.6 min). Commit ``169b2c4`` rebased the
 patch, and CI's entry passed on a fresh clone of it: ``11 passed, 0
 failed`` in 16.5 min, the calibration bench taking 158 s and the proofs
-188 s.
+188 s. After the reset rule's bench run was added (``bd789f7``), CI's entry
+passed on a fresh clone of that commit: ``12 passed, 0 failed`` in 20.2
+min, ``reset_rule`` taking 38 s. That run was not part of this whole run
+of ``make signoff``.

@@ -66,14 +66,15 @@ first one's reset flag handshake, the block can execute a ring write that
 the guaviare-tmu Interface, section 7.3, requires it to refuse, or execute
 one that it returns refused (`runs/40_crossing_proof_and_resets.rst`). The
 bench run `make core-reset-twice` fails on it in 80 of 9,840 cases, and the
-miss stands in `signoff/pending`. The fault is in the RTL of every release.
-Until the crossing is mended, the chip must hold `rst_n` low for two
-`ring_clk` periods each time it resets the core (integration notes, section
-6). The block is therefore not signed off in full: the last whole `make
-signoff`, run 41 (`runs/41_full_signoff_after_corners.rst`, commit
-`e6c19df`), printed `SIGNOFF PASS tmu: 31 passed; not applicable: frozen,
-levels, faults` after 60.8 minutes, and every other script of the project
-passed.
+miss stands in `signoff/pending`. The fault is in the RTL of every release,
+so the block is not signed off in full. The last whole `make signoff`, run
+41 (`runs/41_full_signoff_after_corners.rst`, commit `e6c19df`), printed
+`SIGNOFF PASS tmu: 31 passed; not applicable: frozen, levels, faults` after
+60.8 minutes, and every other script of the project passed. Until the
+crossing is mended, the chip must hold `rst_n` low for two `ring_clk`
+periods each time it resets the core (integration notes, section 6). The
+bench run `make core-reset-rule` holds the block to the interface under
+that rule, in 6,120 cases with no violation.
 
 Release 1.2 is commit `bfa3566` (tag `release-1.2`). Its release run
 (`runs/31_release_run_1_2.rst`), `make signoff SIGNOFF_FLAGS=--release` from
@@ -127,15 +128,17 @@ these were added:
 - `make mutant-proofs` also proves that mutant 109 changes no output of
   the block, with at least three core edges in each ring cycle, and its two
   controls fail (run 40). That work found the fault above. `make cal-full`
-  runs in CI, and `make signoff` runs `make core-reset-twice`.
+  and `make core-reset-rule` run in CI, and `make signoff` runs both
+  reset runs; run 41 predates `core-reset-rule`.
 - The dry run's whole `make eco-signoff`, with its power judged at the
   slow corner too, printed `SIGNOFF PASS tmu_eco: 31 passed; not
   applicable: rebuilt, levels, faults` on `6f9fb29` (run 28, section 8).
   The bench run added after it made the dry run's bench patch apply only
   with an offset, which CI's dry-run part refuses; `169b2c4` rebased the
   patch, and that part passed again.
-- CI's entry passed on a fresh clone of `169b2c4` with an empty
-  home folder (`11 passed, 0 failed`, 16.5 minutes).
+- CI's entry passed on a fresh clone of `bd789f7` with an empty
+  home folder (`12 passed, 0 failed`, 20.2 minutes), the reset rule's run
+  among the parts.
 - A chip route trial (`make chip-trial`, `runs/32_chip_route_trial.rst`)
   routes a test top around and over the committed LEF: 349 pin nets and
   eight feed-throughs on TopMetal2 over the block with no router violation,
@@ -287,7 +290,9 @@ The test command, which CI runs, is
 
 It runs the sign-off command's lock, design, bench and mutant checks, the
 formal proofs of the surviving mutants 21, 93 and 109 (`tests/formal`), the
-calibration bench at its shot limit (`make cal-full`), holds the generated
+calibration bench at its shot limit (`make cal-full`), the bench run of
+two core resets held to the chip's rule (`make core-reset-rule`), holds the
+generated
 interpolation table to its generator, runs the flow at full
 size through detailed routing, checks the flow's results, runs the early
 sign-off on the placed design and the floorplan and scan target check, and
