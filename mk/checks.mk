@@ -176,43 +176,24 @@ power-groups:
 	    $(if $(POWER_BASE),--labels base this,--labels this) --out $(CHECKS_DIR)/power_groups.txt
 
 # ------------------------------------------------------------------
-# Calibration shot count at its limit
+# Bench runs outside sign-off: calibration limit and two core resets
 # ------------------------------------------------------------------
 
-# The run takes 65,537 shots, about 15 million core cycles, which is past
-# the bench's time limit in sign-off, so it stands outside CI.
-CAL_FULL_DIR := $(CHECKS_DIR)/cal_full
-
-.PHONY: cal-full
-
-cal-full:
-	rm -rf $(CAL_FULL_DIR)
-	mkdir -p $(CAL_FULL_DIR)
-	printf '%s\n' -DFUNCTIONAL $(foreach model,$(KIT_MODELS),$(call sim_library,$(model))) \
-	    +incdir+tb $(RTL) model/tmu_model_pkg.sv tb/tmu_tb.sv +test=cal_full \
-	    > $(CAL_FULL_DIR)/sim.f
-	$(call sim_run,tmu_tb,$(CAL_FULL_DIR)/sim.f) > $(CAL_FULL_DIR)/sim.log 2>&1; \
-	    status=$$?; \
-	    grep -E '^(SUM_N|run cal_full|FIGURE)' $(CAL_FULL_DIR)/sim.log; \
-	    if [ $$status -ne 0 ]; then echo "cal-full: FAIL, simulator exit $$status, see $(CAL_FULL_DIR)/sim.log"; exit 1; fi; \
-	    grep -q '^BENCH PASS' $(CAL_FULL_DIR)/sim.log || { echo "cal-full: FAIL, no BENCH PASS in $(CAL_FULL_DIR)/sim.log"; exit 1; }; \
-	    echo "cal-full: PASS"
-
-# ------------------------------------------------------------------
-# Two core resets in one flag handshake
-# ------------------------------------------------------------------
-
+# cal-full takes 65,537 shots, about 15 million core cycles, which is past
+# the time that sign-off allows the bench, so it runs as a part of CI of
+# its own.
 # core-reset-twice: a second core reset lands in the tail of the first
 # one's reset flag handshake, and a write to LAG_SHIFT ends in one of the
 # first four ring cycles after it: 9,840 cases, about a minute. The RTL
 # fails it (run 40), and the miss stands in signoff/pending.
 # core-reset-rule: the same with every reset held for two ring_clk periods
 # or more, the chip's rule of the integration notes: 6,120 cases.
-RESET_RUNS := core-reset-twice core-reset-rule
+# Each runs the bench run of its name on the RTL, in a folder of its own.
+BENCH_RUNS := cal-full core-reset-twice core-reset-rule
 
-.PHONY: $(RESET_RUNS)
+.PHONY: $(BENCH_RUNS)
 
-$(RESET_RUNS):
+$(BENCH_RUNS):
 	rm -rf $(CHECKS_DIR)/$(subst -,_,$@)
 	mkdir -p $(CHECKS_DIR)/$(subst -,_,$@)
 	printf '%s\n' -DFUNCTIONAL $(foreach model,$(KIT_MODELS),$(call sim_library,$(model))) \
@@ -220,7 +201,7 @@ $(RESET_RUNS):
 	    > $(CHECKS_DIR)/$(subst -,_,$@)/sim.f
 	$(call sim_run,tmu_tb,$(CHECKS_DIR)/$(subst -,_,$@)/sim.f) > $(CHECKS_DIR)/$(subst -,_,$@)/sim.log 2>&1; \
 	    status=$$?; \
-	    grep -E '^($(subst -,_,$@)|run $(subst -,_,$@)|BENCH)' $(CHECKS_DIR)/$(subst -,_,$@)/sim.log; \
+	    grep -E '^(SUM_N|FIGURE|$(subst -,_,$@)|run $(subst -,_,$@)|BENCH)' $(CHECKS_DIR)/$(subst -,_,$@)/sim.log; \
 	    if [ $$status -ne 0 ]; then \
 	        echo "$@: FAIL, simulator exit $$status, see $(CHECKS_DIR)/$(subst -,_,$@)/sim.log"; exit 1; fi; \
 	    grep -q '^BENCH PASS' $(CHECKS_DIR)/$(subst -,_,$@)/sim.log || \

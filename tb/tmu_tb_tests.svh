@@ -769,7 +769,7 @@
   task automatic core_reset_twice(input int phase, input int first, input int gap, input int length,
                                   input int after, input logic [31:0] value, output outcome_t outcome,
                                   output bit violated);
-    localparam int LEAD = 32;
+    localparam int QUIET_CYCLES = 32;
     logic [7:0]  bytes [24];
     logic [7:0]  response [7];
     longint      first_edge;
@@ -787,12 +787,12 @@
     ring_frame_bytes(8'd1, 8'h01, REG_LAG_SHIFT, value, bytes);
     align_to_ring(phase, ring_fall);
     first_edge = ring_edge + 1;
-    released   = $realtime + real'(LEAD + first + gap + length) * period_ns;
+    released   = $realtime + real'(QUIET_CYCLES + first + gap + length) * period_ns;
     end_edge   = first_edge + edges_to_active(ring_fall, released) + after - 1;
     violated   = 1'b0;
     fork
       begin
-        wait_cycles(LEAD);
+        wait_cycles(QUIET_CYCLES);
         resets[0] = cycle;
         rst_n     = 1'b0;
         wait_cycles(first);
