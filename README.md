@@ -32,31 +32,31 @@ another source gives it.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock `clk`, setup at slow 1.08 V 125 C with 5% OCV | 6.45 ns, slack >= 0 | +0.236 ns (func), +5.389 ns (shift) | run 30 |
-| Worst setup path, func, slow | | `u_lag_bank0` read to `u_interp.fetch_data[47]`, +0.236 ns | run 30 |
-| Setup at typical and fast | slack >= 0 | +1.689 ns, +2.377 ns (func); +5.816 ns, +6.039 ns (shift) | run 30 |
-| Hold at slow, typical and fast, both modes | slack >= 0; fast no worse than release 1.1's +0.113 ns | +0.401 ns, +0.235 ns, +0.123 ns | run 30 |
-| Worst hold path, fast | | `g_lane[1].u_lane.passed[1][9]` to `g_lane[1].u_lane.accumulator[1][18]`, +0.123 ns | run 30 |
-| Ring clock `ring_clk` | 40 ns, asynchronous | met in both modes, crossings bounded | run 30 (slack, constrained, crossings) |
-| Uncertainty, setup / hold | 0.2 / 0.05 ns | as specified | run 30 (sdc) |
-| Sample stream inputs, result outputs | 2.6 ns in, 2.9 ns out | met, port registers within 0.105 ns of the mean arrival | run 30 (sdc, slack, clocks, clock report) |
-| Ring ports | 18 ns on `ring_clk` | met | run 30 |
-| Scan shift | 25 MHz, quarter period each way | met, shift simulation of all 16 chains passes | run 30 (slack, `make scan-shift`) |
-| Outline | 1.6:1 from 56% starting utilization | die 2,463.36 x 1,553.58 um, core 1.597:1 at 55.9% | run 30 (goals), floorplan check |
-| Signal layers | Metal1 to Metal5 | none above Metal5 | run 30 (routing), floorplan check |
-| Static IR drop | 3% per rail, at slow | 0.25% (2.73 mV, VDD) and 0.28% (2.99 mV, VSS) of the slow 1.08 V; at fast 0.24% and 0.26% of 1.32 V | run 38 (ir; `make power-fast`) |
-| DC current density | 60% of the technology LEF's limits, with the glitch factor | 32.4% at slow and 37.0% at fast (VDD, Metal1) with the factor 2.17 | run 38 (`make current-density`) |
+| Core clock `clk`, setup at slow 1.08 V 125 C with 5% OCV | 6.45 ns, slack >= 0 | +0.236 ns (func), +5.389 ns (shift) | run 30 (`6950b12`) |
+| Worst setup path, func, slow | | `u_lag_bank0` read to `u_interp.fetch_data[47]`, +0.236 ns | run 30 (`6950b12`) |
+| Setup at typical and fast | slack >= 0 | +1.689 ns, +2.377 ns (func); +5.816 ns, +6.039 ns (shift) | run 30 (`6950b12`) |
+| Hold at slow, typical and fast, both modes | slack >= 0; fast no worse than release 1.1's +0.113 ns | +0.401 ns, +0.235 ns, +0.123 ns | run 30 (`6950b12`) |
+| Worst hold path, fast | | `g_lane[1].u_lane.passed[1][9]` to `g_lane[1].u_lane.accumulator[1][18]`, +0.123 ns | run 30 (`6950b12`) |
+| Ring clock `ring_clk` | 40 ns, asynchronous | met in both modes, crossings bounded | run 30 (`6950b12`; slack, constrained, crossings) |
+| Uncertainty, setup / hold | 0.2 / 0.05 ns | as specified | run 30 (`6950b12`; sdc) |
+| Sample stream inputs, result outputs | 2.6 ns in, 2.9 ns out | met, port registers within 0.105 ns of the mean arrival | run 30 (`6950b12`; sdc, slack, clocks, clock report) |
+| Ring ports | 18 ns on `ring_clk` | met | run 30 (`6950b12`) |
+| Scan shift | 25 MHz, quarter period each way | met, shift simulation of all 16 chains passes | run 30 (`6950b12`; slack, `make scan-shift`) |
+| Outline | 1.6:1 from 56% starting utilization | die 2,463.36 x 1,553.58 um, core 1.597:1 at 55.9% | run 30 (`6950b12`; goals), floorplan check |
+| Signal layers | Metal1 to Metal5 | none above Metal5 | run 30 (`6950b12`; routing), floorplan check |
+| Static IR drop | 3% per rail, at slow | 0.25% (2.73 mV, VDD) and 0.28% (2.99 mV, VSS) of the slow 1.08 V; at fast 0.24% and 0.26% of 1.32 V | run 38 (`8d66094`; ir, `make power-fast`) |
+| DC current density | 60% of the technology LEF's limits, with the glitch factor | 32.4% at slow and 37.0% at fast (VDD, Metal1) with the factor 2.17 | run 38 (`8d66094`, `make current-density`) |
 | Glitch share | measured on the layout | lanes toggle 2.139 times as often with routed delays, the block 1.966 times (2.168 and 2.008 on release 1.0's layout) | `make glitch` of commit `e2d1908` on release 1.2's layout, run 33 (`runs/33_power_and_glitch_1_2.rst`); run 22, commit `e1b71a8` |
-| Throughput, 512 lags over 512 samples | overhead <= 1,024 cycles | 8,371 cycles, overhead 179 | run 30 (bench, goals) |
-| Size | about 105,000 cells | 102,136 synthesized, 118,272 placed | run 30 |
-| Spare cells | 1 to 2% of the placed cells, fixed mix, regular and denser pitch | 141 groups of 16, 2,256 cells (1.91%), 30,444 um2 | floorplan check in run 30; run 27 (`runs/27_spare_cells.rst`, commit `7a4c09c`) |
-| Metal-only fix | a change made on spares alone, base layers frozen | 3 changes on 26 spares, 0 base cells changed, whole sign-off of the variant passes | run 28 (`runs/28_eco_dry_run.rst`), last whole run on commit `6f9fb29` (section 8) |
-| Routing | no violation | 0 router, 0 DRC deck, LVS clean | run 30 |
-| Global route overflow | zero (flow target); no worse than release 1.1's 11 | 9 tracks on 9 gcell edges (open) | run 30 flow |
-| Scan | 15 chains on `clk`, 1 on `ring_clk` | 15 x 605 and 1 x 247 flops, spares on no chain, shift simulation passes | run 30 (`make scan-shift`), floorplan check |
-| Hand-off views | match the block | LEF, `func` and `shift` models at both corners and constraints checked; models at most 11 ps optimistic | `make check-views` in runs 29 (commit `6a1be8f`) and 34 (commit `93b352f`); run 30 (rebuilt) |
+| Throughput, 512 lags over 512 samples | overhead <= 1,024 cycles | 8,371 cycles, overhead 179 | run 30 (`6950b12`; bench, goals) |
+| Size | about 105,000 cells | 102,136 synthesized, 118,272 placed | run 30 (`6950b12`) |
+| Spare cells | 1 to 2% of the placed cells, fixed mix, regular and denser pitch | 141 groups of 16, 2,256 cells (1.91%), 30,444 um2 | floorplan check in run 30 (`6950b12`); run 27 (`runs/27_spare_cells.rst`, commit `7a4c09c`) |
+| Metal-only fix | a change made on spares alone, base layers frozen | 3 changes on 26 spares, 0 base cells changed, whole sign-off of the variant passes | run 28 (`runs/28_eco_dry_run.rst`, commit `6a1be8f`), last whole run on commit `6f9fb29` (section 8) |
+| Routing | no violation | 0 router, 0 DRC deck, LVS clean | run 30 (`6950b12`) |
+| Global route overflow | zero (flow target); no worse than release 1.1's 11 | 9 tracks on 9 gcell edges (open) | run 30 (`6950b12`) flow |
+| Scan | 15 chains on `clk`, 1 on `ring_clk` | 15 x 605 and 1 x 247 flops, spares on no chain, shift simulation passes | run 30 (`6950b12`; `make scan-shift`), floorplan check |
+| Hand-off views | match the block | LEF, `func` and `shift` models at both corners and constraints checked; models at most 11 ps optimistic | `make check-views` in runs 29 (commit `6a1be8f`) and 34 (commit `93b352f`); run 30 (`6950b12`; rebuilt) |
 | Chip route over the abstract | not specified | 349 pin nets and 8 feed-throughs over the block routed with 0 violations, all 130 straps joined from TopMetal2, 0 antenna violations after the router's antenna cure (worst input at 99.7% of the limit; 164 inputs over it without the cure); origin on the 0.48 um track grid | `make chip-trial`, run 32 (`runs/32_chip_route_trial.rst`, commit `234dfb5`); run 34 (commit `93b352f`, before the antenna part); run 35 (`runs/35_traces_1_2.rst`, commit `071d580`, the cure) |
-| Power on the workload | not specified | 119.7 mW at slow, 143.7 mW at typical, 178.2 mW at fast, at zero delay; at typical 1.9 mW above release 1.1 in the clock tree and repair buffers, spare cells 0.4 uW | run 38; run 30; run 33 (`make power-groups` on the power tables of run 31, commit `bfa3566`, and of release 1.1, commit `d97fe9d`) |
+| Power on the workload | not specified | 119.7 mW at slow, 143.7 mW at typical, 178.2 mW at fast, at zero delay; at typical 1.9 mW above release 1.1 in the clock tree and repair buffers, spare cells 0.4 uW | run 38 (`8d66094`); run 30 (`6950b12`); run 33 (`make power-groups` on the power tables of run 31, commit `bfa3566`, and of release 1.1, commit `d97fe9d`) |
 
 ## Status
 
