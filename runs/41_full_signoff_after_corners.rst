@@ -55,4 +55,6 @@ failed`` in 16.5 min, the calibration bench taking 158 s and the proofs
 188 s. After the reset rule's bench run was added (``bd789f7``), CI's entry
 passed on a fresh clone of that commit: ``12 passed, 0 failed`` in 20.2
 min, ``reset_rule`` taking 38 s. That run was not part of this whole run
-of ``make signoff``.
+of ``make signoff``. Commit ``2d43bfd`` then ran the calibration and reset
+bench runs from one recipe, and CI's entry passed on a fresh clone of it:
+``12 passed, 0 failed`` in 20.3 min.

@@ -136,9 +136,10 @@ these were added:
   The bench run added after it made the dry run's bench patch apply only
   with an offset, which CI's dry-run part refuses; `169b2c4` rebased the
   patch, and that part passed again.
-- CI's entry passed on a fresh clone of `bd789f7` with an empty
-  home folder (`12 passed, 0 failed`, 20.2 minutes), the reset rule's run
-  among the parts.
+- CI's entry passed on a fresh clone of `2d43bfd`, the last change of a
+  script, with an empty home folder (`12 passed, 0 failed`, 20.3
+  minutes), the reset rule's run among the parts; it had passed on
+  `bd789f7` before (20.2 minutes).
 - A chip route trial (`make chip-trial`, `runs/32_chip_route_trial.rst`)
   routes a test top around and over the committed LEF: 349 pin nets and
   eight feed-throughs on TopMetal2 over the block with no router violation,
