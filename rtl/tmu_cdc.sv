@@ -126,10 +126,30 @@ module tmu_cdc (
   // Core side reset flags
   // ------------------------------------------------------------------
 
+  // The acknowledge that the core sees after its reset may still be the
+  // ring side's answer to the flag of an earlier reset, which the ring has
+  // already seen fall. The flag therefore stays up for FLAG_HOLD cycles
+  // after the reset, whatever the acknowledge reads. From the flag's rise
+  // to the first acknowledge sample that may clear it lie at least
+  // FLAG_HOLD - 1 cycles, 96.8 ns at the clk period of 6.45 ns: more than
+  // two ring_clk periods of 40 ns, after which an old acknowledge has
+  // fallen, and a high one answers this flag.
+  localparam int FLAG_HOLD = 16;
+
+  logic [$clog2(FLAG_HOLD+1)-1:0] flag_hold;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      flag_hold <= FLAG_HOLD;
+    end else if (flag_hold != 0) begin
+      flag_hold <= flag_hold - 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       core_rst_flag <= 1'b1;
-    end else if (core_flag_ack_seen) begin
+    end else if (core_flag_ack_seen && flag_hold == 0) begin
       core_rst_flag <= 1'b0;
     end
   end
@@ -232,6 +252,9 @@ module tmu_cdc (
 
   a_flag_until_ack : assert property (@(posedge clk) disable iff (!rst_n)
     core_rst_flag && !core_flag_ack_seen |=> core_rst_flag);
+
+  a_flag_held : assert property (@(posedge clk) disable iff (!rst_n)
+    core_rst_flag && flag_hold != 0 |=> core_rst_flag);
 
   a_ack_after_request : assert property (@(posedge clk) disable iff (!rst_n)
     !core_ack && !c_done |=> !core_ack);
