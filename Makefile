@@ -218,7 +218,7 @@ signoff:
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) $(SIGNOFF_FLAGS) 2>&1 | tee $(SIGNOFF_LOG); \
 	grep -q '^SIGNOFF PASS' $(SIGNOFF_LOG) || failed=1; \
 	for check in scan-shift xprop clock-report power-fast current-density check-views chip-trial \
-	             core-reset-twice core-reset-rule; do \
+	             core-reset-twice core-reset-rule ring-reset-twice; do \
 	    $(MAKE) --no-print-directory $$check SCAN_SHIFT_STAGE=final CLOCK_REPORT_STAGE=final || failed=1; \
 	done; \
 	$(MAKE) --no-print-directory ci_floorplan || failed=1; \

@@ -184,12 +184,18 @@ power-groups:
 # its own.
 # core-reset-twice: a second core reset lands in the tail of the first
 # one's reset flag handshake, and a write to LAG_SHIFT ends in one of the
-# first four ring cycles after it: 9,840 cases, about a minute. The RTL
-# fails it (run 40), and the miss stands in signoff/pending.
+# first nine ring cycles after it: 22,140 cases, about three minutes. The
+# crossing of releases 1.0 to 1.2 failed it (run 40); the flag hold of
+# release 1.3 passes it (run 43).
 # core-reset-rule: the same with every reset held for two ring_clk periods
-# or more, the chip's rule of the integration notes: 6,120 cases.
+# or more, the rule that the integration notes give for releases 1.0 to
+# 1.2, at every second gap: 9,360 cases.
+# ring-reset-twice: a second ring reset lands in the tail of the first
+# one's reset flag handshake, with or without a write in flight at the
+# first, and a write to LAG_SHIFT ends in one of the first 14 ring cycles
+# after the second: 14,000 cases, about two minutes.
 # Each runs the bench run of its name on the RTL, in a folder of its own.
-BENCH_RUNS := cal-full core-reset-twice core-reset-rule
+BENCH_RUNS := cal-full core-reset-twice core-reset-rule ring-reset-twice
 
 .PHONY: $(BENCH_RUNS)
 

@@ -10,16 +10,14 @@ SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
 # Last stage of the flow in CI. The finish stage saves into final/.
 CI_FLOW_STAGE ?= finish
 
-# The final global route still overflows by one track at a few gcell edges
-# (9 tracks with the spare cells), which the detailed router clears;
-# signoff/pending lists the figure. The allowance is release 1.1's figure,
-# so that a regression fails.
-CI_MAX_OVERFLOW ?= 11
+# The final global route of release 1.3 has no overflow, so any overflow
+# fails.
+CI_MAX_OVERFLOW ?= 0
 CI_LAYOUT     := $(BUILD_DIR)/$(patsubst finish,final,$(CI_FLOW_STAGE))
 CI_PLACED     := $(BUILD_DIR)/place/$(DESIGN).def
 CI_LOG_DIR    := $(BUILD_DIR)/ci
 
-CI_PARTS := signoff proofs cal_full reset_rule interp_table flow flow_results early floorplan equiv eco chip
+CI_PARTS := signoff proofs cal_full resets interp_table flow flow_results early floorplan equiv eco chip
 CI_MAKE  := $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
 .PHONY: ci ci_tools $(addprefix ci_,$(CI_PARTS))
@@ -77,9 +75,12 @@ ci_proofs:
 ci_cal_full:
 	$(CI_MAKE) cal-full
 
-# Two core resets held to the chip's rule of the integration notes
-ci_reset_rule:
+# Two resets of one domain close together, and the core's under the rule
+# of the integration notes for releases 1.0 to 1.2
+ci_resets:
+	$(CI_MAKE) core-reset-twice
 	$(CI_MAKE) core-reset-rule
+	$(CI_MAKE) ring-reset-twice
 
 ci_interp_table:
 	python3 scripts/gen_interp_table.py --check

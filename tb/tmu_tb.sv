@@ -938,8 +938,9 @@ module tmu_tb;
       "ring_reset":       return 400_000.0;
       "ring":             return 400_000.0;
       "cal_full":         return 300_000_000.0;
-      "core_reset_twice": return 60_000_000.0;
-      "core_reset_rule":  return 60_000_000.0;
+      "core_reset_twice": return 150_000_000.0;
+      "core_reset_rule":  return 80_000_000.0;
+      "ring_reset_twice": return 120_000_000.0;
       default:            return 400_000.0;
     endcase
   endfunction
@@ -1036,6 +1037,7 @@ module tmu_tb;
       "cal_full":         run_cal_full();
       "core_reset_twice": run_core_reset_twice();
       "core_reset_rule":  run_core_reset_rule();
+      "ring_reset_twice": run_ring_reset_twice();
       default:            fail($sformatf("unknown run %s", test_name));
     endcase
 

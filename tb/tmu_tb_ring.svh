@@ -8,6 +8,7 @@
   logic [7:0] ring_in_data_h      [RING_HISTORY];
   logic       ring_out_valid_h    [RING_HISTORY];
   logic [7:0] ring_out_data_h     [RING_HISTORY];
+  logic       ring_rst_h          [RING_HISTORY];
   bit         ring_expect_valid   [RING_HISTORY];
   logic [7:0] ring_expect_data    [RING_HISTORY];
   logic [7:0] ring_expect_mask    [RING_HISTORY];
@@ -24,6 +25,7 @@
       ring_in_data_h[i]      = 8'h0;
       ring_out_valid_h[i]    = 1'b0;
       ring_out_data_h[i]     = 8'h0;
+      ring_rst_h[i]          = 1'b0;
       ring_expect_valid[i]   = 1'b0;
       ring_expect_data[i]    = 8'h0;
       ring_expect_mask[i]    = 8'h0;
@@ -112,6 +114,7 @@
     ring_in_data_h[index]   = ring_in_data;
     ring_out_valid_h[index] = ring_out_valid;
     ring_out_data_h[index]  = ring_out_data;
+    ring_rst_h[index]       = ring_rst_n;
     if (ring_quiet && ring_out_valid !== 1'b0)
       fail($sformatf("ring_out_valid high (byte %02h) where the node must stay quiet", ring_out_data));
     if (trace && (ring_rst_n !== 1'b1 || ring_in_valid === 1'b1 || ring_out_valid === 1'b1))

@@ -765,7 +765,8 @@
   // at the after-th ring edge following edge m + 2 of the second. LAG_SHIFT
   // is read after the reply and again after a second write, so an access
   // that is executed but refused, done without effect or executed late is
-  // seen.
+  // seen. A frame that ends at the first edge must be refused and one that
+  // ends at the eighth or later must be done.
   task automatic core_reset_twice(input int phase, input int first, input int gap, input int length,
                                   input int after, input logic [31:0] value, output outcome_t outcome,
                                   output bit violated);
@@ -834,6 +835,10 @@
       fail($sformatf("%s: done in the first ring cycle after the second reset", name));
       violated = 1'b1;
     end
+    if (outcome == OUTCOME_REFUSED && after >= 8) begin
+      fail($sformatf("%s: refused eight or more ring cycles after the second reset", name));
+      violated = 1'b1;
+    end
     if (outcome == OUTCOME_DONE)
       staging_shadow[REG_LAG_SHIFT] = value & 32'h1F;
     read_reg(REG_LAG_SHIFT, data);
@@ -853,11 +858,11 @@
     end
   endtask
 
-  // Sweeps phase, gap, second reset length and frame end with the first
-  // reset held for first cycles, and prints one line per phase, gap and
-  // length and a summary line under name.
+  // Sweeps phase, gap in steps of gap_step, second reset length and frame
+  // end with the first reset held for first cycles, and prints one line per
+  // phase, gap and length and a summary line under name.
   task automatic core_reset_sweep(input string name, input int first, input int length_min, input int length_max,
-                                  input int gap_max, input int after_max);
+                                  input int gap_max, input int gap_step, input int after_max);
     outcome_t outcome;
     bit       violated;
     int       cases;
@@ -871,7 +876,7 @@
     done       = 0;
     violations = 0;
     for (int phase = 0; phase < 5; phase++) begin
-      for (int gap = 0; gap <= gap_max; gap++) begin
+      for (int gap = 0; gap <= gap_max; gap += gap_step) begin
         for (int length = length_min; length <= length_max; length++) begin
           line = "";
           for (int after = 1; after <= after_max; after++) begin
@@ -894,14 +899,245 @@
   endtask
 
   task automatic run_core_reset_twice();
-    core_reset_sweep("core_reset_twice", 20, 1, 12, 40, 4);
+    core_reset_sweep("core_reset_twice", 20, 1, 12, 40, 1, 9);
   endtask
 
   // The same with every core reset held for two ring_clk periods or more,
-  // as the integration notes ask of the chip until the crossing is mended
+  // as the integration notes ask of the chip until the crossing is mended.
+  // Every second gap is run, to keep the run short.
   task automatic run_core_reset_rule();
-    core_reset_sweep("core_reset_rule, first reset 13 cycles", 13, 13, 16, 50, 3);
-    core_reset_sweep("core_reset_rule, first reset 40 cycles", 40, 13, 16, 50, 3);
+    core_reset_sweep("core_reset_rule, first reset 13 cycles", 13, 13, 16, 50, 2, 9);
+    core_reset_sweep("core_reset_rule, first reset 40 cycles", 40, 13, 16, 50, 2, 9);
+  endtask
+
+  // ------------------------------------------------------------------
+  // ring_reset_twice: a second ring reset in the first one's handshake
+  // ------------------------------------------------------------------
+
+  // A ring reset of four cycles, a second of length cycles from gap edges
+  // after the first ends, and a write to LAG_SHIFT whose frame ends at the
+  // after-th ring edge following edge m + 1 of the second, the node's first
+  // active edge. With early at 0 or more, an earlier write to LAG_SHIFT
+  // ends early edges before the first reset is sampled low, so that its
+  // handshake is in flight when the resets come.
+  //
+  // A frame that starts before edge m + 2 is dropped whole, and a later one
+  // is taken and carries exactly one flag. None of the refusals of the
+  // access rules applies to a frame taken 16 or more edges after the
+  // earlier write's, with the core out of reset and no commit pending, so
+  // that frame must be done. The earlier write takes effect once or not at
+  // all and never after a later write.
+  task automatic ring_reset_twice(input int phase, input int early, input int gap, input int length,
+                                  input int after, output outcome_t outcome, output bit violated,
+                                  output bit early_seen);
+    localparam int FIRST_CYCLES = 4;
+    logic [7:0]  early_bytes [24];
+    logic [7:0]  bytes [24];
+    logic [7:0]  response [7];
+    longint      early_start;
+    longint      start;
+    longint      first_low;
+    longint      first_high;
+    longint      second_low;
+    longint      second_high;
+    longint      end_edge;
+    longint      window_end;
+    int          valid_count;
+    bit          taken;
+    bit          must_do;
+    bit          reset_wanted;
+    real         ring_fall;
+    outcome_t    access_outcome;
+    logic [31:0] old_value;
+    logic [31:0] early_value;
+    logic [31:0] value;
+    logic [31:0] later;
+    logic [31:0] data;
+    string       name;
+
+    old_value   = staging_shadow[REG_LAG_SHIFT];
+    early_value = (old_value + 32'd7) % 32'd32;
+    value       = (old_value + 32'd14) % 32'd32;
+    later       = (old_value + 32'd21) % 32'd32;
+    ring_frame_bytes(8'd1, 8'h01, REG_LAG_SHIFT, early_value, early_bytes);
+    ring_frame_bytes(8'd1, 8'h01, REG_LAG_SHIFT, value, bytes);
+    violated   = 1'b0;
+    early_seen = 1'b0;
+    ring_checks_on = 1'b0;
+    align_to_ring(phase, ring_fall);
+
+    // edges of the earlier write, the two resets and the write
+    early_start = -1;
+    if (early >= 0) begin
+      ring_send(early_bytes, 7, early_start, 1'b1);
+      first_low = early_start + 7 + early;
+    end
+    else begin
+      first_low = ring_edge + 1;
+    end
+    first_high  = first_low + FIRST_CYCLES;
+    second_low  = first_high + gap;
+    second_high = second_low + length;
+    end_edge    = second_high + 1 + after;
+    fork
+      begin
+        while (ring_edge + 1 < first_low)
+          @(negedge ring_clk);
+        ring_rst_n = 1'b0;
+        while (ring_edge + 1 < first_high)
+          @(negedge ring_clk);
+        ring_rst_n = 1'b1;
+        while (ring_edge + 1 < second_low)
+          @(negedge ring_clk);
+        ring_rst_n = 1'b0;
+        while (ring_edge + 1 < second_high)
+          @(negedge ring_clk);
+        ring_rst_n = 1'b1;
+      end
+      begin
+        while (ring_edge + 1 < end_edge - 7)
+          @(negedge ring_clk);
+        ring_send(bytes, 7, start, 1'b1);
+      end
+    join
+
+    name = {$sformatf("phase %0d, early %0d, gap %0d, length %0d, after %0d", phase, early, gap, length, after),
+            $sformatf(" (ring resets sampled low from edges %0d and %0d to %0d and %0d, write from edge %0d,",
+                      first_low, second_low, first_high - 1, second_high - 1, end_edge - 7),
+            $sformatf(" earlier write from edge %0d)", early_start)};
+    ring_collect(start, response, valid_count);
+    while (ring_edge < start + RING_LATENCY + 8)
+      @(negedge ring_clk);
+    if (start != end_edge - 7)
+      fail($sformatf("%s: the bench placed the frame from ring edge %0d", name, start));
+    for (longint e = first_low - 1; e <= second_high; e++) begin
+      reset_wanted = (e >= first_low && e < first_high) || (e >= second_low && e < second_high);
+      if (ring_rst_h[ring_index(e)] !== !reset_wanted)
+        fail($sformatf("%s: the bench drove ring_rst_n %b at ring edge %0d", name, ring_rst_h[ring_index(e)], e));
+    end
+
+    // The earlier write's frame is lost with the first reset, so nothing
+    // but the write's own reply may leave the node.
+    taken      = start >= second_high + 2;
+    must_do    = taken && (early_start < 0 || start >= early_start + 16);
+    window_end = start + RING_LATENCY + 8;
+    for (longint e = early_start >= 0 ? early_start : first_low; e <= window_end; e++) begin
+      if (ring_out_valid_h[ring_index(e)] !== 1'b0
+          && !(taken && e >= start + RING_LATENCY && e < start + RING_LATENCY + 7)) begin
+        fail($sformatf("%s: ring output %b (byte %02h) at edge %0d outside the write's reply", name,
+                       ring_out_valid_h[ring_index(e)], ring_out_data_h[ring_index(e)], e));
+        violated = 1'b1;
+      end
+    end
+    outcome = OUTCOME_DROPPED;
+    if (taken) begin
+      outcome = ring_outcome(response[1]);
+      if (valid_count != 7 || outcome == OUTCOME_ANY || response[0] !== 8'd0 || response[1][5:0] !== 6'h01
+          || response[2] !== REG_LAG_SHIFT || {response[6], response[5], response[4], response[3]} !== value) begin
+        fail($sformatf("%s: taken frame came back as %0d bytes %02h %02h %02h %02h%02h%02h%02h", name, valid_count,
+                       response[0], response[1], response[2], response[6], response[5], response[4], response[3]));
+        violated = 1'b1;
+      end
+      if (must_do && outcome != OUTCOME_DONE) begin
+        fail($sformatf("%s: %s, but no case of refusal applies", name, outcome.name()));
+        violated = 1'b1;
+      end
+    end
+
+    // the register after the reply and after a later write
+    repeat (2) @(negedge ring_clk);
+    ring_checker_restart();
+    ring_access(1'b0, REG_LAG_SHIFT, next_random(rng_ring), 8'h00, access_outcome, data);
+    if (access_outcome != OUTCOME_DONE) begin
+      fail($sformatf("%s: read of LAG_SHIFT after the reply %s", name, access_outcome.name()));
+      violated = 1'b1;
+    end
+    else if (outcome == OUTCOME_DONE && data !== value) begin
+      fail($sformatf("%s: done, but LAG_SHIFT reads %08h, expected %08h", name, data, value));
+      violated = 1'b1;
+    end
+    else if (outcome != OUTCOME_DONE && data !== old_value && !(early_start >= 0 && data === early_value)) begin
+      fail($sformatf("%s: %s, but LAG_SHIFT reads %08h, expected %08h%s", name, outcome.name(), data, old_value,
+                     early_start >= 0 ? $sformatf(" or the earlier write's %08h", early_value) : ""));
+      violated = 1'b1;
+    end
+    early_seen = early_start >= 0 && outcome != OUTCOME_DONE && data === early_value;
+    ring_access(1'b1, REG_LAG_SHIFT, later, 8'h00, access_outcome, data);
+    if (access_outcome != OUTCOME_DONE) begin
+      fail($sformatf("%s: later write of LAG_SHIFT %s", name, access_outcome.name()));
+      violated = 1'b1;
+    end
+    ring_access(1'b0, REG_LAG_SHIFT, next_random(rng_ring), 8'h00, access_outcome, data);
+    if (access_outcome != OUTCOME_DONE || data !== later) begin
+      fail($sformatf("%s: read %s, LAG_SHIFT reads %08h after a later write of %08h", name,
+                     access_outcome.name(), data, later));
+      violated = 1'b1;
+    end
+    staging_shadow[REG_LAG_SHIFT] = later;
+  endtask
+
+  // Sweeps phase, the earlier write, gap, second reset length and frame
+  // end, and prints one line per phase, earlier write, gap and length.
+  task automatic run_ring_reset_twice();
+    int       early_choices [5];
+    outcome_t outcome;
+    bit       violated;
+    bit       early_seen;
+    int       cases;
+    int       dropped;
+    int       refused;
+    int       done;
+    int       violations;
+    int       early_cases [5];
+    int       early_count [5];
+    string    line;
+
+    early_choices = '{-1, 0, 1, 2, 3};
+    cases         = 0;
+    dropped       = 0;
+    refused       = 0;
+    done          = 0;
+    violations    = 0;
+    foreach (early_choices[k]) begin
+      early_cases[k] = 0;
+      early_count[k] = 0;
+    end
+    for (int phase = 0; phase < 5; phase++) begin
+      foreach (early_choices[k]) begin
+        for (int gap = 1; gap <= 10; gap++) begin
+          for (int length = 1; length <= 4; length++) begin
+            line = "";
+            for (int after = 1; after <= 14; after++) begin
+              ring_reset_twice(phase, early_choices[k], gap, length, after, outcome, violated, early_seen);
+              cases++;
+              if (outcome == OUTCOME_DROPPED)
+                dropped++;
+              if (outcome == OUTCOME_REFUSED)
+                refused++;
+              if (outcome == OUTCOME_DONE)
+                done++;
+              if (violated)
+                violations++;
+              if (outcome != OUTCOME_DONE)
+                early_cases[k]++;
+              if (early_seen)
+                early_count[k]++;
+              line = {line, outcome == OUTCOME_DONE ? " D" : (outcome == OUTCOME_REFUSED ? " R" : " -"),
+                      violated ? "!" : " "};
+            end
+            $display("phase %0d early %2d gap %2d length %0d:%s", phase, early_choices[k], gap, length, line);
+          end
+        end
+      end
+    end
+    $display("ring_reset_twice: %0d cases, %0d dropped, %0d refused, %0d done, %0d violations", cases, dropped,
+             refused, done, violations);
+
+    // Only a case whose write is not done shows the earlier write.
+    for (int k = 1; k < $size(early_choices); k++)
+      $display("ring_reset_twice: earlier write %0d edges before the first reset in effect in %0d of %0d cases",
+               early_choices[k], early_count[k], early_cases[k]);
+    check_status(5'b00000);
   endtask
 
   // ------------------------------------------------------------------
