@@ -226,6 +226,20 @@ The core executes a request at most once. It executes only a request that it
 has seen low since the last acknowledge, and after its own reset only once the
 ring has acknowledged the core's reset flag.
 
+The core holds its reset flag for at least 16 ``clk`` cycles after its reset
+ends (``FLAG_HOLD`` in ``tmu_cdc``), whatever the acknowledge reads, and only
+then clears it on a high acknowledge. After a second core reset in the tail of
+the first one's handshake, the ring side's acknowledge of the first flag may
+still be high; from the new flag's rise to the first acknowledge sample that
+may clear it lie at least 15 cycles, 96.8 ns at the ``func`` period, more than
+the two ``ring_clk`` periods in which the ring side samples the new flag and
+lets an old acknowledge fall. The hold rests on the clocks' ratio: a
+``ring_clk`` cycle must last at most seven ``clk`` cycles. At the ``func``
+periods of section 3.1 it lasts 6.2, and a slower ``clk`` only lengthens the
+hold. Releases 1.0 to 1.2 cleared the flag on the first high
+acknowledge, and a second reset of 1 to 5 cycles could then be missed by the
+ring (guaviare-tmu Release Notes).
+
 3.3 Modes
 ---------
 
