@@ -349,3 +349,11 @@ PROOF_JOBS ?= $(THREADS)
 
 mutant-proofs:
 	python3 tests/formal/mutant_proofs.py --out $(PROOF_DIR) --jobs $(PROOF_JOBS)
+
+# Formal proof that ring accesses around core and ring resets meet the
+# interface, with controls and reached cases that must fail
+# (tests/formal/README.rst). Reads only the RTL.
+.PHONY: reset-proofs
+
+reset-proofs:
+	python3 tests/formal/reset_proofs.py --out $(PROOF_DIR) --jobs $(PROOF_JOBS)

@@ -70,6 +70,7 @@ ci_signoff:
 
 ci_proofs:
 	$(CI_MAKE) mutant-proofs
+	$(CI_MAKE) reset-proofs
 
 # The calibration bench at its shot limit, too long for sign-off's bench
 ci_cal_full:

@@ -19,7 +19,10 @@ A proof passes when SymbiYosys reports PASS for it; a control passes when
 SymbiYosys reports FAIL with a counterexample. Anything else (UNKNOWN, an
 error, a time-out, a missing status) fails the script.
 
-    mutant_proofs.py --out DIR [--only NAME ...] [--timeout S] [--jobs N]
+    mutant_proofs.py --out DIR [--only NAME ...] [--timeout S] [--jobs N] [--define NAME=VALUE ...]
+
+--define adds a macro to every proof run, for a one-off run with a changed
+setting; the expected status stays that of the proof.
 """
 
 import argparse
@@ -406,38 +409,57 @@ REGS_PROBES = [
 ]
 
 
-def reply_copies(control):
+# The core's reset flag hold of tmu_cdc.sv, which the lemmas compare
+CDC_HOLD_PROBES = [
+    ("flag_hold", 5, "flag_hold"),
+]
+
+
+def sync_copy():
     sync = replace_once((ROOT / "rtl/tmu_sync.sv").read_text(), "module tmu_sync #(", "module sync_tick #(",
                         "rename tmu_sync")
     sync = replace_once(sync, "  input  logic clk,\n", "  input  logic clk,\n  input  logic tick,\n", "sync ports")
-    sync = tick(sync, "clk", "tick", 1, "sync")
+    return tick(sync, "clk", "tick", 1, "sync")
 
+
+def cdc_copy(text, name, blocks, probes):
+    """tmu_cdc, as TEXT, renamed NAME, with its registers and synchronizers
+    on the solver's clock: ring_tick and core_tick are its domains' edges.
+    BLOCKS is the number of register blocks on clk that TEXT must have."""
+    text = replace_once(text, "module tmu_cdc (", f"module {name} (", "rename tmu_cdc")
+    text = add_port(text, "  input  logic        ring_clk,\n", ["ring_tick", "core_tick"], "cdc")
+    count = text.count("tmu_sync #(")
+    if count != 6:
+        raise SystemExit(f"mutant_proofs: cdc: {count} synchronizers, not 6")
+    text = text.replace("tmu_sync #(", "sync_tick #(")
+    for clock, enable in (("ring_clk", "ring_tick"), ("clk", "core_tick")):
+        old = f"    .clk   ({clock}),\n"
+        if text.count(old) != 3:
+            raise SystemExit(f"mutant_proofs: cdc: {text.count(old)} synchronizers on {clock}, not 3")
+        text = text.replace(old, old + f"    .tick  ({enable}),\n")
+    text = tick(text, "ring_clk", "ring_tick", 2, "cdc")
+    text = tick(text, "clk", "core_tick", blocks, "cdc")
+    return add_probes(text, CDC_ANCHOR, probes, "cdc")
+
+
+def ring_copy(text, probes=RING_PROBES):
+    text = replace_once(text, "module tmu_ring\n", "module ring_node\n", "rename tmu_ring")
+    text = add_port(text, "  input  logic        ring_clk,\n", ["ring_tick"], "ring")
+    text = tick(text, "ring_clk", "ring_tick", 12, "ring")
+    return add_probes(text, RING_ANCHOR, probes, "ring")
+
+
+def reply_copies(control):
     cdc = (ROOT / "rtl/tmu_cdc.sv").read_text()
-    copies = {"sync_tick": sync}
-    for name, text, blocks in (("cdc_rtl", cdc, 7),
-                               ("cdc_mutant", replace_once(cdc, REPLY_BLOCK, REPLY_BLOCK_109, "mutant 109"), 8)):
-        text = replace_once(text, "module tmu_cdc (", f"module {name} (", "rename tmu_cdc")
-        text = add_port(text, "  input  logic        ring_clk,\n", ["ring_tick", "core_tick"], "cdc")
-        count = text.count("tmu_sync #(")
-        if count != 6:
-            raise SystemExit(f"mutant_proofs: cdc: {count} synchronizers, not 6")
-        text = text.replace("tmu_sync #(", "sync_tick #(")
-        for clock, enable in (("ring_clk", "ring_tick"), ("clk", "core_tick")):
-            old = f"    .clk   ({clock}),\n"
-            if text.count(old) != 3:
-                raise SystemExit(f"mutant_proofs: cdc: {text.count(old)} synchronizers on {clock}, not 3")
-            text = text.replace(old, old + f"    .tick  ({enable}),\n")
-        text = tick(text, "ring_clk", "ring_tick", 2, "cdc")
-        text = tick(text, "clk", "core_tick", blocks, "cdc")
-        copies[name] = add_probes(text, CDC_ANCHOR, CDC_PROBES, "cdc")
+    copies = {"sync_tick": sync_copy()}
+    for name, text, blocks in (("cdc_rtl", cdc, 8),
+                               ("cdc_mutant", replace_once(cdc, REPLY_BLOCK, REPLY_BLOCK_109, "mutant 109"), 9)):
+        copies[name] = cdc_copy(text, name, blocks, CDC_PROBES + CDC_HOLD_PROBES)
 
     ring = (ROOT / "rtl/tmu_ring.sv").read_text()
     if control:
         ring = replace_once(ring, ACCESS_LOST, "", "control of 109")
-    ring = replace_once(ring, "module tmu_ring\n", "module ring_node\n", "rename tmu_ring")
-    ring = add_port(ring, "  input  logic        ring_clk,\n", ["ring_tick"], "ring")
-    ring = tick(ring, "ring_clk", "ring_tick", 12, "ring")
-    copies["ring_node"] = add_probes(ring, RING_ANCHOR, RING_PROBES, "ring")
+    copies["ring_node"] = ring_copy(ring)
 
     regs = replace_once((ROOT / "rtl/tmu_regs.sv").read_text(), "module tmu_regs\n", "module regs_tick\n",
                         "rename tmu_regs")
@@ -547,7 +569,7 @@ def sby_text(proof, copies):
     ])
 
 
-def run(name, proof, out, timeout):
+def run(name, proof, out, timeout, tool="mutant_proofs"):
     work = out / name
     if work.exists():
         shutil.rmtree(work)
@@ -555,7 +577,7 @@ def run(name, proof, out, timeout):
     copies = proof["copies"]()
     for module, text in copies.items():
         (work / f"{module}.sv").write_text(
-            f"// Written by tests/formal/mutant_proofs.py from the RTL for the proof {name}.\n" + text)
+            f"// Written by tests/formal/{tool}.py from the RTL for the proof {name}.\n" + text)
     for path in proof["extra"]:
         shutil.copy(ROOT / path, work / pathlib.Path(path).name)
     shutil.copy(HERE / proof["miter"], work / proof["miter"])
@@ -575,32 +597,35 @@ def run(name, proof, out, timeout):
     status = status_file.read_text().split()[0] if status_file.exists() else "NONE"
     step = re.search(r"failed assertion .* step (\d+)", log)
     detail = f", counterexample at step {step.group(1)}" if status == "FAIL" and step else ""
-    line = (f"mutant_proofs: {name}: {status} (expected {proof['expect']}){detail}, {seconds:.1f} s; "
+    line = (f"{tool}: {name}: {status} (expected {proof['expect']}){detail}, {seconds:.1f} s; "
             f"{proof['what']}")
     return status == proof["expect"], line
 
 
-def main():
-    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+def main(proofs=PROOFS, tool="mutant_proofs", description=__doc__):
+    parser = argparse.ArgumentParser(description=description.splitlines()[0])
     parser.add_argument("--out", required=True, type=pathlib.Path)
     parser.add_argument("--only", nargs="*", default=None)
     parser.add_argument("--timeout", type=int, default=900)
     parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--define", action="append", default=[])
     args = parser.parse_args()
-    names = args.only or list(PROOFS)
-    unknown = [name for name in names if name not in PROOFS]
+    names = args.only or list(proofs)
+    unknown = [name for name in names if name not in proofs]
     if unknown:
-        raise SystemExit(f"mutant_proofs: no proof named {', '.join(unknown)}")
+        raise SystemExit(f"{tool}: no proof named {', '.join(unknown)}")
     out = args.out.resolve()
     failed = []
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
-        results = {name: pool.submit(run, name, PROOFS[name], out, args.timeout) for name in names}
+        results = {name: pool.submit(run, name, dict(proofs[name], defines=proofs[name]["defines"] + args.define),
+                                     out, args.timeout, tool)
+                   for name in names}
         for name in names:
             ok, line = results[name].result()
             print(line, flush=True)
             if not ok:
                 failed.append(name)
-    print(f"mutant_proofs: {len(names) - len(failed)} of {len(names)} as expected"
+    print(f"{tool}: {len(names) - len(failed)} of {len(names)} as expected"
           + (f"; not as expected: {', '.join(failed)}" if failed else ""))
     return 1 if failed else 0
 

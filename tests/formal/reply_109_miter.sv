@@ -88,6 +88,7 @@ module reply_109_miter (
   logic [4:0]   access_a, access_b;
   logic [40:0]  fields_a, fields_b;
   logic [31:0]  r_rdata_a, r_rdata_b;
+  logic [4:0]   flag_hold_a, flag_hold_b;
 
   cdc_rtl u_cdc_a (
     .ring_clk (clk), .ring_tick, .core_tick, .ring_rst_n (ring_rst_q_n_a),
@@ -95,7 +96,8 @@ module reply_109_miter (
     .r_ack (ack_a), .r_refused (refused_a), .r_rdata (rdata_a), .r_core_down (core_down_a),
     .clk, .rst_n, .c_valid (c_valid_a), .c_write (c_write_a), .c_addr (c_addr_a), .c_wdata (c_wdata_a),
     .c_done, .c_refused, .c_rdata,
-    .f_syncs (syncs_a), .f_flags (flags_a), .f_access (access_a), .f_fields (fields_a), .f_r_rdata (r_rdata_a)
+    .f_syncs (syncs_a), .f_flags (flags_a), .f_access (access_a), .f_fields (fields_a), .f_r_rdata (r_rdata_a),
+    .f_flag_hold (flag_hold_a)
   );
 
   cdc_mutant u_cdc_b (
@@ -104,7 +106,8 @@ module reply_109_miter (
     .r_ack (ack_b), .r_refused (refused_b), .r_rdata (rdata_b), .r_core_down (core_down_b),
     .clk, .rst_n, .c_valid (c_valid_b), .c_write (c_write_b), .c_addr (c_addr_b), .c_wdata (c_wdata_b),
     .c_done, .c_refused, .c_rdata,
-    .f_syncs (syncs_b), .f_flags (flags_b), .f_access (access_b), .f_fields (fields_b), .f_r_rdata (r_rdata_b)
+    .f_syncs (syncs_b), .f_flags (flags_b), .f_access (access_b), .f_fields (fields_b), .f_r_rdata (r_rdata_b),
+    .f_flag_hold (flag_hold_b)
   );
 
   // ------------------------------------------------------------------
@@ -258,7 +261,7 @@ module reply_109_miter (
       assume (core_tick && ring_tick && !rst_n && !ring_rst_q_n_a);
       assume (ring_control_a == ring_control_b && reply_path_a == reply_path_b);
       assume (syncs_a == syncs_b && flags_a == flags_b && access_a == access_b && fields_a == fields_b);
-      assume (r_rdata_a == r_rdata_b);
+      assume (r_rdata_a == r_rdata_b && flag_hold_a == flag_hold_b);
     end
 
     if (started) begin
@@ -270,6 +273,7 @@ module reply_109_miter (
       // registers that the mutant does not reach
       assert (ring_control_a == ring_control_b && reply_path_a[47:0] == reply_path_b[47:0]);
       assert (syncs_a == syncs_b && flags_a == flags_b && access_a == access_b && fields_a == fields_b);
+      assert (flag_hold_a == flag_hold_b);
 
       // clock counts
       assert (since_start < 4'd4 || (since_start == 4'd8 && access_state != REQUEST) || core_since >= 4'd12);

@@ -1,0 +1,131 @@
+#!/usr/bin/env python3
+# ------------------------------------------------------------------
+# reset_proofs.py   proofs of ring accesses around resets
+# ------------------------------------------------------------------
+"""Proves that the ring node and the crossing meet the guaviare-tmu
+Interface, section 7.3, from any sequence of core and ring resets, and
+shows the proof failing on the crossing without the core flag's hold, on
+ring cycles longer than the hold allows and on a core reset too late for
+an access in flight. Reached cases show that the assumptions leave each
+case of the checks reachable.
+
+The copies of tmu_ring, tmu_cdc and tmu_sync, on the solver's clock with an
+enable for each domain, are the ones that mutant_proofs.py writes for
+mutant 109, and are run in the same way: PASS is required of a proof, FAIL
+with a counterexample of a control or a reached case, and anything else
+fails the script.
+
+    reset_proofs.py --out DIR [--only NAME ...] [--timeout S] [--jobs N] [--define NAME=VALUE ...]
+"""
+
+import sys
+
+import mutant_proofs as base
+from mutant_proofs import ROOT, replace_once
+
+# ------------------------------------------------------------------
+# The crossing without the core flag's hold
+# ------------------------------------------------------------------
+
+# Removing these three texts gives the crossing as it was before the hold.
+HOLD_BLOCK = """\
+  // The acknowledge that the core sees after its reset may still be the
+  // ring side's answer to the flag of an earlier reset, which the ring has
+  // already seen fall. The flag therefore stays up for FLAG_HOLD cycles
+  // after the reset, whatever the acknowledge reads. From the flag's rise
+  // to the first acknowledge sample that may clear it lie at least
+  // FLAG_HOLD - 1 cycles, 96.8 ns at the clk period of 6.45 ns: more than
+  // two ring_clk periods of 40 ns, after which an old acknowledge has
+  // fallen, and a high one answers this flag.
+  localparam int FLAG_HOLD = 16;
+
+  logic [$clog2(FLAG_HOLD+1)-1:0] flag_hold;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      flag_hold <= FLAG_HOLD;
+    end else if (flag_hold != 0) begin
+      flag_hold <= flag_hold - 1'b1;
+    end
+  end
+
+"""
+HOLD_CLEAR = "    end else if (core_flag_ack_seen && flag_hold == 0) begin\n"
+PLAIN_CLEAR = "    end else if (core_flag_ack_seen) begin\n"
+HOLD_ASSERTION = """\
+  a_flag_held : assert property (@(posedge clk) disable iff (!rst_n)
+    core_rst_flag && flag_hold != 0 |=> core_rst_flag);
+
+"""
+
+RING_DECIDE_PROBES = base.RING_PROBES + [("decide", 1, "decide")]
+
+
+def reset_copies(hold=True):
+    cdc = (ROOT / "rtl/tmu_cdc.sv").read_text()
+    if hold:
+        cdc = base.cdc_copy(cdc, "cdc_tick", 8, base.CDC_PROBES + base.CDC_HOLD_PROBES)
+    else:
+        cdc = replace_once(cdc, HOLD_BLOCK, "", "control without the hold, counter")
+        cdc = replace_once(cdc, HOLD_CLEAR, PLAIN_CLEAR, "control without the hold, clear")
+        cdc = replace_once(cdc, HOLD_ASSERTION, "", "control without the hold, assertion")
+        cdc = base.cdc_copy(cdc, "cdc_tick", 7, base.CDC_PROBES + [("flag_hold", 5, "5'd0")])
+    ring = base.ring_copy((ROOT / "rtl/tmu_ring.sv").read_text(), RING_DECIDE_PROBES)
+    return {"sync_tick": base.sync_copy(), "cdc_tick": cdc, "ring_node": ring}
+
+
+# ------------------------------------------------------------------
+# Proofs
+# ------------------------------------------------------------------
+
+CHECK = "core_reset_check.sv"
+SLANG = base.NO_ASSERTIONS
+PACKAGE = base.PACKAGE
+PASSES = base.MAP_MEMORY
+
+PROOFS = {
+    "core_reset": base.proof(
+        "section 7.3 around core and ring resets, with 6 or 7 core edges in each ring cycle",
+        "PASS", reset_copies, CHECK, "prove", 2, extra=PACKAGE, slang=SLANG, passes=PASSES, engine="abc pdr"),
+    "core_reset_ring_14": base.proof(
+        "the same with 6 to 14 core edges in each ring cycle",
+        "PASS", reset_copies, CHECK, "prove", 2, ["RING_MAX=14"], PACKAGE, SLANG, PASSES, "abc pdr"),
+    "core_reset_no_hold": base.proof(
+        "control: the crossing without the core flag's hold, as before it, executes an access that section 7.3 "
+        "refuses",
+        "FAIL", lambda: reset_copies(hold=False), CHECK, "prove", 2, ["CORE_RESETS_ONLY"], PACKAGE, SLANG, PASSES,
+        "abc pdr"),
+    "core_reset_ring_15": base.proof(
+        "control: with 6 to 15 core edges in each ring cycle the crossing breaks section 7.3",
+        "FAIL", reset_copies, CHECK, "prove", 2, ["RING_MAX=15", "CORE_RESETS_ONLY"], PACKAGE, SLANG, PASSES, "abc pdr"),
+    "core_reset_in_flight_4": base.proof(
+        "control: an access executed before a core reset that begins 4 ring edges before byte 1 leaves is "
+        "returned done",
+        "FAIL", reset_copies, CHECK, "prove", 2, ["IN_FLIGHT=4", "CORE_RESETS_ONLY"], PACKAGE, SLANG, PASSES, "abc pdr"),
+}
+
+# Each case that the checks distinguish is reached: REACH=n asserts that
+# case n never occurs, and abc pdr must find a trace to it.
+REACH = {
+    "zone_refused": (1, "a frame ending in the first ring cycle after edge m + 2, returned refused"),
+    "live_done": (2, "a frame ending 8 or more ring cycles after edge m + 2, returned done"),
+    "live_refused": (3, "a frame ending 8 or more ring cycles after edge m + 2, refused by the core"),
+    "between_done": (4, "a frame ending 2 to 7 ring cycles after edge m + 2 or with a reset, returned done"),
+    "between_refused": (5, "a frame ending 2 to 7 ring cycles after edge m + 2 or with a reset, refused and "
+                           "not executed"),
+    "undone_refused": (6, "an access executed, then a core reset, returned refused"),
+    "undone_done": (7, "an access executed, then a core reset, returned done"),
+    "early_refused": (8, "an access executed, then a core reset IN_FLIGHT or more ring edges before byte 1 "
+                         "leaves, returned refused"),
+    "older_reply": (9, "a reply checked while a later frame's window is open"),
+    "tail_refused": (10, "a frame ending in the first ring cycle after edge m + 2 of a core reset that began "
+                         "with the ring's acknowledge of the previous flag high, returned refused"),
+}
+for _name, (_case, _what) in REACH.items():
+    PROOFS[f"core_reset_reach_{_name}"] = base.proof(
+        f"reached: {_what}", "FAIL", reset_copies, CHECK, "prove", 2, [f"REACH={_case}"], PACKAGE, SLANG,
+        PASSES, "abc pdr")
+
+
+if __name__ == "__main__":
+    sys.exit(base.main(PROOFS, "reset_proofs", __doc__))
