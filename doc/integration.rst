@@ -358,7 +358,8 @@ Interface, section 7.
        reset until the host commits a configuration. The measurement in
        flight is lost.
      - An access to this node is refused while the core is in reset, and an
-       access in flight when it starts is returned refused. After the reset
+       access in flight when it starts is returned refused if its frame
+       ended at most five ``ring_clk`` cycles before. After the reset
        an access whose frame ends in the first ``ring_clk`` cycle after
        ``clk`` edge m + 2 is refused, one that ends 8 or more cycles later
        is executed, and one in between may go either way, as its flags
@@ -372,21 +373,23 @@ Interface, section 7.
        edge m + 2 or later, after a low cycle of ``ring_in_valid``, is taken.
        An access in flight is executed once or not at all.
 
-Two core resets close together break the table above (run 40, listed in
-``signoff/pending``). When a second ``rst_n`` pulse of 1 to 5 ``clk``
-cycles begins 10 to 15 cycles after the first ends, the core takes the
-ring side's acknowledge of the first reset flag, which is still high, as
-the acknowledge of its new flag, and clears that flag before the ring has
-seen it. A write whose frame ends in the first ``ring_clk`` cycle after
-edge m + 2 of the second reset is then done, or executed and returned
-refused. ``make core-reset-twice`` found 80 such cases in 9,840. Until the
-crossing is mended, the chip must hold ``rst_n`` low for at least two
-``ring_clk`` periods (80 ns) each time it resets the core. The ring side
-then samples the core's reset flag high before the release, and refuses
-the accesses of the first cycles after it, whatever the flag handshake
-before. ``make core-reset-rule`` holds the block to the interface with
-every reset of 13 cycles or more, in 6,120 cases with no violation, and
-runs in CI.
+Two core resets close together broke the table above in releases 1.0 to
+1.2 (run 40). When a second ``rst_n`` pulse of 1 to 5 ``clk`` cycles began
+10 to 15 cycles after the first ended, the core took the ring side's
+acknowledge of the first reset flag, still high, as the acknowledge of its
+new flag and cleared that flag before the ring had seen it; a write whose
+frame ended in the first ``ring_clk`` cycle after edge m + 2 was then done,
+or executed and returned refused. Those releases asked the chip to hold
+``rst_n`` low for at least two ``ring_clk`` periods (80 ns) each time it
+resets the core. Release 1.3 holds the core's flag for 16 ``clk`` cycles
+after each reset (guaviare-tmu Specification, section 3.2), and needs no
+such rule: resets of any length and spacing keep to the table. ``make
+reset-proofs`` proves it with 6 to 14 ``clk`` edges in each ``ring_clk``
+cycle (the ``func`` clocks give 6.2), and ``make core-reset-twice`` and
+``make ring-reset-twice`` sweep two resets of each domain close together
+at the block's clocks, with no violation (run 43). The old rule does no
+harm, and ``make core-reset-rule`` still holds the block to the interface
+under it.
 
 7 Scan
 ======

@@ -332,9 +332,12 @@ an access in flight is executed once or not at all.
 7.3 Accesses around a core reset
 --------------------------------
 
-An access to this node is refused while the core is in reset, and an access in
-flight when the core enters reset is returned refused. Anything it did in the
-core is undone by the reset. Frames for other nodes are forwarded as usual.
+An access to this node is refused while the core is in reset. An access in
+flight when the core logic enters reset (edge n + 2 of section 7.1) is returned
+refused if its frame ended at most five ``ring_clk`` cycles before that edge.
+An access whose frame ended earlier may already have been answered, and its
+reply may read done. Anything an access did in the core is undone by the
+reset. Frames for other nodes are forwarded as usual.
 
 After the core reset ends, the node refuses accesses until the two domains have
 exchanged the core's reset flag and its acknowledge. An access whose frame ends
@@ -402,7 +405,9 @@ listed below. Where the order is free, the outcome says so.
      - Refused and forwarded with the refused flag. Frames for other nodes
        pass unchanged.
    * - Ring access in flight when the core reset starts
-     - Refused. The reset undoes anything it did.
+     - Refused if its frame ended at most five ``ring_clk`` cycles before the
+       core logic entered reset; one answered before may read done (section
+       7.3). The reset undoes anything it did.
    * - Ring access in the first cycles after the core reset ends
      - As section 7.3.
    * - Beat or result offered at the edge after ``rst_n`` is first sampled

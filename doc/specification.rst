@@ -213,8 +213,10 @@ A reset of one domain alone has the effects listed below.
        including the staging and working configuration, the sums, their
        copies and the last result. The measurement in flight is lost. The
        streams stay closed until the host commits a configuration again.
-     - Keeps forwarding frames. An access to this node during the core reset,
-       or in flight when it starts, is returned refused and is not executed.
+     - Keeps forwarding frames. An access to this node during the core reset
+       is returned refused and is not executed. One in flight when it starts
+       is returned refused if its frame ended at most five ``ring_clk``
+       cycles before, and the reset undoes anything it did.
    * - ``ring_rst_n`` alone
      - Keeps every register and finishes the measurement in flight. An access
        in flight is executed once or not at all.
@@ -233,10 +235,13 @@ the first one's handshake, the ring side's acknowledge of the first flag may
 still be high; from the new flag's rise to the first acknowledge sample that
 may clear it lie at least 15 cycles, 96.8 ns at the ``func`` period, more than
 the two ``ring_clk`` periods in which the ring side samples the new flag and
-lets an old acknowledge fall. The hold rests on the clocks' ratio: a
-``ring_clk`` cycle must last at most seven ``clk`` cycles. At the ``func``
-periods of section 3.1 it lasts 6.2, and a slower ``clk`` only lengthens the
-hold. Releases 1.0 to 1.2 cleared the flag on the first high
+lets an old acknowledge fall. The hold rests on the clocks' ratio. ``make
+reset-proofs`` proves the ring accesses around resets with 6 to 14 ``clk``
+edges in each ``ring_clk`` cycle and fails with 15; one-off runs passed
+with 4 to 7, and with 3 the hold and the flag handshake no longer fit into
+the 8 ring cycles of the guaviare-tmu Interface, section 7.3. At the
+``func`` periods of section 3.1 a ring cycle lasts 6.2 ``clk`` cycles.
+Releases 1.0 to 1.2 cleared the flag on the first high
 acknowledge, and a second reset of 1 to 5 cycles could then be missed by the
 ring (guaviare-tmu Release Notes).
 
