@@ -1,35 +1,35 @@
 name,figure,value
 tmu,bench_lanes,4
 tmu,bench_search_cycles,8371
-tmu,cell_area_um2,1.65906e+06
+tmu,cell_area_um2,1.65818e+06
 tmu,core_area_um2,3.70574e+06
 tmu,die_area_um2,3.82703e+06
 tmu,excepted_endpoints,1061
 tmu,exceptions,10
-tmu,hold_slack_ns,0.122816
+tmu,hold_slack_ns,0.119085
 tmu,max_delays_ns,46.45
 tmu,period_ns,6.45
-tmu,power_mw,119.702
+tmu,power_mw,118.582
 tmu,search_cycles,8371
 tmu,search_overhead_cycles,179
-tmu,setup_slack_ns,0.2357
-tmu,synth_cells,102136
-tmu,timed_endpoints,47806
-tmu,wire_length_um,6.16106e+06
+tmu,setup_slack_ns,0.187169
+tmu,synth_cells,101628
+tmu,timed_endpoints,47831
+tmu,wire_length_um,6.18216e+06
 tmu_eco,bench_lanes,4
 tmu_eco,bench_search_cycles,8371
-tmu_eco,cell_area_um2,1.65906e+06
+tmu_eco,cell_area_um2,1.65818e+06
 tmu_eco,core_area_um2,3.70574e+06
 tmu_eco,die_area_um2,3.82703e+06
 tmu_eco,excepted_endpoints,1061
 tmu_eco,exceptions,10
-tmu_eco,hold_slack_ns,0.122816
+tmu_eco,hold_slack_ns,0.119085
 tmu_eco,max_delays_ns,46.45
 tmu_eco,period_ns,6.45
-tmu_eco,power_mw,119.71
+tmu_eco,power_mw,118.59
 tmu_eco,search_cycles,8371
 tmu_eco,search_overhead_cycles,179
-tmu_eco,setup_slack_ns,0.236073
-tmu_eco,synth_cells,101581
-tmu_eco,timed_endpoints,47808
-tmu_eco,wire_length_um,6.16512e+06
+tmu_eco,setup_slack_ns,0.187169
+tmu_eco,synth_cells,102482
+tmu_eco,timed_endpoints,47833
+tmu_eco,wire_length_um,6.18711e+06
