@@ -375,6 +375,42 @@ where the run reached it. Area is the standard-cell area without fill.
      - 9
      - 0
      - 1,659,064
+   * - 42
+     - Full sign-off of the last commit on release 1.2
+     - sign-off
+     - +0.236
+     - 0
+     - +0.123
+     - 9
+     - 0
+     - 1,659,064
+   * - 43
+     - The core's reset flag hold mends two resets
+     - flow
+     - +0.185
+     - 0
+     - +0.104
+     - 0
+     - 0
+     - 1,658,177
+   * - 44
+     - Full sign-off and recorded figures of release 1.3
+     - sign-off
+     - +0.187
+     - 0
+     - +0.119
+     - 0
+     - 0
+     - 1,658,177
+   * - 45
+     - ECO dry run on release 1.3's layout
+     - sign-off
+     - +0.187
+     - 0
+     - +0.119
+     - 0
+     - 0
+     - 1,658,177
 
 Run 03's area is the placed area of its netlist, and run 06's the area of
 its layout, which was not recorded to the square micrometre. DRC counts the
@@ -414,6 +450,11 @@ of the typical corner, which was then recorded again. Run 39 traces the
 clock tree's size with spare cells to the tree builder's slew aim, and
 gives no layout figure. Run 40 proves surviving mutant 109 formally and
 finds, with a new bench run, that two core resets close together break the
-interface; it reads only the RTL. Run 41 is a whole ``make signoff`` from a fresh clone
-after runs 38 to 40, in which the command passes and the new bench run
-fails as listed.
+interface; it reads only the RTL. Run 41 is a whole ``make signoff`` from
+a fresh clone after runs 38 to 40, in which the command passes and the new
+bench run fails as listed. Run 42 is the same on the last commit of release
+1.2's line. Run 43 mends the fault in the RTL, proves the crossing and
+builds the new layout; its figures are the flow's own timer at the final
+stage. Run 44 is a whole ``make signoff`` of release 1.3 that writes the
+record, and run 45 the dry run's whole sign-off on release 1.3's layout,
+whose area is the base layout's.
