@@ -21,12 +21,14 @@ south-west corner. Signals are routed on Metal1 to Metal5, and the supply
 straps lie on TopMetal1. TopMetal2 holds no shape of the block and is left to
 the chip.
 
-The figures in these notes were measured on the layout of release 1.2, in
-the run record "Run 29: Recorded figures of release 1.2", unless a section
-names another run. The full sign-off runs of release 1.2 rebuilt the same
-layout and figures. That layout has +0.236 ns of setup slack at the slow
-corner and +0.123 ns of hold slack at the fast corner, and holds 141 groups
-of spare cells (section 10).
+The figures in these notes were measured on the layout of release 1.3, in
+the run record "Run 44: Full sign-off and recorded figures of release 1.3",
+unless a section names another run. That layout has +0.187 ns of setup
+slack at the slow corner and +0.119 ns of hold slack at the fast corner,
+and holds 141 groups of spare cells (section 10). Release 1.3 changes the
+RTL of the ring access crossing (section 6), which moved synthesis and
+placement; the outline, the pins and their order, the supply grid and the
+spare cell plan are those of release 1.2.
 
 2 Pins
 ======
@@ -108,14 +110,16 @@ across, off the grid, it left three spacing violations at the pins.
 
 Each pin carries its antenna data in the LEF: gate area, diffusion area
 where the block has a diode or a driver on the net, and the block's own
-ratios. 250 of the 257 inputs have no diode inside the block and present
-only a gate of 0.11 to 1.93 um2 (200 of them 0.18 um2); seven bits of
-``scan_in`` and ``ring_in_data`` carry a diode. The block's own cumulative
-ratio reaches 195.9 of the kit's 200 on ``ring_clk`` at Metal5, so a chip
-wire on Metal5 to that pin crosses the limit almost at once, and in the
-chip route trial ``rx_ts[17]``, whose wire ran 135 um on Metal5, 100 um on
-Metal4 and 117 um on Metal3, reached 99.7% of the limit. That figure is
-after the trial's router had cured its antenna violations by moving
+ratios. On release 1.2's LEF, 250 of the 257 inputs had no diode inside
+the block and presented only a gate of 0.11 to 1.93 um2 (200 of them 0.18
+um2); seven bits of ``scan_in`` and ``ring_in_data`` carried a diode. The
+block's own cumulative ratio reached 195.9 of the kit's 200 on ``ring_clk``
+at Metal5, so a chip wire on Metal5 to that pin crossed the limit almost at
+once, and in the chip route trial ``rx_ts[17]``, whose wire ran 135 um on
+Metal5, 100 um on Metal4 and 117 um on Metal3, reached 99.7% of the limit.
+On release 1.3's LEF the ratio of ``ring_clk`` is 81.4 at Metal5, and the
+trial's worst input reached 99.9% of the limit (run 44); the other figures
+of this paragraph were not read again. That figure is after the trial's router had cured its antenna violations by moving
 stretches of the nets to higher layers and routing some again. Routed
 without that cure, the same trial broke the rule on 164 of the 257 inputs,
 all on Metal5, up to 5.3 times the limit (``ring_in_data[0]``), most of
@@ -238,9 +242,10 @@ clock pin as its clock tree path, and ``views/tmu_wrapper.sdc`` shows the
 budgets written at the macro's pins in this form.
 
 The mean arrivals at the registers behind each clock pin are given below,
-from the project's clock report in the run record "Run 29: Recorded figures
-of release 1.2", with an ``sg13g2_buf_8`` driving the pin. The registers at
-the ports lie within 0.105 ns of the mean at the slow corner.
+from the project's clock report in the run record "Run 44: Full sign-off
+and recorded figures of release 1.3", with an ``sg13g2_buf_8`` driving the
+pin. The registers at the ports lie within 0.085 ns of the mean at the slow
+corner.
 
 .. list-table::
    :header-rows: 1
@@ -250,11 +255,11 @@ the ports lie within 0.105 ns of the mean at the slow corner.
      - Slow (ns)
      - Fast (ns)
    * - ``clk``
-     - 1.688
-     - 0.737
+     - 1.546
+     - 0.670
    * - ``ring_clk``
-     - 1.050
-     - 0.477
+     - 0.982
+     - 0.455
 
 5.2 Budgets
 -----------
@@ -326,8 +331,10 @@ their output arcs are tabled against load.
      - each loaded with 10 fF
 
 Each port that switches has a buffer next to the pin. The input
-capacitance in the slow model is 3.2 fF on most stream pins and at most
-74 fF, most of it the wire to the port buffer.
+capacitance in the slow model is 4.0 fF on most data pins and at most
+74 fF on the other inputs, most of it the wire to the port buffer, and
+108 fF on ``clk`` and 115 fF on ``ring_clk``, which carry the clock trees'
+root wires.
 
 6 Resets
 ========
@@ -439,8 +446,8 @@ the ``shift`` constraints. Each budget counts from the mean clock arrival at
 the block's registers, as in section 5.1. The slack is that of the routed
 block timed flat at the slow corner for setup and at the fast corner for
 hold, with the budget fully spent by the chip, as ``make check-views``
-measured it on the layout of release 1.2 (the run record "Run 29: Recorded
-figures of release 1.2"). A chip that spends less of a budget gains the
+measured it on the layout of release 1.3 (the run record "Run 44: Full
+sign-off and recorded figures of release 1.3"). A chip that spends less of a budget gains the
 difference.
 
 .. list-table::
@@ -455,32 +462,32 @@ difference.
    * - ``scan_in[0]`` to ``scan_in[14]``
      - ``clk``
      - input 10 ns
-     - 27.50
-     - 0.18
+     - 28.15
+     - 0.19
    * - ``scan_in[15]``
      - ``ring_clk``
      - input 10 ns
-     - 28.36
-     - 0.26
+     - 28.33
+     - 0.27
    * - ``scan_out[0]`` to ``scan_out[14]``
      - ``clk``
      - output 10 ns
-     - 27.65
-     - 0.23
+     - 27.74
+     - 0.22
    * - ``scan_out[15]``
      - ``ring_clk``
      - output 10 ns
-     - 27.93
-     - 0.49
+     - 27.78
+     - 0.53
    * - ``scan_en`` to the ``clk`` flops and clock gates
      - ``clk``
      - input 10 ns
-     - 25.84
-     - 0.20
+     - 25.20
+     - 0.21
    * - ``scan_en`` to the chain 15 flops
      - ``clk``
      - input 10 ns, settled within 40 ns
-     - 25.08
+     - 25.59
      - not timed across the clocks
 
 The minimum external delay is 0 ns at every scan port, as in ``func``. The
@@ -490,7 +497,7 @@ delay included and the ring clock's latency ignored. The ``shift`` model
 states this path as a setup arc to ``ring_clk`` from which the block's ring
 clock tree is already taken, so at the macro's pins the bound is shorter by
 that tree. ``views/tmu_shift_wrapper.sdc`` writes it as 40 ns less the early
-ring clock arrival of the reference register (1.04 ns slow, 0.43 ns fast).
+ring clock arrival of the reference register (0.97 ns slow, 0.42 ns fast).
 The 247 flops of chain 15 see their ring clock within 15 ps of each other,
 which bounds the error of taking one register's arrival for all.
 
@@ -510,8 +517,9 @@ at the typical corner (``make glitch``, the run record "Run 33: Power by
 group and glitch share, release 1.2"; 2.17 on release 1.0's layout). The
 sign-off run judges the slow corner, at which the specification's targets
 stand, and ``make signoff`` adds the fast corner, which draws the most
-current (the run record "Run 38: Power and static drop at the slow and fast
-corners"; the typical corner from run 30).
+current (the run record "Run 44: Full sign-off and recorded figures of
+release 1.3"; the typical corner from the sign-off command's power and
+drop checks on the same build, given in that record).
 
 .. list-table::
    :header-rows: 1
@@ -522,28 +530,28 @@ corners"; the typical corner from run 30).
      - ``typ_1p20V_25C``
      - ``fast_1p32V_m40C``
    * - Power
-     - 119.7 mW
-     - 143.7 mW
-     - 178.2 mW
+     - 118.6 mW
+     - 142.4 mW
+     - 176.8 mW
    * - Of which the SRAMs
      - 31.6 mW
      - 37.3 mW
      - 49.2 mW
    * - Of which the clock network
-     - 14.1 mW
-     - 17.5 mW
-     - 21.6 mW
+     - 14.0 mW
+     - 17.4 mW
+     - 21.5 mW
    * - Of which leakage
      - 0.10 mW
      - 0.02 mW
      - 0.05 mW
    * - Mean supply current
-     - 111 mA
-     - 120 mA
-     - 135 mA
+     - 110 mA
+     - 119 mA
+     - 134 mA
 
-The spare cells draw 0.4 uW at the typical corner, all of it leakage (run
-33).
+The spare cells drew 0.4 uW at the typical corner on release 1.2's layout,
+all of it leakage (run 33); they are the same cells in release 1.3.
 
 8.2 Static IR drop
 ------------------
@@ -564,26 +572,27 @@ the share of the budget that it uses and what it leaves to the chip.
      - Share of 3%
      - Left to the chip
    * - ``VDD``
-     - 2.73 mV
+     - 2.67 mV
      - 0.25%
-     - 8.4%
-     - 29.67 mV
+     - 8.2%
+     - 29.73 mV
    * - ``VSS``
-     - 2.99 mV
-     - 0.28%
-     - 9.2%
-     - 29.41 mV
+     - 2.49 mV
+     - 0.23%
+     - 7.7%
+     - 29.91 mV
 
-At the fast corner the drop is 3.22 mV on ``VDD`` and 3.41 mV on ``VSS``,
-0.24% and 0.26% of 1.32 V, and at the typical corner 2.94 mV and 3.18 mV,
-0.25% and 0.26% of 1.2 V. At every corner the worst drop on ``VDD`` lies in
-the centre of the compute band, at (1,211, 1,153) um, and on ``VSS`` at
-(759, 749) um, at the core clock tree's buffer ``clkbuf_4_0__f_clk``. With
-the glitch factor of 2.17 that the specification's power grid section
-applies, the grid's current density is at most 37.0% of the technology
-LEF's DC limit at the fast corner and 32.4% at the slow one (``VDD``, on
-Metal1, at (2,039, 1,289) um); that segment's current without the factor
-gives 17.1% at the fast corner.
+At the fast corner the drop is 3.09 mV on ``VDD`` and 2.91 mV on ``VSS``,
+0.23% and 0.22% of 1.32 V, and at the typical corner 2.84 mV and 2.66 mV,
+0.24% and 0.22% of 1.2 V. At the slow and fast corners the worst drop on
+``VDD`` lies in the centre of the compute band, at (1,319, 1,130) and
+(1,323, 1,131) um, and on ``VSS`` at (1,143, 1,240) um. With the glitch
+factor of 2.17 that the specification's power grid section applies, the
+grid's current density is at most 45.3% of the technology LEF's DC limit
+at the fast corner and 41.0% at the slow one (``VDD``, on a 0.44 um cut of
+a Metal1 rail at (559, 1,092) um); that segment's current without the
+factor gives 20.9% at the fast corner. On release 1.2's layout the worst
+segment was a full rail at (2,039, 1,289) um, at 37.0% and 32.4%.
 
 9 Views
 =======
@@ -810,10 +819,11 @@ spread than the block has. The ``func`` models give the same figures.
      - -12
      - -7
 
-The ``shift`` models are at most 11 ps optimistic, at the ring clock's
+The ``shift`` models are at most 17 ps optimistic, at the ring clock's
 early arrival at the slow corner, within the check's bound of 30 ps. The
 figures of this section are those of ``make check-views`` on the layout of
-release 1.2 (the run record "Run 29: Recorded figures of release 1.2").
+release 1.3 (the run record "Run 44: Full sign-off and recorded figures of
+release 1.3").
 
 The LEF closes Metal1 to Metal5 and TopMetal1 over the whole block, except a
 band of 1 um along the edges as deep as the signal pins, where the shapes are
@@ -850,7 +860,7 @@ The map is drawn by ``flow/tmu/image.tcl`` (``LAYOUT_SPARES=1``) at the
 finish stage.
 
 The spare flip-flops are on no scan chain. Their clock pins are tied low,
-so a timing tool lists them as unclocked registers (141 at release 1.2,
+so a timing tool lists them as unclocked registers (141 at release 1.3,
 one fewer in the dry run below). Sign-off's constraint check passes with
 them.
 
@@ -881,9 +891,11 @@ the whole sign-off command on the variant. A fix that needs a cell type
 that no group holds, or more of one than lie within reach of its loads,
 needs new base layers.
 
-The dry run of release 1.2 used 26 spares for three changes and moved only
-metal and via shapes. It is recorded in the run record "Run 28: ECO dry run
-on the spare cells". Its layout is not released.
+The dry run used 26 spares for three changes and moved only metal and via
+shapes, on release 1.2's layout (the run record "Run 28: ECO dry run on the
+spare cells") and again on release 1.3's, with a longest new net of 358.4
+um and no slack lost at sign-off (the run record "Run 45: ECO dry run on
+release 1.3's layout"). Its layout is not released.
 
 11 Chip route trial
 ===================
@@ -900,13 +912,13 @@ straps through a macro grid with ``add_pdn_connect`` alone. The trial
 routes globally and in detail on Metal2 to TopMetal2.
 
 The antenna check then reads the abstract's antenna data with the chip's
-wires. On the LEF of release 1.2 the trial printed:
+wires. On the LEF of release 1.3 the trial printed:
 
 .. code-block:: text
 
    route_trial: 130 TopMetal1 straps of the block, 0 without a TopVia2 cut of their net, fewest cuts on one strap 30
    route_trial: 349 pin nets and 8 feed-throughs; 0 unrouted; 0 overflow; 0 router violations; 0 feed-throughs off TopMetal2; 0 of 130 straps unjoined; longest pin net ring_clk 1194.4 um
-   route_trial: 0 antenna violations; 257 of 257 block inputs read; worst cumulative area ratio 99.7% of its limit
+   route_trial: 0 antenna violations; 257 of 257 block inputs read; worst cumulative area ratio 99.9% of its limit
    route_trial: PASS
 
 Each feed-through ran 2,663 to 2,667 um on TopMetal2, straight over the

@@ -6,10 +6,147 @@
 guaviare-tmu Release Notes
 ===========================
 
-1 Release 1.2
+1 Release 1.3
 =============
 
 1.1 Release
+-----------
+
+Release 1.3 mends a fault of the ring access crossing that releases 1.0 to
+1.2 share (section 2.6). The core now holds its reset flag for 16 ``clk``
+cycles after each core reset before an acknowledge may clear it, so that a
+second core reset in the tail of the first one's flag handshake can no
+longer take the ring side's old acknowledge as its own (guaviare-tmu
+Specification, section 3.2). The outline, the pin order and every pin's
+shape and place, the supply grid, the spare cell plan and the flow's
+settings are those of release 1.2. The change of the RTL moved synthesis
+and placement, so the layout is new: 118,027 placed cells, 2,256 of them
+spare cells, and eight single-port SRAMs.
+
+The full sign-off run of commit ``adbc614`` from a clean checkout, which
+wrote the recorded figures (the run record "Run 44: Full sign-off and
+recorded figures of release 1.3"), ended with:
+
+.. code-block:: text
+
+   SIGNOFF PASS tmu: 30 passed; not applicable: frozen, levels, faults, record
+
+The release is the commit tagged ``release-1.3``, which adds to
+``adbc614`` the formal proof of the crossing around resets, the bound of
+the in-flight refusal in the guaviare-tmu Interface, the figures that run
+44 recorded, and documents; none of them changes the layout. Its
+release run from a clean checkout, with the release bars under which
+nothing may stand open, is recorded after the release (section 1.5).
+
+The sign-off command therefore signs the block off, and every script of
+the project passes, the bench runs of two resets among them.
+
+1.2 Changes
+-----------
+
+- The core's reset flag hold in ``tmu_cdc`` (``FLAG_HOLD``, five
+  flip-flops and their gates), with an assertion that the flag stays up
+  while the hold runs. ``make reset-proofs`` proves that the ring node and
+  the crossing, from any sequence of core and ring resets, execute no
+  access twice, return an executed access done unless a core reset follows,
+  refuse a frame that ends in the first ring cycle after edge m + 2 and
+  execute one that ends 8 or more cycles after it, with 6 to 14 ``clk``
+  edges in each ``ring_clk`` cycle; the crossing of release 1.2 fails it
+  (the run record "Run 43: The core's reset flag hold mends two resets").
+- Bench runs of two resets of each domain close together, ``make
+  core-reset-twice`` (22,140 cases) and ``make ring-reset-twice`` (14,000
+  cases), pass; ``make signoff`` and CI run them.
+- The guaviare-tmu Interface, sections 7.3 and 8, now bounds the refusal
+  of an access in flight when the core logic enters reset: its frame must
+  have ended at most five ``ring_clk`` cycles before. The proof found the
+  bound, which every release keeps; a later reset may find the access
+  answered, with its reply reading done.
+- The chip's rule of releases 1.0 to 1.2, to hold ``rst_n`` low for two
+  ``ring_clk`` periods, is no longer needed (integration notes, section 6).
+- The final global route has no overflow, against 9 tracks in release
+  1.2. This comes from the new placement, not from a change of the
+  floorplan or the flow, so a later netlist may overflow again; CI now
+  fails on any overflow.
+- The dry run of a metal-only fix was made again on release 1.3's layout
+  (the run record "Run 45: ECO dry run on release 1.3"): the same three changes on 26 spares, with the base layers,
+  pins, pin order and outline unchanged, the longest new net 358.4 um and
+  no slack lost at sign-off, and its own configuration signed it off.
+
+1.3 Results
+-----------
+
+The main figures of the released layout, from run 44, are listed below with
+those of release 1.2 (run 30).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Figure
+     - Release 1.2
+     - Release 1.3
+   * - Synthesized cells, placed cells, of which spare cells
+     - 102,136, 118,272, 2,256
+     - 101,628, 118,027, 2,256
+   * - Standard-cell area
+     - 1,659,064 um2
+     - 1,658,177 um2
+   * - Final global route overflow
+     - 9 tracks
+     - 0
+   * - Setup slack, ``func``, slow, typical, fast corner
+     - +0.236, +1.689, +2.377 ns
+     - +0.187, +1.792, +2.462 ns
+   * - Setup slack, ``shift``, slow, typical, fast corner
+     - +5.389, +5.816, +6.039 ns
+     - +5.278, +5.737, +6.001 ns
+   * - Hold slack, both modes, slow, typical, fast corner
+     - +0.401, +0.235, +0.123 ns
+     - +0.397, +0.230, +0.119 ns
+   * - Worst DC current density, with the glitch factor of 2.17, slow and
+       fast corner
+     - 32.4%, 37.0% (Metal1 rail, VDD)
+     - 41.0%, 45.3% (Metal1 rail cut, VDD)
+   * - Static IR drop, VDD and VSS, slow corner
+     - 2.73 mV, 2.99 mV
+     - 2.67 mV, 2.49 mV
+   * - Power on the workload, slow and fast corner
+     - 119.7 mW, 178.2 mW
+     - 118.6 mW, 176.8 mW
+   * - Router violations, DRC deck, LVS
+     - 0, 0, clean
+     - 0, 0, clean
+
+Release 1.2's figures are those of runs 30, 38 and 42, which agree. Hold at
+the fast corner lies 4 ps below release 1.2's and 6 ps above release 1.1's
++0.113 ns; the placement moved with the netlist. The worst current-density
+segment moved to a 0.44 um cut of a Metal1 rail in the west of the compute
+band, still below the limit of 60%.
+
+1.4 Known limitations
+---------------------
+
+The limitations of release 1.2 (section 2.4), release 1.1 (section 3.4) and
+release 1.0 (section 4.5) stand, with these changes.
+
+- The global route no longer overflows (section 2.4).
+- The flag hold rests on the clocks' ratio: the proof covers 6 to 14
+  ``clk`` edges in a ``ring_clk`` cycle, and with 3 the execution 8 ring
+  cycles after a core reset no longer fits. The ``func`` clocks give 6.2.
+- The ``ID`` register reads the same value as in releases 1.0 to 1.2, so
+  a host cannot tell release 1.3 from them; the old reset rule is harmless
+  on release 1.3.
+
+1.5 After the release
+---------------------
+
+The release run of the tagged commit and CI's run on it are recorded here
+once they have ended.
+
+2 Release 1.2
+=============
+
+2.1 Release
 -----------
 
 Release 1.2 delivers the block of releases 1.0 and 1.1, the flat hard macro
@@ -39,9 +176,9 @@ run of release 1.2"), ended after 22.8 minutes with:
 
 The sign-off command therefore signs the block off. The project's own flow
 target of zero global route overflow is not met, and stands open
-(section 1.4).
+(section 2.4).
 
-1.2 Changes
+2.2 Changes
 -----------
 
 - Spare cells. 141 groups of sixteen cells, 2,256 cells in all (1.91% of
@@ -71,7 +208,7 @@ target of zero global route overflow is not met, and stands open
 - The ECO stage of the flow now repairs hold below 0.05 ns at the fast
   corner, not only below zero.
 
-1.3 Results
+2.3 Results
 -----------
 
 The main figures of the released layout, from run 30, are listed below with
@@ -115,10 +252,10 @@ those of release 1.1 (run 25).
      - 0, 0, clean
      - 0, 0, clean
 
-1.4 Known limitations
+2.4 Known limitations
 ---------------------
 
-The limitations of release 1.1 (section 2.4) and release 1.0 (section 3.5)
+The limitations of release 1.1 (section 3.4) and release 1.0 (section 4.5)
 stand, with these changes.
 
 - The global route overflows by 9 tracks on 9 gcell edges, one track each:
@@ -132,7 +269,7 @@ stand, with these changes.
 - The spare cells' leakage is part of the sign-off power figure but was not
   read apart.
 
-1.5 After the release
+2.5 After the release
 ---------------------
 
 The commits after ``bfa3566`` leave the layout, the views and the RTL of
@@ -152,7 +289,7 @@ release 1.2 as they are, and add checks and measurements on them.
   1.2's layout gives a factor of 2.139 in the lanes, below the 2.17 that the
   current-density check applies (the run record "Run 33: Power by group
   and glitch share, release 1.2"). This settles the last item of section
-  1.4.
+  2.4.
 - The chip trial's router cures antenna violations at the end of its
   route; without the cure, 164 of the 257 block inputs break the rule, up
   to 5.3 times the limit, so the integration notes, section 2, ask the
@@ -180,7 +317,7 @@ release 1.2 as they are, and add checks and measurements on them.
   RTL of every release, described below (the run record "Run 40: Mutant
   109 proved, and two core resets break the interface").
 
-1.6 Known fault of releases 1.0 to 1.2
+2.6 Known fault of releases 1.0 to 1.2
 ---------------------------------------
 
 A second core reset of 1 to 5 ``clk`` cycles that starts 10 to 15 cycles
@@ -189,16 +326,16 @@ frame ends in the first ``ring_clk`` cycle after edge m + 2, which the
 guaviare-tmu Interface, section 7.3, requires it to refuse. The write is
 then returned done, or returned refused although it took effect. The core
 takes the ring side's acknowledge of the first reset flag, still high, as
-the acknowledge of its new flag. ``make core-reset-twice`` shows 80 such
-cases in 9,840. Until the crossing is mended, the chip must hold ``rst_n``
+the acknowledge of its new flag. ``make core-reset-twice`` showed 80 such
+cases in 9,840 (run 42). With these releases the chip must hold ``rst_n``
 low for two ``ring_clk`` periods each time it resets the core (integration
-notes, section 6). ``make core-reset-rule`` holds the block to the interface
-under that rule in 6,120 cases.
+notes, section 6); ``make core-reset-rule`` held the block to the interface
+under that rule in 6,120 cases. Release 1.3 mends the fault (section 1).
 
-2 Release 1.1
+3 Release 1.1
 =============
 
-2.1 Release
+3.1 Release
 -----------
 
 Release 1.1 delivers the same block as release 1.0, the flat hard macro
@@ -228,11 +365,11 @@ after 20.4 minutes with:
 
 The sign-off command therefore signs the block off. The project's own flow
 target of zero global route overflow is not met, and stands open
-(section 2.4).
+(section 3.4).
 Release 1.1 is tagged ``release-1.1`` and still builds from its own
 checkout.
 
-2.2 Changes
+3.2 Changes
 -----------
 
 The TopMetal1 straps of each supply net stand 37.22 um apart instead of
@@ -256,7 +393,7 @@ as the specification's power grid section now states (run 22 and run 23).
 The project's current-density check judges a rail across its cuts, takes the
 glitch factor and fails above 60%, and ``make glitch`` measures the factor.
 
-2.3 Results
+3.3 Results
 -----------
 
 The main figures of the released layout, from run 25, are listed below with
@@ -294,10 +431,10 @@ those of release 1.0.
      - 0, 0, clean
      - 0, 0, clean
 
-2.4 Known limitations
+3.4 Known limitations
 ---------------------
 
-The limitations of release 1.0 (section 3.5) stand, but for the current
+The limitations of release 1.0 (section 4.5) stand, but for the current
 density, with these changes.
 
 - The global route overflows by 11 tracks on 11 gcell edges, one track each,
@@ -311,10 +448,10 @@ density, with these changes.
   release 1.1 (0.091 mA on 2 um of a VDD rail) does not balance with its
   neighbours and is taken as it stands.
 
-3 Release 1.0
+4 Release 1.0
 =============
 
-3.1 Release
+4.1 Release
 -----------
 
 Release 1.0 delivers guaviare-tmu, the time-of-flight correlator and peak
@@ -340,10 +477,10 @@ ended with:
    SIGNOFF PASS tmu: 31 passed; not applicable: frozen, levels, faults
 
 The sign-off command therefore signs the block off. The project's own flow
-target of zero global route overflow is not met, and stands open (section 3.5).
+target of zero global route overflow is not met, and stands open (section 4.5).
 Release 1.0 is tagged ``release-1.0`` and still builds from its own checkout.
 
-3.2 Contents
+4.2 Contents
 ------------
 
 The repository holds the whole implementation, listed below.
@@ -377,7 +514,7 @@ The repository holds the whole implementation, listed below.
      - committed LEF and Liberty views, and the wrapper constraints at the
        macro's pins
 
-3.3 Views
+4.3 Views
 ---------
 
 The views for chip integration are the GDS, the LEF, the slow and fast
@@ -395,7 +532,7 @@ rebuild from a checkout on a machine with the tools named in the README.
    make check-views   # LEF and models against the routed block
    make signoff       # views, sign-off command and the project's own checks
 
-3.4 Results
+4.4 Results
 -----------
 
 The main figures of the released layout, from run 20, are listed below.
@@ -423,7 +560,7 @@ The main figures of the released layout, from run 20, are listed below.
    * - Timing models against the block
      - at most 14 ps optimistic
 
-3.5 Known limitations
+4.5 Known limitations
 ---------------------
 
 The following limitations are known at this release.

@@ -6,9 +6,9 @@
 ECO dry run
 ===========
 
-Release 1.2 of the block carries spare cells for metal-only fixes. The dry
-run proves them with a small logic change made on the routed database from
-spare cells alone. This folder holds that change as patches to copies of
+Releases 1.2 and 1.3 of the block carry spare cells for metal-only fixes.
+The dry run proves them with a small logic change made on the routed
+database from spare cells alone. This folder holds that change as patches to copies of
 the release sources, which stay as they are, and as the gates that build
 it on the spares. The specification does not change, and the dry run's
 layout is not released.
@@ -124,8 +124,9 @@ word with LAG_SAT lacks LEVEL_SAT. The check that a snapshot clears bit 5
 fails on patched RTL without the snapshot term, and the checks that the bit
 holds fail where bit 5 reads ``lag_sat`` directly.
 
-Synthesis restructures the netlist as a whole, so the patched netlist has
-555 cells fewer, mostly buffers and inverters of other paths, and serves
-as the reference for equivalence rather than as a plan for the spare
-cells. The layout results are in the run record "Run 28: ECO dry run on
-the spare cells".
+Synthesis restructures the netlist as a whole, so the patched netlist
+differs from the release's in cells of other paths (555 fewer on release
+1.2, 854 more on release 1.3), and serves as the reference for equivalence
+rather than as a plan for the spare cells. The layout results are in the
+run records "Run 28: ECO dry run on the spare cells" (release 1.2) and
+"Run 45: ECO dry run on release 1.3's layout".
