@@ -340,8 +340,9 @@ cts-spare-trace: $(call stamp,place)
 	done; exit $$status
 
 # Formal proofs that surviving mutants 21, 93 and 109 change no output, with
-# a control for each that must fail (tests/formal/README.rst). Reads only
-# the RTL; about 6 minutes with four proofs at a time.
+# a control for each that must fail, and a trace in which mutant 7 changes
+# one (tests/formal/README.rst). Reads only the RTL; about 8 minutes with
+# four proofs at a time.
 PROOF_DIR  ?= $(BUILD_DIR)/formal
 PROOF_JOBS ?= $(THREADS)
 
@@ -351,8 +352,8 @@ mutant-proofs:
 	python3 tests/formal/mutant_proofs.py --out $(PROOF_DIR) --jobs $(PROOF_JOBS)
 
 # Formal proof that ring accesses around core and ring resets meet the
-# interface, with controls and reached cases that must fail
-# (tests/formal/README.rst). Reads only the RTL.
+# interface, on the RTL and on mutant 7, with controls and reached cases
+# that must fail (tests/formal/README.rst). Reads only the RTL.
 .PHONY: reset-proofs
 
 reset-proofs:

@@ -415,11 +415,13 @@ CDC_HOLD_PROBES = [
 ]
 
 
-def sync_copy():
-    sync = replace_once((ROOT / "rtl/tmu_sync.sv").read_text(), "module tmu_sync #(", "module sync_tick #(",
-                        "rename tmu_sync")
+def sync_copy(text=None, name="sync_tick", blocks=1):
+    """tmu_sync, or TEXT, renamed NAME, on the solver's clock with the
+    enable tick. BLOCKS is the number of register blocks that it must have."""
+    text = text or (ROOT / "rtl/tmu_sync.sv").read_text()
+    sync = replace_once(text, "module tmu_sync #(", f"module {name} #(", "rename tmu_sync")
     sync = replace_once(sync, "  input  logic clk,\n", "  input  logic clk,\n  input  logic tick,\n", "sync ports")
-    return tick(sync, "clk", "tick", 1, "sync")
+    return tick(sync, "clk", "tick", blocks, "sync")
 
 
 def cdc_copy(text, name, blocks, probes):
@@ -467,6 +469,79 @@ def reply_copies(control):
     regs = tick(regs, "clk", "core_tick", 6, "regs")
     copies["regs_tick"] = add_probes(regs, "  input  logic [31:0] result_rdata\n", REGS_PROBES, "regs")
     return copies
+
+
+# ------------------------------------------------------------------
+# Mutant 7: tmu_sync.sv, the reset of the first flop of the core's
+# synchronizer of the ring's reset flag removed
+# ------------------------------------------------------------------
+
+SYNC_BLOCK = """\
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sync_q1 <= RESET_VALUE;
+      sync_q2 <= RESET_VALUE;
+    end else begin
+      sync_q1 <= d;
+      sync_q2 <= sync_q1;
+    end
+  end
+"""
+
+# Mutant 7 as the mutant check draws it: rst_n stuck at 1 in the logic of
+# sync_q1 alone, in the instance u_ring_flag_sync only.
+SYNC_BLOCK_7 = """\
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sync_q2 <= RESET_VALUE;
+    end else begin
+      sync_q2 <= sync_q1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!1'b1) begin
+      sync_q1 <= RESET_VALUE;
+    end else begin
+      sync_q1 <= d;
+    end
+  end
+"""
+
+# A stronger mutant, for reset_proofs.py: neither flop of that synchronizer
+# reset.
+SYNC_BLOCK_7_BOTH = """\
+  always_ff @(posedge clk) begin
+    sync_q1 <= d;
+    sync_q2 <= sync_q1;
+  end
+"""
+
+RING_FLAG_SYNC = """\
+  sync_tick #(
+    .RESET_VALUE (1'b0)
+  ) u_ring_flag_sync ("""
+
+
+def sync_7_copy(mutant_block=SYNC_BLOCK_7):
+    sync = replace_once((ROOT / "rtl/tmu_sync.sv").read_text(), SYNC_BLOCK, mutant_block, "mutant 7")
+    return sync_copy(sync, "sync_tick_7", mutant_block.count("always_ff @(posedge clk) begin"))
+
+
+def ring_flag_7(cdc):
+    """A crossing written by cdc_copy with mutant 7's synchronizer in the
+    instance u_ring_flag_sync alone."""
+    return replace_once(cdc, RING_FLAG_SYNC, RING_FLAG_SYNC.replace("sync_tick #(", "sync_tick_7 #("),
+                        "mutant 7 instance")
+
+
+def ring_flag_copies():
+    cdc = (ROOT / "rtl/tmu_cdc.sv").read_text()
+    probes = CDC_PROBES + CDC_HOLD_PROBES
+    return {"sync_tick": sync_copy(), "sync_tick_7": sync_7_copy(),
+            "cdc_rtl": cdc_copy(cdc, "cdc_rtl", 8, probes),
+            "cdc_mutant": ring_flag_7(cdc_copy(cdc, "cdc_mutant", 8, probes)),
+            "ring_node": ring_copy((ROOT / "rtl/tmu_ring.sv").read_text())}
 
 
 # ------------------------------------------------------------------
@@ -536,6 +611,11 @@ PROOFS.update({
         "control: with only two core edges in each ring cycle, mutant 109 changes the ring node's output",
         "FAIL", lambda: reply_copies(control=False), "reply_109_miter.sv", "prove", 2,
         ["OUTPUTS_ONLY", "CORE_EDGES=2"], PACKAGE, NO_ASSERTIONS, MAP_MEMORY, "abc pdr"),
+    "mutant_7_outputs": proof(
+        "reached: mutant 7 (tmu_sync.sv:18, the first flop of u_ring_flag_sync not reset) changes an output "
+        "of the ring node or of the crossing to the core, with 6 or 7 core edges in each ring cycle",
+        "FAIL", ring_flag_copies, "ring_flag_7_miter.sv", "prove", 2, extra=PACKAGE, slang=NO_ASSERTIONS,
+        passes=MAP_MEMORY, engine="abc pdr"),
 })
 
 

@@ -7,7 +7,8 @@ Interface, section 7.3, from any sequence of core and ring resets, and
 shows the proof failing on the crossing without the core flag's hold, on
 ring cycles longer than the hold allows and on a core reset too late for
 an access in flight. Reached cases show that the assumptions leave each
-case of the checks reachable.
+case of the checks reachable. The same checks are proved on the crossing
+with mutant 7, which changes an output but not the interface.
 
 The copies of tmu_ring, tmu_cdc and tmu_sync, on the solver's clock with an
 enable for each domain, are the ones that mutant_proofs.py writes for
@@ -61,7 +62,13 @@ HOLD_ASSERTION = """\
 RING_DECIDE_PROBES = base.RING_PROBES + [("decide", 1, "decide")]
 
 
-def reset_copies(hold=True):
+# The control of mutant 7's proofs: the core's first flop of the ring's
+# reset flag read as high.
+SYNC_FLAG_HIGH = replace_once(base.SYNC_BLOCK_7, "      sync_q1 <= d;\n", "      sync_q1 <= 1'b1;\n",
+                              "control of mutant 7")
+
+
+def reset_copies(hold=True, mutant_7=None):
     cdc = (ROOT / "rtl/tmu_cdc.sv").read_text()
     if hold:
         cdc = base.cdc_copy(cdc, "cdc_tick", 8, base.CDC_PROBES + base.CDC_HOLD_PROBES)
@@ -71,7 +78,10 @@ def reset_copies(hold=True):
         cdc = replace_once(cdc, HOLD_ASSERTION, "", "control without the hold, assertion")
         cdc = base.cdc_copy(cdc, "cdc_tick", 7, base.CDC_PROBES + [("flag_hold", 5, "5'd0")])
     ring = base.ring_copy((ROOT / "rtl/tmu_ring.sv").read_text(), RING_DECIDE_PROBES)
-    return {"sync_tick": base.sync_copy(), "cdc_tick": cdc, "ring_node": ring}
+    copies = {"sync_tick": base.sync_copy(), "cdc_tick": cdc, "ring_node": ring}
+    if mutant_7:
+        copies.update(sync_tick_7=base.sync_7_copy(mutant_7), cdc_tick=base.ring_flag_7(cdc))
+    return copies
 
 
 # ------------------------------------------------------------------
@@ -103,6 +113,30 @@ PROOFS = {
         "returned done",
         "FAIL", reset_copies, CHECK, "prove", 2, ["IN_FLIGHT=4", "CORE_RESETS_ONLY"], PACKAGE, SLANG, PASSES, "abc pdr"),
 }
+
+# Mutant 7 changes an output (mutant_proofs.py, mutant_7_outputs); these
+# show that it still meets the interface.
+def mutant_7_copies():
+    return reset_copies(mutant_7=base.SYNC_BLOCK_7)
+
+
+PROOFS.update({
+    "core_reset_mutant_7": base.proof(
+        "mutant 7 (the first flop of u_ring_flag_sync not reset) meets section 7.3, with 6 or 7 core edges in "
+        "each ring cycle",
+        "PASS", mutant_7_copies, CHECK, "prove", 2, extra=PACKAGE, slang=SLANG, passes=PASSES, engine="abc pdr"),
+    "core_reset_mutant_7_ring_14": base.proof(
+        "the same with 6 to 14 core edges in each ring cycle",
+        "PASS", mutant_7_copies, CHECK, "prove", 2, ["RING_MAX=14"], PACKAGE, SLANG, PASSES, "abc pdr"),
+    "core_reset_mutant_7_both": base.proof(
+        "the same with neither flop of u_ring_flag_sync reset, and 6 or 7 core edges in each ring cycle",
+        "PASS", lambda: reset_copies(mutant_7=base.SYNC_BLOCK_7_BOTH), CHECK, "prove", 2, extra=PACKAGE,
+        slang=SLANG, passes=PASSES, engine="abc pdr"),
+    "core_reset_mutant_7_high": base.proof(
+        "control: with the core's first flop of the ring's reset flag read as high, section 7.3 fails",
+        "FAIL", lambda: reset_copies(mutant_7=SYNC_FLAG_HIGH), CHECK, "prove", 2, ["CORE_RESETS_ONLY"], PACKAGE,
+        SLANG, PASSES, "abc pdr"),
+})
 
 # Each case that the checks distinguish is reached: REACH=n asserts that
 # case n never occurs, and abc pdr must find a trace to it.
