@@ -31,12 +31,17 @@ recorded figures of release 1.3"), ended with:
 
    SIGNOFF PASS tmu: 30 passed; not applicable: frozen, levels, faults, record
 
-The release is the commit tagged ``release-1.3``, which adds to
+The release is commit ``6caa6b8``, tagged ``release-1.3``, which adds to
 ``adbc614`` the formal proof of the crossing around resets, the bound of
 the in-flight refusal in the guaviare-tmu Interface, the figures that run
-44 recorded, and documents; none of them changes the layout. Its
-release run from a clean checkout, with the release bars under which
-nothing may stand open, is recorded after the release (section 1.5).
+44 recorded, and documents; none of them changes the layout. Its release
+run from a clean checkout, with the release bars under which nothing may
+stand open (the run record "Run 46: Release run of release 1.3"), ended
+after 41.1 minutes with the same final DEF and views and:
+
+.. code-block:: text
+
+   SIGNOFF PASS tmu: 31 passed; not applicable: frozen, levels, faults
 
 The sign-off command therefore signs the block off, and every script of
 the project passes, the bench runs of two resets among them.
@@ -140,8 +145,16 @@ release 1.0 (section 4.5) stand, with these changes.
 1.5 After the release
 ---------------------
 
-The release run of the tagged commit and CI's run on it are recorded here
-once they have ended.
+- CI's entry ``.ci/run`` passed on a fresh clone of ``cd89ddc``, the last
+  commit before the release that changed a script or a recorded figure,
+  with an empty home folder: 12 passed, 0 failed, in 26.3 minutes (the run
+  record "Run 46: Release run of release 1.3").
+- Surviving mutant 7 changes an output with 6 or 7 core edges in a ring
+  cycle, but only the outcome of a frame that the Interface's section 7.3
+  leaves free, and the reset proof holds it to that section; no test
+  written from the interface can kill it, and it stays a survivor (the run
+  record "Run 47: Mutant 7 changes only what the interface leaves
+  free").
 
 2 Release 1.2
 =============

@@ -411,6 +411,24 @@ where the run reached it. Area is the standard-cell area without fill.
      - 0
      - 0
      - 1,658,177
+   * - 46
+     - Release run of release 1.3
+     - sign-off
+     - +0.187
+     - 0
+     - +0.119
+     - 0
+     - 0
+     - 1,658,177
+   * - 47
+     - Mutant 7 changes only what the interface leaves free
+     - RTL
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 Run 03's area is the placed area of its netlist, and run 06's the area of
 its layout, which was not recorded to the square micrometre. DRC counts the
@@ -457,4 +475,6 @@ bench run fails as listed. Run 42 is the same on the last commit of release
 builds the new layout; its figures are the flow's own timer at the final
 stage. Run 44 is a whole ``make signoff`` of release 1.3 that writes the
 record, and run 45 the dry run's whole sign-off on release 1.3's layout,
-whose area is the base layout's.
+whose area is the base layout's. Run 46 is the release run of release 1.3
+from a fresh clone with the release bars. Run 47 settles mutant 7 formally
+and reads only the RTL.

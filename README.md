@@ -56,7 +56,7 @@ row that names another source gives it.
 
 ## Status
 
-Release 1.3 is the commit tagged `release-1.3`. It mends a fault of the
+Release 1.3 is commit `6caa6b8` (tag `release-1.3`). It mends a fault of the
 ring access crossing that releases 1.0 to 1.2 share: a second core reset in
 the tail of the first one's reset flag handshake could make the block
 execute a ring write that the guaviare-tmu Interface, section 7.3, requires
@@ -76,9 +76,16 @@ Interface, the recorded figures and documents, which neither the layout
 nor its sign-off run reads. The dry run of a metal-only fix, made again on
 release 1.3's layout, printed `SIGNOFF PASS tmu_eco: 30 passed; not
 applicable: rebuilt, levels, faults, record` in a whole run of its own
-configuration (`runs/45_eco_dry_run_1_3.rst`). The release run of the
-tagged commit and CI's run on it are recorded after the release
-(`doc/release.rst`, section 1.5).
+configuration (`runs/45_eco_dry_run_1_3.rst`). The release run
+(`runs/46_release_run_1_3.rst`), `make signoff SIGNOFF_FLAGS=--release`
+from a fresh clone of `6caa6b8`, printed `SIGNOFF PASS tmu: 31 passed; not
+applicable: frozen, levels, faults` after 41.1 minutes, with the same final
+DEF and views, and every script of the project passed. CI's entry
+`.ci/run` passed on a fresh clone of `cd89ddc`, the last commit before the
+release that changed a script or a recorded figure, with an empty home
+folder (`12 passed, 0 failed`, 26.3 minutes). After the release, commit
+`2e91cf1` adds the formal settlement of mutant 7 below, which reads only the
+RTL; the proof scripts passed in full on it, and CI was not run again.
 
 Closed in release 1.3:
 
@@ -106,10 +113,12 @@ Still open:
   formally to change no output (`make mutant-proofs`,
   `runs/36_mutant_proofs.rst`), given that an SRAM write with its enable
   low stores nothing, and mutant 109 with at least three core edges in each
-  ring cycle (run 40). Mutant 7, in the clock domain crossing, is not
-  proved and no test kills it: with three core edges in a ring cycle a
-  formal trace tells it apart at the ports, but the bench found no such
-  case at the block's clocks (`runs/07_mutants.rst`, run 40).
+  ring cycle (run 40). Mutant 7, in the clock domain crossing, does change
+  an output with 6 or 7 core edges in a ring cycle, but only the outcome of
+  a frame that the Interface's section 7.3 leaves free, and `make
+  reset-proofs` proves that it meets that section
+  (`runs/47_mutant_7.rst`); no test written from the interface can kill it,
+  so it stays a survivor.
 - The flag hold, and with it the proofs, rest on the clocks' ratio: 6 to
   14 core edges in a ring cycle are proved, and with 3 an access 8 ring
   cycles after a core reset may be refused. The `ID` register does not
@@ -220,6 +229,6 @@ CHIP_TRIAL_CURE=0` routes the chip trial without the router's antenna cure
 clock trees of the placed layout with spare cells taken away or changed, or
 with the tree builder's slew aim given, to explain the tree's size (runs 35
 and 39). `make mutant-proofs` runs the formal proofs of the surviving
-mutants 21, 93 and 109 and their controls, and `make reset-proofs` the proof
-of ring accesses around core and ring resets with its controls
-(`tests/formal/README.rst`).
+mutants 21, 93 and 109 and their controls and the miter of mutant 7, and
+`make reset-proofs` the proof of ring accesses around core and ring resets,
+on the RTL and on mutant 7, with its controls (`tests/formal/README.rst`).
