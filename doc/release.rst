@@ -154,7 +154,8 @@ release 1.0 (section 4.5) stand, with these changes.
   leaves free, and the reset proof holds it to that section; no test
   written from the interface can kill it, and it stays a survivor (the run
   record "Run 47: Mutant 7 changes only what the interface leaves
-  free").
+  free"). CI's entry passed again on a fresh clone of ``9d672df``, which
+  records it: 12 passed, 0 failed, in 27.8 minutes.
 
 2 Release 1.2
 =============

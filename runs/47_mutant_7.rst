@@ -41,3 +41,7 @@ which the exact ratio of 6.2 gives only with jitter; the difference was not
 confirmed again in simulation at the block's clocks, where run 40's scratch
 sweep had seen 33 differing cases, all in the window that the Interface
 leaves free.
+
+CI's entry ``.ci/run`` passed on a fresh clone of ``9d672df``, which
+records this run, with an empty home folder: ``12 passed, 0 failed`` in
+1,666 s (27.8 min), the proofs part, with the new entries, taking 435 s.

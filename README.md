@@ -85,7 +85,9 @@ DEF and views, and every script of the project passed. CI's entry
 release that changed a script or a recorded figure, with an empty home
 folder (`12 passed, 0 failed`, 26.3 minutes). After the release, commit
 `2e91cf1` adds the formal settlement of mutant 7 below, which reads only the
-RTL; the proof scripts passed in full on it, and CI was not run again.
+RTL; the proof scripts passed in full on it, and CI's entry passed again on
+a fresh clone of `9d672df`, which records it (`12 passed, 0 failed`, 27.8
+minutes, the proofs part 435 s).
 
 Closed in release 1.3:
 
