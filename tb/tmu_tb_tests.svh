@@ -903,7 +903,7 @@
   endtask
 
   // The same with every core reset held for two ring_clk periods or more,
-  // as the integration notes ask of the chip until the crossing is mended.
+  // the rule that the integration notes give for releases 1.0 to 1.2.
   // Every second gap is run, to keep the run short.
   task automatic run_core_reset_rule();
     core_reset_sweep("core_reset_rule, first reset 13 cycles", 13, 13, 16, 50, 2, 9);

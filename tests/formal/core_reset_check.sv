@@ -32,15 +32,6 @@ module core_reset_check (
   input logic [31:0] c_rdata
 );
 
-`ifndef RING_MIN
-`define RING_MIN 6
-`endif
-`ifndef RING_MAX
-`define RING_MAX 7
-`endif
-`ifndef ANSWER_EDGES
-`define ANSWER_EDGES 6
-`endif
 `ifndef RING_QUIET
 `define RING_QUIET 9
 `endif
@@ -98,50 +89,13 @@ module core_reset_check (
   );
 
   // ------------------------------------------------------------------
-  // Core
+  // Core and clocks (core_model.sv)
   // ------------------------------------------------------------------
 
-  // c_done rises at the edge that takes c_valid or at one of the next
-  // ANSWER_EDGES edges, as the free input answer chooses. The register
-  // file answers at the first (a local access) or the fourth (a bus read).
-  logic       answer_due = 1'b0;
-  logic [2:0] answer_age = 3'd0;
-  logic       answer_last;
+  logic started = 1'b0;
+  always @(posedge clk) started <= 1'b1;
 
-  assign answer_last = answer || (answer_due ? answer_age + 3'd1 >= 3'(`ANSWER_EDGES) : `ANSWER_EDGES == 0);
-
-  always @(posedge clk) begin
-    if (core_tick) begin
-      if (!rst_n) begin
-        c_done <= 1'b0;
-        answer_due <= 1'b0;
-      end else if (c_valid || answer_due) begin
-        c_done <= answer_last;
-        answer_due <= !answer_last;
-        answer_age <= c_valid ? 3'd0 : answer_age + 3'd1;
-      end else begin
-        c_done <= 1'b0;
-      end
-    end
-  end
-
-  // ------------------------------------------------------------------
-  // Clocks
-  // ------------------------------------------------------------------
-
-  // core edges since the last ring edge
-  logic [5:0] core_count = 6'd0;
-  logic [5:0] core_in;
-
-  assign core_in = core_count + 6'(core_tick);
-
-  always @(posedge clk) begin
-    if (ring_tick) begin
-      core_count <= 6'd0;
-    end else if (core_tick) begin
-      core_count <= core_in;
-    end
-  end
+  core_model u_core (.clk, .core_tick, .ring_tick, .started, .rst_n, .answer, .c_valid, .c_done);
 
   // ------------------------------------------------------------------
   // Resets
@@ -356,9 +310,6 @@ module core_reset_check (
   // Assumptions and assertions
   // ------------------------------------------------------------------
 
-  logic started = 1'b0;
-  always @(posedge clk) started <= 1'b1;
-
   logic done_flag, refused_flag;
   assign done_flag = ring_out_data[6];
   assign refused_flag = ring_out_data[7];
@@ -369,8 +320,6 @@ module core_reset_check (
       // both domains in reset at the first step, from any state
       assume (core_tick && ring_tick && !rst_n && !ring_rst_q_n);
     end else begin
-      if (ring_tick) assume (core_in >= 6'(`RING_MIN) && core_in <= 6'(`RING_MAX));
-      else assume (core_in <= 6'(`RING_MAX));
 `ifdef CORE_RESETS_ONLY
       // the ring reset of the first step only, for the controls' traces
       assume (ring_rst_n);

@@ -619,9 +619,17 @@ PROOFS.update({
 })
 
 
+# Formal modules that a miter instantiates, read with it as formal code
+MITER_MODELS = {
+    "core_reset_check.sv": ["core_model.sv"],
+    "ring_flag_7_miter.sv": ["core_model.sv"],
+}
+
+
 def sby_text(proof, copies):
     extra = [pathlib.Path(path).name for path in proof["extra"]]
     sources = extra + [f"{name}.sv" for name in copies]
+    formal = MITER_MODELS.get(proof["miter"], []) + [proof["miter"]]
     defines = "".join(f" -D{name}" for name in proof["defines"])
     return "\n".join([
         "[options]",
@@ -634,7 +642,7 @@ def sby_text(proof, copies):
         "[script]",
         "read_slang " + "".join(f"{option} " for option in proof["slang"])
         + " ".join(f"--top {name}" for name in copies) + " " + " ".join(sources),
-        f"read_verilog -formal -sv{defines} {proof['miter']}",
+        f"read_verilog -formal -sv{defines} {' '.join(formal)}",
         f"prep -top {pathlib.Path(proof['miter']).stem}",
         *proof["passes"],
         "flatten",
@@ -644,7 +652,7 @@ def sby_text(proof, copies):
         "",
         "[files]",
         *sources,
-        proof["miter"],
+        *formal,
         "",
     ])
 
@@ -660,7 +668,8 @@ def run(name, proof, out, timeout, tool="mutant_proofs"):
             f"// Written by tests/formal/{tool}.py from the RTL for the proof {name}.\n" + text)
     for path in proof["extra"]:
         shutil.copy(ROOT / path, work / pathlib.Path(path).name)
-    shutil.copy(HERE / proof["miter"], work / proof["miter"])
+    for source in MITER_MODELS.get(proof["miter"], []) + [proof["miter"]]:
+        shutil.copy(HERE / source, work / source)
     (work / f"{name}.sby").write_text(sby_text(proof, copies))
     start = time.time()
     try:

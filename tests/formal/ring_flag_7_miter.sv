@@ -10,9 +10,9 @@
 //
 // Both domains run on the solver's clock, each register loading at the
 // steps where its domain's enable (core_tick, ring_tick) is high, and
-// every ring cycle holds RING_MIN to RING_MAX core edges, counted as in
-// core_reset_check.sv. The core raises c_done at the edge that takes
-// c_valid or at one of the next ANSWER_EDGES edges.
+// every ring cycle holds RING_MIN to RING_MAX core edges. The core raises
+// c_done at the edge that takes c_valid or at one of the next ANSWER_EDGES
+// edges. Core and clocks are those of core_reset_check.sv (core_model.sv).
 //
 // The miter is expected to fail: the mutant starts some accesses one ring
 // cycle earlier after a core reset, inside the window in which the
@@ -32,15 +32,6 @@ module ring_flag_7_miter (
   input logic [31:0] c_rdata
 );
 
-`ifndef RING_MIN
-`define RING_MIN 6
-`endif
-`ifndef RING_MAX
-`define RING_MAX 7
-`endif
-`ifndef ANSWER_EDGES
-`define ANSWER_EDGES 6
-`endif
 
   // ------------------------------------------------------------------
   // Ring nodes
@@ -111,56 +102,19 @@ module ring_flag_7_miter (
   );
 
   // ------------------------------------------------------------------
-  // Core
+  // Core and clocks (core_model.sv)
   // ------------------------------------------------------------------
 
   // One core answers both crossings, whose access outputs are asserted
   // equal below.
-  logic       answer_due = 1'b0;
-  logic [2:0] answer_age = 3'd0;
-  logic       answer_last;
+  logic started = 1'b0;
+  always @(posedge clk) started <= 1'b1;
 
-  assign answer_last = answer || (answer_due ? answer_age + 3'd1 >= 3'(`ANSWER_EDGES) : `ANSWER_EDGES == 0);
-
-  always @(posedge clk) begin
-    if (core_tick) begin
-      if (!rst_n) begin
-        c_done <= 1'b0;
-        answer_due <= 1'b0;
-      end else if (c_valid_a || answer_due) begin
-        c_done <= answer_last;
-        answer_due <= !answer_last;
-        answer_age <= c_valid_a ? 3'd0 : answer_age + 3'd1;
-      end else begin
-        c_done <= 1'b0;
-      end
-    end
-  end
-
-  // ------------------------------------------------------------------
-  // Clocks
-  // ------------------------------------------------------------------
-
-  // core edges since the last ring edge
-  logic [5:0] core_count = 6'd0;
-  logic [5:0] core_in;
-
-  assign core_in = core_count + 6'(core_tick);
-
-  always @(posedge clk) begin
-    if (ring_tick) begin
-      core_count <= 6'd0;
-    end else if (core_tick) begin
-      core_count <= core_in;
-    end
-  end
+  core_model u_core (.clk, .core_tick, .ring_tick, .started, .rst_n, .answer, .c_valid (c_valid_a), .c_done);
 
   // ------------------------------------------------------------------
   // Assumptions and assertions
   // ------------------------------------------------------------------
-
-  logic started = 1'b0;
-  always @(posedge clk) started <= 1'b1;
 
   always @(*) begin
     assume (core_tick || ring_tick);
@@ -171,9 +125,6 @@ module ring_flag_7_miter (
       assume (ring_control_a == ring_control_b && reply_path_a == reply_path_b);
       assume (syncs_a == syncs_b && flags_a == flags_b && access_a == access_b && fields_a == fields_b);
       assume (r_rdata_a == r_rdata_b && flag_hold_a == flag_hold_b);
-    end else begin
-      if (ring_tick) assume (core_in >= 6'(`RING_MIN) && core_in <= 6'(`RING_MAX));
-      else assume (core_in <= 6'(`RING_MAX));
     end
 
     if (started) begin

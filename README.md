@@ -36,7 +36,7 @@ row that names another source gives it.
 | Uncertainty, setup / hold | 0.2 / 0.05 ns | as specified | run 44 (`adbc614`; sdc) |
 | Sample stream inputs, result outputs | 2.6 ns in, 2.9 ns out | met, port registers within 0.085 ns of the mean arrival | run 44 (`adbc614`; sdc, slack, clocks, clock report) |
 | Ring ports | 18 ns on `ring_clk` | met | run 44 (`adbc614`) |
-| Ring accesses around resets | guaviare-tmu Interface, sections 7.2, 7.3 and 8 | proved with 6 to 14 core edges in a ring cycle; 22,140 and 14,000 cases of two resets of each domain, no violation | run 43 (`make reset-proofs`, commit `068061e`); run 44 (`make core-reset-twice`, `make ring-reset-twice`) |
+| Ring accesses around resets | guaviare-tmu Interface, sections 7.2, 7.3 and 8 | proved with 6 to 14 core edges in a ring cycle; 22,140 and 14,000 cases of two resets of each domain, no violation | run 43 (`make reset-proofs`, commit `068061e`); run 44 (`adbc614`; `make core-reset-twice`, `make ring-reset-twice`) |
 | Scan shift | 25 MHz, quarter period each way | met, shift simulation of all 16 chains passes | run 44 (`adbc614`; slack, `make scan-shift`) |
 | Outline | 1.6:1 from 56% starting utilization | die 2,463.36 x 1,553.58 um, core 1.597:1 at 55.9% | run 44 (`adbc614`; goals), floorplan check |
 | Signal layers | Metal1 to Metal5 | none above Metal5 | run 44 (`adbc614`; routing), floorplan check |
