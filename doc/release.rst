@@ -155,7 +155,9 @@ release 1.0 (section 4.5) stand, with these changes.
   written from the interface can kill it, and it stays a survivor (the run
   record "Run 47: Mutant 7 changes only what the interface leaves
   free"). CI's entry passed again on a fresh clone of ``9d672df``, which
-  records it: 12 passed, 0 failed, in 27.8 minutes.
+  records it: 12 passed, 0 failed, in 27.8 minutes, and on ``9df6a35``,
+  which moves the proofs' shared core and clock model into one file: 12
+  passed, 0 failed, in 23.9 minutes.
 
 2 Release 1.2
 =============

@@ -45,3 +45,8 @@ leaves free.
 CI's entry ``.ci/run`` passed on a fresh clone of ``9d672df``, which
 records this run, with an empty home folder: ``12 passed, 0 failed`` in
 1,666 s (27.8 min), the proofs part, with the new entries, taking 435 s.
+
+Commit ``9df6a35`` moved the core and clock model, which the reset proof
+and mutant 7's miter each held, into ``tests/formal/core_model.sv``. Both
+proof scripts gave 19 of 19 as expected again, and CI's entry passed on a
+fresh clone of it: ``12 passed, 0 failed`` in 1,433 s (23.9 min).

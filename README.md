@@ -87,7 +87,11 @@ folder (`12 passed, 0 failed`, 26.3 minutes). After the release, commit
 `2e91cf1` adds the formal settlement of mutant 7 below, which reads only the
 RTL; the proof scripts passed in full on it, and CI's entry passed again on
 a fresh clone of `9d672df`, which records it (`12 passed, 0 failed`, 27.8
-minutes, the proofs part 435 s).
+minutes, the proofs part 435 s). Commit `9df6a35` then moves the core and
+clock model that the reset proof and mutant 7's miter shared into one file,
+`tests/formal/core_model.sv`; both proof scripts gave 19 of 19 as expected,
+and CI's entry passed on a fresh clone of it (`12 passed, 0 failed`, 23.9
+minutes).
 
 Closed in release 1.3:
 
