@@ -101,6 +101,7 @@ CURRENT_DEF  ?= $(BUILD_DIR)/final/$(DESIGN).def
 TECH_LEF     := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 MACRO_LEFS   := $(addprefix $(FLOW_HOME)/platforms/ihp-sg13g2/lef/, \
                     RM_IHPSG13_1P_256x64_c2_bm_bist.lef RM_IHPSG13_1P_256x48_c2_bm_bist.lef)
+CELL_LEF     := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
 
 # The grid is held to 60% of each limit, at the workload's activity raised
 # by the factor that the zero-delay simulation leaves out: the lanes' toggle
@@ -127,6 +128,7 @@ current-density:
 	    python3 scripts/current_density.py --lef $(TECH_LEF) $(addprefix --macro-lef ,$(MACRO_LEFS)) \
 	        --def $(CURRENT_DEF) $(foreach net,$(CURRENT_NETS),$$dir/$(net).current.csv) \
 	        --share $(CURRENT_SHARE) --activity-factor $(ACTIVITY_FACTOR) \
+	        --cell-lef $(CELL_LEF) --power-table $$(dirname $$dir)/power/instances.tsv \
 	        --report $(CHECKS_DIR)/current_density_$$run.tsv || exit 1; \
 	done
 

@@ -357,6 +357,162 @@ def rail_profiles(rows, rails):
     return rails, profiles, upright, taken
 
 
+# ------------------------------------------------------------------
+# Net rail current
+# ------------------------------------------------------------------
+
+def read_cell_pins(paths, net):
+    """Size and Metal1 shapes of the supply pin of each standard cell"""
+    cells = {}
+    for path in paths:
+        text = re.sub(r"#[^\n]*", "", Path(path).read_text())
+        for match in re.finditer(r"(?ms)^\s*MACRO\s+(\S+)\s*$(.*?)^\s*END\s+\1\s*$", text):
+            name, body = match.group(1), match.group(2)
+            size = re.search(r"\bSIZE\s+([0-9.]+)\s+BY\s+([0-9.]+)\s*;", body)
+            pin = re.search(rf"(?ms)^\s*PIN\s+{net}\s*$(.*?)^\s*END\s+{net}\s*$", body)
+            if not size or not pin:
+                continue
+            shapes = []
+            layer = None
+            for statement in pin.group(1).split(";"):
+                words = statement.split()
+                if "LAYER" in words[:-1]:
+                    layer = words[words.index("LAYER") + 1]
+                elif len(words) == 5 and words[0] == "RECT" and layer == RAIL_LAYER:
+                    shapes.append(tuple(float(value) for value in words[1:]))
+            if shapes:
+                cells[name] = ((float(size.group(1)), float(size.group(2))), shapes)
+    if not cells:
+        raise Fault(f"no cell with a {RAIL_LAYER} {net} pin in {', '.join(paths)}")
+    return cells
+
+
+def read_power_table(path):
+    """Total power in watts of each instance, from the sign-off power table"""
+    if not Path(path).is_file():
+        raise Fault(f"{path} missing")
+    powers = {}
+    with open(path) as stream:
+        header = stream.readline().rstrip("\n").split("\t")
+        if "instance" not in header or "total_w" not in header:
+            raise Fault(f"{path}: no instance and total_w columns")
+        name, total = header.index("instance"), header.index("total_w")
+        for number, line in enumerate(stream, 2):
+            fields = line.rstrip("\n").split("\t")
+            try:
+                powers[fields[name].replace("\\", "")] = float(fields[total])
+            except (IndexError, ValueError):
+                raise Fault(f"{path}:{number}: unreadable row")
+    return powers
+
+
+def rail_loads(path, cells, powers):
+    """Each cell's power as (rail height, first and last finger, watts)"""
+    text = Path(path).read_text()
+    scale = float(re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)\s*;", text).group(1))
+    section = re.search(r"(?ms)^COMPONENTS\s+\d+\s*;(.*?)^END COMPONENTS", text)
+    if not section:
+        raise Fault(f"{path}: no COMPONENTS")
+    loads = []
+    for statement in section.group(1).split(";"):
+        words = statement.split()
+        if len(words) < 3 or words[0] != "-" or words[2] not in cells:
+            continue
+        placement = re.search(r"\+\s*(?:PLACED|FIXED)\s*\(\s*(\S+)\s+(\S+)\s*\)\s*(\w+)", statement)
+        if not placement:
+            raise Fault(f"{path}: cell {words[1]} is not placed")
+        power = powers.get(words[1].replace("\\", ""))
+        if power is None:
+            raise Fault(f"cell {words[1]} has no row in the power table")
+        size, shapes = cells[words[2]]
+        origin = (float(placement.group(1)) / scale, float(placement.group(2)) / scale)
+        boxes = [place_box(box, size, origin, placement.group(3)) for box in shapes]
+        rail = max(boxes, key=lambda box: box[2] - box[0])
+        # The cell draws through the fingers that its pin sends down from the rail
+        fingers = [(box[0] + box[2]) / 2 for box in boxes if box is not rail] or [(rail[0] + rail[2]) / 2]
+        loads.append(((rail[1] + rail[3]) / 2, min(fingers), max(fingers), power))
+    return loads
+
+
+def rail_net_flow(rows, rails, loads):
+    """The net current along each rail, from its stacks and its cells
+
+    The solver joins the shapes of a cell's supply pin through a node of
+    the pin, and the current file leaves those links out. Where such a pin
+    spans a cut, part of the rail's current runs in the links and the cut
+    sum misses it. The net current across a cut is what the stacks west of
+    it feed less what the cells west of it draw, whatever path the solver
+    took. A cell whose fingers span the cut is counted on either side, and
+    the larger figure is kept. Powers become currents at the voltage that
+    balances the net's stacks against its cells; a rail piece that does
+    not then balance is a fault. Returns the peak of each piece as
+    (index, x, mA), the voltage and the faults."""
+    rails = sorted(rails)
+    centres = sorted({y for y, _, _, _ in rails})
+
+    pieces = {}
+    for index, (y, x_min, x_max, _) in enumerate(rails):
+        pieces.setdefault(y, []).append((x_min, x_max, index))
+
+    def piece_of(y, x):
+        row = rail_of(centres, y, y)
+        if row is None:
+            return None
+        for x_min, x_max, index in pieces[centres[row]]:
+            if x_min <= x <= x_max:
+                return index
+        return None
+
+    faults = []
+    stacks = {}
+    for layer0, x0, y0, layer1, x1, y1, amperes in rows:
+        if {layer0, layer1} != {RAIL_LAYER, "Metal2"}:
+            continue
+        x, y = (x0, y0) if layer0 == RAIL_LAYER else (x1, y1)
+        index = piece_of(y, x)
+        if index is None:
+            faults.append(f"stack at ({x:g}, {y:g}) lies on no rail")
+            continue
+        stacks.setdefault(index, []).append((x, abs(amperes) * 1e3))
+    drawn = {}
+    for y, west, east, watts in loads:
+        index = piece_of(y, (west + east) / 2)
+        if index is not None:
+            drawn.setdefault(index, []).append((west, east, watts))
+        elif watts > 0.0:
+            faults.append(f"a cell at ({west:g}, {y:g}) draws power from no rail")
+
+    fed = sum(current for items in stacks.values() for _, current in items)
+    power = sum(watts for items in drawn.values() for _, _, watts in items)
+    if fed <= 0.0 or power <= 0.0:
+        return [], 0.0, faults + ["no stack current or no cell power on the rails"]
+    volts = power / fed * 1e3
+
+    peaks = []
+    for index in sorted(set(stacks) | set(drawn)):
+        feeds = stacks.get(index, [])
+        cells = [(west, east, watts / volts * 1e3) for west, east, watts in drawn.get(index, [])]
+        balance = sum(current for _, current in feeds) - sum(current for _, _, current in cells)
+        total = sum(current for _, current in feeds)
+        if abs(balance) > 5e-4 + 0.001 * total:
+            y = rails[index][0]
+            faults.append(f"rail at y {y:g} from x {rails[index][1]:g}: stacks feed {total:.4f} mA, "
+                          f"its cells draw {total - balance:.4f} mA")
+            continue
+        best = (0.0, rails[index][1])
+        # Each cell drawn at its first finger, then at its last
+        for side in (0, 1):
+            events = sorted([(x, current) for x, current in feeds]
+                            + [((west, east)[side], -current) for west, east, current in cells])
+            flow = 0.0
+            for x, current in events:
+                flow += current
+                if abs(flow) > best[0]:
+                    best = (abs(flow), x)
+        peaks.append((index, best[1], best[0]))
+    return peaks, volts, faults
+
+
 def main():
     parser = argparse.ArgumentParser(description="Supply grid current density against the technology LEF")
     parser.add_argument("currents", nargs="+", help="NET.current.csv files")
@@ -374,6 +530,10 @@ def main():
                         help="LEF of a macro whose supply pins carry grid current")
     parser.add_argument("--power", default="VDD", help="net of the macros' power pins")
     parser.add_argument("--ground", default="VSS", help="net of the macros' ground pins")
+    parser.add_argument("--cell-lef", action="append", required=True,
+                        help="LEF of the standard cells whose supply pins sit on the rails")
+    parser.add_argument("--power-table", required=True,
+                        help="power of each instance (instances.tsv) of the analysis that gave the currents")
     args = parser.parse_args()
 
     faults = []
@@ -385,6 +545,7 @@ def main():
         nets = [Path(path).name.split(".")[0] for path in args.currents]
         wires, placed, vias = read_def(args.layout, nets)
         macro_pins = read_macro_pins(args.layout, args.macro_lef, args.power, args.ground)
+        powers = read_power_table(args.power_table)
     except (Fault, OSError) as error:
         return finish([str(error)], [], args)
     if args.macro_lef and not any(macro_pins.values()):
@@ -434,6 +595,19 @@ def main():
                 _, x0, y0, _, x1, y1, _ = rows[row]
                 findings.append((current / limit, net, RAIL_LAYER, x0, y0, x1, y1, current, limit,
                                  f"{width:g} um, rail node"))
+        try:
+            loads = rail_loads(args.layout, read_cell_pins(args.cell_lef, net), powers)
+        except (Fault, OSError) as error:
+            faults.append(str(error))
+            continue
+        peaks, volts, rail_faults = rail_net_flow(rows, rails, loads)
+        faults.extend(f"{path}: {fault}" for fault in rail_faults)
+        for number, x, current in peaks:
+            y, _, _, width = rails[number]
+            limit = limit_of(layers[RAIL_LAYER], width) * width
+            findings.append((current / limit, net, RAIL_LAYER, x, y, x, y, current, limit,
+                             f"{width:g} um, rail net"))
+        print(f"current_density: {net}: {len(peaks)} rail pieces balanced at {volts:.3f} V")
 
         unmatched = 0
         pins = 0
