@@ -511,10 +511,11 @@ The power on the workload is listed below at the three corners. Its
 activity comes from the testbench's sustained workload run, which also
 measures the search throughput, run on the final netlist with ``clk`` at
 6.45 ns. That run has no cell delays, so glitch power is not counted. A run
-with the routed delays of release 1.2 toggles the lanes' nets 2.14 times as
-often and raises the switching power of one search from 45.5 mW to 65.0 mW
-at the typical corner (``make glitch``, the run record "Run 33: Power by
-group and glitch share, release 1.2"; 2.17 on release 1.0's layout). The
+with the routed delays of release 1.3 toggles the lanes' nets 2.11 times as
+often and raises the switching power of one search from 44.8 mW to 64.1 mW
+at the typical corner (``make glitch``, the run record "Run 48: Rail
+current and glitch share of release 1.3"; 2.14 on release 1.2's layout and
+2.17 on release 1.0's). The
 sign-off run judges the slow corner, at which the specification's targets
 stand, and ``make signoff`` adds the fast corner, which draws the most
 current (the run record "Run 44: Full sign-off and recorded figures of
@@ -588,11 +589,12 @@ At the fast corner the drop is 3.09 mV on ``VDD`` and 2.91 mV on ``VSS``,
 ``VDD`` lies in the centre of the compute band, at (1,319, 1,130) and
 (1,323, 1,131) um, and on ``VSS`` at (1,143, 1,240) um. With the glitch
 factor of 2.17 that the specification's power grid section applies, the
-grid's current density is at most 45.3% of the technology LEF's DC limit
-at the fast corner and 41.0% at the slow one (``VDD``, on a 0.44 um cut of
-a Metal1 rail at (559, 1,092) um); that segment's current without the
-factor gives 20.9% at the fast corner. On release 1.2's layout the worst
-segment was a full rail at (2,039, 1,289) um, at 37.0% and 32.4%.
+grid's current density is at most 46.4% of the technology LEF's DC limit
+at the fast corner and 41.0% at the slow one (``VDD``, the net current of
+Metal1 rails at (895, 1,236) um and (559, 1,092) um; the run record "Run
+48: Rail current and glitch share of release 1.3"); without the factor the
+worst is 21.4% at the fast corner. On release 1.2's layout the same check
+gives 43.3% and 38.1% at (2,044, 1,289) um.
 
 9 Views
 =======

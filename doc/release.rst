@@ -158,6 +158,15 @@ release 1.0 (section 4.5) stand, with these changes.
   records it: 12 passed, 0 failed, in 27.8 minutes, and on ``9df6a35``,
   which moves the proofs' shared core and clock model into one file: 12
   passed, 0 failed, in 23.9 minutes.
+- The current-density check missed part of a rail's current where a cell's
+  supply pin spans a cut, since the drop solver joins the pin's shapes
+  without listing the joins. It now also judges each rail piece's net
+  current. With it, release 1.3's worst reading at the fast corner is 46.4%
+  instead of 45.3% and release 1.2's 43.3% instead of 37.0%, so the rise
+  between the releases is smaller than section 1.3 shows; the limit is 60%.
+  ``make glitch`` on release 1.3's layout gives a factor of 2.109 in the
+  lanes, below the 2.17 applied (the run record "Run 48: Rail current and
+  glitch share of release 1.3").
 
 2 Release 1.2
 =============

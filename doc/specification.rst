@@ -1070,7 +1070,8 @@ current by the factor found. Over one search of 512 lags the lanes' nets
 toggle 2.168 times as often with delays as without, and the whole block's
 2.008 times (1.617 and 1.446 weighted by capacitance). The largest of these,
 rounded up to 2.17, is applied to every current, although registers, the clock
-tree, the SRAMs and leakage do not glitch.
+tree, the SRAMs and leakage do not glitch. The layouts of releases 1.2 and 1.3
+gave 2.139 and 2.109 in the lanes.
 
 15.2 Sizing
 -----------
@@ -1080,7 +1081,11 @@ most i L / 2 at its stacks. The compute band draws 0.43 uA/um of rail on
 average and up to 1.33 uA/um (release 1.0, zero-delay activity), about four
 times the south band. At the largest draw a rail fed every 74.44 um carries
 0.050 mA, 11% of the 0.44 mA limit of a 0.44 um rail, and the rail pieces
-whose load is not uniform carry about 1.3 times that. The shapes are compared
+whose load is not uniform carry about 1.3 times that. A stack is not a fixed
+end, though. Its two cuts on each of Via1 to TopVia1 are about 42 ohm, more
+than the 22.8 ohm of a 74.44 um piece of rail, so a heavily loaded piece also
+draws through the stacks beyond its own ends. In release 1.3 the worst piece
+carries 0.092 mA at a stack, 1.7 times half its own draw. The shapes are compared
 with their limits below, at the zero-delay activity of release 1.1 (run 24)
 and raised by the glitch factor.
 
@@ -1125,7 +1130,11 @@ The drop and the currents are measured by the sign-off run (at the fast
 corner by its power and drop checks alone) and by the project's
 current-density script, which judges a rail by the current across each of
 its cuts at the rail's width and an SRAM's supply pin at the width of its
-stripe.
+stripe. The solver joins the shapes of a cell's supply pin without listing
+those joins, so where a cell spans a cut part of the rail's current is not
+in the cut. The script therefore also judges each rail piece's net current,
+what its stacks feed less what its cells draw by the sign-off power, and
+fails a piece that does not balance.
 
 16 Timing budgets
 =================

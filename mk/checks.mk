@@ -107,7 +107,7 @@ CELL_LEF     := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
 # by the factor that the zero-delay simulation leaves out: the lanes' toggle
 # factor of 2.168 from make glitch (run 22, release 1.0's layout), the largest
 # measured, rounded up and applied to every current. Release 1.2's layout
-# gave 2.139 (run 33).
+# gave 2.139 (run 33) and release 1.3's 2.109 (run 48).
 CURRENT_SHARE   ?= 0.60
 ACTIVITY_FACTOR ?= 2.17
 

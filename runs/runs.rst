@@ -429,6 +429,15 @@ where the run reached it. Area is the standard-cell area without fill.
      - n/a
      - n/a
      - n/a
+   * - 48
+     - Rail current and glitch share of release 1.3
+     - power
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 Run 03's area is the placed area of its netlist, and run 06's the area of
 its layout, which was not recorded to the square micrometre. DRC counts the
@@ -477,4 +486,6 @@ stage. Run 44 is a whole ``make signoff`` of release 1.3 that writes the
 record, and run 45 the dry run's whole sign-off on release 1.3's layout,
 whose area is the base layout's. Run 46 is the release run of release 1.3
 from a fresh clone with the release bars. Run 47 settles mutant 7 formally
-and reads only the RTL.
+and reads only the RTL. Run 48 traces release 1.3's worst rail current on
+the drop files of runs 42 and 44, changes the current-density check, and
+measures the glitch share on run 44's layout; it gives no layout figure.

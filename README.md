@@ -41,8 +41,8 @@ row that names another source gives it.
 | Outline | 1.6:1 from 56% starting utilization | die 2,463.36 x 1,553.58 um, core 1.597:1 at 55.9% | run 44 (`adbc614`; goals), floorplan check |
 | Signal layers | Metal1 to Metal5 | none above Metal5 | run 44 (`adbc614`; routing), floorplan check |
 | Static IR drop | 3% per rail, at slow | 0.25% (2.67 mV, VDD) and 0.23% (2.49 mV, VSS) of the slow 1.08 V; at fast 0.23% and 0.22% of 1.32 V | run 44 (`adbc614`; ir, `make power-fast`) |
-| DC current density | 60% of the technology LEF's limits, with the glitch factor | 41.0% at slow and 45.3% at fast (VDD, a Metal1 rail cut) with the factor 2.17 | run 44 (`adbc614`, `make current-density`) |
-| Glitch share | measured on the layout | lanes toggle 2.139 times as often with routed delays, the block 1.966 times, on release 1.2's layout; not measured on release 1.3's | `make glitch` of commit `e2d1908`, run 33 (`runs/33_power_and_glitch_1_2.rst`) |
+| DC current density | 60% of the technology LEF's limits, with the glitch factor | 41.0% at slow and 46.4% at fast (VDD, net current of a Metal1 rail) with the factor 2.17 | `make current-density` of commit `8bdd2bd` on run 44's drop files, run 48 (`runs/48_rail_current_and_glitch_1_3.rst`) |
+| Glitch share | measured on the layout | lanes toggle 2.109 times as often with routed delays, the block 1.941 times, on release 1.3's layout | `make glitch` of commit `12176b8` on run 44's layout, run 48 (`runs/48_rail_current_and_glitch_1_3.rst`) |
 | Throughput, 512 lags over 512 samples | overhead <= 1,024 cycles | 8,371 cycles, overhead 179 | run 44 (`adbc614`; bench, goals) |
 | Size | about 105,000 cells | 101,628 synthesized, 118,027 placed | run 44 (`adbc614`) |
 | Spare cells | 1 to 2% of the placed cells, fixed mix, regular and denser pitch | 141 groups of 16, 2,256 cells (1.91%) | floorplan check in run 44 (`adbc614`); run 27 (`runs/27_spare_cells.rst`, commit `7a4c09c`) |
@@ -91,7 +91,13 @@ minutes, the proofs part 435 s). Commit `9df6a35` then moves the core and
 clock model that the reset proof and mutant 7's miter shared into one file,
 `tests/formal/core_model.sv`; both proof scripts gave 19 of 19 as expected,
 and CI's entry passed on a fresh clone of it (`12 passed, 0 failed`, 23.9
-minutes).
+minutes). Commit `8bdd2bd` makes the current-density check judge each Metal1
+rail piece's net current as well as the current across its cuts, since the
+drop solver's files leave out the joins of a cell's pin shapes; on run 44's
+drop files it reads 46.4% at the fast corner where the cuts alone read
+45.3%, and release 1.2's 43.3% where they read 37.0%. Run 48
+(`runs/48_rail_current_and_glitch_1_3.rst`) traces this and measures the
+glitch share on release 1.3's layout.
 
 Closed in release 1.3:
 
@@ -138,9 +144,12 @@ Still open:
   and found nothing.
 - Power, drop and current density come from activity without cell delays.
   The glitch factor comes from one search with inertial delays, measured on
-  release 1.0's and release 1.2's layouts (run 33) and not again on release
-  1.3's, and is applied to the current density, not to the sign-off
-  command's power and drop figures. The clock tree's size with the spare
+  the layouts of releases 1.0, 1.2 and 1.3 (runs 22, 33 and 48), and is
+  applied to the current density, not to the sign-off command's power and
+  drop figures. The rail currents are the drop solver's, whose stacks share
+  the load through joins of the cells' pins that its files leave out; the
+  current-density check judges each rail piece's net current for that
+  reason (run 48), and the share among stacks was not measured otherwise. The clock tree's size with the spare
   cells follows from the tree builder holding its slew aim (run 39); the
   rule inside the builder is not visible.
 - A flip-flop that a metal-only fix takes from the spares is on no scan
