@@ -167,6 +167,12 @@ release 1.0 (section 4.5) stand, with these changes.
   ``make glitch`` on release 1.3's layout gives a factor of 2.109 in the
   lanes, below the 2.17 applied (the run record "Run 48: Rail current and
   glitch share of release 1.3").
+- The ring side's synchronizer of the core's acknowledge, planted without
+  reset, passes the bench. ``make reset-proofs`` now proves that it changes
+  nothing with ring resets alone and meets the guaviare-tmu Interface,
+  section 7.3, with core resets, where it changes only frames whose outcome
+  the section leaves free (the run record "Run 50: The ring side's
+  acknowledge synchronizer without reset").
 
 2 Release 1.2
 =============

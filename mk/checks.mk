@@ -354,7 +354,8 @@ mutant-proofs:
 	python3 tests/formal/mutant_proofs.py --out $(PROOF_DIR) --jobs $(PROOF_JOBS)
 
 # Formal proof that ring accesses around core and ring resets meet the
-# interface, on the RTL and on mutant 7, with controls and reached cases
+# interface, on the RTL, on mutant 7 and on a crossing with its ring side's
+# acknowledge synchronizer unreset, with controls and reached cases
 # that must fail (tests/formal/README.rst). Reads only the RTL.
 .PHONY: reset-proofs
 

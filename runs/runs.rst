@@ -438,6 +438,15 @@ where the run reached it. Area is the standard-cell area without fill.
      - n/a
      - n/a
      - n/a
+   * - 50
+     - The ring side's acknowledge synchronizer without reset
+     - RTL
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 Run 03's area is the placed area of its netlist, and run 06's the area of
 its layout, which was not recorded to the square micrometre. DRC counts the
@@ -489,3 +498,5 @@ from a fresh clone with the release bars. Run 47 settles mutant 7 formally
 and reads only the RTL. Run 48 traces release 1.3's worst rail current on
 the drop files of runs 42 and 44, changes the current-density check, and
 measures the glitch share on run 44's layout; it gives no layout figure.
+Run 50 settles a planted fault of the crossing formally and reads only the
+RTL.

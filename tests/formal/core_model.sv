@@ -2,7 +2,7 @@
 // core_model.sv   the core and the clocks of the crossing's proofs
 // ------------------------------------------------------------------
 
-// Shared by core_reset_check.sv and ring_flag_7_miter.sv. The core raises
+// Shared by core_reset_check.sv and crossing_miter.sv. The core raises
 // c_done at the edge that takes c_valid or at one of the next
 // ANSWER_EDGES edges, as the free input answer chooses; the register file
 // answers at the first (a local access) or the fourth (a bus read). From

@@ -614,7 +614,7 @@ PROOFS.update({
     "mutant_7_outputs": proof(
         "reached: mutant 7 (tmu_sync.sv:18, the first flop of u_ring_flag_sync not reset) changes an output "
         "of the ring node or of the crossing to the core, with 6 or 7 core edges in each ring cycle",
-        "FAIL", ring_flag_copies, "ring_flag_7_miter.sv", "prove", 2, extra=PACKAGE, slang=NO_ASSERTIONS,
+        "FAIL", ring_flag_copies, "crossing_miter.sv", "prove", 2, extra=PACKAGE, slang=NO_ASSERTIONS,
         passes=MAP_MEMORY, engine="abc pdr"),
 })
 
@@ -622,7 +622,7 @@ PROOFS.update({
 # Formal modules that a miter instantiates, read with it as formal code
 MITER_MODELS = {
     "core_reset_check.sv": ["core_model.sv"],
-    "ring_flag_7_miter.sv": ["core_model.sv"],
+    "crossing_miter.sv": ["core_model.sv"],
 }
 
 

@@ -8,7 +8,11 @@ shows the proof failing on the crossing without the core flag's hold, on
 ring cycles longer than the hold allows and on a core reset too late for
 an access in flight. Reached cases show that the assumptions leave each
 case of the checks reachable. The same checks are proved on the crossing
-with mutant 7, which changes an output but not the interface.
+with mutant 7, which changes an output but not the interface, and on the
+crossing whose ring side's synchronizer of the core's acknowledge of the
+ring's reset flag has no reset. A miter shows that fault changing an access
+after core resets, and proves that it changes nothing with ring resets
+alone.
 
 The copies of tmu_ring, tmu_cdc and tmu_sync, on the solver's clock with an
 enable for each domain, are the ones that mutant_proofs.py writes for
@@ -137,6 +141,81 @@ PROOFS.update({
         "FAIL", lambda: reset_copies(mutant_7=SYNC_FLAG_HIGH), CHECK, "prove", 2, ["CORE_RESETS_ONLY"], PACKAGE,
         SLANG, PASSES, "abc pdr"),
 })
+
+# ------------------------------------------------------------------
+# The ring side's synchronizer of the core's acknowledge of the ring's
+# reset flag without reset
+# ------------------------------------------------------------------
+
+RING_FLAG_ACK_SYNC = """\
+  sync_tick #(
+    .RESET_VALUE (1'b0)
+  ) u_ring_flag_ack_sync ("""
+
+
+# The control of the fault's proofs: the first flop of that synchronizer
+# read as high, so that the ring sees the acknowledge high for ever.
+SYNC_ACK_HIGH = replace_once(base.SYNC_BLOCK_7_BOTH, "    sync_q1 <= d;\n", "    sync_q1 <= 1'b1;\n",
+                             "control of the fault")
+
+
+def sync_unreset_copy(block=base.SYNC_BLOCK_7_BOTH):
+    """tmu_sync with BLOCK for its register block, as sync_tick_unreset."""
+    sync = replace_once((ROOT / "rtl/tmu_sync.sv").read_text(), base.SYNC_BLOCK, block,
+                        "synchronizer without reset")
+    return base.sync_copy(sync, "sync_tick_unreset", 1)
+
+
+def ring_ack_fault(cdc):
+    """A crossing written by cdc_copy with the unreset synchronizer in the
+    instance u_ring_flag_ack_sync alone."""
+    return replace_once(cdc, RING_FLAG_ACK_SYNC, RING_FLAG_ACK_SYNC.replace("sync_tick #(", "sync_tick_unreset #("),
+                        "fault instance")
+
+
+def ring_ack_miter_copies(block=base.SYNC_BLOCK_7_BOTH):
+    cdc = (ROOT / "rtl/tmu_cdc.sv").read_text()
+    probes = base.CDC_PROBES + base.CDC_HOLD_PROBES
+    return {"sync_tick": base.sync_copy(), "sync_tick_unreset": sync_unreset_copy(block),
+            "cdc_rtl": base.cdc_copy(cdc, "cdc_rtl", 8, probes),
+            "cdc_mutant": ring_ack_fault(base.cdc_copy(cdc, "cdc_mutant", 8, probes)),
+            "ring_node": base.ring_copy((ROOT / "rtl/tmu_ring.sv").read_text())}
+
+
+def ring_ack_copies(block=base.SYNC_BLOCK_7_BOTH):
+    copies = reset_copies()
+    copies.update(sync_tick_unreset=sync_unreset_copy(block), cdc_tick=ring_ack_fault(copies["cdc_tick"]))
+    return copies
+
+
+MITER = "crossing_miter.sv"
+
+PROOFS.update({
+    "ring_ack_sync_outputs": base.proof(
+        "reached: the fault (neither flop of u_ring_flag_ack_sync reset) changes an access to the core, with core "
+        "and ring resets and 6 or 7 core edges in each ring cycle",
+        "FAIL", ring_ack_miter_copies, MITER, "prove", 2, extra=PACKAGE, slang=SLANG, passes=PASSES,
+        engine="abc pdr"),
+    "ring_ack_sync_ring_resets": base.proof(
+        "the fault changes no output of the ring node and no access to the core with ring resets alone after the "
+        "first step, with 6 or 7 core edges in each ring cycle",
+        "PASS", ring_ack_miter_copies, MITER, "prove", 2, ["RING_RESETS_ONLY"], PACKAGE, SLANG, PASSES, "abc pdr"),
+    "ring_ack_sync_ring_resets_high": base.proof(
+        "control: with the first flop of u_ring_flag_ack_sync read as high, ring resets alone change an access",
+        "FAIL", lambda: ring_ack_miter_copies(SYNC_ACK_HIGH), MITER, "prove", 2, ["RING_RESETS_ONLY"], PACKAGE,
+        SLANG, PASSES, "abc pdr"),
+    "core_reset_ring_ack_sync": base.proof(
+        "the fault meets section 7.3, with 6 or 7 core edges in each ring cycle",
+        "PASS", ring_ack_copies, CHECK, "prove", 2, extra=PACKAGE, slang=SLANG, passes=PASSES, engine="abc pdr"),
+    "core_reset_ring_ack_sync_ring_14": base.proof(
+        "the same with 6 to 14 core edges in each ring cycle",
+        "PASS", ring_ack_copies, CHECK, "prove", 2, ["RING_MAX=14"], PACKAGE, SLANG, PASSES, "abc pdr"),
+    "core_reset_ring_ack_sync_high": base.proof(
+        "control: with the first flop of u_ring_flag_ack_sync read as high, section 7.3 fails",
+        "FAIL", lambda: ring_ack_copies(SYNC_ACK_HIGH), CHECK, "prove", 2, extra=PACKAGE, slang=SLANG,
+        passes=PASSES, engine="abc pdr"),
+})
+
 
 # Each case that the checks distinguish is reached: REACH=n asserts that
 # case n never occurs, and abc pdr must find a trace to it.

@@ -1,12 +1,15 @@
 // ------------------------------------------------------------------
-// ring_flag_7_miter.sv   ring node and crossing against mutant 7
+// crossing_miter.sv   ring node and crossing against a changed crossing
 // ------------------------------------------------------------------
 
-// Mutant 7 leaves the first flop of the core's synchronizer of the ring's
-// reset flag out of the core reset. The miter sets the RTL's crossing and
-// its mutant side by side, each with its own ring node, and one core
+// The miter sets the RTL's crossing (cdc_rtl) and a changed copy of it
+// (cdc_mutant) side by side, each with its own ring node, and one core
 // answers both (their access outputs are asserted equal). It asserts that
 // the ring nodes' outputs and the crossings' outputs to the core agree.
+// mutant_proofs.py fills cdc_mutant with mutant 7, which leaves the first
+// flop of the core's synchronizer of the ring's reset flag out of the core
+// reset, and reset_proofs.py with the ring side's synchronizer of the
+// core's acknowledge of that flag left out of the ring reset.
 //
 // Both domains run on the solver's clock, each register loading at the
 // steps where its domain's enable (core_tick, ring_tick) is high, and
@@ -14,12 +17,12 @@
 // c_done at the edge that takes c_valid or at one of the next ANSWER_EDGES
 // edges. Core and clocks are those of core_reset_check.sv (core_model.sv).
 //
-// The miter is expected to fail: the mutant starts some accesses one ring
-// cycle earlier after a core reset, inside the window in which the
-// interface allows either outcome. reset_proofs.py proves the mutant
-// against the interface.
+// Both changes make the miter fail after core resets, inside the window in
+// which the interface allows either outcome, and reset_proofs.py proves
+// each changed crossing against the interface. RING_RESETS_ONLY leaves out
+// core resets after the first step.
 
-module ring_flag_7_miter (
+module crossing_miter (
   input logic        clk,
   input logic        core_tick,
   input logic        ring_tick,
@@ -126,6 +129,11 @@ module ring_flag_7_miter (
       assume (syncs_a == syncs_b && flags_a == flags_b && access_a == access_b && fields_a == fields_b);
       assume (r_rdata_a == r_rdata_b && flag_hold_a == flag_hold_b);
     end
+
+`ifdef RING_RESETS_ONLY
+    // the core reset of the first step only
+    if (started) assume (rst_n);
+`endif
 
     if (started) begin
       // the ring node's outputs and the crossing's outputs to the core

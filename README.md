@@ -97,7 +97,10 @@ drop solver's files leave out the joins of a cell's pin shapes; on run 44's
 drop files it reads 46.4% at the fast corner where the cuts alone read
 45.3%, and release 1.2's 43.3% where they read 37.0%. Run 48
 (`runs/48_rail_current_and_glitch_1_3.rst`) traces this and measures the
-glitch share on release 1.3's layout.
+glitch share on release 1.3's layout. Run 50
+(`runs/50_ring_ack_sync_fault.rst`) adds to `make reset-proofs` the proofs
+of a planted crossing fault that the bench does not catch (25 of 25 as
+expected), and mutant 7's miter now serves both.
 
 Closed in release 1.3:
 
@@ -135,10 +138,15 @@ Still open:
   14 core edges in a ring cycle are proved, and with 3 an access 8 ring
   cycles after a core reset may be refused. The `ID` register does not
   tell release 1.3 from earlier releases.
-- One ring-side fault, the ring side's synchronizer of the core's
-  acknowledge left without reset, passes `make ring-reset-twice`: it shows
-  at no port, since a frame taken after a ring reset ends after the flag
-  exchange.
+- One planted fault of the crossing, the ring side's synchronizer of the
+  core's acknowledge left without reset, passes the bench. `make
+  reset-proofs` proves that it changes nothing with ring resets alone and
+  meets the Interface's section 7.3 with core resets, where it changes only
+  frames that the section leaves free, so no test written from the
+  interface can catch it (`runs/50_ring_ack_sync_fault.rst`). One-off runs
+  found that the proof's checks also hold for the RTL without the ring's
+  reset flag, with 6 or 7 core edges in a ring cycle: what that flag guards
+  beyond them was not settled.
 - The release run leaves out the kit's extra DRC rules, as the command does
   for a release of over 10,000 cells; run 44 ran them on the same layout
   and found nothing.
@@ -186,7 +194,7 @@ The integration notes are in `doc/integration.rst`.
 | `tests/eco/` | the metal-only dry run: patches of the RTL, model and bench, its gates on the spare cells |
 | `tests/chip/` | the chip route trial over the committed abstract |
 | `tests/cts/` | the clock tree trace with spare cells taken away or changed |
-| `tests/formal/` | formal proofs of the surviving mutants 21, 93 and 109, and of ring accesses around resets |
+| `tests/formal/` | formal proofs of the surviving mutants 21, 93 and 109, of ring accesses around resets, and of a planted crossing fault |
 | `constraints/` | SDC of the `func` and `shift` modes, and the layout flow's own |
 | `flow/tmu/` | floorplan, pins, power grid, scan, placement, clock tree, routing, finish and ECO scripts |
 | `scripts/` | the project's own checks and the interpolation table generator |
