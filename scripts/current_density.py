@@ -205,29 +205,35 @@ def place_box(box, size, origin, orient):
     return (min(a, c), min(b, d), max(a, c), max(b, d))
 
 
-def read_macro_pins(path, lef_paths, power, ground):
-    """Supply pin shapes of the placed macros as (layer, box, None) of each net"""
-    masters = {}
-    for lef in lef_paths:
-        masters.update(read_macro_lef(lef))
+def placed_components(path, masters):
+    """Name, master, origin in um and orientation of each component of MASTERS"""
     text = Path(path).read_text()
     scale = float(re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)\s*;", text).group(1))
     section = re.search(r"(?ms)^COMPONENTS\s+\d+\s*;(.*?)^END COMPONENTS", text)
     if not section:
         raise Fault(f"{path}: no COMPONENTS")
-    pins = {power: [], ground: []}
     for statement in section.group(1).split(";"):
         words = statement.split()
         if len(words) < 3 or words[0] != "-" or words[2] not in masters:
             continue
         placement = re.search(r"\+\s*(?:PLACED|FIXED)\s*\(\s*(\S+)\s+(\S+)\s*\)\s*(\w+)", statement)
         if not placement:
-            raise Fault(f"{path}: macro {words[1]} is not placed")
+            raise Fault(f"{path}: {words[1]} is not placed")
         origin = (float(placement.group(1)) / scale, float(placement.group(2)) / scale)
-        size, shapes = masters[words[2]]
+        yield words[1], words[2], origin, placement.group(3)
+
+
+def read_macro_pins(path, lef_paths, power, ground):
+    """Supply pin shapes of the placed macros as (layer, box, None) of each net"""
+    masters = {}
+    for lef in lef_paths:
+        masters.update(read_macro_lef(lef))
+    pins = {power: [], ground: []}
+    for _, master, origin, orient in placed_components(path, masters):
+        size, shapes = masters[master]
         for use, layer, box in shapes:
             net = power if use == "POWER" else ground
-            pins[net].append((layer, place_box(box, size, origin, placement.group(3)), None))
+            pins[net].append((layer, place_box(box, size, origin, orient), None))
     return pins
 
 
@@ -408,25 +414,13 @@ def read_power_table(path):
 
 def rail_loads(path, cells, powers):
     """Each cell's power as (rail height, first and last finger, watts)"""
-    text = Path(path).read_text()
-    scale = float(re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)\s*;", text).group(1))
-    section = re.search(r"(?ms)^COMPONENTS\s+\d+\s*;(.*?)^END COMPONENTS", text)
-    if not section:
-        raise Fault(f"{path}: no COMPONENTS")
     loads = []
-    for statement in section.group(1).split(";"):
-        words = statement.split()
-        if len(words) < 3 or words[0] != "-" or words[2] not in cells:
-            continue
-        placement = re.search(r"\+\s*(?:PLACED|FIXED)\s*\(\s*(\S+)\s+(\S+)\s*\)\s*(\w+)", statement)
-        if not placement:
-            raise Fault(f"{path}: cell {words[1]} is not placed")
-        power = powers.get(words[1].replace("\\", ""))
+    for name, master, origin, orient in placed_components(path, cells):
+        power = powers.get(name.replace("\\", ""))
         if power is None:
-            raise Fault(f"cell {words[1]} has no row in the power table")
-        size, shapes = cells[words[2]]
-        origin = (float(placement.group(1)) / scale, float(placement.group(2)) / scale)
-        boxes = [place_box(box, size, origin, placement.group(3)) for box in shapes]
+            raise Fault(f"cell {name} has no row in the power table")
+        size, shapes = cells[master]
+        boxes = [place_box(box, size, origin, orient) for box in shapes]
         rail = max(boxes, key=lambda box: box[2] - box[0])
         # The cell draws through the fingers that its pin sends down from the rail
         fingers = [(box[0] + box[2]) / 2 for box in boxes if box is not rail] or [(rail[0] + rail[2]) / 2]
