@@ -173,6 +173,12 @@ release 1.0 (section 4.5) stand, with these changes.
   section 7.3, with core resets, where it changes only frames whose outcome
   the section leaves free (the run record "Run 50: The ring side's
   acknowledge synchronizer without reset").
+- A whole ``make signoff`` from a fresh clone of ``d59f49e``, with the
+  changed current-density check, rebuilt release 1.3's final DEF and ended
+  with ``SIGNOFF PASS tmu: 31 passed; not applicable: frozen, levels,
+  faults`` after 64.1 minutes, every script passing (the run record "Run
+  49: Full sign-off with the rail net current check"). CI's entry passed on
+  a fresh clone of ``dab134d``: 12 passed, 0 failed, in 25.4 minutes.
 
 2 Release 1.2
 =============

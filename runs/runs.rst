@@ -438,6 +438,15 @@ where the run reached it. Area is the standard-cell area without fill.
      - n/a
      - n/a
      - n/a
+   * - 49
+     - Full sign-off with the rail net current check
+     - sign-off
+     - +0.187
+     - 0
+     - +0.119
+     - 0
+     - 0
+     - 1,658,177
    * - 50
      - The ring side's acknowledge synchronizer without reset
      - RTL
@@ -498,5 +507,6 @@ from a fresh clone with the release bars. Run 47 settles mutant 7 formally
 and reads only the RTL. Run 48 traces release 1.3's worst rail current on
 the drop files of runs 42 and 44, changes the current-density check, and
 measures the glitch share on run 44's layout; it gives no layout figure.
-Run 50 settles a planted fault of the crossing formally and reads only the
-RTL.
+Run 49 is a whole ``make signoff`` from a fresh clone with the changed
+current-density check, on release 1.3's layout. Run 50 settles a planted
+fault of the crossing formally and reads only the RTL.

@@ -41,7 +41,7 @@ row that names another source gives it.
 | Outline | 1.6:1 from 56% starting utilization | die 2,463.36 x 1,553.58 um, core 1.597:1 at 55.9% | run 44 (`adbc614`; goals), floorplan check |
 | Signal layers | Metal1 to Metal5 | none above Metal5 | run 44 (`adbc614`; routing), floorplan check |
 | Static IR drop | 3% per rail, at slow | 0.25% (2.67 mV, VDD) and 0.23% (2.49 mV, VSS) of the slow 1.08 V; at fast 0.23% and 0.22% of 1.32 V | run 44 (`adbc614`; ir, `make power-fast`) |
-| DC current density | 60% of the technology LEF's limits, with the glitch factor | 41.0% at slow and 46.4% at fast (VDD, net current of a Metal1 rail) with the factor 2.17 | `make current-density` of commit `8bdd2bd` on run 44's drop files, run 48 (`runs/48_rail_current_and_glitch_1_3.rst`) |
+| DC current density | 60% of the technology LEF's limits, with the glitch factor | 41.0% at slow and 46.4% at fast (VDD, net current of a Metal1 rail) with the factor 2.17 | run 49 (`d59f49e`, `make current-density`; `runs/49_full_signoff_after_rail_check.rst`), cause in run 48 |
 | Glitch share | measured on the layout | lanes toggle 2.109 times as often with routed delays, the block 1.941 times, on release 1.3's layout | `make glitch` of commit `12176b8` on run 44's layout, run 48 (`runs/48_rail_current_and_glitch_1_3.rst`) |
 | Throughput, 512 lags over 512 samples | overhead <= 1,024 cycles | 8,371 cycles, overhead 179 | run 44 (`adbc614`; bench, goals) |
 | Size | about 105,000 cells | 101,628 synthesized, 118,027 placed | run 44 (`adbc614`) |
@@ -100,7 +100,13 @@ drop files it reads 46.4% at the fast corner where the cuts alone read
 glitch share on release 1.3's layout. Run 50
 (`runs/50_ring_ack_sync_fault.rst`) adds to `make reset-proofs` the proofs
 of a planted crossing fault that the bench does not catch (25 of 25 as
-expected), and mutant 7's miter now serves both.
+expected), and mutant 7's miter now serves both. Run 49
+(`runs/49_full_signoff_after_rail_check.rst`), a whole `make signoff` from a
+fresh clone of `d59f49e` with the changed check, rebuilt the same final DEF
+and printed `SIGNOFF PASS tmu: 31 passed; not applicable: frozen, levels,
+faults` after 64.1 minutes, with every script passing. CI's entry passed on
+a fresh clone of `dab134d`, which holds the new proofs (`12 passed, 0
+failed`, 25.4 minutes).
 
 Closed in release 1.3:
 
