@@ -515,9 +515,8 @@ with the routed delays of release 1.3 toggles the lanes' nets 2.11 times as
 often and raises the switching power of one search from 44.8 mW to 64.1 mW
 at the typical corner (``make glitch``, the run record "Run 48: Rail
 current and glitch share of release 1.3"; 2.14 on release 1.2's layout and
-2.17 on release 1.0's). The
-sign-off run judges the slow corner, at which the specification's targets
-stand, and ``make signoff`` adds the fast corner, which draws the most
+2.17 on release 1.0's). The sign-off run judges the slow corner, at which
+the specification's targets stand, and ``make signoff`` adds the fast corner, which draws the most
 current (the run record "Run 44: Full sign-off and recorded figures of
 release 1.3"; the typical corner from the sign-off command's power and
 drop checks on the same build, given in that record).
@@ -942,9 +941,11 @@ tree with spares".
 
 The following were not checked.
 
-- The block's global route overflows by one track on 9 gcell edges, which
-  the detailed router clears with no violation. The figure stands open in
-  the project's pending list.
+- The block's GDS holds filler cells but no metal or active fill, and the
+  kit's density rules were not run on it; the sign-off run notes that
+  density was not checked. The chip's fill step must fill the block's area
+  to the kit's density rules, over and beside the TopMetal1 straps as on
+  the rest of the die.
 - The chip route trial of section 11 routes to top pins on a bare die,
   with no timing or kit DRC deck judged across the boundary; its antenna
   check reads the chip's trial wires after its router's antenna cure, not

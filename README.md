@@ -154,8 +154,10 @@ Still open:
   reset flag, with 6 or 7 core edges in a ring cycle: what that flag guards
   beyond them was not settled.
 - The release run leaves out the kit's extra DRC rules, as the command does
-  for a release of over 10,000 cells; run 44 ran them on the same layout
-  and found nothing.
+  for a release of over 10,000 cells; runs 44 and 49 ran them on the same
+  layout and found nothing. The GDS holds no metal or active fill, and the
+  kit's density rules were not run on the block, which the sign-off run
+  notes; the integration notes, section 12, leave fill to the chip.
 - Power, drop and current density come from activity without cell delays.
   The glitch factor comes from one search with inertial delays, measured on
   the layouts of releases 1.0, 1.2 and 1.3 (runs 22, 33 and 48), and is
