@@ -516,8 +516,8 @@ often and raises the switching power of one search from 44.8 mW to 64.1 mW
 at the typical corner (``make glitch``, the run record "Run 48: Rail
 current and glitch share of release 1.3"; 2.14 on release 1.2's layout and
 2.17 on release 1.0's). The sign-off run judges the slow corner, at which
-the specification's targets stand, and ``make signoff`` adds the fast corner, which draws the most
-current (the run record "Run 44: Full sign-off and recorded figures of
+the specification's targets stand, and ``make signoff`` adds the fast
+corner, which draws the most current (the run record "Run 44: Full sign-off and recorded figures of
 release 1.3"; the typical corner from the sign-off command's power and
 drop checks on the same build, given in that record).
 
