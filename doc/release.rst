@@ -173,6 +173,13 @@ release 1.0 (section 4.5) stand, with these changes.
   section 7.3, with core resets, where it changes only frames whose outcome
   the section leaves free (the run record "Run 50: The ring side's
   acknowledge synchronizer without reset").
+- The reset proof now also checks that the core executes each frame's own
+  access, that each reply carries its frame's bytes and, for a read
+  returned done, its own read data, and that a frame lost in a ring reset
+  is not forwarded. The RTL meets them, and so does the crossing without
+  the ring's reset flag, which therefore guards no property that the
+  Interface states (the run record "Run 51: The ring's reset flag and the
+  interface").
 - A whole ``make signoff`` from a fresh clone of ``d59f49e``, with the
   changed current-density check, rebuilt release 1.3's final DEF and ended
   with ``SIGNOFF PASS tmu: 31 passed; not applicable: frozen, levels,

@@ -354,10 +354,15 @@ mutant-proofs:
 	python3 tests/formal/mutant_proofs.py --out $(PROOF_DIR) --jobs $(PROOF_JOBS)
 
 # Formal proof that ring accesses around core and ring resets meet the
-# interface, on the RTL, on mutant 7 and on a crossing with its ring side's
-# acknowledge synchronizer unreset, with controls and reached cases
-# that must fail (tests/formal/README.rst). Reads only the RTL.
+# interface, on the RTL, on mutant 7, on a crossing with its ring side's
+# acknowledge synchronizer unreset and on one without the ring's reset
+# flag, with controls and reached cases that must fail
+# (tests/formal/README.rst). Reads only the RTL. The two proofs with the
+# checks of the bytes take 7 to 9 minutes each at four jobs, so each proof
+# may run 30 minutes before it counts as failed.
+RESET_PROOF_TIMEOUT ?= 1800
+
 .PHONY: reset-proofs
 
 reset-proofs:
-	python3 tests/formal/reset_proofs.py --out $(PROOF_DIR) --jobs $(PROOF_JOBS)
+	python3 tests/formal/reset_proofs.py --out $(PROOF_DIR) --jobs $(PROOF_JOBS) --timeout $(RESET_PROOF_TIMEOUT)

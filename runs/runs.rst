@@ -456,6 +456,15 @@ where the run reached it. Area is the standard-cell area without fill.
      - n/a
      - n/a
      - n/a
+   * - 51
+     - The ring's reset flag and the interface
+     - RTL
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 Run 03's area is the placed area of its netlist, and run 06's the area of
 its layout, which was not recorded to the square micrometre. DRC counts the
@@ -509,4 +518,5 @@ the drop files of runs 42 and 44, changes the current-density check, and
 measures the glitch share on run 44's layout; it gives no layout figure.
 Run 49 is a whole ``make signoff`` from a fresh clone with the changed
 current-density check, on release 1.3's layout. Run 50 settles a planted
-fault of the crossing formally and reads only the RTL.
+fault of the crossing formally and reads only the RTL, and run 51 the
+ring's reset flag and the checks of each access's bytes.

@@ -18,6 +18,10 @@
 // made on the reply's flags at E + 10. REACH=n replaces them by the
 // statement that case n of the checks never occurs, which must fail.
 // CORE_RESETS_ONLY leaves out ring resets after the first step.
+// ACCESS_BYTES adds the checks of the bytes: the access that the core
+// executes is its frame's, and bits 5 to 0 of byte 1 and bytes 2 to 6 of
+// the reply are the frame's, with the core's read data for a read
+// returned done.
 
 module core_reset_check (
   input logic        clk,
@@ -149,6 +153,9 @@ module core_reset_check (
   logic       parse_clean = 1'b0;
   logic       parse_hop = 1'b0;
   logic [3:0] parse_count = 4'd0;
+  logic [5:0]  parse_control;
+  logic [7:0]  parse_addr;
+  logic [31:0] parse_data;
   logic       frame_end;
 
   assign frame_end = ring_tick && ring_rst_q_n && !ring_in_valid && parse_count == 4'd7 && parse_clean && parse_hop;
@@ -165,6 +172,15 @@ module core_reset_check (
         if (parse_count == 4'd0) begin
           parse_clean <= parse_ready;
           parse_hop <= ring_in_data == 8'd1;
+        end
+        if (parse_count == 4'd1) begin
+          parse_control <= ring_in_data[5:0];
+        end
+        if (parse_count == 4'd2) begin
+          parse_addr <= ring_in_data;
+        end
+        if (parse_count >= 4'd3 && parse_count <= 4'd6) begin
+          parse_data <= {ring_in_data, parse_data[31:8]};
         end
         parse_count <= parse_count + 4'(parse_count != 4'd8);
         parse_ready <= 1'b0;
@@ -205,11 +221,20 @@ module core_reset_check (
   //            byte 1 leaves the node at E + 9
   //   tail     the core reset began with the ring's acknowledge of the
   //            previous core flag still high
+  //   control, address, data
+  //            bits 5 to 0 of byte 1, byte 2 and bytes 3 to 6 (byte 3
+  //            lowest) as the frame gave them
+  //   read_data
+  //            c_rdata at the core's answer, which is its read data
   logic [1:0] open = '0;
   logic [1:0][3:0] age;
   logic [1:0] zone, live, lost, upset, answered, refusal, undone, early, tail;
   logic [1:0][1:0] execs;
+  logic [1:0][5:0] control;
+  logic [1:0][7:0] address;
+  logic [1:0][31:0] data, read_data;
 
+  logic       done_flag, refused_flag;
   logic       execute_edge;
   logic       answer_edge;
   logic [1:0] in_window;
@@ -219,6 +244,8 @@ module core_reset_check (
   logic       answer_found;
   logic [1:0] reply_step;
 
+  assign done_flag = ring_out_data[6];
+  assign refused_flag = ring_out_data[7];
   assign execute_edge = core_tick && rst_n && c_valid;
   assign answer_edge = core_tick && rst_n && c_done;
 
@@ -253,6 +280,7 @@ module core_reset_check (
         if (answer_edge && answer_found && answer_owner == 1'(slot)) begin
           answered[slot] <= 1'b1;
           refusal[slot] <= c_refused;
+          read_data[slot] <= c_rdata;
         end
         if (core_reset_edge) begin
           upset[slot] <= 1'b1;
@@ -289,6 +317,10 @@ module core_reset_check (
       undone[1] <= undone[0] || (core_reset_edge && execs[0] != 2'd0);
       early[1] <= early[0] || (core_reset_edge && execs[0] != 2'd0 && age[0] <= 4'(9 - `IN_FLIGHT));
       tail[1] <= tail[0];
+      control[1] <= control[0];
+      address[1] <= address[0];
+      data[1] <= data[0];
+      read_data[1] <= answer_edge && answer_found && !answer_owner ? c_rdata : read_data[0];
 
       open[0] <= 1'b1;
       age[0] <= 4'd0;
@@ -303,16 +335,52 @@ module core_reset_check (
       undone[0] <= 1'b0;
       early[0] <= 1'b0;
       tail[0] <= tail_reset;
+      control[0] <= parse_control;
+      address[0] <= parse_addr;
+      data[0] <= parse_data;
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Reply bytes 2 to 6
+  // ------------------------------------------------------------------
+
+  // The five ring edges after E + 10 sample bytes 2 to 6 of the reply. The
+  // data bytes carry the core's read data for a read returned done, and
+  // the frame's own bytes otherwise.
+  logic [2:0]  expect_count = 3'd0;
+  logic [39:0] expect_bytes;
+  logic        expect_read;
+  logic        expect_lost;
+  logic [1:0]  read_done;
+
+  always @(*) begin
+    for (int slot = 0; slot < 2; slot++) begin
+      read_done[slot] = done_flag && !control[slot][0];
+    end
+  end
+
+  always @(posedge clk) begin
+    if (ring_tick) begin
+      if (expect_count != 3'd0) begin
+        expect_count <= expect_count - 3'd1;
+        expect_bytes <= expect_bytes >> 8;
+        expect_lost <= expect_lost || !ring_rst_q_n;
+      end
+      for (int slot = 0; slot < 2; slot++) begin
+        if (reply_step[slot] && !lost[slot] && ring_rst_q_n) begin
+          expect_count <= 3'd5;
+          expect_bytes <= {read_done[slot] ? read_data[slot] : data[slot], address[slot]};
+          expect_read <= read_done[slot];
+          expect_lost <= 1'b0;
+        end
+      end
     end
   end
 
   // ------------------------------------------------------------------
   // Assumptions and assertions
   // ------------------------------------------------------------------
-
-  logic done_flag, refused_flag;
-  assign done_flag = ring_out_data[6];
-  assign refused_flag = ring_out_data[7];
 
   always @(*) begin
     assume (core_tick || ring_tick);
@@ -337,7 +405,17 @@ module core_reset_check (
         assert (!stray);
         assert (stray || execs[owner] == 2'd0);
         assert (stray || !zone[owner]);
+`ifdef ACCESS_BYTES
+        // the frame's own access
+        assert (stray || (c_write == control[owner][0] && c_addr == address[owner] && c_wdata == data[owner]));
+`endif
       end
+
+`ifdef ACCESS_BYTES
+      // bytes 2 to 6 of the reply
+      if (ring_tick && expect_count != 3'd0 && !expect_lost && ring_rst_q_n)
+        assert (ring_out_valid && ring_out_data == expect_bytes[7:0]);
+`endif
 
       for (int slot = 0; slot < 2; slot++) begin
         if (reply_step[slot] && !lost[slot] && ring_rst_q_n) begin
@@ -356,7 +434,14 @@ module core_reset_check (
           assert (!live[slot] || upset[slot] || core_reset_edge || execs[slot] == 2'd1);
           // in flight when the core reset began: refused
           assert (!early[slot] || refused_flag);
+`ifdef ACCESS_BYTES
+          // bits 5 to 0 of byte 1 forwarded
+          assert (ring_out_data[5:0] == control[slot]);
+`endif
         end
+        // lost in a ring reset after E: not forwarded
+        if (reply_step[slot] && lost[slot] && ring_rst_q_n)
+          assert (!ring_out_valid);
       end
 `endif
 
@@ -378,7 +463,10 @@ module core_reset_check (
       for (int slot = 0; slot < 2; slot++) begin
         if (`REACH == 10 && reply_step[slot] && !lost[slot] && ring_rst_q_n)
           assert (!(zone[slot] && tail[slot] && refused_flag));
+        if (`REACH == 12 && reply_step[slot] && ring_rst_q_n)
+          assert (!(lost[slot] && execs[slot] == 2'd1));
       end
+      if (`REACH == 11) assert (!(ring_tick && expect_count == 3'd1 && expect_read && !expect_lost && ring_rst_q_n));
 `endif
     end
   end

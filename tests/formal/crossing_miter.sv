@@ -9,7 +9,8 @@
 // mutant_proofs.py fills cdc_mutant with mutant 7, which leaves the first
 // flop of the core's synchronizer of the ring's reset flag out of the core
 // reset, and reset_proofs.py with the ring side's synchronizer of the
-// core's acknowledge of that flag left out of the ring reset.
+// core's acknowledge of that flag left out of the ring reset, or with the
+// ring's reset flag left out of r_core_down and of the core's disarm.
 //
 // Both domains run on the solver's clock, each register loading at the
 // steps where its domain's enable (core_tick, ring_tick) is high, and
@@ -17,7 +18,7 @@
 // c_done at the edge that takes c_valid or at one of the next ANSWER_EDGES
 // edges. Core and clocks are those of core_reset_check.sv (core_model.sv).
 //
-// Both changes make the miter fail after core resets, inside the window in
+// Each change makes the miter fail after core resets, inside the window in
 // which the interface allows either outcome, and reset_proofs.py proves
 // each changed crossing against the interface. RING_RESETS_ONLY leaves out
 // core resets after the first step.

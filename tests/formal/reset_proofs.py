@@ -12,7 +12,9 @@ with mutant 7, which changes an output but not the interface, and on the
 crossing whose ring side's synchronizer of the core's acknowledge of the
 ring's reset flag has no reset. A miter shows that fault changing an access
 after core resets, and proves that it changes nothing with ring resets
-alone.
+alone. The checks of the bytes of each access and reply are proved on the
+RTL and on the crossing without the ring's reset flag, and a miter shows
+where that flag changes an access.
 
 The copies of tmu_ring, tmu_cdc and tmu_sync, on the solver's clock with an
 enable for each domain, are the ones that mutant_proofs.py writes for
@@ -72,8 +74,10 @@ SYNC_FLAG_HIGH = replace_once(base.SYNC_BLOCK_7, "      sync_q1 <= d;\n", "     
                               "control of mutant 7")
 
 
-def reset_copies(hold=True, mutant_7=None):
+def reset_copies(hold=True, mutant_7=None, edit=None, ring_edit=None):
     cdc = (ROOT / "rtl/tmu_cdc.sv").read_text()
+    if edit:
+        cdc = edit(cdc)
     if hold:
         cdc = base.cdc_copy(cdc, "cdc_tick", 8, base.CDC_PROBES + base.CDC_HOLD_PROBES)
     else:
@@ -81,7 +85,10 @@ def reset_copies(hold=True, mutant_7=None):
         cdc = replace_once(cdc, HOLD_CLEAR, PLAIN_CLEAR, "control without the hold, clear")
         cdc = replace_once(cdc, HOLD_ASSERTION, "", "control without the hold, assertion")
         cdc = base.cdc_copy(cdc, "cdc_tick", 7, base.CDC_PROBES + [("flag_hold", 5, "5'd0")])
-    ring = base.ring_copy((ROOT / "rtl/tmu_ring.sv").read_text(), RING_DECIDE_PROBES)
+    ring = (ROOT / "rtl/tmu_ring.sv").read_text()
+    if ring_edit:
+        ring = ring_edit(ring)
+    ring = base.ring_copy(ring, RING_DECIDE_PROBES)
     copies = {"sync_tick": base.sync_copy(), "cdc_tick": cdc, "ring_node": ring}
     if mutant_7:
         copies.update(sync_tick_7=base.sync_7_copy(mutant_7), cdc_tick=base.ring_flag_7(cdc))
@@ -217,6 +224,101 @@ PROOFS.update({
 })
 
 
+# ------------------------------------------------------------------
+# The crossing without the ring's reset flag
+# ------------------------------------------------------------------
+
+CORE_DOWN = "  assign r_core_down = core_flag_seen || core_flag_ack || ring_rst_flag || ring_flag_ack_seen;\n"
+CORE_DOWN_CORE_ONLY = "  assign r_core_down = core_flag_seen || core_flag_ack;\n"
+DISARM = "    end else if (core_rst_flag || ring_flag_seen || execute) begin\n"
+DISARM_CORE_ONLY = "    end else if (core_rst_flag || execute) begin\n"
+
+
+def ring_flag_removed(cdc):
+    """The ring's flag and its acknowledge out of r_core_down, and the flag
+    out of the core's disarm."""
+    cdc = replace_once(cdc, CORE_DOWN, CORE_DOWN_CORE_ONLY, "ring flag out of r_core_down")
+    return replace_once(cdc, DISARM, DISARM_CORE_ONLY, "ring flag out of the disarm")
+
+
+# ------------------------------------------------------------------
+# Ring nodes that break the Lost and Bytes checks
+# ------------------------------------------------------------------
+
+# The read data taken when the access starts, which is the reply of the
+# access before it.
+READ_DATA_AT_ACK = """\
+          access_refused <= refused;
+          access_rdata <= rdata;
+"""
+READ_DATA_AT_START = """\
+        access_lost <= 1'b0;
+"""
+
+
+def read_data_at_start(ring):
+    ring = replace_once(ring, READ_DATA_AT_ACK, "          access_refused <= refused;\n", "read data at the ack")
+    return replace_once(ring, READ_DATA_AT_START, READ_DATA_AT_START + "        access_rdata <= rdata;\n",
+                        "read data at the start")
+
+
+# The byte pipeline's valid bits kept through a ring reset.
+PIPE_VALID_RESET = """\
+    if (!ring_rst_q_n) begin
+      pipe_valid <= '0;
+    end else begin
+      pipe_valid[1] <= frame_byte && !frame_long;
+"""
+
+
+def pipe_valid_unreset(ring):
+    kept = PIPE_VALID_RESET.replace("pipe_valid <= '0;", "pipe_valid <= pipe_valid;")
+    return replace_once(ring, PIPE_VALID_RESET, kept, "pipe valid through the reset")
+
+
+def ring_flag_miter_copies():
+    cdc = (ROOT / "rtl/tmu_cdc.sv").read_text()
+    probes = base.CDC_PROBES + base.CDC_HOLD_PROBES
+    return {"sync_tick": base.sync_copy(),
+            "cdc_rtl": base.cdc_copy(cdc, "cdc_rtl", 8, probes),
+            "cdc_mutant": base.cdc_copy(ring_flag_removed(cdc), "cdc_mutant", 8, probes),
+            "ring_node": base.ring_copy((ROOT / "rtl/tmu_ring.sv").read_text())}
+
+
+BYTES = ["ACCESS_BYTES"]
+
+PROOFS.update({
+    "core_reset_bytes": base.proof(
+        "with the checks of the bytes, the core executes its frame's access, and the reply carries the frame's "
+        "bytes, with the core's read data for a read returned done, with 6 to 14 core edges in each ring cycle",
+        "PASS", reset_copies, CHECK, "prove", 2, BYTES + ["RING_MAX=14"], PACKAGE, SLANG, PASSES, "abc pdr"),
+    "core_reset_bytes_stale_read": base.proof(
+        "control: a ring node that takes the read data when the access starts returns the read data of the "
+        "access before",
+        "FAIL", lambda: reset_copies(ring_edit=read_data_at_start), CHECK, "prove", 2, BYTES + ["CORE_RESETS_ONLY"],
+        PACKAGE, SLANG, PASSES, "abc pdr"),
+    "core_reset_pipe_unreset": base.proof(
+        "control: a ring node whose byte pipeline keeps its valid bits through a ring reset forwards a frame "
+        "lost in it",
+        "FAIL", lambda: reset_copies(ring_edit=pipe_valid_unreset), CHECK, "prove", 2, extra=PACKAGE, slang=SLANG,
+        passes=PASSES, engine="abc pdr"),
+    "core_reset_no_ring_flag": base.proof(
+        "the crossing without the ring's reset flag (out of r_core_down and of the core's disarm) meets every "
+        "check, the bytes included, with 6 to 14 core edges in each ring cycle",
+        "PASS", lambda: reset_copies(edit=ring_flag_removed), CHECK, "prove", 2, BYTES + ["RING_MAX=14"], PACKAGE,
+        SLANG, PASSES, "abc pdr"),
+    "ring_flag_outputs": base.proof(
+        "reached: without the ring's reset flag the crossing changes an access to the core, with core and ring "
+        "resets and 6 or 7 core edges in each ring cycle",
+        "FAIL", ring_flag_miter_copies, MITER, "prove", 2, extra=PACKAGE, slang=SLANG, passes=PASSES,
+        engine="abc pdr"),
+    "ring_flag_ring_resets": base.proof(
+        "without the ring's reset flag the crossing changes no output of the ring node and no access to the core "
+        "with ring resets alone after the first step, with 6 or 7 core edges in each ring cycle",
+        "PASS", ring_flag_miter_copies, MITER, "prove", 2, ["RING_RESETS_ONLY"], PACKAGE, SLANG, PASSES, "abc pdr"),
+})
+
+
 # Each case that the checks distinguish is reached: REACH=n asserts that
 # case n never occurs, and abc pdr must find a trace to it.
 REACH = {
@@ -233,6 +335,9 @@ REACH = {
     "older_reply": (9, "a reply checked while a later frame's window is open"),
     "tail_refused": (10, "a frame ending in the first ring cycle after edge m + 2 of a core reset that began "
                          "with the ring's acknowledge of the previous flag high, returned refused"),
+    "read_done": (11, "a read returned done, with its last data byte checked"),
+    "lost_executed": (12, "an access executed, then a ring reset before its reply, with the ring out of reset at "
+                          "E + 10"),
 }
 for _name, (_case, _what) in REACH.items():
     PROOFS[f"core_reset_reach_{_name}"] = base.proof(

@@ -100,7 +100,11 @@ drop files it reads 46.4% at the fast corner where the cuts alone read
 glitch share on release 1.3's layout. Run 50
 (`runs/50_ring_ack_sync_fault.rst`) adds to `make reset-proofs` the proofs
 of a planted crossing fault that the bench does not catch (25 of 25 as
-expected), and mutant 7's miter now serves both. Run 49
+expected), and mutant 7's miter now serves both. Run 51
+(`runs/51_ring_reset_flag.rst`) adds checks that each executed access and
+each reply carry their own frame's bytes, and that a frame lost in a ring
+reset is not forwarded, and proves them on the RTL and on the crossing
+without the ring's reset flag (33 of 33 as expected, 12 minutes). Run 49
 (`runs/49_full_signoff_after_rail_check.rst`), a whole `make signoff` from a
 fresh clone of `d59f49e` with the changed check, rebuilt the same final DEF
 and printed `SIGNOFF PASS tmu: 31 passed; not applicable: frozen, levels,
@@ -149,10 +153,14 @@ Still open:
   reset-proofs` proves that it changes nothing with ring resets alone and
   meets the Interface's section 7.3 with core resets, where it changes only
   frames that the section leaves free, so no test written from the
-  interface can catch it (`runs/50_ring_ack_sync_fault.rst`). One-off runs
-  found that the proof's checks also hold for the RTL without the ring's
-  reset flag, with 6 or 7 core edges in a ring cycle: what that flag guards
-  beyond them was not settled.
+  interface can catch it (`runs/50_ring_ack_sync_fault.rst`).
+- The ring's reset flag guards no property that the Interface states: `make
+  reset-proofs` proves the crossing without it against every check,
+  including the new checks that each access and reply carry their own
+  frame's bytes, with 6 to 14 core edges in a ring cycle. It changes only
+  frames whose outcome section 7.3 leaves free
+  (`runs/51_ring_reset_flag.rst`). The flag stays in the RTL of release
+  1.3.
 - The release run leaves out the kit's extra DRC rules, as the command does
   for a release of over 10,000 cells; runs 44 and 49 ran them on the same
   layout and found nothing. The GDS holds no metal or active fill, and the
