@@ -254,12 +254,12 @@ route trial, and the three reset bench runs);
 `make signoff SIGNOFF_FLAGS=--release` runs the release bars instead.
 `make views` writes the hand-off views into `build/tmu/views`, `make
 check-views` holds them to the routed block, and `make cal-full` runs the
-calibration limit bench, which is too long for sign-off's bench check. `make eco-layout` builds the
-dry run's fix on the spare cells into `build/tmu_eco`, and `make
+calibration limit bench, which is too long for sign-off's bench check.
+`make eco-layout` builds the dry run's fix on the spare cells into `build/tmu_eco`, and `make
 eco-signoff` runs the whole sign-off command on it with
 `signoff/tmu_eco.toml` (`tests/eco/README.rst`). `make glitch` counts each
 net's toggles over one search with and without the routed delays (about
-25 minutes); its factor is set in `mk/checks.mk` for the current-density
+21 minutes); its factor is set in `mk/checks.mk` for the current-density
 check. `make power-groups` sorts the sign-off command's per-instance
 power into spare cells, SRAMs, clock network, registers, repair buffers and
 logic, and compares two layouts with `POWER_BASE`. `make chip-trial
@@ -270,4 +270,6 @@ with the tree builder's slew aim given, to explain the tree's size (runs 35
 and 39). `make mutant-proofs` runs the formal proofs of the surviving
 mutants 21, 93 and 109 and their controls and the miter of mutant 7, and
 `make reset-proofs` the proof of ring accesses around core and ring resets,
-on the RTL and on mutant 7, with its controls (`tests/formal/README.rst`).
+on the RTL, on mutant 7, on a crossing with an unreset acknowledge
+synchronizer and on one without the ring's reset flag, with its controls
+(`tests/formal/README.rst`, about 12 minutes at four jobs).
