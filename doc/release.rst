@@ -186,6 +186,13 @@ release 1.0 (section 4.5) stand, with these changes.
   faults`` after 64.1 minutes, every script passing (the run record "Run
   49: Full sign-off with the rail net current check"). CI's entry passed on
   a fresh clone of ``dab134d``: 12 passed, 0 failed, in 25.4 minutes.
+- A whole ``make signoff`` from a fresh clone of ``48364f3``, which
+  follows the reset proof's new checks, rebuilt the same final DEF and
+  ended with ``SIGNOFF PASS tmu: 31 passed; not applicable: frozen, levels,
+  faults`` after 72.5 minutes, every script passing, and CI's entry passed
+  on a second fresh clone of it: 12 passed, 0 failed, in 36.7 minutes (the
+  run record "Run 52: Full sign-off and CI after the reset proofs'
+  checks").
 
 2 Release 1.2
 =============

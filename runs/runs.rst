@@ -465,6 +465,15 @@ where the run reached it. Area is the standard-cell area without fill.
      - n/a
      - n/a
      - n/a
+   * - 52
+     - Full sign-off and CI after the reset proofs' checks
+     - sign-off
+     - +0.187
+     - 0
+     - +0.119
+     - 0
+     - 0
+     - 1,658,177
 
 Run 03's area is the placed area of its netlist, and run 06's the area of
 its layout, which was not recorded to the square micrometre. DRC counts the
@@ -519,4 +528,6 @@ measures the glitch share on run 44's layout; it gives no layout figure.
 Run 49 is a whole ``make signoff`` from a fresh clone with the changed
 current-density check, on release 1.3's layout. Run 50 settles a planted
 fault of the crossing formally and reads only the RTL, and run 51 the
-ring's reset flag and the checks of each access's bytes.
+ring's reset flag and the checks of each access's bytes. Run 52 is a whole
+``make signoff`` and CI's entry from fresh clones of a commit after
+runs 50 and 51, on release 1.3's layout.

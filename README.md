@@ -110,7 +110,12 @@ fresh clone of `d59f49e` with the changed check, rebuilt the same final DEF
 and printed `SIGNOFF PASS tmu: 31 passed; not applicable: frozen, levels,
 faults` after 64.1 minutes, with every script passing. CI's entry passed on
 a fresh clone of `dab134d`, which holds the new proofs (`12 passed, 0
-failed`, 25.4 minutes).
+failed`, 25.4 minutes). Run 52 (`runs/52_full_signoff_reset_proofs.rst`), a
+whole `make signoff` from a fresh clone of `48364f3`, after run 51, rebuilt
+the same final DEF and printed `SIGNOFF PASS tmu: 31 passed; not
+applicable: frozen, levels, faults` after 72.5 minutes, with every script
+passing, and CI's entry passed on a second fresh clone of it (`12 passed, 0
+failed`, 36.7 minutes, beside the sign-off run).
 
 Closed in release 1.3:
 
