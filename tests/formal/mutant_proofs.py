@@ -535,13 +535,23 @@ def ring_flag_7(cdc):
                         "mutant 7 instance")
 
 
-def ring_flag_copies():
+def crossing_miter_copies(edit=None, fault=None, extra=None):
+    """The copies that crossing_miter.sv reads: the RTL's crossing as
+    cdc_rtl, and as cdc_mutant the crossing with EDIT applied to the RTL's
+    text and FAULT to the written copy, with the modules of EXTRA."""
     cdc = (ROOT / "rtl/tmu_cdc.sv").read_text()
     probes = CDC_PROBES + CDC_HOLD_PROBES
-    return {"sync_tick": sync_copy(), "sync_tick_7": sync_7_copy(),
-            "cdc_rtl": cdc_copy(cdc, "cdc_rtl", 8, probes),
-            "cdc_mutant": ring_flag_7(cdc_copy(cdc, "cdc_mutant", 8, probes)),
-            "ring_node": ring_copy((ROOT / "rtl/tmu_ring.sv").read_text())}
+    mutant = cdc_copy(edit(cdc) if edit else cdc, "cdc_mutant", 8, probes)
+    copies = {"sync_tick": sync_copy(),
+              "cdc_rtl": cdc_copy(cdc, "cdc_rtl", 8, probes),
+              "cdc_mutant": fault(mutant) if fault else mutant,
+              "ring_node": ring_copy((ROOT / "rtl/tmu_ring.sv").read_text())}
+    copies.update(extra or {})
+    return copies
+
+
+def ring_flag_copies():
+    return crossing_miter_copies(fault=ring_flag_7, extra={"sync_tick_7": sync_7_copy()})
 
 
 # ------------------------------------------------------------------

@@ -181,12 +181,7 @@ def ring_ack_fault(cdc):
 
 
 def ring_ack_miter_copies(block=base.SYNC_BLOCK_7_BOTH):
-    cdc = (ROOT / "rtl/tmu_cdc.sv").read_text()
-    probes = base.CDC_PROBES + base.CDC_HOLD_PROBES
-    return {"sync_tick": base.sync_copy(), "sync_tick_unreset": sync_unreset_copy(block),
-            "cdc_rtl": base.cdc_copy(cdc, "cdc_rtl", 8, probes),
-            "cdc_mutant": ring_ack_fault(base.cdc_copy(cdc, "cdc_mutant", 8, probes)),
-            "ring_node": base.ring_copy((ROOT / "rtl/tmu_ring.sv").read_text())}
+    return base.crossing_miter_copies(fault=ring_ack_fault, extra={"sync_tick_unreset": sync_unreset_copy(block)})
 
 
 def ring_ack_copies(block=base.SYNC_BLOCK_7_BOTH):
@@ -277,12 +272,7 @@ def pipe_valid_unreset(ring):
 
 
 def ring_flag_miter_copies():
-    cdc = (ROOT / "rtl/tmu_cdc.sv").read_text()
-    probes = base.CDC_PROBES + base.CDC_HOLD_PROBES
-    return {"sync_tick": base.sync_copy(),
-            "cdc_rtl": base.cdc_copy(cdc, "cdc_rtl", 8, probes),
-            "cdc_mutant": base.cdc_copy(ring_flag_removed(cdc), "cdc_mutant", 8, probes),
-            "ring_node": base.ring_copy((ROOT / "rtl/tmu_ring.sv").read_text())}
+    return base.crossing_miter_copies(edit=ring_flag_removed)
 
 
 BYTES = ["ACCESS_BYTES"]
