@@ -219,7 +219,7 @@ The integration notes are in `doc/integration.rst`.
 | `constraints/` | SDC of the `func` and `shift` modes, and the layout flow's own |
 | `flow/tmu/` | floorplan, pins, power grid, scan, placement, clock tree, routing, finish and ECO scripts |
 | `scripts/` | the project's own checks and the interpolation table generator |
-| `signoff/` | sign-off configuration, locked limits, pending list |
+| `signoff/` | sign-off configuration and locked limits; no pending list, since no miss stands open |
 | `runs/` | table of the layout and sign-off runs, and a record of each |
 | `views/` | the committed LEF and Liberty views, and the wrapper constraints that check them |
 | `tools/` | the commands of synthesis, layout, simulation and equivalence, their versions and settings |
