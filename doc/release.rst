@@ -193,6 +193,9 @@ release 1.0 (section 4.5) stand, with these changes.
   on a second fresh clone of it: 12 passed, 0 failed, in 36.7 minutes (the
   run record "Run 52: Full sign-off and CI after the reset proofs'
   checks").
+- The crossing miter's copies are built in one function (commit
+  ``2bdbf37``), byte for byte as before. CI's entry passed on a fresh clone
+  of ``6e302e3``: 12 passed, 0 failed, in 31.4 minutes.
 
 2 Release 1.2
 =============

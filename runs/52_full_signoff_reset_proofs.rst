@@ -82,6 +82,14 @@ every result as expected, the reset proof's controls among them failing as
 they must. CI's entry had also passed on a fresh clone of ``e735a03``
 (12 passed, 0 failed, 27.3 minutes), before run 51.
 
+After run 52, commit ``2bdbf37`` builds the crossing miter's copies for
+mutant 7, the unreset acknowledge synchronizer and the crossing without the
+ring's reset flag in one function; each copy is byte-identical to before,
+and the six miter proofs gave their expected results. CI's entry then passed
+on a fresh clone of ``6e302e3`` with an empty home folder: 12 passed, 0
+failed, in 31.4 minutes, with ``mutant_proofs: 19 of 19 as expected`` and
+``reset_proofs: 33 of 33 as expected``.
+
 4. Not checked
 ==============
 

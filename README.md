@@ -115,7 +115,11 @@ whole `make signoff` from a fresh clone of `48364f3`, after run 51, rebuilt
 the same final DEF and printed `SIGNOFF PASS tmu: 31 passed; not
 applicable: frozen, levels, faults` after 72.5 minutes, with every script
 passing, and CI's entry passed on a second fresh clone of it (`12 passed, 0
-failed`, 36.7 minutes, beside the sign-off run).
+failed`, 36.7 minutes, beside the sign-off run). Commit `2bdbf37` builds
+the crossing miter's copies in one function, with the copies unchanged byte
+for byte, and CI's entry passed on a fresh clone of `6e302e3`, after it
+(`12 passed, 0 failed`, 31.4 minutes, proofs 19 of 19 and 33 of 33 as
+expected).
 
 Closed in release 1.3:
 
