@@ -151,7 +151,8 @@ listed below. Every register resets to 0, except ``ID``, which is constant.
    * - 0x00
      - ``ID``
      - RO
-     - {8'h54, 8'h4D, 8'h55, 4'd1, 4'(``LANES``)}, 0x544D5514 at four lanes
+     - {8'h54, 8'h4D, 8'h55, revision, 4'(``LANES``)}, 0x544D5524 at four
+       lanes from release 1.4 (revision table below)
    * - 0x01
      - ``STATUS``
      - RO
@@ -236,6 +237,22 @@ listed below. Every register resets to 0, except ``ID``, which is constant.
      - ``LAST_RESULT``
      - RO copy
      - the last result word, bits 31 to 0 then 63 to 32
+
+The revision field of ``ID`` tells the releases apart as listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Release
+     - Revision
+     - ``ID`` at four lanes
+   * - 1.0 to 1.3
+     - 1
+     - 0x544D5514
+   * - 1.4
+     - 2
+     - 0x544D5524
 
 Multi-word values are stored low word first, and the top word of a signed sum
 is sign-extended. Staging fields read back as written. Unused bits read 0. The

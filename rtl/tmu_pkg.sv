@@ -49,7 +49,7 @@ package tmu_pkg;
   localparam logic [7:0] REG_SUM_XY       = 8'h1A;
   localparam logic [7:0] REG_LAST_RESULT  = 8'h1E;
 
-  localparam logic [31:0] ID_VALUE = {8'h54, 8'h4D, 8'h55, 4'd1, 4'(LANES)};
+  localparam logic [31:0] ID_VALUE = {8'h54, 8'h4D, 8'h55, 4'd2, 4'(LANES)};
 
   // Status bits
   localparam int STATUS_CONFIGURED = 0;
