@@ -25,7 +25,7 @@ spare cells, and eight single-port SRAMs.
 
 The full sign-off run of commit ``adbc614`` from a clean checkout, which
 wrote the recorded figures (the run record "Run 44: Full sign-off and
-recorded figures of release 1.3"), ended with:
+recorded figures of release 1.3"), ended after 74.7 minutes with:
 
 .. code-block:: text
 
@@ -60,7 +60,8 @@ the project passes, the bench runs of two resets among them.
   (the run record "Run 43: The core's reset flag hold mends two resets").
 - Bench runs of two resets of each domain close together, ``make
   core-reset-twice`` (22,140 cases) and ``make ring-reset-twice`` (14,000
-  cases), pass; ``make signoff`` and CI run them.
+  cases), pass; ``make signoff`` and CI run them. With the crossing of
+  release 1.2 in place, ``make core-reset-twice`` fails 82 cases (run 43).
 - The guaviare-tmu Interface, sections 7.3 and 8, now bounds the refusal
   of an access in flight when the core logic enters reset: its frame must
   have ended at most five ``ring_clk`` cycles before. The proof found the
@@ -73,9 +74,11 @@ the project passes, the bench runs of two resets among them.
   floorplan or the flow, so a later netlist may overflow again; CI now
   fails on any overflow.
 - The dry run of a metal-only fix was made again on release 1.3's layout
-  (the run record "Run 45: ECO dry run on release 1.3"): the same three changes on 26 spares, with the base layers,
-  pins, pin order and outline unchanged, the longest new net 358.4 um and
-  no slack lost at sign-off, and its own configuration signed it off.
+  (the run record "Run 45: ECO dry run on release 1.3's layout"): the same
+  three changes on 26 spares, with the base layers, pins, pin order and
+  outline unchanged, the longest new net 358.4 um and no slack lost at
+  sign-off. A whole run of its own configuration ended with ``SIGNOFF PASS
+  tmu_eco: 30 passed; not applicable: rebuilt, levels, faults, record``.
 
 1.3 Results
 -----------
@@ -141,6 +144,37 @@ release 1.0 (section 4.5) stand, with these changes.
 - The ``ID`` register reads the same value as in releases 1.0 to 1.2, so
   a host cannot tell release 1.3 from them; the old reset rule is harmless
   on release 1.3.
+- Four mutants survive the sign-off command's mutant check, which catches
+  28 of 30 and 18 of 20 against bars of 26 and 14. Mutants 21 and 93 are
+  proved to change no output, given that an SRAM write with its write
+  enable low stores nothing (run 36), and mutant 109 with at least three
+  core edges in each ring cycle (run 40). Mutant 7 stays a survivor
+  (section 1.5).
+- The release run leaves out the kit's extra DRC rules, as the sign-off
+  command does for a release of over 10,000 cells. Runs 44 and 49 ran them
+  on the same layout and found nothing.
+- The GDS holds no metal or active fill, and the kit's density rules were
+  not run on the block, which the sign-off run notes. The guaviare-tmu
+  Integration Notes, section 12, leave fill to the chip.
+- Power, static drop and current density come from activity without cell
+  delays. The glitch factor comes from one search with inertial delays,
+  measured on the layouts of releases 1.0, 1.2 and 1.3 (runs 22, 33 and
+  48), and is applied to the current density only, not to the sign-off
+  command's power and drop figures.
+- The rail currents are the drop solver's, whose via stacks share the load
+  through joins of the cells' pin shapes that its files leave out. The
+  current-density check judges each rail piece's net current for that
+  reason (run 48), and the share among the stacks was not measured
+  otherwise.
+- The clock tree's size with the spare cells follows from the tree
+  builder holding its slew aim (run 39), but the rule inside the builder
+  is not visible.
+- The chip route trial routes to top pins on a bare die and judges no
+  timing or kit DRC deck across the boundary. It does not catch a pin
+  buried under an obstruction, which the views check does. Its router
+  cures antenna violations as it routes, so the trial shows that a route
+  within the antenna rule exists, not that every route keeps to it
+  (section 2.5).
 
 1.5 After the release
 ---------------------
@@ -154,16 +188,21 @@ release 1.0 (section 4.5) stand, with these changes.
   leaves free, and the reset proof holds it to that section; no test
   written from the interface can kill it, and it stays a survivor (the run
   record "Run 47: Mutant 7 changes only what the interface leaves
-  free"). CI's entry passed again on a fresh clone of ``9d672df``, which
-  records it: 12 passed, 0 failed, in 27.8 minutes, and on ``9df6a35``,
-  which moves the proofs' shared core and clock model into one file: 12
-  passed, 0 failed, in 23.9 minutes.
+  free"). Commit ``2e91cf1`` adds this settlement, which reads only the
+  RTL, and the proof scripts passed in full on it. CI's entry passed again
+  on a fresh clone of ``9d672df``, which records it: 12 passed, 0 failed,
+  in 27.8 minutes, the proofs part taking 435 s. Commit ``9df6a35`` moves
+  the core and clock model that the reset proof and mutant 7's miter
+  shared into one file, ``tests/formal/core_model.sv``. Both proof scripts
+  gave 19 of 19 as expected, and CI's entry passed on a fresh clone of it:
+  12 passed, 0 failed, in 23.9 minutes.
 - The current-density check missed part of a rail's current where a cell's
   supply pin spans a cut, since the drop solver joins the pin's shapes
-  without listing the joins. It now also judges each rail piece's net
-  current. With it, release 1.3's worst reading at the fast corner is 46.4%
-  instead of 45.3% and release 1.2's 43.3% instead of 37.0%, so the rise
-  between the releases is smaller than section 1.3 shows; the limit is 60%.
+  without listing the joins. From commit ``8bdd2bd`` it also judges each
+  rail piece's net current. With it, release 1.3's worst reading at the
+  fast corner is 46.4% instead of 45.3% and release 1.2's 43.3% instead of
+  37.0%, so the rise between the releases is smaller than section 1.3
+  shows; the limit is 60%.
   ``make glitch`` on release 1.3's layout gives a factor of 2.109 in the
   lanes, below the 2.17 applied (the run record "Run 48: Rail current and
   glitch share of release 1.3").
@@ -171,15 +210,18 @@ release 1.0 (section 4.5) stand, with these changes.
   reset, passes the bench. ``make reset-proofs`` now proves that it changes
   nothing with ring resets alone and meets the guaviare-tmu Interface,
   section 7.3, with core resets, where it changes only frames whose outcome
-  the section leaves free (the run record "Run 50: The ring side's
+  the section leaves free. The proofs gave 25 of 25 as expected, and
+  mutant 7's miter now serves both (the run record "Run 50: The ring side's
   acknowledge synchronizer without reset").
 - The reset proof now also checks that the core executes each frame's own
   access, that each reply carries its frame's bytes and, for a read
   returned done, its own read data, and that a frame lost in a ring reset
   is not forwarded. The RTL meets them, and so does the crossing without
   the ring's reset flag, which therefore guards no property that the
-  Interface states (the run record "Run 51: The ring's reset flag and the
-  interface").
+  Interface states. ``make reset-proofs`` gave 33 of 33 as expected, in 12
+  minutes at four jobs, with 6 to 14 core edges in a ring cycle (the run
+  record "Run 51: The ring's reset flag and the interface"). The flag stays
+  in the RTL of release 1.3.
 - A whole ``make signoff`` from a fresh clone of ``d59f49e``, with the
   changed current-density check, rebuilt release 1.3's final DEF and ended
   with ``SIGNOFF PASS tmu: 31 passed; not applicable: frozen, levels,
@@ -190,12 +232,13 @@ release 1.0 (section 4.5) stand, with these changes.
   follows the reset proof's new checks, rebuilt the same final DEF and
   ended with ``SIGNOFF PASS tmu: 31 passed; not applicable: frozen, levels,
   faults`` after 72.5 minutes, every script passing, and CI's entry passed
-  on a second fresh clone of it: 12 passed, 0 failed, in 36.7 minutes (the
-  run record "Run 52: Full sign-off and CI after the reset proofs'
-  checks").
+  on a second fresh clone of it, beside the sign-off run: 12 passed, 0
+  failed, in 36.7 minutes (the run record "Run 52: Full sign-off and CI
+  after the reset proofs' checks").
 - The crossing miter's copies are built in one function (commit
   ``2bdbf37``), byte for byte as before. CI's entry passed on a fresh clone
-  of ``6e302e3``: 12 passed, 0 failed, in 31.4 minutes.
+  of ``6e302e3``, after it: 12 passed, 0 failed, in 31.4 minutes, with the
+  proofs at 19 of 19 and 33 of 33 as expected.
 
 2 Release 1.2
 =============
@@ -230,7 +273,8 @@ run of release 1.2"), ended after 22.8 minutes with:
 
 The sign-off command therefore signs the block off. The project's own flow
 target of zero global route overflow is not met, and stands open
-(section 2.4).
+(section 2.4). Release 1.2 is tagged ``release-1.2`` and still builds from
+its own checkout.
 
 2.2 Changes
 -----------
@@ -384,7 +428,12 @@ the acknowledge of its new flag. ``make core-reset-twice`` showed 80 such
 cases in 9,840 (run 42). With these releases the chip must hold ``rst_n``
 low for two ``ring_clk`` periods each time it resets the core (integration
 notes, section 6); ``make core-reset-rule`` held the block to the interface
-under that rule in 6,120 cases. Release 1.3 mends the fault (section 1).
+under that rule in 6,120 cases. The last whole run of release 1.2's line,
+of commit ``1d6d9e0`` (the run record "Run 42: Full sign-off of the last
+commit on release 1.2"), ended with ``SIGNOFF PASS tmu: 31 passed; not
+applicable: frozen, levels, faults``, with every script of the project
+passing but ``make core-reset-twice``, which showed this fault. Release 1.3
+mends the fault (section 1).
 
 3 Release 1.1
 =============
