@@ -439,8 +439,9 @@ The lags are searched in groups of ``LANES``. Group g gives lane l the lag
 g x ``LANES`` + l. A group lasts N/8 cycles. In cycle t of group g, with
 s = ``lag_first`` + g x ``LANES`` + 8t, capture bank b reads the word among
 floor(s/4) to floor(s/4) + 3 that it holds. The four words form a window of
-16 samples. The reference banks read address t, which holds reference
-samples 8t to 8t+7. Lane l multiplies window samples o+l to o+l+7, where
+16 samples. A bank whose word was already read in the cycle before keeps it
+in its read register and is not read again (section 14.5). The reference
+banks read address t, which holds reference samples 8t to 8t+7. Lane l multiplies window samples o+l to o+l+7, where
 o = s mod 4, by the conjugate reference samples. A lane needs at most
 8 + ``LANES`` - 1 + 3 samples of the window, which fits the 16 samples for
 up to five lanes.
@@ -973,10 +974,179 @@ measured after the clock tree is built.
 14.2 Clock gates
 ----------------
 
-Each lane, the interpolator, the calibration unit and each ingress unit's beat
-registers have their own clock gate, ``LANES`` + 4 gates in all. Each is a
-``tmu_clock_gate`` with ``scan_en`` as its test enable, so every register
-shifts in scan.
+Every register group that holds its value for most of the workload or in
+idle sits behind a clock gate of its own. Each gate is a ``tmu_clock_gate``
+placed at the root of its branch, with ``scan_en`` as its test enable, so
+every register shifts in scan. An enable is formed from registers at the
+edge before the one it opens, and a gate whose registers have a reset value
+also opens while ``core_rst_n`` (``ring_rst_q_n`` in the ring node) is low.
+The data inside a gated group loads as before, so a gate only removes edges
+at which its registers would load a value that no later stage reads.
+
+Release 1.3 has the twelve gates listed below, two in each lane and four in
+the post-processing and ingress units.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 30 44
+
+   * - Gate
+     - Registers
+     - Enable
+   * - ``g_lane[l].u_lane.u_data_gate``
+     - operand, partial-sum, tree and accumulator registers
+     - a valid or first flag at the lane's input or in its pipeline
+   * - ``g_lane[l].u_lane.u_pass_gate``
+     - pass registers
+     - ``tree_first``
+   * - ``u_interp.u_clock_gate``
+     - every interpolator register
+     - ``peak_valid``, ``busy`` or ``interp_valid``
+   * - ``u_calib.u_clock_gate``
+     - every calibration register
+     - a job in flight, a sum command or a bus read
+   * - ``u_rx_ingress.u_beat_gate``, ``u_ref_ingress.u_beat_gate``
+     - bank write address and data
+     - a beat transfer
+
+Release 1.4 adds the 26 gates listed below, which makes 2 x ``LANES`` + 30
+gates, 38 at four lanes. Edges are those of section 9 where the group is on
+the search pipeline, and otherwise the unit's own events. A term "reset" is
+``core_rst_n`` low.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 30 8 24 14
+
+   * - Gate
+     - Registers
+     - Flops
+     - Enable
+     - Formed at
+   * - ``u_sequencer.u_schedule_gate``
+     - group, cycle and sample counters, plan registers, ``cap_addr``,
+       ``ref_addr``, ``issue_group``, ``issue_shift``
+     - 144
+     - state OPEN, SEARCH or FLUSH, ``plan_valid``, ``plan_first``, reset
+     - edge -2 and -1 (state and plan registers)
+   * - ``u_align.g_cap_gate[b].u_gate``, b = 0 to 3
+     - ``cap_word`` of capture bank b
+     - 4 x 64
+     - ``access_read[b]``, the bank's read of edge 1
+     - edge 1
+   * - ``u_align.g_ref_gate[k].u_gate``, k = 0, 1
+     - ``ref_word`` of reference bank k
+     - 2 x 64
+     - ``access_valid``
+     - edge 1
+   * - ``u_align.u_window_gate``
+     - ``window``, ``window_offset``
+     - 226
+     - ``bank_valid``, reset
+     - edge 2
+   * - ``u_align.u_reference_gate``
+     - ``win_ref``
+     - 128
+     - ``bank_valid``, reset
+     - edge 2
+   * - ``u_lag_writer.u_hold_gate``
+     - ``hold_i``, ``hold_q``, ``hold_group``
+     - 266
+     - lane 0's ``pass_valid``, reset
+     - edge 8 of a group's first cycle
+   * - ``u_lag_writer.u_shift_gate``
+     - shift stage data and ``shift_addr``
+     - 140
+     - ``step_active``, ``meas_start``, reset
+     - the pass or the previous step
+   * - ``u_lag_writer.u_write_gate``
+     - ``wr_addr``, ``wr_data``
+     - 104
+     - ``shift_even_take``, ``shift_odd_take``, ``meas_start``, reset
+     - the shift stage
+   * - ``u_peak.u_snoop_gate``
+     - ``snoop_addr``, ``snoop_data``
+     - 104
+     - either lag write enable, ``meas_start``, reset
+     - the lag write
+   * - ``u_peak.u_save_gate``
+     - ``save_addr``, ``save_sum``, ``save_carry``
+     - 200
+     - ``snoop_en``, ``meas_start``, reset
+     - the snoop stage
+   * - ``u_peak.u_magnitude_gate``
+     - ``magnitude_addr``, ``magnitude``
+     - 104
+     - ``save_en``, ``meas_start``, reset
+     - the save stage
+   * - ``u_peak.u_maximum_gate``
+     - ``pair_index``, ``pair_magnitude``, ``best_magnitude``,
+       ``peak_index``
+     - 114
+     - ``magnitude_en``, ``pair_valid``, ``meas_start``, reset
+     - the magnitude and pair stages
+   * - ``u_result.u_word_gate``
+     - ``res_data``
+     - 64
+     - ``calib_valid``, ``error_result``, reset
+     - the calibrated result or the check
+   * - ``u_result.u_copy_gate``
+     - ``snap_result``, ``read_addr``, ``bus_rdata``
+     - 104
+     - ``snapshot``, ``bus_read``, ``read_pending``, reset
+     - the command or the bus read
+   * - ``u_regs.u_access_gate``
+     - staging set, ``bus_addr``, ``acc_rdata``, ``acc_refused``
+     - 228
+     - ``acc_valid``, ``bus_wait[1]``, reset
+     - the access from the crossing
+   * - ``u_regs.u_working_gate``
+     - working set
+     - 187
+     - ``commit_apply``, reset
+     - the APPLY state
+   * - ``u_cdc.u_access_gate``
+     - ``c_write``, ``c_addr``, ``c_wdata``
+     - 41
+     - ``execute``, reset
+     - the synchronized request
+   * - ``u_cdc.u_reply_gate``
+     - ``r_refused``, ``r_rdata``
+     - 33
+     - ``c_done``
+     - the access's reply
+   * - ``u_rx_ingress.u_frame_gate``, ``u_ref_ingress.u_frame_gate``
+     - ``frame_ts``
+     - 48 each
+     - ``ready``, reset
+     - the stream's ready register
+   * - ``u_ring.u_pipe_gate``
+     - ``pipe_data``
+     - 112
+     - ``in_valid`` or a valid byte in stages 1 to 14
+     - the input register and the pipeline (``ring_clk``)
+   * - ``u_ring.u_access_gate``
+     - ``write``, ``addr``, ``wdata``, ``access_rdata``
+     - 73
+     - ``start``, state ACCESS_REQUEST, ring reset
+     - the frame's decision (``ring_clk``)
+
+The sequencer's enable is a decode of its state register and two plan
+flags, and the access gate of ``u_cdc`` takes the AND of three of its
+registers. Every other enable is an OR of registers. The longest enable
+paths are the reset terms, which run from ``core_rst_n`` in the north strip
+like those of release 1.3's gates, and lane 0's ``pass_valid``, which
+crosses the lag row to the lag writer. Each has the full period less the
+clock latency below its gate.
+
+The bank read registers are gated although they end the SRAM read path of
+section 16.2, because nothing is added to that path's data side. The gate
+replaces a buffer level of the capture clock, so the path gains only the
+5% derate of the gate's own delay, a few picoseconds (estimate) against the 0.187 ns
+of release 1.3's worst path at the slow corner (run 44, commit 6caa6b8).
+The SRAM clock taps of ``flow/tmu/cts.tcl`` are aimed at the mean arrival
+of the read registers and follow the gated branches, as they already do for
+the interpolator's read register behind its gate.
 
 14.3 Scan chains
 ----------------
@@ -996,6 +1166,108 @@ The request, the acknowledge and the two reset flags cross the clocks through
 two-flop synchronizers (``tmu_sync``, stages ``sync_q1`` and ``sync_q2``). The
 access address, data and direction and the read data are held stable under the
 request or acknowledge level and are not synchronized.
+
+14.5 Power
+----------
+
+The block's power goes to the clock network, the SRAMs, the lanes'
+arithmetic and the registers. Release 1.3 clocked the alignment registers, the
+peak unit, the lag writer, the sequencer, the register file, the crossing
+and the result path at every edge, whether or not their data changed.
+Release 1.4 gates them (section 14.2), reads a capture bank only when its
+word is new to the window, and holds the SRAM addresses while a bank is not
+accessed.
+
+Within a group the sample s steps by 8, so the
+window moves by two words each cycle and two of its four words were read in
+the cycle before, from the same bank at the same address. On the first
+cycle of a group every capture bank reads. On each later cycle only the two
+banks whose word is new read, which are the banks (w + 2) mod 4 and
+(w + 3) mod 4 for w = floor(s/4) mod 4. The other two banks keep their word
+in their read registers, whose gates stay closed, so the window register
+gets the same 16 samples as with four reads. This halves the capture reads
+of a search. The sequencer forms the four read enables at edge 0 with the
+read addresses, and ``u_align`` delays them to edge 1 as the enables of the
+bank read registers' gates.
+
+The SRAM address isolation points are listed below. The
+wrappers are unchanged, so a bank shows its read address unless it writes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Point
+     - Action
+   * - Capture read addresses (``cap_addr``)
+     - Each bank's address register loads only at the edge at which its
+       bank reads, so a bank that skips a read keeps its address.
+   * - Reference read address (``ref_addr``)
+     - Behind the sequencer's gate, so it holds outside a search.
+   * - Lag bank write address and data
+     - Behind the lag writer's write gate, so they change only at a write.
+   * - Ingress bank write address and data
+     - Behind the beat gates, as in release 1.3.
+
+In idle every SRAM input holds.
+
+No change is made against the lanes' glitches. They arise in
+the Booth selection and the carry-save levels between edges 4 and 6, whose
+inputs already come from registers, and a remedy needs more pipeline
+stages or a new tree, which the fixed schedule of section 9 does not allow.
+
+The block is idle when ``clk`` and ``ring_clk`` run, no beat is
+offered, no ring frame arrives and the last result has been taken. In idle
+every gate of section 14.2 is closed, and no register group of 32 or more
+flip-flops is clocked. The registers that stay clocked are the reset pin
+registers, the synchronizers and the control, valid and counter registers,
+each group under 32 flip-flops, which would cost more in gate and enable
+logic than they draw.
+
+The behaviour of the gates when the block changes mode is listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Behaviour
+   * - First cycle of a search after idle
+     - The sequencer's gate opens in the OPEN state, before the last beat,
+       and loads the schedule from the working set. Each later gate opens
+       with the valid flag of the stage in front of it, so the first read
+       reaches every register on the schedule of section 9.
+   * - Gate closing while a search is in flight
+     - An enable falls only when its stage holds no valid data. The
+       window, operand and flush stages keep their first flags, which
+       open the gates for the flush pass. The lag writer and the peak unit
+       open their gates for each write of a pass.
+   * - Gate closing while a ring access is in flight
+     - The ring's access gate stays open from the decision through the
+       REQUEST state, and the byte pipeline's gate while any stage holds
+       a byte. In the core, the crossing's gates open on ``execute`` and
+       ``c_done``, and the register file's gate on the access and its bus
+       reply.
+   * - Core reset alone
+     - Every core gate with reset values is open while ``core_rst_n`` is
+       low, so all its registers take their reset values at each reset
+       edge, a single edge included. The bank read registers, ``r_rdata``
+       and ``r_refused`` have no reset and hold. The reply stays stable
+       under an acknowledge that the reset withdraws.
+   * - Ring reset alone
+     - The ring's access gate is open while ``ring_rst_q_n`` is low.
+       ``in_valid`` reads high through the reset, so the byte pipeline's
+       gate is open too. Core gates are not affected.
+   * - Access in the first cycle after either reset
+     - Its enable is formed from the registers of the access itself, as
+       in normal operation, and the registers behind the gate already
+       hold their reset values.
+   * - Scan entry and exit
+     - ``scan_en`` high opens every gate through its test enable, so
+       every flip-flop shifts. In capture each gate follows its
+       functional enable. A functional test begins with a reset of both
+       domains after any scan operation, which opens every gate with a
+       reset term.
 
 15 Power grid
 =============
