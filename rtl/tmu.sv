@@ -126,6 +126,7 @@ module tmu
 
   // bank reads for the search
   logic         rd_en;
+  logic [3:0]   cap_rd_en;
   logic [31:0]  cap_rd_addr;
   logic [7:0]   ref_rd_addr;
   logic [255:0] cap_rdata;
@@ -263,6 +264,7 @@ module tmu
   tmu_sequencer u_sequencer (
     .clk              (clk),
     .rst_n            (core_rst_n),
+    .scan_en          (scan_en),
     .cfg_cap_len      (cfg_cap_len),
     .cfg_ref_len      (cfg_ref_len),
     .cfg_lag_first    (cfg_lag_first),
@@ -281,6 +283,7 @@ module tmu
     .rx_done          (rx_done),
     .ref_done         (ref_done),
     .rd_en            (rd_en),
+    .cap_rd_en        (cap_rd_en),
     .cap_addr         (cap_rd_addr),
     .ref_addr         (ref_rd_addr),
     .issue_valid      (issue_valid),
@@ -350,7 +353,7 @@ module tmu
     .wr_en   (cap_wr_en[0]),
     .wr_addr (cap_wr_addr),
     .wr_data (cap_wr_data),
-    .rd_en   (rd_en),
+    .rd_en   (cap_rd_en[0]),
     .rd_addr (cap_rd_addr[7:0]),
     .rd_data (cap_rdata[63:0])
   );
@@ -360,7 +363,7 @@ module tmu
     .wr_en   (cap_wr_en[1]),
     .wr_addr (cap_wr_addr),
     .wr_data (cap_wr_data),
-    .rd_en   (rd_en),
+    .rd_en   (cap_rd_en[1]),
     .rd_addr (cap_rd_addr[15:8]),
     .rd_data (cap_rdata[127:64])
   );
@@ -370,7 +373,7 @@ module tmu
     .wr_en   (cap_wr_en[2]),
     .wr_addr (cap_wr_addr),
     .wr_data (cap_wr_data),
-    .rd_en   (rd_en),
+    .rd_en   (cap_rd_en[2]),
     .rd_addr (cap_rd_addr[23:16]),
     .rd_data (cap_rdata[191:128])
   );
@@ -380,7 +383,7 @@ module tmu
     .wr_en   (cap_wr_en[3]),
     .wr_addr (cap_wr_addr),
     .wr_data (cap_wr_data),
-    .rd_en   (rd_en),
+    .rd_en   (cap_rd_en[3]),
     .rd_addr (cap_rd_addr[31:24]),
     .rd_data (cap_rdata[255:192])
   );
@@ -412,8 +415,10 @@ module tmu
   tmu_align u_align (
     .clk         (clk),
     .rst_n       (core_rst_n),
+    .scan_en     (scan_en),
     .cap_rdata   (cap_rdata),
     .ref_rdata   (ref_rdata),
+    .cap_read    (cap_rd_en),
     .issue_valid (issue_valid),
     .issue_first (issue_first),
     .issue_group (issue_group),

@@ -7,10 +7,12 @@ module tmu_align
 (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 scan_en,
 
   input  logic [255:0]         cap_rdata,
   input  logic [127:0]         ref_rdata,
 
+  input  logic [3:0]           cap_read,
   input  logic                 issue_valid,
   input  logic                 issue_first,
   input  logic [9:0]           issue_group,
@@ -28,6 +30,7 @@ module tmu_align
   // ------------------------------------------------------------------
 
   logic       access_valid;
+  logic [3:0] access_read;
   logic       access_first;
   logic [9:0] access_group;
   logic [3:0] access_shift;
@@ -39,6 +42,7 @@ module tmu_align
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       access_valid <= 1'b0;
+      access_read  <= '0;
       access_first <= 1'b0;
       access_group <= '0;
       access_shift <= '0;
@@ -48,6 +52,7 @@ module tmu_align
       bank_shift   <= '0;
     end else begin
       access_valid <= issue_valid;
+      access_read  <= cap_read;
       access_first <= issue_first;
       access_group <= issue_group;
       access_shift <= issue_shift;
@@ -63,13 +68,40 @@ module tmu_align
   // ------------------------------------------------------------------
 
   // No reset and no other logic in front of these registers: the SRAM
-  // clock-to-output leaves only the wire to the register pins.
+  // clock-to-output leaves only the wire to the register pins. Each bank's
+  // register has its own gate, which opens only after the bank's read, so
+  // a bank that skips a read keeps its word.
   logic [255:0] cap_word;
   logic [127:0] ref_word;
 
-  always_ff @(posedge clk) begin
-    cap_word <= cap_rdata;
-    ref_word <= ref_rdata;
+  for (genvar b = 0; b < 4; b++) begin : g_cap_gate
+    logic bank_clk;
+
+    tmu_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (access_read[b]),
+      .test_enable (scan_en),
+      .gclk        (bank_clk)
+    );
+
+    always_ff @(posedge bank_clk) begin
+      cap_word[64*b +: 64] <= cap_rdata[64*b +: 64];
+    end
+  end
+
+  for (genvar k = 0; k < 2; k++) begin : g_ref_gate
+    logic bank_clk;
+
+    tmu_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (access_valid),
+      .test_enable (scan_en),
+      .gclk        (bank_clk)
+    );
+
+    always_ff @(posedge bank_clk) begin
+      ref_word[64*k +: 64] <= ref_rdata[64*k +: 64];
+    end
   end
 
   // ------------------------------------------------------------------
@@ -97,22 +129,55 @@ module tmu_align
 
   logic [16*WINDOW_SAMPLES-1:0] window;
   logic [1:0]                   window_offset;
+  logic                         window_enable;
+  logic                         window_clk;
+  logic                         reference_clk;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      win_valid     <= 1'b0;
-      win_first     <= 1'b0;
-      win_group     <= '0;
+      win_valid <= 1'b0;
+      win_first <= 1'b0;
+      win_group <= '0;
+    end else begin
+      win_valid <= bank_valid;
+      win_first <= bank_first;
+      win_group <= bank_group;
+    end
+  end
+
+  // The lanes read the window only behind a valid flag, and the flush
+  // pass ignores its data.
+  assign window_enable = bank_valid | ~rst_n;
+
+  tmu_clock_gate u_window_gate (
+    .clk         (clk),
+    .enable      (window_enable),
+    .test_enable (scan_en),
+    .gclk        (window_clk)
+  );
+
+  tmu_clock_gate u_reference_gate (
+    .clk         (clk),
+    .enable      (window_enable),
+    .test_enable (scan_en),
+    .gclk        (reference_clk)
+  );
+
+  always_ff @(posedge window_clk) begin
+    if (!rst_n) begin
       window_offset <= '0;
       window        <= '0;
-      win_ref       <= '0;
     end else begin
-      win_valid     <= bank_valid;
-      win_first     <= bank_first;
-      win_group     <= bank_group;
       window_offset <= bank_shift[1:0];
       window        <= rotated;
-      win_ref       <= ref_word;
+    end
+  end
+
+  always_ff @(posedge reference_clk) begin
+    if (!rst_n) begin
+      win_ref <= '0;
+    end else begin
+      win_ref <= ref_word;
     end
   end
 

@@ -7,6 +7,7 @@ module tmu_sequencer
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic [10:0] cfg_cap_len,
   input  logic [9:0]  cfg_ref_len,
@@ -29,6 +30,7 @@ module tmu_sequencer
   input  logic        ref_done,
 
   output logic        rd_en,
+  output logic [3:0]  cap_rd_en,
   output logic [31:0] cap_addr,
   output logic [7:0]  ref_addr,
   output logic        issue_valid,
@@ -197,6 +199,27 @@ module tmu_sequencer
   assign settings_ok     = cap_len_ok & ref_len_ok & lag_count_ok & sample_count_ok & reference_ok & capture_ok;
 
   // ------------------------------------------------------------------
+  // Schedule clock gate
+  // ------------------------------------------------------------------
+
+  // The schedule loads from the working set in OPEN, counts in SEARCH and
+  // FLUSH, and the issue registers take the last plan one cycle later.
+  // Outside these it holds, since nothing reads it.
+  logic plan_valid;
+  logic plan_first;
+  logic schedule_enable;
+  logic schedule_clk;
+
+  assign schedule_enable = ~rst_n | (state == OPEN) | (state == SEARCH) | (state == FLUSH) | plan_valid | plan_first;
+
+  tmu_clock_gate u_schedule_gate (
+    .clk         (clk),
+    .enable      (schedule_enable),
+    .test_enable (scan_en),
+    .gclk        (schedule_clk)
+  );
+
+  // ------------------------------------------------------------------
   // Search schedule
   // ------------------------------------------------------------------
 
@@ -216,7 +239,7 @@ module tmu_sequencer
   assign last_cycle = cycle == cycle_last;
   assign last_group = lags_left <= LAG_STEP;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge schedule_clk) begin
     if (!rst_n) begin
       group_base   <= '0;
       sample_start <= '0;
@@ -246,22 +269,26 @@ module tmu_sequencer
   end
 
   // next read, one cycle ahead of the issue registers
-  logic        plan_valid;
-  logic        plan_first;
   logic [9:0]  plan_group;
   logic [11:0] plan_sample;
   logic [7:0]  plan_cycle;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      plan_valid  <= 1'b0;
-      plan_first  <= 1'b0;
+      plan_valid <= 1'b0;
+      plan_first <= 1'b0;
+    end else begin
+      plan_valid <= (state == SEARCH);
+      plan_first <= ((state == SEARCH) & (cycle == '0)) | (state == FLUSH);
+    end
+  end
+
+  always_ff @(posedge schedule_clk) begin
+    if (!rst_n) begin
       plan_group  <= '0;
       plan_sample <= '0;
       plan_cycle  <= '0;
     end else begin
-      plan_valid  <= (state == SEARCH);
-      plan_first  <= ((state == SEARCH) & (cycle == '0)) | (state == FLUSH);
       plan_group  <= group;
       plan_sample <= sample_start;
       plan_cycle  <= cycle;
@@ -278,29 +305,51 @@ module tmu_sequencer
   logic [7:0] word_row;
   logic [7:0] word_row_next;
   logic [1:0] word_bank;
+  logic [3:0] bank_read;
 
   assign word_row      = plan_sample[11:4];
   assign word_row_next = plan_sample[11:4] + 8'd1;
   assign word_bank     = plan_sample[3:2];
 
+  // The window moves by two words a cycle, so after the first cycle of a
+  // group the banks word_bank and word_bank + 1 still hold their word in
+  // the bank read registers. Only the other two read, and a bank that does
+  // not read keeps its address.
+  for (genvar b = 0; b < 4; b++) begin : g_bank_read
+    logic [1:0] distance;
+
+    assign distance     = 2'(b) - word_bank;
+    assign bank_read[b] = plan_valid & (plan_first | distance[1]);
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rd_en       <= 1'b0;
-      cap_addr    <= '0;
-      ref_addr    <= '0;
+      cap_rd_en   <= '0;
       issue_valid <= 1'b0;
       issue_first <= 1'b0;
+    end else begin
+      rd_en       <= plan_valid;
+      cap_rd_en   <= bank_read;
+      issue_valid <= plan_valid;
+      issue_first <= plan_first;
+    end
+  end
+
+  always_ff @(posedge schedule_clk) begin
+    if (!rst_n) begin
+      cap_addr    <= '0;
+      ref_addr    <= '0;
       issue_group <= '0;
       issue_shift <= '0;
     end else begin
-      rd_en       <= plan_valid;
       ref_addr    <= plan_cycle;
-      issue_valid <= plan_valid;
-      issue_first <= plan_first;
       issue_group <= plan_group;
       issue_shift <= plan_sample[3:0];
       for (int b = 0; b < 4; b++) begin
-        cap_addr[8*b +: 8] <= (2'(b) < word_bank) ? word_row_next : word_row;
+        if (bank_read[b]) begin
+          cap_addr[8*b +: 8] <= (2'(b) < word_bank) ? word_row_next : word_row;
+        end
       end
     end
   end
