@@ -8,18 +8,21 @@
 # as TRACE_HOW says, and builds the clock trees as the clock tree stage does
 # (SRAM clock pins off, eight sinks a cluster, the same skew bound), with
 # TRACE_OPTIONS added. It prints one line with the buffers of each tree, its
-# leaf buffers and the leaves that drive the fanout limit of eight, counted
-# in the database. Nothing is written back: the trace only explains the
-# tree's size.
+# leaf buffers and their fanouts, counted in the database. The build's own
+# database is never written; with TRACE_SAVE the trees go to a folder of
+# their own for the power estimate.
 #
 #   BUILD_DIR      build folder whose place/tmu.odb is read
 #   TRACE_NAME     name of the variant, printed
 #   TRACE_DROP     regular expression of spare cells taken away (- or empty: none)
 #   TRACE_CHANGE   regular expression of spare cells changed (- or empty: none)
 #   TRACE_HOW      cut (inputs cut, the default), a cell name (that cell in the
-#                  same place) or a placement status (PLACED, FIRM, LOCKED)
+#                  same place), a placement status (PLACED, FIRM, LOCKED) or
+#                  blockage (the cell taken away, a placement blockage on its box)
 #   TRACE_OPTIONS  name of a tool setting (tools/layout.mk) that holds further
 #                  options of the tree builder (- or empty: none)
+#   TRACE_SAVE     folder that the database with the trees is written to, as
+#                  NAME.odb, for tests/cts/tree_power.tcl (- or empty: none)
 #   THREADS        threads
 
 source flow/tmu/setup.tcl
@@ -37,9 +40,10 @@ set drop    [trace_setting TRACE_DROP ""]
 set change  [trace_setting TRACE_CHANGE ""]
 set how     [trace_setting TRACE_HOW cut]
 set options [trace_setting TRACE_OPTIONS ""]
+set save    [trace_setting TRACE_SAVE ""]
 set db      [ord::get_db]
-if {$how ni {cut PLACED FIRM LOCKED} && [$db findMaster $how] eq "NULL"} {
-    error "spare_trace: TRACE_HOW $how is neither cut, a placement status nor a cell"
+if {$how ni {cut PLACED FIRM LOCKED blockage} && [$db findMaster $how] eq "NULL"} {
+    error "spare_trace: TRACE_HOW $how is neither cut, blockage, a placement status nor a cell"
 }
 if {$options ne ""} {
     if {![info exists ::env($options)]} { error "spare_trace: no tool setting $options" }
@@ -79,6 +83,12 @@ foreach inst [$block getInsts] {
         }
         PLACED - FIRM - LOCKED {
             $inst setPlacementStatus $how
+        }
+        blockage {
+            set box [$inst getBBox]
+            odb::dbBlockage_create $block [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+            $inst setDoNotTouch 0
+            odb::dbInst_destroy $inst
         }
         default {
             # The new cell takes the old one's nets on pins of the same
@@ -125,6 +135,7 @@ foreach clock {clk ring_clk} {
     set buffers 0
     set leaves 0
     set full 0
+    set fanouts {}
     foreach inst [$block getInsts] {
         set inst_name [$inst getName]
         if {![string match clkbuf_* $inst_name]} continue
@@ -140,11 +151,18 @@ foreach clock {clk ring_clk} {
             }
         }
         if {$sinks == 8} { incr full }
+        dict incr fanouts $sinks
     }
     if {$buffers == 0} {
         error "spare_trace: no buffer of $clock found under the builder's names"
     }
-    lappend figures "$clock $buffers buffers $leaves leaves $full of fanout 8"
+    set spread [join [lmap fanout [lsort -integer [dict keys $fanouts]] { format %d:%d $fanout [dict get $fanouts $fanout] }]]
+    lappend figures "$clock $buffers buffers $leaves leaves $full of fanout 8 (leaves by fanout $spread)"
 }
 puts [format "spare_trace: %-12s %4d of %d spare cells taken away, %3d changed, %4d inputs cut; %s" \
     $name $dropped $spares $changed $cut_pins [join $figures "; "]]
+
+if {$save ne ""} {
+    file mkdir $save
+    write_db $save/$name.odb
+}
