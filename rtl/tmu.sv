@@ -454,6 +454,7 @@ module tmu
   tmu_lag_writer u_lag_writer (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .scan_en       (scan_en),
     .cfg_lag_count (cfg_lag_count),
     .cfg_lag_shift (cfg_lag_shift),
     .meas_start    (meas_start),
@@ -491,6 +492,7 @@ module tmu
   tmu_peak u_peak (
     .clk         (clk),
     .rst_n       (core_rst_n),
+    .scan_en     (scan_en),
     .meas_start  (meas_start),
     .lag_wr_en   (lag_wr_en),
     .lag_wr_addr (lag_wr_addr),

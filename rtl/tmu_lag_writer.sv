@@ -7,6 +7,7 @@ module tmu_lag_writer
 (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   scan_en,
 
   input  logic [9:0]             cfg_lag_count,
   input  logic [4:0]             cfg_lag_shift,
@@ -36,15 +37,32 @@ module tmu_lag_writer
   logic                step_active;
   logic [1:0]          step;
 
+  // clock gates
+  logic hold_enable;
+  logic hold_clk;
+  logic shift_enable;
+  logic shift_clk;
+  logic write_enable;
+  logic write_clk;
+
+  assign hold_enable = pass_valid | ~rst_n;
+
+  tmu_clock_gate u_hold_gate (
+    .clk         (clk),
+    .enable      (hold_enable),
+    .test_enable (scan_en),
+    .gclk        (hold_clk)
+  );
+
   // The lanes go on accumulating the next group, so a pass is held here
   // until its lags have left (at most three steps, a pass every four cycles).
-  always_ff @(posedge clk) begin
+  always_ff @(posedge hold_clk) begin
     if (!rst_n) begin
       hold_i <= '0;
       hold_q <= '0;
       hold_group <= '0;
     end
-    else if (pass_valid) begin
+    else begin
       hold_i <= pass_i;
       hold_q <= pass_q;
       hold_group <= pass_group;
@@ -138,6 +156,26 @@ module tmu_lag_writer
       shift_even_take <= 1'b0;
       shift_odd_take <= 1'b0;
       shift_last <= 1'b0;
+    end
+    else begin
+      shift_even_take <= even_take;
+      shift_odd_take <= odd_take;
+      shift_last <= pair_last;
+    end
+  end
+
+  // the data is read only behind the take flags
+  assign shift_enable = step_active | meas_start | ~rst_n;
+
+  tmu_clock_gate u_shift_gate (
+    .clk         (clk),
+    .enable      (shift_enable),
+    .test_enable (scan_en),
+    .gclk        (shift_clk)
+  );
+
+  always_ff @(posedge shift_clk) begin
+    if (!rst_n || meas_start) begin
       shift_addr <= '0;
       shift_even_i <= '0;
       shift_even_q <= '0;
@@ -145,9 +183,6 @@ module tmu_lag_writer
       shift_odd_q <= '0;
     end
     else begin
-      shift_even_take <= even_take;
-      shift_odd_take <= odd_take;
-      shift_last <= pair_last;
       shift_addr <= pair_addr[7:0];
       shift_even_i <= $signed({even_i, 1'b0}) >>> cfg_lag_shift;
       shift_even_q <= $signed({even_q, 1'b0}) >>> cfg_lag_shift;
@@ -209,20 +244,38 @@ module tmu_lag_writer
   always_ff @(posedge clk) begin
     if (!rst_n || meas_start) begin
       wr_en <= '0;
-      wr_addr <= '0;
-      wr_data <= '0;
       write_last <= 1'b0;
       lags_done <= 1'b0;
       lag_sat <= 1'b0;
     end
     else begin
       wr_en <= {shift_odd_take, shift_even_take};
-      wr_addr <= shift_addr;
-      wr_data <= {lag_odd_i, lag_odd_q, lag_even_i, lag_even_q};
       write_last <= shift_last;
       lags_done <= write_last;
       if ((shift_even_take && |clipped[1:0]) || (shift_odd_take && |clipped[3:2]))
         lag_sat <= 1'b1;
+    end
+  end
+
+  // The address and data change only at a write, so the lag banks' pins
+  // and the peak unit's snoop registers hold between writes.
+  assign write_enable = shift_even_take | shift_odd_take | meas_start | ~rst_n;
+
+  tmu_clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (write_enable),
+    .test_enable (scan_en),
+    .gclk        (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    if (!rst_n || meas_start) begin
+      wr_addr <= '0;
+      wr_data <= '0;
+    end
+    else begin
+      wr_addr <= shift_addr;
+      wr_data <= {lag_odd_i, lag_odd_q, lag_even_i, lag_even_q};
     end
   end
 

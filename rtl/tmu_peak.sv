@@ -5,6 +5,7 @@
 module tmu_peak (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        meas_start,
   input  logic [1:0]  lag_wr_en,
@@ -86,15 +87,35 @@ module tmu_peak (
   logic [1:0]  snoop_en;
   logic [7:0]  snoop_addr;
   logic [95:0] snoop_data;
+  logic        snoop_enable;
+  logic        snoop_clk;
 
   always_ff @(posedge clk) begin
     if (!rst_n || meas_start) begin
       snoop_en <= '0;
+    end
+    else begin
+      snoop_en <= lag_wr_en;
+    end
+  end
+
+  // Each stage's data loads only behind its write enables, the only
+  // place where the next stage reads it.
+  assign snoop_enable = |lag_wr_en | meas_start | ~rst_n;
+
+  tmu_clock_gate u_snoop_gate (
+    .clk         (clk),
+    .enable      (snoop_enable),
+    .test_enable (scan_en),
+    .gclk        (snoop_clk)
+  );
+
+  always_ff @(posedge snoop_clk) begin
+    if (!rst_n || meas_start) begin
       snoop_addr <= '0;
       snoop_data <= '0;
     end
     else begin
-      snoop_en <= lag_wr_en;
       snoop_addr <= lag_wr_addr;
       snoop_data <= lag_wr_data;
     end
@@ -202,10 +223,29 @@ module tmu_peak (
   logic [WIDTH-1:0] save_carry [2];
   logic [1:0]       save_en;
   logic [7:0]       save_addr;
+  logic             save_enable;
+  logic             save_clk;
 
   always_ff @(posedge clk) begin
     if (!rst_n || meas_start) begin
       save_en <= '0;
+    end
+    else begin
+      save_en <= snoop_en;
+    end
+  end
+
+  assign save_enable = |snoop_en | meas_start | ~rst_n;
+
+  tmu_clock_gate u_save_gate (
+    .clk         (clk),
+    .enable      (save_enable),
+    .test_enable (scan_en),
+    .gclk        (save_clk)
+  );
+
+  always_ff @(posedge save_clk) begin
+    if (!rst_n || meas_start) begin
       save_addr <= '0;
       save_sum[0] <= '0;
       save_sum[1] <= '0;
@@ -213,7 +253,6 @@ module tmu_peak (
       save_carry[1] <= '0;
     end
     else begin
-      save_en <= snoop_en;
       save_addr <= snoop_addr;
       save_sum[0] <= square_sum[0];
       save_sum[1] <= square_sum[1];
@@ -225,16 +264,34 @@ module tmu_peak (
   logic [WIDTH-1:0] magnitude [2];
   logic [1:0]       magnitude_en;
   logic [7:0]       magnitude_addr;
+  logic             magnitude_enable;
+  logic             magnitude_clk;
 
   always_ff @(posedge clk) begin
     if (!rst_n || meas_start) begin
       magnitude_en <= '0;
+    end
+    else begin
+      magnitude_en <= save_en;
+    end
+  end
+
+  assign magnitude_enable = |save_en | meas_start | ~rst_n;
+
+  tmu_clock_gate u_magnitude_gate (
+    .clk         (clk),
+    .enable      (magnitude_enable),
+    .test_enable (scan_en),
+    .gclk        (magnitude_clk)
+  );
+
+  always_ff @(posedge magnitude_clk) begin
+    if (!rst_n || meas_start) begin
       magnitude_addr <= '0;
       magnitude[0] <= '0;
       magnitude[1] <= '0;
     end
     else begin
-      magnitude_en <= save_en;
       magnitude_addr <= save_addr;
       magnitude[0] <= save_sum[0] + save_carry[0];
       magnitude[1] <= save_sum[1] + save_carry[1];
@@ -249,17 +306,36 @@ module tmu_peak (
   logic [8:0]       pair_index;
   logic [WIDTH-1:0] pair_magnitude;
   logic             take_odd;
+  logic             maximum_enable;
+  logic             maximum_clk;
 
   assign take_odd = magnitude_en[1] && (!magnitude_en[0] || magnitude[1] > magnitude[0]);
 
   always_ff @(posedge clk) begin
     if (!rst_n || meas_start) begin
       pair_valid <= 1'b0;
+    end
+    else begin
+      pair_valid <= |magnitude_en;
+    end
+  end
+
+  // pair and running maximum registers
+  assign maximum_enable = |magnitude_en | pair_valid | meas_start | ~rst_n;
+
+  tmu_clock_gate u_maximum_gate (
+    .clk         (clk),
+    .enable      (maximum_enable),
+    .test_enable (scan_en),
+    .gclk        (maximum_clk)
+  );
+
+  always_ff @(posedge maximum_clk) begin
+    if (!rst_n || meas_start) begin
       pair_index <= '0;
       pair_magnitude <= '0;
     end
     else begin
-      pair_valid <= |magnitude_en;
       pair_index <= {magnitude_addr, take_odd};
       pair_magnitude <= take_odd ? magnitude[1] : magnitude[0];
     end
@@ -274,7 +350,7 @@ module tmu_peak (
   logic [WIDTH-1:0] best_magnitude;
   logic [2:0]       done_delay;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge maximum_clk) begin
     if (!rst_n || meas_start) begin
       best_magnitude <= '0;
       peak_index <= '0;
