@@ -182,6 +182,7 @@ module tmu
   tmu_ring u_ring (
     .ring_clk       (ring_clk),
     .ring_rst_n     (ring_rst_n),
+    .scan_en        (scan_en),
     .ring_in_valid  (ring_in_valid),
     .ring_in_data   (ring_in_data),
     .ring_out_valid (ring_out_valid),
@@ -210,6 +211,7 @@ module tmu
     .r_core_down (r_core_down),
     .clk         (clk),
     .rst_n       (core_rst_n),
+    .scan_en     (scan_en),
     .c_valid     (c_valid),
     .c_write     (c_write),
     .c_addr      (c_addr),
@@ -226,6 +228,7 @@ module tmu
   tmu_regs u_regs (
     .clk              (clk),
     .rst_n            (core_rst_n),
+    .scan_en          (scan_en),
     .acc_valid        (c_valid),
     .acc_write        (c_write),
     .acc_addr         (c_addr),
@@ -552,6 +555,7 @@ module tmu
   tmu_result u_result (
     .clk            (clk),
     .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
     .res_valid      (res_valid),
     .res_ready      (res_ready),
     .res_data       (res_data),

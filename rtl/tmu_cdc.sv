@@ -16,6 +16,7 @@ module tmu_cdc (
 
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   output logic        c_valid,
   output logic        c_write,
   output logic [7:0]  c_addr,
@@ -199,12 +200,24 @@ module tmu_cdc (
   end
 
   // The access fields are held stable by the ring under the request.
-  always_ff @(posedge clk) begin
+  logic access_enable;
+  logic access_clk;
+
+  assign access_enable = execute | ~rst_n;
+
+  tmu_clock_gate u_access_gate (
+    .clk         (clk),
+    .enable      (access_enable),
+    .test_enable (scan_en),
+    .gclk        (access_clk)
+  );
+
+  always_ff @(posedge access_clk) begin
     if (!rst_n) begin
       c_write <= 1'b0;
       c_addr <= '0;
       c_wdata <= '0;
-    end else if (execute) begin
+    end else begin
       c_write <= r_write;
       c_addr <= r_addr;
       c_wdata <= r_wdata;
@@ -223,11 +236,18 @@ module tmu_cdc (
 
   // The reply has no reset. It stays stable under an acknowledge that a
   // core reset withdraws while the ring may still be sampling it.
-  always_ff @(posedge clk) begin
-    if (c_done) begin
-      r_refused <= c_refused;
-      r_rdata <= c_rdata;
-    end
+  logic reply_clk;
+
+  tmu_clock_gate u_reply_gate (
+    .clk         (clk),
+    .enable      (c_done),
+    .test_enable (scan_en),
+    .gclk        (reply_clk)
+  );
+
+  always_ff @(posedge reply_clk) begin
+    r_refused <= c_refused;
+    r_rdata <= c_rdata;
   end
 
   // ------------------------------------------------------------------

@@ -75,7 +75,6 @@ module tmu_ingress #(
       frame_done <= 1'b0;
       restarted  <= 1'b0;
       accepted   <= 1'b0;
-      frame_ts   <= '0;
     end else if (meas_start) begin
       ready      <= 1'b0;
       beat_count <= '0;
@@ -92,9 +91,27 @@ module tmu_ingress #(
       if (transfer & ts_changed) begin
         restarted <= 1'b1;
       end
-      if (transfer & (beat_index == '0)) begin
-        frame_ts <= s_ts;
-      end
+    end
+  end
+
+  // The timestamp loads only at a transfer, which needs ready high.
+  logic frame_enable;
+  logic frame_clk;
+
+  assign frame_enable = ready | ~rst_n;
+
+  tmu_clock_gate u_frame_gate (
+    .clk         (clk),
+    .enable      (frame_enable),
+    .test_enable (scan_en),
+    .gclk        (frame_clk)
+  );
+
+  always_ff @(posedge frame_clk) begin
+    if (!rst_n) begin
+      frame_ts <= '0;
+    end else if (~meas_start & transfer & (beat_index == '0)) begin
+      frame_ts <= s_ts;
     end
   end
 

@@ -7,6 +7,7 @@ module tmu_regs
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        acc_valid,
   input  logic        acc_write,
@@ -67,6 +68,35 @@ module tmu_regs
   assign local_access = acc_valid && !bus_access;
 
   // ------------------------------------------------------------------
+  // Clock gates
+  // ------------------------------------------------------------------
+
+  // The bus wait register stays on clk, so the access gate opens for the
+  // reply of a bus read as well.
+  logic [1:0] bus_wait;
+  logic       access_enable;
+  logic       access_clk;
+  logic       working_enable;
+  logic       working_clk;
+
+  assign access_enable  = acc_valid | bus_wait[1] | ~rst_n;
+  assign working_enable = commit_apply | ~rst_n;
+
+  tmu_clock_gate u_access_gate (
+    .clk         (clk),
+    .enable      (access_enable),
+    .test_enable (scan_en),
+    .gclk        (access_clk)
+  );
+
+  tmu_clock_gate u_working_gate (
+    .clk         (clk),
+    .enable      (working_enable),
+    .test_enable (scan_en),
+    .gclk        (working_clk)
+  );
+
+  // ------------------------------------------------------------------
   // Staging set
   // ------------------------------------------------------------------
 
@@ -83,7 +113,7 @@ module tmu_regs
   logic [7:0]  staged_target_hi;
   logic        staged_cal_shot;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge access_clk) begin
     if (!rst_n) begin
       staged_cap_len <= '0;
       staged_ref_len <= '0;
@@ -130,7 +160,7 @@ module tmu_regs
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge working_clk) begin
     if (!rst_n) begin
       cfg_cap_len <= '0;
       cfg_ref_len <= '0;
@@ -142,7 +172,7 @@ module tmu_regs
       cfg_gain <= '0;
       cfg_cal_shot <= 1'b0;
       cfg_cal_target <= '0;
-    end else if (commit_apply) begin
+    end else begin
       cfg_cap_len <= staged_cap_len;
       cfg_ref_len <= staged_ref_len;
       cfg_lag_first <= staged_lag_first;
@@ -208,29 +238,31 @@ module tmu_regs
   // ------------------------------------------------------------------
 
   // The units return bus data exactly two cycles after bus_read.
-  logic [1:0] bus_wait;
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       bus_read <= 1'b0;
-      bus_addr <= '0;
       bus_wait <= '0;
+      acc_done <= 1'b0;
     end else begin
       bus_read <= bus_access;
       bus_wait <= {bus_wait[0], bus_read};
-      if (bus_access) begin
-        bus_addr <= acc_addr;
-      end
+      acc_done <= local_access || bus_wait[1];
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge access_clk) begin
     if (!rst_n) begin
-      acc_done <= 1'b0;
+      bus_addr <= '0;
+    end else if (bus_access) begin
+      bus_addr <= acc_addr;
+    end
+  end
+
+  always_ff @(posedge access_clk) begin
+    if (!rst_n) begin
       acc_refused <= 1'b0;
       acc_rdata <= '0;
     end else begin
-      acc_done <= local_access || bus_wait[1];
       if (local_access) begin
         acc_refused <= acc_write && write_refused;
         acc_rdata <= acc_write ? '0 : local_rdata;

@@ -7,6 +7,7 @@ module tmu_result
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   output logic        res_valid,
   input  logic        res_ready,
@@ -65,29 +66,46 @@ module tmu_result
 
   logic result_valid;
   logic result_moved;
+  logic word_enable;
+  logic word_clk;
 
   assign result_moved = result_valid && res_ready;
 
-  // The word stays in res_data after it is taken: it is the last result.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       result_valid <= 1'b0;
-      res_data <= '0;
       result_taken <= 1'b0;
     end
     else begin
       result_taken <= result_moved;
-      if (calib_valid) begin
+      if (calib_valid || error_result) begin
         result_valid <= 1'b1;
-        res_data <= measured;
-      end
-      else if (error_result) begin
-        result_valid <= 1'b1;
-        res_data <= failed;
       end
       else if (result_moved) begin
         result_valid <= 1'b0;
       end
+    end
+  end
+
+  // The word stays in res_data after it is taken: it is the last result.
+  assign word_enable = calib_valid | error_result | ~rst_n;
+
+  tmu_clock_gate u_word_gate (
+    .clk         (clk),
+    .enable      (word_enable),
+    .test_enable (scan_en),
+    .gclk        (word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
+    if (!rst_n) begin
+      res_data <= '0;
+    end
+    else if (calib_valid) begin
+      res_data <= measured;
+    end
+    else begin
+      res_data <= failed;
     end
   end
 
@@ -102,18 +120,36 @@ module tmu_result
   logic [63:0] snap_result;
   logic        read_pending;
   logic [7:0]  read_addr;
+  logic        copy_enable;
+  logic        copy_clk;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      snap_result <= '0;
       read_pending <= 1'b0;
+    end
+    else begin
+      read_pending <= bus_read;
+    end
+  end
+
+  assign copy_enable = snapshot | bus_read | read_pending | ~rst_n;
+
+  tmu_clock_gate u_copy_gate (
+    .clk         (clk),
+    .enable      (copy_enable),
+    .test_enable (scan_en),
+    .gclk        (copy_clk)
+  );
+
+  always_ff @(posedge copy_clk) begin
+    if (!rst_n) begin
+      snap_result <= '0;
       read_addr <= '0;
       bus_rdata <= '0;
     end
     else begin
       if (snapshot)
         snap_result <= res_data;
-      read_pending <= bus_read;
       if (bus_read)
         read_addr <= bus_addr;
       if (read_pending) begin

@@ -7,6 +7,7 @@ module tmu_ring
 (
   input  logic        ring_clk,
   input  logic        ring_rst_n,
+  input  logic        scan_en,
 
   input  logic        ring_in_valid,
   input  logic [7:0]  ring_in_data,
@@ -162,9 +163,23 @@ module tmu_ring
   assign grant = !frame_refused && access_done && !access_refused && !access_lost;
   assign reply_read = grant && !pipe_data[LAST-1][0];
 
+  // The byte pipeline shifts only while a byte enters or any stage holds
+  // one. The data of an empty stage is never read.
+  logic pipe_enable;
+  logic pipe_clk;
+
+  assign pipe_enable = in_valid | (|pipe_valid[LAST-1:1]);
+
+  tmu_clock_gate u_pipe_gate (
+    .clk         (ring_clk),
+    .enable      (pipe_enable),
+    .test_enable (scan_en),
+    .gclk        (pipe_clk)
+  );
+
   // Read data replaces data bytes 3 to 6 at the deadline, while they are
   // still on their way to the output.
-  always_ff @(posedge ring_clk) begin
+  always_ff @(posedge pipe_clk) begin
     pipe_data[1] <= first_byte ? hop_next : in_data;
     for (int stage = 2; stage < LAST; stage++) begin
       pipe_data[stage] <= pipe_data[stage-1];
@@ -234,9 +249,23 @@ module tmu_ring
     end
   end
 
+  // The access fields and the reply data load only from the decision to
+  // the acknowledge.
+  logic access_enable;
+  logic access_clk;
+
+  assign access_enable = start | (access_state == ACCESS_REQUEST) | ~ring_rst_q_n;
+
+  tmu_clock_gate u_access_gate (
+    .clk         (ring_clk),
+    .enable      (access_enable),
+    .test_enable (scan_en),
+    .gclk        (access_clk)
+  );
+
   // The access fields have no reset. They stay stable under a request that
   // a ring reset withdraws while the core may still be sampling it.
-  always_ff @(posedge ring_clk) begin
+  always_ff @(posedge access_clk) begin
     if (start) begin
       write <= pipe_data[FRAME-1][0];
       addr <= pipe_data[FRAME-2];
@@ -253,7 +282,6 @@ module tmu_ring
       access_done <= 1'b0;
       access_refused <= 1'b0;
       access_lost <= 1'b0;
-      access_rdata <= '0;
     end else begin
       if (decide) begin
         frame_refused <= !can_start;
@@ -265,12 +293,19 @@ module tmu_ring
         if (access_state == ACCESS_REQUEST && ack && !core_down) begin
           access_done <= 1'b1;
           access_refused <= refused;
-          access_rdata <= rdata;
         end
         if (core_down) begin
           access_lost <= 1'b1;
         end
       end
+    end
+  end
+
+  always_ff @(posedge access_clk) begin
+    if (!ring_rst_q_n) begin
+      access_rdata <= '0;
+    end else if (!start && access_state == ACCESS_REQUEST && ack && !core_down) begin
+      access_rdata <= rdata;
     end
   end
 
