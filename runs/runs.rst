@@ -474,6 +474,15 @@ where the run reached it. Area is the standard-cell area without fill.
      - 0
      - 0
      - 1,658,177
+   * - 54
+     - Clock tree's switch traced to one spare group
+     - trace
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 Run 03's area is the placed area of its netlist, and run 06's the area of
 its layout, which was not recorded to the square micrometre. DRC counts the
