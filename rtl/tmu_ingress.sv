@@ -94,11 +94,12 @@ module tmu_ingress #(
     end
   end
 
-  // The timestamp loads only at a transfer, which needs ready high.
+  // The timestamp loads only at a transfer. Ready alone would keep the gate
+  // open while an open stream waits for its frame.
   logic frame_enable;
   logic frame_clk;
 
-  assign frame_enable = ready | ~rst_n;
+  assign frame_enable = transfer | ~rst_n;
 
   tmu_clock_gate u_frame_gate (
     .clk         (clk),
@@ -110,7 +111,7 @@ module tmu_ingress #(
   always_ff @(posedge frame_clk) begin
     if (!rst_n) begin
       frame_ts <= '0;
-    end else if (~meas_start & transfer & (beat_index == '0)) begin
+    end else if (~meas_start & (beat_index == '0)) begin
       frame_ts <= s_ts;
     end
   end

@@ -202,15 +202,17 @@ module tmu_sequencer
   // Schedule clock gate
   // ------------------------------------------------------------------
 
-  // The schedule loads from the working set in OPEN, counts in SEARCH and
+  // The schedule loads from the working set in START, counts in SEARCH and
   // FLUSH, and the issue registers take the last plan one cycle later.
-  // Outside these it holds, since nothing reads it.
+  // Outside these it holds, since nothing reads it. The working set cannot
+  // change between START and SEARCH, and OPEN is left out because the
+  // block waits there for its frames.
   logic plan_valid;
   logic plan_first;
   logic schedule_enable;
   logic schedule_clk;
 
-  assign schedule_enable = ~rst_n | (state == OPEN) | (state == SEARCH) | (state == FLUSH) | plan_valid | plan_first;
+  assign schedule_enable = ~rst_n | (state == START) | (state == SEARCH) | (state == FLUSH) | plan_valid | plan_first;
 
   tmu_clock_gate u_schedule_gate (
     .clk         (clk),
