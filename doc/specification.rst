@@ -441,10 +441,10 @@ s = ``lag_first`` + g x ``LANES`` + 8t, capture bank b reads the word among
 floor(s/4) to floor(s/4) + 3 that it holds. The four words form a window of
 16 samples. A bank whose word was already read in the cycle before keeps it
 in its read register and is not read again (section 14.5). The reference
-banks read address t, which holds reference samples 8t to 8t+7. Lane l multiplies window samples o+l to o+l+7, where
-o = s mod 4, by the conjugate reference samples. A lane needs at most
-8 + ``LANES`` - 1 + 3 samples of the window, which fits the 16 samples for
-up to five lanes.
+banks read address t, which holds reference samples 8t to 8t+7. Lane l
+multiplies window samples o+l to o+l+7, where o = s mod 4, by the conjugate
+reference samples. A lane needs at most 8 + ``LANES`` - 1 + 3 samples of the
+window, which fits the 16 samples for up to five lanes.
 
 Groups follow without a gap. On the first cycle of a group the accumulator
 loads instead of adding and passes its previous value to the lag writer. One
@@ -983,8 +983,8 @@ also opens while ``core_rst_n`` (``ring_rst_q_n`` in the ring node) is low.
 The data inside a gated group loads as before, so a gate only removes edges
 at which its registers would load a value that no later stage reads.
 
-Release 1.3 has the twelve gates listed below, two in each lane and four in
-the post-processing and ingress units.
+The twelve gates of release 1.3 are listed below, two in each lane and four
+in the post-processing and ingress units.
 
 .. list-table::
    :header-rows: 1
@@ -1027,8 +1027,8 @@ the search pipeline, and otherwise the unit's own events. A term "reset" is
      - group, cycle and sample counters, plan registers, ``cap_addr``,
        ``ref_addr``, ``issue_group``, ``issue_shift``
      - 144
-     - state OPEN, SEARCH or FLUSH, ``plan_valid``, ``plan_first``, reset
-     - edge -2 and -1 (state and plan registers)
+     - state START, SEARCH or FLUSH, ``plan_valid``, ``plan_first``, reset
+     - the state and plan registers
    * - ``u_align.g_cap_gate[b].u_gate``, b = 0 to 3
      - ``cap_word`` of capture bank b
      - 4 x 64
@@ -1118,8 +1118,8 @@ the search pipeline, and otherwise the unit's own events. A term "reset" is
    * - ``u_rx_ingress.u_frame_gate``, ``u_ref_ingress.u_frame_gate``
      - ``frame_ts``
      - 48 each
-     - ``ready``, reset
-     - the stream's ready register
+     - a beat transfer, reset
+     - the port handshake, in the beat's own cycle
    * - ``u_ring.u_pipe_gate``
      - ``pipe_data``
      - 112
@@ -1133,11 +1133,14 @@ the search pipeline, and otherwise the unit's own events. A term "reset" is
 
 The sequencer's enable is a decode of its state register and two plan
 flags, and the access gate of ``u_cdc`` takes the AND of three of its
-registers. Every other enable is an OR of registers. The longest enable
-paths are the reset terms, which run from ``core_rst_n`` in the north strip
-like those of release 1.3's gates, and lane 0's ``pass_valid``, which
-crosses the lag row to the lag writer. Each has the full period less the
-clock latency below its gate.
+registers. The frame gates take the transfer from the stream's port, like
+the beat gates, because a gate opened by ``ready`` would stay open while an
+open stream waits for its frame. Every other enable is an OR of registers.
+The longest enable paths are the frame gates' from the valid pins, the reset
+terms, which run from ``core_rst_n`` in the north strip like those of
+release 1.3's gates, and lane 0's ``pass_valid``, which crosses the lag row
+to the lag writer. Each has the full period less the clock latency below its
+gate, and the input delay where it starts at a pin.
 
 The bank read registers are gated although they end the SRAM read path of
 section 16.2, because nothing is added to that path's data side. The gate
@@ -1217,12 +1220,13 @@ inputs already come from registers, and a remedy needs more pipeline
 stages or a new tree, which the fixed schedule of section 9 does not allow.
 
 The block is idle when ``clk`` and ``ring_clk`` run, no beat is
-offered, no ring frame arrives and the last result has been taken. In idle
-every gate of section 14.2 is closed, and no register group of 32 or more
-flip-flops is clocked. The registers that stay clocked are the reset pin
-registers, the synchronizers and the control, valid and counter registers,
-each group under 32 flip-flops, which would cost more in gate and enable
-logic than they draw.
+offered, no ring frame arrives and the last result has been taken. With a
+configuration applied, the sequencer then waits in OPEN with both ready
+outputs high. In idle every gate of section 14.2 is closed, and no register
+group of 32 or more flip-flops is clocked. The registers that stay clocked
+are the reset pin registers, the synchronizers and the control, valid and
+counter registers, each group under 32 flip-flops, which would cost more in
+gate and enable logic than they draw.
 
 The behaviour of the gates when the block changes mode is listed below.
 
@@ -1233,8 +1237,9 @@ The behaviour of the gates when the block changes mode is listed below.
    * - Case
      - Behaviour
    * - First cycle of a search after idle
-     - The sequencer's gate opens in the OPEN state, before the last beat,
-       and loads the schedule from the working set. Each later gate opens
+     - The sequencer's gate opens in the START state and loads the
+       schedule from the working set, which cannot change before the
+       search. Each later gate opens
        with the valid flag of the stage in front of it, so the first read
        reaches every register on the schedule of section 9.
    * - Gate closing while a search is in flight
