@@ -1053,7 +1053,7 @@ the search pipeline, and otherwise the unit's own events. A term "reset" is
      - ``hold_i``, ``hold_q``, ``hold_group``
      - 266
      - lane 0's ``pass_valid``, reset
-     - edge 8 of a group's first cycle
+     - edge 7 of a group's first cycle
    * - ``u_lag_writer.u_shift_gate``
      - shift stage data and ``shift_addr``
      - 140
@@ -1209,6 +1209,8 @@ wrappers are unchanged, so a bank shows its read address unless it writes.
      - Behind the sequencer's gate, so it holds outside a search.
    * - Lag bank write address and data
      - Behind the lag writer's write gate, so they change only at a write.
+       The address pins still return to the interpolator's read address
+       after each write, one change while the bank is disabled.
    * - Ingress bank write address and data
      - Behind the beat gates, as in release 1.3.
 
