@@ -230,3 +230,4 @@ clean:
 include mk/checks.mk
 include mk/ci.mk
 include mk/eco.mk
+include mk/power.mk
