@@ -474,6 +474,15 @@ where the run reached it. Area is the standard-cell area without fill.
      - 0
      - 0
      - 1,658,177
+   * - 53
+     - Power baseline of release 1.3 from simulated activity
+     - power
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
    * - 54
      - Clock tree's switch traced to one spare group
      - trace
@@ -539,4 +548,7 @@ current-density check, on release 1.3's layout. Run 50 settles a planted
 fault of the crossing formally and reads only the RTL, and run 51 the
 ring's reset flag and the checks of each access's bytes. Run 52 is a whole
 ``make signoff`` and CI's entry from fresh clones of a commit after
-runs 50 and 51, on release 1.3's layout.
+runs 50 and 51, on release 1.3's layout. Run 53 measures power, energy per
+search, clock gating, SRAM enables and the lanes' glitch by stage on
+release 1.3's layout with the targets of ``mk/power.mk``, and gives no
+layout figure.
