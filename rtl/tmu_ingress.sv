@@ -95,7 +95,10 @@ module tmu_ingress #(
   end
 
   // The timestamp loads only at a transfer. Ready alone would keep the gate
-  // open while an open stream waits for its frame.
+  // open while an open stream waits for its frame. Every transfer loads it:
+  // a beat that does not restart the frame carries the frame's own
+  // timestamp, so the load changes nothing, and the input path skips the
+  // 48-bit compare.
   logic frame_enable;
   logic frame_clk;
 
@@ -111,7 +114,7 @@ module tmu_ingress #(
   always_ff @(posedge frame_clk) begin
     if (!rst_n) begin
       frame_ts <= '0;
-    end else if (~meas_start & (beat_index == '0)) begin
+    end else if (~meas_start) begin
       frame_ts <= s_ts;
     end
   end
