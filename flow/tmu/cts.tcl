@@ -159,6 +159,9 @@ proc best_tap {taps aim xy {own ""}} {
     return $best
 }
 
+# Each tap buffer stands beside its tap and drives the wire to its SRAM.
+# Behind the clock gates the ungated tree is sparse, and a buffer at the
+# SRAM pin left a small tree buffer driving 0.5 mm of wire (0.9 ns slew).
 set sram_advance 0.20
 set guess        0.15
 set taps         [tree_taps]
@@ -171,8 +174,8 @@ dict for {macro net} $sram_clocks {
     set mean [expr {[tcl::mathop::+ {*}[lmap pin $registers { late_arrival $pin }]] / [llength $registers]}]
     set aim  [expr {$mean - $sram_advance}]
     set clock_pin [$macro findITerm A_CLK]
-    lassign [iterm_xy $clock_pin] x y
-    set tap [best_tap $taps [expr {$aim - $guess}] [list $x $y]]
+    set tap [best_tap $taps [expr {$aim - $guess}] [iterm_xy $clock_pin]]
+    lassign [iterm_xy $tap] x y
 
     set name   "[$macro getName]_clock_tap"
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] $name]
@@ -203,14 +206,18 @@ for {set round 0} {$round < 5} {incr round} {
         if {abs($error) < 0.03} continue
         set input [$buffer findITerm A]
         set aim_at_tap [expr {[late_arrival [net_driver [$input getNet]]] - $error}]
-        set tap [best_tap $taps $aim_at_tap [iterm_xy $input] [$input getNet]]
+        set tap [best_tap $taps $aim_at_tap [iterm_xy [$macro findITerm A_CLK]] [$input getNet]]
         if {[$tap getNet] ne [$input getNet]} {
             $input disconnect
             $input connect [$tap getNet]
+            lassign [iterm_xy $tap] x y
+            $buffer setLocation $x $y
         }
     }
     estimate_parasitics -placement
 }
+detailed_placement
+estimate_parasitics -placement
 
 # SRAM clock arrival against the mean of its read registers
 proc sram_clock_table {} {
