@@ -139,3 +139,75 @@ Testbench runs are named by their plusargs, and flow runs by their record in
 
 The throughput target is covered by ``+test=workload`` and result
 backpressure by ``+test=backpressure``.
+
+Power plan of release 1.4
+=========================
+
+The power plan of release 1.4 (guaviare-tmu Specification, sections 14.2
+and 14.5) was reviewed in the same way, by a reviewer who had only the
+requirements and the plan, before the layout was built. Each finding below
+came with its failing case. Run 55 (``runs/55_power_plan_review.rst``)
+keeps the cases in full.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 31 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 16
+     - In idle with a configured block both streams wait with ready high,
+       and a frame timestamp gate opened by ready clocked its 48 registers
+       at every edge.
+     - medium
+     - The frame gates open on a transfer, as the beat gates do.
+     - idle bench (``make power-idle-zero``), gating table of run 58
+   * - 17
+     - The sequencer waits in its OPEN state through idle, so a schedule gate
+       opened in OPEN clocked 144 registers at every edge.
+     - medium
+     - The schedule gate opens in START, at least seven edges before the
+       plan registers load.
+     - idle bench, gating table of run 58; ``+test=workload``
+   * - 18
+     - A one-cycle core reset with the calibration unit idle: the table gave
+       the gates of release 1.3 no reset term, so the sums would keep their
+       values.
+     - high as written, low in the RTL
+     - Every gate whose registers have a reset value opens during
+       ``core_rst_n``; the table now says so for the gates of release 1.3,
+       which already had the term.
+     - ``+test=core_reset``, ``make core-reset-twice``
+   * - 19
+     - The test enables of the ring node's two new clock gates were named in
+       no bound from ``scan_en``, so a late ``scan_en`` could skip one shift
+       edge of 185 flip-flops of chain 15.
+     - low
+     - The bound of 40 ns in ``shift`` and 32.25 ns in the layout
+       constraints runs to every endpoint on ``ring_clk``, the gates' test
+       enables among them; section 3.3 names them.
+     - sign-off timing of ``shift``, run 60; ``make scan-shift``
+   * - 20
+     - The enable budget left out the uncertainty, derate, clock-to-output
+       and the gate's setup, 1.1 ns in all.
+     - low
+     - Section 14.2 gives 4.3 to 4.8 ns from a register and 2.2 to 2.7 ns
+       from a pin.
+     - sign-off timing, run 60
+   * - 21
+     - With half the capture reads, a bank that skips a read keeps its word
+       only behind its closed gate, so those four gates carry function,
+       against the plan's claim that a gate only removes unused edges.
+     - low
+     - Section 14.2 names the four gates as carrying function.
+     - every bench run, the netlist runs of the sign-off command
+   * - 22
+     - The hold gate's enable was given as formed at edge 8, where
+       ``pass_valid`` loads at edge 7, and the ring reset register had two
+       names.
+     - low
+     - Edge 7 and ``ring_rst_q_n`` throughout.
+     - the Specification

@@ -187,8 +187,9 @@ in both modes.
 
 Both resets are active low and synchronous. ``rst_n`` is registered at its pin
 (``rst_pin_q``) and again (``core_rst_n``), and every core register is reset
-by ``core_rst_n``. ``ring_rst_n`` is registered once in the ring node
-(``ring_rst_q``). ``rx_ready``, ``ref_ready`` and ``res_valid`` are each
+by ``core_rst_n``, except the bank read registers and the crossing's reply
+registers (section 14.5), which hold their value. ``ring_rst_n`` is registered once in the ring node
+(``ring_rst_q_n``). ``rx_ready``, ``ref_ready`` and ``res_valid`` are each
 gated at the port with ``core_rst_n``, so no transfer takes place at an edge
 at which the logic behind the port is in reset. The edge-by-edge timing is
 given in the guaviare-tmu Interface, section 7.
@@ -272,12 +273,12 @@ serve no operation. The treatment in each set of constraints is listed below.
    * - ``shift``
      - free, input delay 10 ns on ``clk``
      - Setup and hold to every core scan flip-flop and clock gate at the 40 ns
-       period. A 40 ns bound from the ``clk`` edge to chain 15, the input
-       delay included.
+       period. A 40 ns bound from the ``clk`` edge to chain 15 and to the test
+       enables of the ring node's two clock gates, the input delay included.
    * - Layout
      - free, input delay 2.6 ns on ``clk``
      - Setup over five core periods (32.25 ns) and a 32.25 ns bound to chain
-       15. Hold on the launch edge.
+       15 and the ring node's gates. Hold on the launch edge.
 
 Chain 15 is clocked by ``ring_clk``, which the constraints keep asynchronous
 to ``clk`` in ``shift`` too, so its paths from ``scan_en`` are a crossing. They
@@ -981,7 +982,10 @@ every register shifts in scan. An enable is formed from registers at the
 edge before the one it opens, and a gate whose registers have a reset value
 also opens while ``core_rst_n`` (``ring_rst_q_n`` in the ring node) is low.
 The data inside a gated group loads as before, so a gate only removes edges
-at which its registers would load a value that no later stage reads.
+at which its registers would load a value that no later stage reads. The
+four capture bank read gates are the exception: a bank that skips a read
+keeps its word only because its gate stays closed (section 14.5), so these
+gates carry function, and a wrong or late enable corrupts the window.
 
 The twelve gates of release 1.3 are listed below, two in each lane and four
 in the post-processing and ingress units.
@@ -995,19 +999,19 @@ in the post-processing and ingress units.
      - Enable
    * - ``g_lane[l].u_lane.u_data_gate``
      - operand, partial-sum, tree and accumulator registers
-     - a valid or first flag at the lane's input or in its pipeline
+     - a valid or first flag at the lane's input or in its pipeline, reset
    * - ``g_lane[l].u_lane.u_pass_gate``
      - pass registers
-     - ``tree_first``
+     - ``tree_first``, reset
    * - ``u_interp.u_clock_gate``
      - every interpolator register
-     - ``peak_valid``, ``busy`` or ``interp_valid``
+     - ``peak_valid``, ``busy`` or ``interp_valid``, reset
    * - ``u_calib.u_clock_gate``
      - every calibration register
-     - a job in flight, a sum command or a bus read
+     - a job in flight, a sum command or a bus read, reset
    * - ``u_rx_ingress.u_beat_gate``, ``u_ref_ingress.u_beat_gate``
      - bank write address and data
-     - a beat transfer
+     - a beat transfer, reset
 
 Release 1.4 adds the 26 gates listed below, which makes 2 x ``LANES`` + 30
 gates, 38 at four lanes. Edges are those of section 9 where the group is on
@@ -1139,8 +1143,13 @@ open stream waits for its frame. Every other enable is an OR of registers.
 The longest enable paths are the frame gates' from the valid pins, the reset
 terms, which run from ``core_rst_n`` in the north strip like those of
 release 1.3's gates, and lane 0's ``pass_valid``, which crosses the lag row
-to the lag writer. Each has the full period less the clock latency below its
-gate, and the input delay where it starts at a pin.
+to the lag writer. At the slow corner an enable launched by a register has
+the 6.45 ns period less the uncertainty (0.2 ns), the 5% derate (about
+0.32 ns), the register's clock-to-output (about 0.45 ns), the gate's setup
+(about 0.15 ns) and the latency below the gate (0.5 to 1 ns), which leaves
+4.3 to 4.8 ns. One that starts at a pin has the period less the 2.6 ns
+input delay and the same terms but the clock-to-output, about 2.2 to
+2.7 ns.
 
 The bank read registers are gated although they end the SRAM read path of
 section 16.2, because nothing is added to that path's data side. The gate
