@@ -492,6 +492,24 @@ where the run reached it. Area is the standard-cell area without fill.
      - n/a
      - n/a
      - n/a
+   * - 55
+     - Review of the power plan
+     - review
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - 57
+     - Layout of release 1.4's gated RTL
+     - final (flow)
+     - +0.240
+     - 0
+     - +0.060
+     - 4
+     - 0
+     - 1,686,625
 
 Run 03's area is the placed area of its netlist, and run 06's the area of
 its layout, which was not recorded to the square micrometre. DRC counts the
@@ -551,4 +569,5 @@ ring's reset flag and the checks of each access's bytes. Run 52 is a whole
 runs 50 and 51, on release 1.3's layout. Run 53 measures power, energy per
 search, clock gating, SRAM enables and the lanes' glitch by stage on
 release 1.3's layout with the targets of ``mk/power.mk``, and gives no
-layout figure.
+layout figure. Run 55 reviews release 1.4's power plan, and run 57 builds the first
+layouts of release 1.4's gated RTL, with the flow's own timer.
