@@ -189,14 +189,15 @@ keeps the cases in full.
      - The bound of 40 ns in ``shift`` and 32.25 ns in the layout
        constraints runs to every endpoint on ``ring_clk``, the gates' test
        enables among them; section 3.3 names them.
-     - sign-off timing of ``shift``, run 60; ``make scan-shift``
+     - the layout constraints on run 57's final layout, +26.3 and +25.9 ns
+       at the two gates' test enables; ``make scan-shift``
    * - 20
      - The enable budget left out the uncertainty, derate, clock-to-output
        and the gate's setup, 1.1 ns in all.
      - low
      - Section 14.2 gives 4.3 to 4.8 ns from a register and 2.2 to 2.7 ns
        from a pin.
-     - sign-off timing, run 60
+     - sign-off timing of the layout (run 60)
    * - 21
      - With half the capture reads, a bank that skips a read keeps its word
        only behind its closed gate, so those four gates carry function,

@@ -6,14 +6,14 @@
 guaviare-tmu Release Notes
 ===========================
 
-1 Release 1.3
+2 Release 1.3
 =============
 
-1.1 Release
+2.1 Release
 -----------
 
 Release 1.3 mends a fault of the ring access crossing that releases 1.0 to
-1.2 share (section 2.6). The core now holds its reset flag for 16 ``clk``
+1.2 share (section 3.6). The core now holds its reset flag for 16 ``clk``
 cycles after each core reset before an acknowledge may clear it, so that a
 second core reset in the tail of the first one's flag handshake can no
 longer take the ring side's old acknowledge as its own (guaviare-tmu
@@ -46,7 +46,7 @@ after 41.1 minutes with the same final DEF and views and:
 The sign-off command therefore signs the block off, and every script of
 the project passes, the bench runs of two resets among them.
 
-1.2 Changes
+2.2 Changes
 -----------
 
 - The core's reset flag hold in ``tmu_cdc`` (``FLAG_HOLD``, five
@@ -80,7 +80,7 @@ the project passes, the bench runs of two resets among them.
   sign-off. A whole run of its own configuration ended with ``SIGNOFF PASS
   tmu_eco: 30 passed; not applicable: rebuilt, levels, faults, record``.
 
-1.3 Results
+2.3 Results
 -----------
 
 The main figures of the released layout, from run 44, are listed below with
@@ -131,13 +131,13 @@ the fast corner lies 4 ps below release 1.2's and 6 ps above release 1.1's
 segment moved to a 0.44 um cut of a Metal1 rail in the west of the compute
 band, still below the limit of 60%.
 
-1.4 Known limitations
+2.4 Known limitations
 ---------------------
 
-The limitations of release 1.2 (section 2.4), release 1.1 (section 3.4) and
-release 1.0 (section 4.5) stand, with these changes.
+The limitations of release 1.2 (section 3.4), release 1.1 (section 4.4) and
+release 1.0 (section 5.5) stand, with these changes.
 
-- The global route no longer overflows (section 2.4).
+- The global route no longer overflows (section 3.4).
 - The flag hold rests on the clocks' ratio: the proof covers 6 to 14
   ``clk`` edges in a ``ring_clk`` cycle, and with 3 the execution 8 ring
   cycles after a core reset no longer fits. The ``func`` clocks give 6.2.
@@ -149,7 +149,7 @@ release 1.0 (section 4.5) stand, with these changes.
   proved to change no output, given that an SRAM write with its write
   enable low stores nothing (run 36), and mutant 109 with at least three
   core edges in each ring cycle (run 40). Mutant 7 stays a survivor
-  (section 1.5).
+  (section 2.5).
 - The release run leaves out the kit's extra DRC rules, as the sign-off
   command does for a release of over 10,000 cells. Runs 44 and 49 ran them
   on the same layout and found nothing.
@@ -174,9 +174,9 @@ release 1.0 (section 4.5) stand, with these changes.
   buried under an obstruction, which the views check does. Its router
   cures antenna violations as it routes, so the trial shows that a route
   within the antenna rule exists, not that every route keeps to it
-  (section 2.5).
+  (section 3.5).
 
-1.5 After the release
+2.5 After the release
 ---------------------
 
 - CI's entry ``.ci/run`` passed on a fresh clone of ``cd89ddc``, the last
@@ -201,7 +201,7 @@ release 1.0 (section 4.5) stand, with these changes.
   without listing the joins. From commit ``8bdd2bd`` it also judges each
   rail piece's net current. With it, release 1.3's worst reading at the
   fast corner is 46.4% instead of 45.3% and release 1.2's 43.3% instead of
-  37.0%, so the rise between the releases is smaller than section 1.3
+  37.0%, so the rise between the releases is smaller than section 2.3
   shows; the limit is 60%.
   ``make glitch`` on release 1.3's layout gives a factor of 2.109 in the
   lanes, below the 2.17 applied (the run record "Run 48: Rail current and
@@ -240,10 +240,10 @@ release 1.0 (section 4.5) stand, with these changes.
   of ``6e302e3``, after it: 12 passed, 0 failed, in 31.4 minutes, with the
   proofs at 19 of 19 and 33 of 33 as expected.
 
-2 Release 1.2
+3 Release 1.2
 =============
 
-2.1 Release
+3.1 Release
 -----------
 
 Release 1.2 delivers the block of releases 1.0 and 1.1, the flat hard macro
@@ -273,10 +273,10 @@ run of release 1.2"), ended after 22.8 minutes with:
 
 The sign-off command therefore signs the block off. The project's own flow
 target of zero global route overflow is not met, and stands open
-(section 2.4). Release 1.2 is tagged ``release-1.2`` and still builds from
+(section 3.4). Release 1.2 is tagged ``release-1.2`` and still builds from
 its own checkout.
 
-2.2 Changes
+3.2 Changes
 -----------
 
 - Spare cells. 141 groups of sixteen cells, 2,256 cells in all (1.91% of
@@ -306,7 +306,7 @@ its own checkout.
 - The ECO stage of the flow now repairs hold below 0.05 ns at the fast
   corner, not only below zero.
 
-2.3 Results
+3.3 Results
 -----------
 
 The main figures of the released layout, from run 30, are listed below with
@@ -350,10 +350,10 @@ those of release 1.1 (run 25).
      - 0, 0, clean
      - 0, 0, clean
 
-2.4 Known limitations
+3.4 Known limitations
 ---------------------
 
-The limitations of release 1.1 (section 3.4) and release 1.0 (section 4.5)
+The limitations of release 1.1 (section 4.4) and release 1.0 (section 5.5)
 stand, with these changes.
 
 - The global route overflows by 9 tracks on 9 gcell edges, one track each:
@@ -367,7 +367,7 @@ stand, with these changes.
 - The spare cells' leakage is part of the sign-off power figure but was not
   read apart.
 
-2.5 After the release
+3.5 After the release
 ---------------------
 
 The commits after ``bfa3566`` leave the layout, the views and the RTL of
@@ -415,7 +415,7 @@ release 1.2 as they are, and add checks and measurements on them.
   RTL of every release, described below (the run record "Run 40: Mutant
   109 proved, and two core resets break the interface").
 
-2.6 Known fault of releases 1.0 to 1.2
+3.6 Known fault of releases 1.0 to 1.2
 ---------------------------------------
 
 A second core reset of 1 to 5 ``clk`` cycles that starts 10 to 15 cycles
@@ -433,12 +433,12 @@ of commit ``1d6d9e0`` (the run record "Run 42: Full sign-off of the last
 commit on release 1.2"), ended with ``SIGNOFF PASS tmu: 31 passed; not
 applicable: frozen, levels, faults``, with every script of the project
 passing but ``make core-reset-twice``, which showed this fault. Release 1.3
-mends the fault (section 1).
+mends the fault (section 2).
 
-3 Release 1.1
+4 Release 1.1
 =============
 
-3.1 Release
+4.1 Release
 -----------
 
 Release 1.1 delivers the same block as release 1.0, the flat hard macro
@@ -468,11 +468,11 @@ after 20.4 minutes with:
 
 The sign-off command therefore signs the block off. The project's own flow
 target of zero global route overflow is not met, and stands open
-(section 3.4).
+(section 4.4).
 Release 1.1 is tagged ``release-1.1`` and still builds from its own
 checkout.
 
-3.2 Changes
+4.2 Changes
 -----------
 
 The TopMetal1 straps of each supply net stand 37.22 um apart instead of
@@ -496,7 +496,7 @@ as the specification's power grid section now states (run 22 and run 23).
 The project's current-density check judges a rail across its cuts, takes the
 glitch factor and fails above 60%, and ``make glitch`` measures the factor.
 
-3.3 Results
+4.3 Results
 -----------
 
 The main figures of the released layout, from run 25, are listed below with
@@ -534,10 +534,10 @@ those of release 1.0.
      - 0, 0, clean
      - 0, 0, clean
 
-3.4 Known limitations
+4.4 Known limitations
 ---------------------
 
-The limitations of release 1.0 (section 4.5) stand, but for the current
+The limitations of release 1.0 (section 5.5) stand, but for the current
 density, with these changes.
 
 - The global route overflows by 11 tracks on 11 gcell edges, one track each,
@@ -551,10 +551,10 @@ density, with these changes.
   release 1.1 (0.091 mA on 2 um of a VDD rail) does not balance with its
   neighbours and is taken as it stands.
 
-4 Release 1.0
+5 Release 1.0
 =============
 
-4.1 Release
+5.1 Release
 -----------
 
 Release 1.0 delivers guaviare-tmu, the time-of-flight correlator and peak
@@ -580,10 +580,10 @@ ended with:
    SIGNOFF PASS tmu: 31 passed; not applicable: frozen, levels, faults
 
 The sign-off command therefore signs the block off. The project's own flow
-target of zero global route overflow is not met, and stands open (section 4.5).
+target of zero global route overflow is not met, and stands open (section 5.5).
 Release 1.0 is tagged ``release-1.0`` and still builds from its own checkout.
 
-4.2 Contents
+5.2 Contents
 ------------
 
 The repository holds the whole implementation, listed below.
@@ -617,7 +617,7 @@ The repository holds the whole implementation, listed below.
      - committed LEF and Liberty views, and the wrapper constraints at the
        macro's pins
 
-4.3 Views
+5.3 Views
 ---------
 
 The views for chip integration are the GDS, the LEF, the slow and fast
@@ -635,7 +635,7 @@ rebuild from a checkout on a machine with the tools named in the README.
    make check-views   # LEF and models against the routed block
    make signoff       # views, sign-off command and the project's own checks
 
-4.4 Results
+5.4 Results
 -----------
 
 The main figures of the released layout, from run 20, are listed below.
@@ -663,7 +663,7 @@ The main figures of the released layout, from run 20, are listed below.
    * - Timing models against the block
      - at most 14 ps optimistic
 
-4.5 Known limitations
+5.5 Known limitations
 ---------------------
 
 The following limitations are known at this release.

@@ -68,7 +68,7 @@ grid and spare cells. The block is signed off. The whole sign-off of
 
 Release 1.4, a power recovery on the same outline, is in progress on main.
 The guaviare-tmu Release Notes (`doc/release.rst`) describe every release
-and the runs after it. Still open in release 1.3 (section 1.4 there):
+and the runs after it. Still open in release 1.3 (section 2.4 there):
 
 - Four mutants survive within the mutant check's bars. Mutants 21, 93 and
   109 are proved to change no output, and mutant 7 changes only frames that
