@@ -67,7 +67,7 @@ module core_reset_check (
   logic         start, decide;
 
   ring_node u_ring (
-    .ring_clk (clk), .ring_tick, .ring_rst_n, .ring_in_valid, .ring_in_data,
+    .ring_clk (clk), .ring_tick, .ring_rst_n, .scan_en (1'b0), .ring_in_valid, .ring_in_data,
     .ring_out_valid, .ring_out_data, .ring_rst_q_n,
     .req, .write, .addr, .wdata, .ack, .refused, .rdata, .core_down,
     .f_ring_control (ring_control), .f_reply_path (), .f_access_rdata (), .f_pipe_mark (pipe_mark),
@@ -87,7 +87,7 @@ module core_reset_check (
     .ring_clk (clk), .ring_tick, .core_tick, .ring_rst_n (ring_rst_q_n),
     .r_req (req), .r_write (write), .r_addr (addr), .r_wdata (wdata),
     .r_ack (ack), .r_refused (refused), .r_rdata (rdata), .r_core_down (core_down),
-    .clk, .rst_n, .c_valid, .c_write, .c_addr, .c_wdata, .c_done, .c_refused, .c_rdata,
+    .clk, .rst_n, .scan_en (1'b0), .c_valid, .c_write, .c_addr, .c_wdata, .c_done, .c_refused, .c_rdata,
     .f_syncs (syncs), .f_flags (flags), .f_access (access), .f_fields (), .f_r_rdata (),
     .f_flag_hold (flag_hold)
   );

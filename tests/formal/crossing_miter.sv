@@ -53,7 +53,7 @@ module crossing_miter (
   logic [79:0]  reply_path_a, reply_path_b;
 
   ring_node u_ring_a (
-    .ring_clk (clk), .ring_tick, .ring_rst_n, .ring_in_valid, .ring_in_data,
+    .ring_clk (clk), .ring_tick, .ring_rst_n, .scan_en (1'b0), .ring_in_valid, .ring_in_data,
     .ring_out_valid (out_valid_a), .ring_out_data (out_data_a), .ring_rst_q_n (ring_rst_q_n_a),
     .req (req_a), .write (write_a), .addr (addr_a), .wdata (wdata_a),
     .ack (ack_a), .refused (refused_a), .rdata (rdata_a), .core_down (core_down_a),
@@ -62,7 +62,7 @@ module crossing_miter (
   );
 
   ring_node u_ring_b (
-    .ring_clk (clk), .ring_tick, .ring_rst_n, .ring_in_valid, .ring_in_data,
+    .ring_clk (clk), .ring_tick, .ring_rst_n, .scan_en (1'b0), .ring_in_valid, .ring_in_data,
     .ring_out_valid (out_valid_b), .ring_out_data (out_data_b), .ring_rst_q_n (ring_rst_q_n_b),
     .req (req_b), .write (write_b), .addr (addr_b), .wdata (wdata_b),
     .ack (ack_b), .refused (refused_b), .rdata (rdata_b), .core_down (core_down_b),
@@ -89,7 +89,7 @@ module crossing_miter (
     .ring_clk (clk), .ring_tick, .core_tick, .ring_rst_n (ring_rst_q_n_a),
     .r_req (req_a), .r_write (write_a), .r_addr (addr_a), .r_wdata (wdata_a),
     .r_ack (ack_a), .r_refused (refused_a), .r_rdata (rdata_a), .r_core_down (core_down_a),
-    .clk, .rst_n, .c_valid (c_valid_a), .c_write (c_write_a), .c_addr (c_addr_a), .c_wdata (c_wdata_a),
+    .clk, .rst_n, .scan_en (1'b0), .c_valid (c_valid_a), .c_write (c_write_a), .c_addr (c_addr_a), .c_wdata (c_wdata_a),
     .c_done, .c_refused, .c_rdata,
     .f_syncs (syncs_a), .f_flags (flags_a), .f_access (access_a), .f_fields (fields_a), .f_r_rdata (r_rdata_a),
     .f_flag_hold (flag_hold_a)
@@ -99,7 +99,7 @@ module crossing_miter (
     .ring_clk (clk), .ring_tick, .core_tick, .ring_rst_n (ring_rst_q_n_b),
     .r_req (req_b), .r_write (write_b), .r_addr (addr_b), .r_wdata (wdata_b),
     .r_ack (ack_b), .r_refused (refused_b), .r_rdata (rdata_b), .r_core_down (core_down_b),
-    .clk, .rst_n, .c_valid (c_valid_b), .c_write (c_write_b), .c_addr (c_addr_b), .c_wdata (c_wdata_b),
+    .clk, .rst_n, .scan_en (1'b0), .c_valid (c_valid_b), .c_write (c_write_b), .c_addr (c_addr_b), .c_wdata (c_wdata_b),
     .c_done, .c_refused, .c_rdata,
     .f_syncs (syncs_b), .f_flags (flags_b), .f_access (access_b), .f_fields (fields_b), .f_r_rdata (r_rdata_b),
     .f_flag_hold (flag_hold_b)

@@ -6,7 +6,9 @@
 // lanes group tag 0 from a core reset until a group's first cycle has
 // reached them. lane_21_miter.sv assumes this. Ghost registers record
 // whether a first cycle has stood at each stage since the reset; the
-// lemmas tie them to the stages' tags. OUTPUTS_ONLY leaves the lemmas out
+// lemmas tie them to the stages' tags. The schedule's gate is closed while
+// the streams are open, so a lemma states that the schedule then holds the
+// cycle and group 0 that START loaded. OUTPUTS_ONLY leaves the lemmas out
 // for the control's search, whose sequencer starts counting at group 1.
 
 module first_group_check (
@@ -27,19 +29,20 @@ module first_group_check (
   input logic [127:0] ref_rdata
 );
 
+  logic [3:0] cap_rd_en;
   logic       issue_valid, issue_first;
   logic [9:0] issue_group;
   logic [3:0] issue_shift;
-  logic       search, cycle_zero, plan_first;
+  logic       search, waiting, cycle_zero, plan_first;
   logic [9:0] group, plan_group;
 
   sequencer_probe u_sequencer (
-    .clk, .rst_n, .cfg_cap_len, .cfg_ref_len, .cfg_lag_first, .cfg_lag_count, .cfg_sample_count,
+    .clk, .rst_n, .scan_en (1'b0), .cfg_cap_len, .cfg_ref_len, .cfg_lag_first, .cfg_lag_count, .cfg_sample_count,
     .commit_pending, .commit_apply (), .configured (), .busy (), .cfg_error (), .meas_start (),
     .rx_open (), .ref_open (), .rx_accepted, .ref_accepted, .rx_done, .ref_done,
-    .rd_en (), .cap_addr (), .ref_addr (), .issue_valid, .issue_first, .issue_group, .issue_shift,
+    .rd_en (), .cap_rd_en, .cap_addr (), .ref_addr (), .issue_valid, .issue_first, .issue_group, .issue_shift,
     .error_result (), .result_taken,
-    .f_search (search), .f_cycle_zero (cycle_zero), .f_group (group), .f_plan_first (plan_first),
+    .f_search (search), .f_waiting (waiting), .f_cycle_zero (cycle_zero), .f_group (group), .f_plan_first (plan_first),
     .f_plan_group (plan_group)
   );
 
@@ -49,7 +52,8 @@ module first_group_check (
   logic [9:0] access_group, bank_group;
 
   align_probe u_align (
-    .clk, .rst_n, .cap_rdata, .ref_rdata, .issue_valid, .issue_first, .issue_group, .issue_shift,
+    .clk, .rst_n, .scan_en (1'b0), .cap_rdata, .ref_rdata, .cap_read (cap_rd_en),
+    .issue_valid, .issue_first, .issue_group, .issue_shift,
     .win_valid, .win_first, .win_group, .lane_rx (), .win_ref (),
     .f_access_first (access_first), .f_access_group (access_group), .f_bank_first (bank_first),
     .f_bank_group (bank_group)
@@ -81,6 +85,7 @@ module first_group_check (
       assert (seen_win || win_group == 10'd0);
 `ifndef OUTPUTS_ONLY
       assert (!(group != 10'd0 || (search && !cycle_zero)) || seen_plan || plan_first);
+      assert (!waiting || (cycle_zero && group == 10'd0));
       assert (seen_plan || plan_group == 10'd0);
       assert (seen_plan == (seen_issue | issue_first));
       assert (seen_issue || issue_group == 10'd0);

@@ -82,7 +82,7 @@ module lane_21_miter (
   logic [9:0]   writer_up_a, writer_up_b;
 
   writer_rtl u_writer_rtl (
-    .clk, .rst_n, .cfg_lag_count, .cfg_lag_shift, .meas_start,
+    .clk, .rst_n, .scan_en (1'b0), .cfg_lag_count, .cfg_lag_shift, .meas_start,
     .pass_valid (pass_valid_a), .pass_group (pass_group_a),
     .pass_i ({other_i[95:32], pass_i_a, other_i[31:0]}), .pass_q ({other_q[95:32], pass_q_a, other_q[31:0]}),
     .wr_en (wr_en_a), .wr_addr (wr_addr_a), .wr_data (wr_data_a), .lags_done (done_a), .lag_sat (sat_a),
@@ -91,7 +91,7 @@ module lane_21_miter (
   );
 
   writer_mutant u_writer_mutant (
-    .clk, .rst_n, .cfg_lag_count, .cfg_lag_shift, .meas_start,
+    .clk, .rst_n, .scan_en (1'b0), .cfg_lag_count, .cfg_lag_shift, .meas_start,
     .pass_valid (pass_valid_b), .pass_group (pass_group_b),
     .pass_i ({other_i[95:32], pass_i_b, other_i[31:0]}), .pass_q ({other_q[95:32], pass_q_b, other_q[31:0]}),
     .wr_en (wr_en_b), .wr_addr (wr_addr_b), .wr_data (wr_data_b), .lags_done (done_b), .lag_sat (sat_b),

@@ -12,7 +12,9 @@ them mutated, share every input, and the miter asserts that their outputs
 agree in every cycle after a first cycle in reset. The copies are written
 from the committed RTL by text edits that must each match exactly once, so
 that a change of the RTL stops the proof rather than passing it unedited.
-Probe ports bring out the registers that the proof's lemmas compare. The
+Probe ports bring out the registers that the proof's lemmas compare. A
+register block on a clock gate's output is rewritten to load while the
+gate's enable or test enable is high, and the miters hold scan_en low. The
 miters are in this folder; SymbiYosys runs them.
 
 A proof passes when SymbiYosys reports PASS for it; a control passes when
@@ -64,6 +66,47 @@ def add_probes(text, anchor, probes, what):
 
 
 # ------------------------------------------------------------------
+# Gated register blocks
+# ------------------------------------------------------------------
+
+GATED_BLOCK = re.compile(r"tmu_clock_gate\s+\w+\s*\((?P<ports>[^;]*)\);|always_ff @\(posedge (?P<clock>\w+)\) begin")
+
+
+def ungate(text, blocks, what, ticks=None):
+    """Each register block on a tmu_clock_gate output becomes a block on the
+    gate's input clock that loads while the gate's enable or test enable is
+    high, which is what the latch-based gate passes. TICKS maps a clock to
+    its domain's edge enable on the solver's clock. BLOCKS is the number of
+    gated register blocks that TEXT must have."""
+    ticks = ticks or {}
+    gates = {}
+    pieces = []
+    position = 0
+    count = 0
+    for match in GATED_BLOCK.finditer(text):
+        if match.group("ports") is not None:
+            ports = dict(re.findall(r"\.(\w+)\s*\(([^)]*)\)", match.group("ports")))
+            gates[ports["gclk"]] = ports
+            continue
+        gate = gates.get(match.group("clock"))
+        if gate is None:
+            continue
+        condition = f"{gate['enable']} || {gate['test_enable']}"
+        if gate["clk"] in ticks:
+            condition = f"{ticks[gate['clk']]} && ({condition})"
+        pieces.append(text[position:match.start()] + f"always_ff @(posedge {gate['clk']}) if ({condition}) begin")
+        position = match.end()
+        count += 1
+    text = "".join(pieces) + text[position:]
+    if count != blocks:
+        raise SystemExit(f"mutant_proofs: {what}: {count} register blocks on gated clocks, not {blocks}")
+    for clock in gates:
+        if re.search(rf"posedge {clock}\b", text):
+            raise SystemExit(f"mutant_proofs: {what}: {clock} clocks a block that was not rewritten")
+    return text
+
+
+# ------------------------------------------------------------------
 # Mutant 93: tmu_peak.sv, the clear of save_carry at meas_start stuck off
 # ------------------------------------------------------------------
 
@@ -87,14 +130,19 @@ PEAK_PROBES = PEAK_STAGE_PROBES + [
                       "magnitude_addr, done_delay}"),
 ]
 
+# tmu_peak's register blocks on its four gated clocks
+PEAK_GATED = 5
+
 SAVE_BLOCK = """\
+  always_ff @(posedge save_clk) begin
+    if (!rst_n || meas_start) begin
+      save_addr <= '0;
       save_sum[0] <= '0;
       save_sum[1] <= '0;
       save_carry[0] <= '0;
       save_carry[1] <= '0;
     end
     else begin
-      save_en <= snoop_en;
       save_addr <= snoop_addr;
       save_sum[0] <= square_sum[0];
       save_sum[1] <= square_sum[1];
@@ -105,20 +153,23 @@ SAVE_BLOCK = """\
 """
 
 # Mutant 93 as the mutant check draws it: in the logic of save_carry alone,
-# meas_start reads 0 in '!rst_n || meas_start'.
+# meas_start reads 0 in '!rst_n || meas_start'. The carry rows stay behind
+# the save gate.
 SAVE_BLOCK_93 = """\
+  always_ff @(posedge save_clk) begin
+    if (!rst_n || meas_start) begin
+      save_addr <= '0;
       save_sum[0] <= '0;
       save_sum[1] <= '0;
     end
     else begin
-      save_en <= snoop_en;
       save_addr <= snoop_addr;
       save_sum[0] <= square_sum[0];
       save_sum[1] <= square_sum[1];
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge save_clk) begin
     if (!rst_n || 1'b0) begin
       save_carry[0] <= '0;
       save_carry[1] <= '0;
@@ -135,22 +186,10 @@ SAVE_BLOCK_93 = """\
 SAVE_EN_CLEAR = """\
     if (!rst_n || meas_start) begin
       save_en <= '0;
-      save_addr <= '0;
 """
 SAVE_EN_CLEAR_CONTROL = """\
-    if (!rst_n || 1'b0) save_en <= '0;
-    else save_en <= snoop_en;
-    if (!rst_n || meas_start) begin
-      save_addr <= '0;
-"""
-SAVE_EN_LOAD = """\
-    else begin
-      save_en <= snoop_en;
-      save_addr <= snoop_addr;
-"""
-SAVE_EN_LOAD_CONTROL = """\
-    else begin
-      save_addr <= snoop_addr;
+    if (!rst_n || 1'b0) begin
+      save_en <= '0;
 """
 
 
@@ -158,8 +197,9 @@ def peak_copies(control):
     rtl = (ROOT / "rtl/tmu_peak.sv").read_text()
     mutant = replace_once(rtl, SAVE_BLOCK, SAVE_BLOCK_93, "mutant 93")
     if control:
-        mutant = replace_once(mutant, SAVE_EN_CLEAR, SAVE_EN_CLEAR_CONTROL, "control of 93, clear")
-        mutant = replace_once(mutant, SAVE_EN_LOAD, SAVE_EN_LOAD_CONTROL, "control of 93, load")
+        mutant = replace_once(mutant, SAVE_EN_CLEAR, SAVE_EN_CLEAR_CONTROL, "control of 93")
+    rtl = ungate(rtl, PEAK_GATED, "peak")
+    mutant = ungate(mutant, PEAK_GATED + 1, "peak mutant")
     return {
         "peak_rtl": add_probes(rename(rtl, "tmu_peak", "peak_rtl"), PEAK_ANCHOR, PEAK_PROBES, "peak"),
         "peak_mutant": add_probes(rename(mutant, "tmu_peak", "peak_mutant"), PEAK_ANCHOR, PEAK_PROBES, "peak"),
@@ -223,24 +263,14 @@ def partial_reset_21(entry):
           partial_carry[p][j] <= '0;"""
 
 
-def ungate(text):
-    """Registers on the lane's gated clocks become registers on clk that
-    load while the gate's enable is high (scan_en low)."""
-    text = replace_once(text, "always_ff @(posedge pass_clk) begin",
-                        "always_ff @(posedge clk) if (pass_enable) begin", "pass clock")
-    count = text.count("always_ff @(posedge data_clk) begin")
-    if count != 4:
-        raise SystemExit(f"mutant_proofs: data clock: {count} register blocks, not 4")
-    return text.replace("always_ff @(posedge data_clk) begin", "always_ff @(posedge clk) if (data_enable) begin")
-
-
 def lane_copies(entry):
     lane = (ROOT / "rtl/tmu_lane.sv").read_text()
     mutant = replace_once(lane, PARTIAL_RESET, partial_reset_21(entry), "mutant 21")
-    writer = (ROOT / "rtl/tmu_lag_writer.sv").read_text()
+    writer = ungate((ROOT / "rtl/tmu_lag_writer.sv").read_text(), 3, "writer")
     copies = {}
     for name, text in (("lane_rtl", lane), ("lane_mutant", mutant)):
-        copies[name] = add_probes(rename(ungate(text), "tmu_lane", name), LANE_ANCHOR, LANE_PROBES, "lane")
+        copies[name] = add_probes(rename(ungate(text, 5, "lane"), "tmu_lane", name), LANE_ANCHOR, LANE_PROBES,
+                                  "lane")
     for name in ("writer_rtl", "writer_mutant"):
         text = replace_once(writer, "module tmu_lag_writer\n", f"module {name}\n", "rename tmu_lag_writer")
         copies[name] = add_probes(text, WRITER_ANCHOR, WRITER_PROBES, "writer")
@@ -277,6 +307,7 @@ def peak_data_copies(control):
     rtl = (ROOT / "rtl/tmu_peak.sv").read_text()
     if control:
         rtl = replace_once(rtl, "pair_valid <= |magnitude_en;", "pair_valid <= 1'b1;", "control of peak data")
+    rtl = ungate(rtl, PEAK_GATED, "peak")
     twin = replace_once(rtl, SQUARES, SQUARES_TWIN, "twin squares")
     twin = replace_once(twin, PEAK_ANCHOR, TWIN_PORTS, "twin ports")
     return {
@@ -292,6 +323,7 @@ def peak_data_copies(control):
 
 SEQUENCER_PROBES = [
     ("search", 1, "state == SEARCH"),
+    ("waiting", 1, "state == OPEN || state == DRAIN"),
     ("cycle_zero", 1, "cycle == '0"),
     ("group", 10, "group"),
     ("plan_first", 1, "plan_first"),
@@ -311,9 +343,10 @@ def first_group_copies(control):
     if control:
         sequencer = replace_once(sequencer, "        group     <= '0;", "        group     <= 10'd1;",
                                  "control of the first group")
-    sequencer = replace_once(sequencer, "module tmu_sequencer\n", "module sequencer_probe\n", "rename sequencer")
-    align = replace_once((ROOT / "rtl/tmu_align.sv").read_text(), "module tmu_align\n", "module align_probe\n",
-                         "rename aligner")
+    sequencer = replace_once(ungate(sequencer, 3, "sequencer"), "module tmu_sequencer\n", "module sequencer_probe\n",
+                             "rename sequencer")
+    align = replace_once(ungate((ROOT / "rtl/tmu_align.sv").read_text(), 4, "aligner"), "module tmu_align\n",
+                         "module align_probe\n", "rename aligner")
     return {
         "sequencer_probe": add_probes(sequencer, "  input  logic        result_taken\n", SEQUENCER_PROBES,
                                       "sequencer"),
@@ -326,21 +359,18 @@ def first_group_copies(control):
 # ------------------------------------------------------------------
 
 REPLY_BLOCK = """\
-  always_ff @(posedge clk) begin
-    if (c_done) begin
-      r_refused <= c_refused;
-      r_rdata <= c_rdata;
-    end
+  always_ff @(posedge reply_clk) begin
+    r_refused <= c_refused;
+    r_rdata <= c_rdata;
   end
 """
 
 # Mutant 109 as the mutant check draws it: c_done inverted in the logic of
-# r_rdata alone.
+# r_rdata alone. With the reply gate, whose enable is c_done, that register
+# leaves the gate for a block on clk with the inverted load condition.
 REPLY_BLOCK_109 = """\
-  always_ff @(posedge clk) begin
-    if (c_done) begin
-      r_refused <= c_refused;
-    end
+  always_ff @(posedge reply_clk) begin
+    r_refused <= c_refused;
   end
 
   always_ff @(posedge clk) begin
@@ -424,10 +454,15 @@ def sync_copy(text=None, name="sync_tick", blocks=1):
     return tick(sync, "clk", "tick", blocks, "sync")
 
 
+TICKS = {"ring_clk": "ring_tick", "clk": "core_tick"}
+
+
 def cdc_copy(text, name, blocks, probes):
     """tmu_cdc, as TEXT, renamed NAME, with its registers and synchronizers
     on the solver's clock: ring_tick and core_tick are its domains' edges.
-    BLOCKS is the number of register blocks on clk that TEXT must have."""
+    BLOCKS is the number of register blocks on clk that TEXT must have,
+    besides the two on its gated clocks."""
+    text = ungate(text, 2, "cdc", TICKS)
     text = replace_once(text, "module tmu_cdc (", f"module {name} (", "rename tmu_cdc")
     text = add_port(text, "  input  logic        ring_clk,\n", ["ring_tick", "core_tick"], "cdc")
     count = text.count("tmu_sync #(")
@@ -447,15 +482,16 @@ def cdc_copy(text, name, blocks, probes):
 def ring_copy(text, probes=RING_PROBES):
     text = replace_once(text, "module tmu_ring\n", "module ring_node\n", "rename tmu_ring")
     text = add_port(text, "  input  logic        ring_clk,\n", ["ring_tick"], "ring")
-    text = tick(text, "ring_clk", "ring_tick", 12, "ring")
+    text = ungate(text, 3, "ring", TICKS)
+    text = tick(text, "ring_clk", "ring_tick", 10, "ring")
     return add_probes(text, RING_ANCHOR, probes, "ring")
 
 
 def reply_copies(control):
     cdc = (ROOT / "rtl/tmu_cdc.sv").read_text()
     copies = {"sync_tick": sync_copy()}
-    for name, text, blocks in (("cdc_rtl", cdc, 8),
-                               ("cdc_mutant", replace_once(cdc, REPLY_BLOCK, REPLY_BLOCK_109, "mutant 109"), 9)):
+    for name, text, blocks in (("cdc_rtl", cdc, 6),
+                               ("cdc_mutant", replace_once(cdc, REPLY_BLOCK, REPLY_BLOCK_109, "mutant 109"), 7)):
         copies[name] = cdc_copy(text, name, blocks, CDC_PROBES + CDC_HOLD_PROBES)
 
     ring = (ROOT / "rtl/tmu_ring.sv").read_text()
@@ -466,7 +502,8 @@ def reply_copies(control):
     regs = replace_once((ROOT / "rtl/tmu_regs.sv").read_text(), "module tmu_regs\n", "module regs_tick\n",
                         "rename tmu_regs")
     regs = add_port(regs, "  input  logic        clk,\n", ["core_tick"], "regs")
-    regs = tick(regs, "clk", "core_tick", 6, "regs")
+    regs = ungate(regs, 4, "regs", TICKS)
+    regs = tick(regs, "clk", "core_tick", 3, "regs")
     copies["regs_tick"] = add_probes(regs, "  input  logic [31:0] result_rdata\n", REGS_PROBES, "regs")
     return copies
 
@@ -541,9 +578,9 @@ def crossing_miter_copies(edit=None, fault=None, extra=None):
     text and FAULT to the written copy, with the modules of EXTRA."""
     cdc = (ROOT / "rtl/tmu_cdc.sv").read_text()
     probes = CDC_PROBES + CDC_HOLD_PROBES
-    mutant = cdc_copy(edit(cdc) if edit else cdc, "cdc_mutant", 8, probes)
+    mutant = cdc_copy(edit(cdc) if edit else cdc, "cdc_mutant", 6, probes)
     copies = {"sync_tick": sync_copy(),
-              "cdc_rtl": cdc_copy(cdc, "cdc_rtl", 8, probes),
+              "cdc_rtl": cdc_copy(cdc, "cdc_rtl", 6, probes),
               "cdc_mutant": fault(mutant) if fault else mutant,
               "ring_node": ring_copy((ROOT / "rtl/tmu_ring.sv").read_text())}
     copies.update(extra or {})
@@ -558,12 +595,17 @@ def ring_flag_copies():
 # Proofs
 # ------------------------------------------------------------------
 
-PACKAGE = ["rtl/tmu_pkg.sv"]
 GATE = ["tests/formal/clock_gate_stub.sv"]
+PACKAGE = ["rtl/tmu_pkg.sv"] + GATE
 
 # The modules' own assertions sample the real clocks, which the proofs of
 # the crossing replace by enables.
 NO_ASSERTIONS = ["--ignore-assertions"]
+
+# With the peak unit's gated stages the first trace of its write data
+# control lies at step 7. Yices had not ruled out step 6 after 8 minutes,
+# so that control is searched on the bit-level model, which takes a minute.
+BIT_LEVEL_BMC = "abc bmc3"
 
 # The ring node's byte pipeline is an array, which the solver handles
 # faster as single registers.
@@ -579,28 +621,29 @@ def proof(what, expect, copies, miter, mode, depth, defines=(), extra=(), slang=
 
 PROOFS = {
     "mutant_93": proof(
-        "mutant 93 (tmu_peak.sv:207, save_carry not cleared at meas_start) changes no output of tmu_peak",
-        "PASS", lambda: peak_copies(control=False), "peak_93_miter.sv", "prove", 2),
+        "mutant 93 (tmu_peak.sv, save_carry not cleared at meas_start) changes no output of tmu_peak",
+        "PASS", lambda: peak_copies(control=False), "peak_93_miter.sv", "prove", 2, extra=GATE),
     "mutant_93_control": proof(
         "control: mutant 93 with save_en not cleared at meas_start either changes an output of tmu_peak",
-        "FAIL", lambda: peak_copies(control=True), "peak_93_miter.sv", "bmc", 16, ["OUTPUTS_ONLY"]),
+        "FAIL", lambda: peak_copies(control=True), "peak_93_miter.sv", "bmc", 16, ["OUTPUTS_ONLY"], GATE),
 }
 for _entry in range(8):
     PROOFS[f"mutant_21_register_{_entry}"] = proof(
         f"mutant 21 on partial-sum register {_entry} (reset moved to its neighbour) changes neither the lag "
         "writer's enables, address, done and saturation flags nor any write data that is enabled",
-        "PASS", (lambda entry=_entry: lane_copies(entry)), "lane_21_miter.sv", "prove", 2, extra=PACKAGE + GATE)
+        "PASS", (lambda entry=_entry: lane_copies(entry)), "lane_21_miter.sv", "prove", 2, extra=PACKAGE)
 PROOFS.update({
     "mutant_21_control": proof(
         "control: without the sequencer's group 0 before the first group, mutant 21 reaches the lag writes",
         "FAIL", lambda: lane_copies(0), "lane_21_miter.sv", "bmc", 12,
-        ["OUTPUTS_ONLY", "NO_FIRST_GROUP_ASSUMPTION"], PACKAGE + GATE),
+        ["OUTPUTS_ONLY", "NO_FIRST_GROUP_ASSUMPTION"], PACKAGE),
     "peak_write_data": proof(
         "tmu_peak's outputs do not depend on a half of the lag write data whose write enable is low",
-        "PASS", lambda: peak_data_copies(control=False), "peak_data_miter.sv", "prove", 2),
+        "PASS", lambda: peak_data_copies(control=False), "peak_data_miter.sv", "prove", 2, extra=GATE),
     "peak_write_data_control": proof(
         "control: with every pair counted as valid, disabled write data reaches tmu_peak's outputs",
-        "FAIL", lambda: peak_data_copies(control=True), "peak_data_miter.sv", "bmc", 12, ["OUTPUTS_ONLY"]),
+        "FAIL", lambda: peak_data_copies(control=True), "peak_data_miter.sv", "bmc", 12, ["OUTPUTS_ONLY"], GATE,
+        engine=BIT_LEVEL_BMC),
     "first_group": proof(
         "the sequencer and aligner give the lanes group tag 0 from a core reset until the first group starts",
         "PASS", lambda: first_group_copies(control=False), "first_group_check.sv", "prove", 2, extra=PACKAGE),
@@ -609,7 +652,7 @@ PROOFS.update({
         "FAIL", lambda: first_group_copies(control=True), "first_group_check.sv", "bmc", 40, ["OUTPUTS_ONLY"],
         PACKAGE),
     "mutant_109": proof(
-        "mutant 109 (tmu_cdc.sv:207, the reply data loaded except when c_done) changes neither the ring node's "
+        "mutant 109 (tmu_cdc.sv, the reply data loaded except when c_done) changes neither the ring node's "
         "outputs nor the crossing's outputs to the core, with at least three core edges in each ring cycle",
         "PASS", lambda: reply_copies(control=False), "reply_109_miter.sv", "prove", 2, extra=PACKAGE,
         slang=NO_ASSERTIONS, passes=MAP_MEMORY),

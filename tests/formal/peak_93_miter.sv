@@ -28,7 +28,7 @@ module peak_93_miter (
   logic [220:0] upstream_a, upstream_b;
 
   peak_rtl u_rtl (
-    .clk, .rst_n, .meas_start, .lag_wr_en, .lag_wr_addr, .lag_wr_data, .lags_done,
+    .clk, .rst_n, .scan_en (1'b0), .meas_start, .lag_wr_en, .lag_wr_addr, .lag_wr_data, .lags_done,
     .peak_valid (valid_a), .peak_index (index_a),
     .f_save_carry (carry_a), .f_save_en (save_en_a), .f_magnitude (magnitude_a),
     .f_magnitude_en (magnitude_en_a), .f_pair_valid (pair_valid_a), .f_pair_index (pair_index_a),
@@ -36,7 +36,7 @@ module peak_93_miter (
   );
 
   peak_mutant u_mutant (
-    .clk, .rst_n, .meas_start, .lag_wr_en, .lag_wr_addr, .lag_wr_data, .lags_done,
+    .clk, .rst_n, .scan_en (1'b0), .meas_start, .lag_wr_en, .lag_wr_addr, .lag_wr_data, .lags_done,
     .peak_valid (valid_b), .peak_index (index_b),
     .f_save_carry (carry_b), .f_save_en (save_en_b), .f_magnitude (magnitude_b),
     .f_magnitude_en (magnitude_en_b), .f_pair_valid (pair_valid_b), .f_pair_index (pair_index_b),

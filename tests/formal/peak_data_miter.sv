@@ -36,7 +36,7 @@ module peak_data_miter (
   logic [26:0]  upstream_a, upstream_b;
 
   peak_rtl u_rtl (
-    .clk, .rst_n, .meas_start, .lag_wr_en, .lag_wr_addr, .lag_wr_data (data_a), .lags_done,
+    .clk, .rst_n, .scan_en (1'b0), .meas_start, .lag_wr_en, .lag_wr_addr, .lag_wr_data (data_a), .lags_done,
     .peak_valid (valid_a), .peak_index (index_a),
     .f_snoop_en (snoop_en_a), .f_snoop_data (snoop_a), .f_square (square_a), .f_save_sum (sum_a),
     .f_save_carry (carry_a), .f_save_en (save_en_a), .f_magnitude (magnitude_a),
@@ -45,7 +45,7 @@ module peak_data_miter (
   );
 
   peak_twin u_twin (
-    .clk, .rst_n, .meas_start, .lag_wr_en, .lag_wr_addr, .lag_wr_data (data_b), .lags_done,
+    .clk, .rst_n, .scan_en (1'b0), .meas_start, .lag_wr_en, .lag_wr_addr, .lag_wr_data (data_b), .lags_done,
     .peak_valid (valid_b), .peak_index (index_b),
     .f_snoop_en (snoop_en_b), .f_snoop_data (snoop_b), .f_square (square_b), .f_save_sum (sum_b),
     .f_save_carry (carry_b), .f_save_en (save_en_b), .f_magnitude (magnitude_b),

@@ -79,12 +79,12 @@ def reset_copies(hold=True, mutant_7=None, edit=None, ring_edit=None):
     if edit:
         cdc = edit(cdc)
     if hold:
-        cdc = base.cdc_copy(cdc, "cdc_tick", 8, base.CDC_PROBES + base.CDC_HOLD_PROBES)
+        cdc = base.cdc_copy(cdc, "cdc_tick", 6, base.CDC_PROBES + base.CDC_HOLD_PROBES)
     else:
         cdc = replace_once(cdc, HOLD_BLOCK, "", "control without the hold, counter")
         cdc = replace_once(cdc, HOLD_CLEAR, PLAIN_CLEAR, "control without the hold, clear")
         cdc = replace_once(cdc, HOLD_ASSERTION, "", "control without the hold, assertion")
-        cdc = base.cdc_copy(cdc, "cdc_tick", 7, base.CDC_PROBES + [("flag_hold", 5, "5'd0")])
+        cdc = base.cdc_copy(cdc, "cdc_tick", 5, base.CDC_PROBES + [("flag_hold", 5, "5'd0")])
     ring = (ROOT / "rtl/tmu_ring.sv").read_text()
     if ring_edit:
         ring = ring_edit(ring)
@@ -243,18 +243,17 @@ def ring_flag_removed(cdc):
 # The read data taken when the access starts, which is the reply of the
 # access before it.
 READ_DATA_AT_ACK = """\
-          access_refused <= refused;
-          access_rdata <= rdata;
+    end else if (!start && access_state == ACCESS_REQUEST && ack && !core_down) begin
+      access_rdata <= rdata;
 """
 READ_DATA_AT_START = """\
-        access_lost <= 1'b0;
+    end else if (start) begin
+      access_rdata <= rdata;
 """
 
 
 def read_data_at_start(ring):
-    ring = replace_once(ring, READ_DATA_AT_ACK, "          access_refused <= refused;\n", "read data at the ack")
-    return replace_once(ring, READ_DATA_AT_START, READ_DATA_AT_START + "        access_rdata <= rdata;\n",
-                        "read data at the start")
+    return replace_once(ring, READ_DATA_AT_ACK, READ_DATA_AT_START, "read data at the start")
 
 
 # The byte pipeline's valid bits kept through a ring reset.
