@@ -501,6 +501,15 @@ where the run reached it. Area is the standard-cell area without fill.
      - n/a
      - n/a
      - n/a
+   * - 56
+     - Formal proofs on the gated RTL
+     - RTL
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
    * - 57
      - Layout of release 1.4's gated RTL
      - final (flow)
