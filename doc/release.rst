@@ -6,6 +6,66 @@
 guaviare-tmu Release Notes
 ===========================
 
+1 Release 1.4, in progress
+==========================
+
+1.1 State
+---------
+
+Release 1.4 recovers power on release 1.3's outline, pins, supply grid and
+spare cell plan, with the function and schedule unchanged. It is not
+released. The work on main so far is listed below, and section 1.3 lists
+what stays open before a release.
+
+1.2 Changes
+-----------
+
+- Power baseline. ``mk/power.mk`` measures workload power with and without
+  routed delays, idle power, energy per search, a clock gating table, SRAM
+  enables and the lanes' glitch by stage. On release 1.3's layout (run 53)
+  the workload draws 141.5 and 118.4 mW without delays and 182.1 and
+  152.0 mW with them at typical and slow, idle 19.6 and 15.9 mW, and one
+  search of 512 lags over 512 samples 9.830 uJ at typical with delays.
+- Power plan. The guaviare-tmu Specification, sections 14.2 and 14.5, adds
+  26 clock gates (38 in all) on the register groups that hold, reads a
+  capture bank only when its word is new to the window, which halves the
+  capture reads of a search, and holds the SRAM addresses between
+  accesses. The plan was reviewed with seven findings (run 55, findings 16
+  to 22 of the design review), and the RTL follows it (commits
+  ``f9f9c70`` to ``cb2ce94``).
+- The identity register's revision field reads 2 (guaviare-tmu Interface,
+  section 5).
+- Layout. The SRAM clock taps stand beside their taps, and each frame
+  timestamp loads at every transfer (run 57). Release 1.4's layout routes
+  with no violation, at +0.240 ns setup at slow and +0.060 ns hold at fast
+  by the flow's own timer, with 119,790 cells.
+- The clock tree's switch of leaf slew with the spare cells was traced to
+  the fixed cell at one branch point (run 54); the clock tree stage stays
+  as it is.
+- Power (run 58). On the workload with routed delays the layout draws
+  150.96 mW at typical and 126.16 mW at slow, 17.1% and 17.0% below release
+  1.3, and one search takes 8.151 uJ at typical. Idle power is 2.99 mW at
+  typical, 84.7% below release 1.3's 19.60 mW, and no register group of 32
+  or more flip-flops is clocked in idle. The sign-off command's power at
+  slow without delays is 90.1 mW, against 118.6 mW.
+
+1.3 Open before a release
+-------------------------
+
+- The whole sign-off of release 1.4's layout (run 60) is recorded with its
+  verdict in its run record once it ends; the release run with the
+  release bars has not been made.
+- The dry run of a metal-only fix has not been repeated on release 1.4's
+  layout, and its patches are not yet rebased on the gated RTL.
+- The final global route leaves 4 tracks of overflow at the west passage's
+  north mouth, which three placements did not clear (run 57,
+  ``signoff/pending``). The detailed router routes it with no violation.
+- Capture banks 1 and 2 toggle their address pins while disabled (run 58).
+- The current density with a glitch factor measured on the new layout, the
+  fast corner's power, the views check and the integration notes' power
+  section for release 1.4 are not yet done.
+- The mutant 21 proofs take about twice as long on the gated RTL (run 56).
+
 2 Release 1.3
 =============
 

@@ -66,7 +66,17 @@ grid and spare cells. The block is signed off. The whole sign-off of
     SIGNOFF PASS tmu: 30 passed; not applicable: frozen, levels, faults, record
     SIGNOFF PASS tmu: 31 passed; not applicable: frozen, levels, faults
 
-Release 1.4, a power recovery on the same outline, is in progress on main.
+Release 1.4, a power recovery on the same outline, is in progress on main
+and is not released; the table above stays release 1.3's. Main's RTL adds
+26 clock gates and reads a capture bank only when its word is new, after a
+reviewed plan (run 55). Its layout routes with no violation (run 57), and
+on the workload with routed delays it draws 150.96 mW at typical against
+release 1.3's 182.06 mW (-17.1%), and 2.99 mW in idle against 19.60 mW
+(-84.7%), by the same scripts (runs 53 and 58). Open before release 1.4:
+its whole sign-off record and release run, the metal-only dry run on its
+layout, 4 tracks of global route overflow (`signoff/pending`), and the
+items of section 1.3 of the release notes.
+
 The guaviare-tmu Release Notes (`doc/release.rst`) describe every release
 and the runs after it. Still open in release 1.3 (section 2.4 there):
 
@@ -100,7 +110,7 @@ and the runs after it. Still open in release 1.3 (section 2.4 there):
 | `constraints/` | SDC of the `func` and `shift` modes, and the layout flow's own |
 | `flow/tmu/` | floorplan, pins, power grid, scan, placement, clock tree, routing, finish and ECO scripts |
 | `scripts/` | the project's own checks and the interpolation table generator |
-| `signoff/` | sign-off configuration and locked limits; no pending list, since no miss stands open |
+| `signoff/` | sign-off configuration, locked limits and the pending list |
 | `runs/` | table of the layout and sign-off runs, and a record of each |
 | `views/` | the committed LEF and Liberty views, and the wrapper constraints that check them |
 | `tools/` | the commands of synthesis, layout, simulation and equivalence, their versions and settings |
