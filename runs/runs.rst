@@ -519,6 +519,15 @@ where the run reached it. Area is the standard-cell area without fill.
      - 4
      - 0
      - 1,686,625
+   * - 58
+     - Power of release 1.4's layout
+     - power
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 Run 03's area is the placed area of its netlist, and run 06's the area of
 its layout, which was not recorded to the square micrometre. DRC counts the
@@ -579,4 +588,5 @@ runs 50 and 51, on release 1.3's layout. Run 53 measures power, energy per
 search, clock gating, SRAM enables and the lanes' glitch by stage on
 release 1.3's layout with the targets of ``mk/power.mk``, and gives no
 layout figure. Run 55 reviews release 1.4's power plan, and run 57 builds the first
-layouts of release 1.4's gated RTL, with the flow's own timer.
+layouts of release 1.4's gated RTL, with the flow's own timer. Run 58 measures
+release 1.4's layout with the same targets as run 53.
