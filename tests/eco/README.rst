@@ -23,7 +23,9 @@ alike.
 Change  Rule                                         Registers in the synthesized netlist
 ======  ===========================================  =============================================
 a       The identity register's revision field,      ``u_regs.acc_rdata[4]$_SDFFE_PP0P_`` and
-        bits 7 to 4, reads 2 instead of 1.           ``u_regs.acc_rdata[5]$_SDFFE_PP0P_``
+        bits 7 to 4, reads one more than the         ``u_regs.acc_rdata[5]$_SDFFE_PP0P_``
+        release's: 2 on releases 1.2 and 1.3, 3
+        on release 1.4's RTL.
 b       STATUS bit 5, LAG_SAT, clears at reset and   ``u_regs.lag_sat_seen$_SDFFE_PP0P_`` (new) and
         in the cycle of the snapshot pulse. In any   ``u_regs.acc_rdata[5]$_SDFFE_PP0P_``
         other cycle it sets while the lag writer's
@@ -130,3 +132,15 @@ differs from the release's in cells of other paths (555 fewer on release
 rather than as a plan for the spare cells. The layout results are in the
 run records "Run 28: ECO dry run on the spare cells" (release 1.2) and
 "Run 45: ECO dry run on release 1.3's layout".
+
+6 Release 1.4's RTL
+===================
+
+The RTL and model patches were rebased on release 1.4's gated RTL (revision
+2 to 3), and the bench patch applies unchanged. ``make eco-src`` applies all
+three exactly, ``make eco-bench`` passes 12 of 12 runs on the patched RTL and
+fails 6 of 12 on the unpatched RTL, as before, and ``make eco-synth`` gives
+101,571 cells with 9,336 registers. ``patch.tcl`` is not yet rebased: it
+still clears bit 4 for the change from revision 1 to 2, and names the
+registers of release 1.3's netlist, so ``make eco-layout`` and
+``make eco-signoff`` have not been run on release 1.4's layout.

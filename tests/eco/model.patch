@@ -7,7 +7,7 @@
 +  // Identity and status
 +  // ------------------------------------------------------------------
 +
-+  localparam logic [3:0] MODEL_REVISION       = 4'd2;
++  localparam logic [3:0] MODEL_REVISION       = 4'd3;
 +  localparam int         MODEL_STATUS_LAG_SAT = 5;
 +
 +  function automatic logic [31:0] id_word(input int lanes);

@@ -1,11 +1,21 @@
+--- a/rtl/tmu.sv
++++ b/rtl/tmu.sv
+@@ -254,6 +254,7 @@
+     .result_waiting   (result_waiting),
+     .snapshot         (snapshot),
+     .clear_sums       (clear_sums),
++    .lag_sat          (lag_sat),
+     .bus_read         (bus_read),
+     .bus_addr         (bus_addr),
+     .calib_rdata      (calib_rdata),
 --- a/rtl/tmu_pkg.sv
 +++ b/rtl/tmu_pkg.sv
 @@ -49,7 +49,7 @@
    localparam logic [7:0] REG_SUM_XY       = 8'h1A;
    localparam logic [7:0] REG_LAST_RESULT  = 8'h1E;
  
--  localparam logic [31:0] ID_VALUE = {8'h54, 8'h4D, 8'h55, 4'd1, 4'(LANES)};
-+  localparam logic [31:0] ID_VALUE = {8'h54, 8'h4D, 8'h55, 4'd2, 4'(LANES)};
+-  localparam logic [31:0] ID_VALUE = {8'h54, 8'h4D, 8'h55, 4'd2, 4'(LANES)};
++  localparam logic [31:0] ID_VALUE = {8'h54, 8'h4D, 8'h55, 4'd3, 4'(LANES)};
  
    // Status bits
    localparam int STATUS_CONFIGURED = 0;
@@ -19,7 +29,7 @@
    localparam int COMMAND_COMMIT   = 0;
 --- a/rtl/tmu_regs.sv
 +++ b/rtl/tmu_regs.sv
-@@ -35,6 +35,7 @@
+@@ -36,6 +36,7 @@
    input  logic        result_waiting,
    output logic        snapshot,
    output logic        clear_sums,
@@ -27,7 +37,7 @@
  
    output logic        bus_read,
    output logic [7:0]  bus_addr,
-@@ -168,6 +169,24 @@
+@@ -198,6 +199,24 @@
    end
  
    // ------------------------------------------------------------------
@@ -52,7 +62,7 @@
    // Local read data
    // ------------------------------------------------------------------
  
-@@ -181,6 +200,7 @@
+@@ -211,6 +230,7 @@
      status[STATUS_BUSY] = busy;
      status[STATUS_RESULT] = result_waiting;
      status[STATUS_CFG_ERROR] = cfg_error;
@@ -62,7 +72,7 @@
    always_comb begin
 --- a/rtl/tmu_result.sv
 +++ b/rtl/tmu_result.sv
-@@ -50,7 +50,8 @@
+@@ -51,7 +51,8 @@
      measured[FLAG_CAL_ADDED] = cal_added;
      measured[FLAG_CAL_FULL] = cal_full;
      measured[FLAG_EDGE] = edge_flag;
@@ -72,13 +82,3 @@
      measured[FLAG_RESTART] = rx_restarted || ref_restarted;
    end
  
---- a/rtl/tmu.sv
-+++ b/rtl/tmu.sv
-@@ -250,6 +250,7 @@
-     .result_waiting   (result_waiting),
-     .snapshot         (snapshot),
-     .clear_sums       (clear_sums),
-+    .lag_sat          (lag_sat),
-     .bus_read         (bus_read),
-     .bus_addr         (bus_addr),
-     .calib_rdata      (calib_rdata),
