@@ -140,7 +140,16 @@ The RTL and model patches were rebased on release 1.4's gated RTL (revision
 2 to 3), and the bench patch applies unchanged. ``make eco-src`` applies all
 three exactly, ``make eco-bench`` passes 12 of 12 runs on the patched RTL and
 fails 6 of 12 on the unpatched RTL, as before, and ``make eco-synth`` gives
-101,571 cells with 9,336 registers. ``patch.tcl`` is not yet rebased: it
-still clears bit 4 for the change from revision 1 to 2, and names the
-registers of release 1.3's netlist, so ``make eco-layout`` and
-``make eco-signoff`` have not been run on release 1.4's layout.
+101,571 cells with 9,336 registers. In ``patch.tcl`` change a now sets
+bit 4 on a read of the identity, through a NAND2 and an inverter and, like
+bit 5, a MUX2 that keeps the register's own input while the core is in
+reset, and the result register takes the name that synthesis gives it on
+the gated RTL. A first version without the multiplexer set bit 4 during
+reset, and the equivalence check failed on ``u_regs.acc_rdata[4]``.
+
+On the layout of run 57, ``make eco-layout`` uses 28 spares, reroutes 59
+nets with no router violation and no base cell changed, with the longest
+new net 356.0 um and setup at slow of +0.241 ns by the flow's timer, and
+``signoff run signoff/tmu_eco.toml --only frozen,equiv`` passes both
+checks (frozen 4 of 4, equiv 6 of 6). The whole sign-off of the variant,
+``make eco-signoff``, has not been run on release 1.4's layout.

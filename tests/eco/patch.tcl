@@ -55,7 +55,9 @@ set eco_gates {
     read_low_p   sg13g2_inv_2     {A low_read_n Y low_read}
 
     rdata4_n     sg13g2_inv_2     {A rdata4 Y rdata4_n}
-    rdata4_new   sg13g2_nor2_1    {A rdata4_n B id_read Y rdata4_patched}
+    read_id_n    sg13g2_inv_2     {A id_read Y id_read_n}
+    rdata4_or    sg13g2_nand2_1   {A rdata4_n B id_read_n Y rdata4_set}
+    rdata4_new   sg13g2_mux2_1    {A0 rdata4 A1 rdata4_set S reset X rdata4_patched}
     rdata5_read  sg13g2_a21oi_1   {A1 low_read A2 lag_sat_seen B1 id_read Y rdata5_set_n}
     rdata5_n     sg13g2_inv_2     {A rdata5 Y rdata5_n}
     rdata5_or    sg13g2_nand2_1   {A rdata5_n B rdata5_set_n Y rdata5_set}
@@ -89,5 +91,5 @@ set eco_names {
 set eco_moves {
     {pin u_regs.acc_rdata[4]$_SDFFE_PP0P_ D}             rdata4_patched
     {pin u_regs.acc_rdata[5]$_SDFFE_PP0P_ D}             rdata5_patched
-    {cone level_sat u_result.res_data[62]$_SDFFE_PP0P_ D} level_or_lag
+    {cone level_sat u_result.res_data[62]$_SDFF_PP0_ D} level_or_lag
 }
