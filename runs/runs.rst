@@ -528,6 +528,15 @@ where the run reached it. Area is the standard-cell area without fill.
      - n/a
      - n/a
      - n/a
+   * - 60
+     - Whole sign-off of release 1.4's layout
+     - sign-off
+     - +0.249
+     - 0
+     - +0.067
+     - 4
+     - 0
+     - 1,686,625
 
 Run 03's area is the placed area of its netlist, and run 06's the area of
 its layout, which was not recorded to the square micrometre. DRC counts the
@@ -589,4 +598,5 @@ search, clock gating, SRAM enables and the lanes' glitch by stage on
 release 1.3's layout with the targets of ``mk/power.mk``, and gives no
 layout figure. Run 55 reviews release 1.4's power plan, and run 57 builds the first
 layouts of release 1.4's gated RTL, with the flow's own timer. Run 58 measures
-release 1.4's layout with the same targets as run 53.
+release 1.4's layout with the same targets as run 53. Run 60 is a
+whole ``make signoff`` of release 1.4's layout from a fresh clone.
