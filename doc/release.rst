@@ -52,11 +52,19 @@ what stays open before a release.
 1.3 Open before a release
 -------------------------
 
-- The whole sign-off of release 1.4's layout (run 60) is recorded with its
-  verdict in its run record once it ends; the release run with the
-  release bars has not been made.
-- The dry run of a metal-only fix has not been repeated on release 1.4's
-  layout, and its patches are not yet rebased on the gated RTL.
+- The whole sign-off of release 1.4's layout (run 60) failed only on
+  release 1.3's committed views and recorded figures (``rebuilt``,
+  ``record``). The views are committed again; the recorded figures and a
+  whole run that judges both are still to come, and the release run with
+  the release bars has not been made.
+- Hold at fast is +0.067 ns against release 1.3's +0.119 ns, on scan links
+  between registers behind different clock gates (run 60).
+- Mutant 112 (``state == SEARCH`` stuck at 0 in the schedule gate's
+  enable) survives and has no formal proof (run 60).
+- The dry run of a metal-only fix is rebased on the gated RTL and layout,
+  and its frozen and equivalence checks pass with 28 spares
+  (``tests/eco/README.rst``, section 6); its whole sign-off has not been
+  run on release 1.4's layout.
 - The final global route leaves 4 tracks of overflow at the west passage's
   north mouth, which three placements did not clear (run 57,
   ``signoff/pending``). The detailed router routes it with no violation.

@@ -2,9 +2,9 @@
 .. 60_full_signoff_1_4_layout.rst   whole sign-off of release 1.4's layout
 .. ------------------------------------------------------------------
 
-============================================
+==============================================
 Run 60: Whole sign-off of release 1.4's layout
-============================================
+==============================================
 
 ``make signoff THREADS=8`` ran on a fresh clone of ``2175465`` with an empty
 ``build/``. It rebuilt the layout of run 57 (final DEF MD5

@@ -72,10 +72,15 @@ and is not released; the table above stays release 1.3's. Main's RTL adds
 reviewed plan (run 55). Its layout routes with no violation (run 57), and
 on the workload with routed delays it draws 150.96 mW at typical against
 release 1.3's 182.06 mW (-17.1%), and 2.99 mW in idle against 19.60 mW
-(-84.7%), by the same scripts (runs 53 and 58). Open before release 1.4:
-its whole sign-off record and release run, the metal-only dry run on its
-layout, 4 tracks of global route overflow (`signoff/pending`), and the
-items of section 1.3 of the release notes.
+(-84.7%), by the same scripts (runs 53 and 58). The whole sign-off of its
+layout from a fresh clone (run 60) printed `SIGNOFF FAIL tmu: 29 passed;
+failed: rebuilt, record`, both on release 1.3's recorded views and figures,
+with setup +0.249 ns at slow and hold +0.067 ns at fast. Open before
+release 1.4: the renewed record and views judged in a whole run, the
+release run, the whole sign-off of the metal-only dry run on its layout
+(its frozen and equivalence checks pass), hold at fast of +0.067 ns on
+scan links between gated branches, 4 tracks of global route overflow
+(`signoff/pending`), and the items of section 1.3 of the release notes.
 
 The guaviare-tmu Release Notes (`doc/release.rst`) describe every release
 and the runs after it. Still open in release 1.3 (section 2.4 there):
