@@ -4,12 +4,12 @@ tmu,bench_search_cycles,8371
 tmu,cell_area_um2,1.65818e+06
 tmu,core_area_um2,3.70574e+06
 tmu,die_area_um2,3.82703e+06
-tmu,excepted_endpoints,1061
+tmu,excepted_endpoints,1067
 tmu,exceptions,10
 tmu,hold_slack_ns,0.119085
 tmu,max_delays_ns,46.45
 tmu,period_ns,6.45
-tmu,power_mw,118.582
+tmu,power_mw,90.139
 tmu,search_cycles,8371
 tmu,search_overhead_cycles,179
 tmu,setup_slack_ns,0.187169
