@@ -54,8 +54,8 @@ what stays open before a release.
 
 - The whole sign-off of release 1.4's layout (run 60) failed only on
   release 1.3's committed views and recorded figures (``rebuilt``,
-  ``record``). The views are committed again; the recorded figures and a
-  whole run that judges both are still to come, and the release run with
+  ``record``). The views and the recorded figures are committed again
+  (``9db461d``, ``0306898``), but no whole run has judged them yet, and the release run with
   the release bars has not been made.
 - Hold at fast is +0.067 ns against release 1.3's +0.119 ns, on scan links
   between registers behind different clock gates (run 60).

@@ -24,8 +24,10 @@ are release 1.3's recorded files against the new layout. ``rebuilt`` held
 the committed views of release 1.3 to the new block; commit ``9db461d``
 commits the views that this run wrote from the same DEF. ``record`` held
 release 1.3's recorded power and excepted endpoints; ``signoff run
-signoff/tmu.toml --only power,exceptions --record`` was started on the same
-layout to renew them, and its result is not recorded here.
+signoff/tmu.toml --only power,exceptions --record -j 8`` on the same layout
+wrote them again in 403 s (``power_mw=90.139``, ``excepted_endpoints=1067``),
+and commit ``0306898`` commits ``runs/signoff.csv``. No whole run has yet
+judged the renewed views and record together.
 
 The sign-off figures against release 1.3's (run 44) are listed below.
 
