@@ -49,6 +49,10 @@ what stays open before a release.
   or more flip-flops is clocked in idle. The sign-off command's power at
   slow without delays is 90.1 mW, against 118.6 mW.
 
+CI's entry ``.ci/run`` passed on a fresh clone of ``46ead75``, after the
+proof and dry-run rebases, with an empty home folder (``12 passed, 0
+failed``, 34.1 minutes).
+
 1.3 Open before a release
 -------------------------
 

@@ -75,7 +75,10 @@ release 1.3's 182.06 mW (-17.1%), and 2.99 mW in idle against 19.60 mW
 (-84.7%), by the same scripts (runs 53 and 58). The whole sign-off of its
 layout from a fresh clone (run 60) printed `SIGNOFF FAIL tmu: 29 passed;
 failed: rebuilt, record`, both on release 1.3's recorded views and figures,
-with setup +0.249 ns at slow and hold +0.067 ns at fast. Open before
+with setup +0.249 ns at slow and hold +0.067 ns at fast. CI's entry
+passed on a fresh clone of `46ead75` with an empty home folder (`12
+passed, 0 failed`, 34.1 minutes); the commits after it change only views,
+records and documents. Open before
 release 1.4: the renewed record and views judged in a whole run, the
 release run, the whole sign-off of the metal-only dry run on its layout
 (its frozen and equivalence checks pass), hold at fast of +0.067 ns on
