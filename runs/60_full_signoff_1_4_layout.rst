@@ -76,3 +76,6 @@ Not judged in this record: the project's own scripts after the sign-off
 command (scan shift, four-state, clock report, power at fast, current
 density, views, chip trial and the reset runs), which were still running
 when the record was written.
+
+The routed layout is drawn in ``doc/images/tmu_final_1_4.png`` by
+``flow/tmu/image.tcl`` at the finish stage of the same DEF.

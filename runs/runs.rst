@@ -528,6 +528,15 @@ where the run reached it. Area is the standard-cell area without fill.
      - n/a
      - n/a
      - n/a
+   * - 59
+     - Dry run of a metal-only fix on the gated RTL
+     - ECO
+     - +0.241
+     - 0
+     - +0.060
+     - 4
+     - 0
+     - 1,686,625
    * - 60
      - Whole sign-off of release 1.4's layout
      - sign-off
@@ -598,5 +607,7 @@ search, clock gating, SRAM enables and the lanes' glitch by stage on
 release 1.3's layout with the targets of ``mk/power.mk``, and gives no
 layout figure. Run 55 reviews release 1.4's power plan, and run 57 builds the first
 layouts of release 1.4's gated RTL, with the flow's own timer. Run 58 measures
-release 1.4's layout with the same targets as run 53. Run 60 is a
+release 1.4's layout with the same targets as run 53. Run 59 rebases
+the metal-only dry run on the gated RTL and layout, with the flow's timer.
+Run 60 is a
 whole ``make signoff`` of release 1.4's layout from a fresh clone.

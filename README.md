@@ -73,7 +73,7 @@ reviewed plan (run 55). Its layout routes with no violation (run 57), and
 on the workload with routed delays it draws 150.96 mW at typical against
 release 1.3's 182.06 mW (-17.1%), and 2.99 mW in idle against 19.60 mW
 (-84.7%), by the same scripts (runs 53 and 58). The whole sign-off of its
-layout from a fresh clone (run 60) printed `SIGNOFF FAIL tmu: 29 passed;
+layout (`doc/images/tmu_final_1_4.png`) from a fresh clone of `2175465` (run 60) printed `SIGNOFF FAIL tmu: 29 passed;
 failed: rebuilt, record`, both on release 1.3's recorded views and figures,
 with setup +0.249 ns at slow and hold +0.067 ns at fast. CI's entry
 passed on a fresh clone of `46ead75` with an empty home folder (`12
