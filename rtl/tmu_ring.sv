@@ -202,7 +202,7 @@ module tmu_ring
     end
   end
 
-  assign ring_out_valid = pipe_valid[LAST] && ring_rst_q_n;
+  assign ring_out_valid = pipe_valid[LAST];
   assign ring_out_data = out_data;
 
   // ------------------------------------------------------------------

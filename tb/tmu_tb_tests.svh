@@ -620,7 +620,8 @@
   endtask
 
   // A read whose reply is leaving the node when the ring reset comes: the
-  // output stops from the second edge after ring_rst_n is sampled low.
+  // byte due at the edge after ring_rst_n is first sampled low still leaves,
+  // and the output stops from the second edge after it.
   task automatic ring_reset_while_sending();
     logic [7:0] bytes [24];
     longint     start;
@@ -637,6 +638,9 @@
     ring_rst_n = 1'b1;
     while (ring_edge < start + 32)
       @(negedge ring_clk);
+    if (ring_out_valid_h[ring_index(low_edge + 1)] !== 1'b1)
+      fail($sformatf("ring_out_valid low at edge %0d, the edge after the ring reset was first sampled low",
+                     low_edge + 1));
     for (longint e = low_edge + 2; e <= start + 32; e++)
       if (ring_out_valid_h[ring_index(e)] !== 1'b0)
         fail($sformatf("ring_out_valid high at edge %0d, after the ring reset sampled at edge %0d", e,
