@@ -10,9 +10,8 @@ SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
 # Last stage of the flow in CI. The finish stage saves into final/.
 CI_FLOW_STAGE ?= finish
 
-# The final global route of release 1.4 leaves 4 tracks of overflow at the
-# west passage's north mouth (signoff/pending), which the router clears with
-# no violation. More fails.
+# The final global route leaves 4 tracks of overflow beside u_cap_bank3
+# (signoff/pending), which the router clears with no violation. More fails.
 CI_MAX_OVERFLOW ?= 4
 CI_LAYOUT     := $(BUILD_DIR)/$(patsubst finish,final,$(CI_FLOW_STAGE))
 CI_PLACED     := $(BUILD_DIR)/place/$(DESIGN).def

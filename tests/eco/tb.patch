@@ -172,7 +172,7 @@
        else if (outcome == OUTCOME_REFUSED && data !== sent)
          fail($sformatf("read with the core reset %0d cycles after its frame: refused with data %08h, sent %08h",
                         delay, data, sent));
-@@ -1440,7 +1491,7 @@
+@@ -1444,7 +1495,7 @@
  
      // control bits 5..1 pass an executed frame unchanged
      ring_access(1'b0, REG_ID, 32'h0, 8'h3E, outcome, data);
@@ -181,7 +181,7 @@
        fail($sformatf("read with control bits set: %s, %08h", outcome.name(), data));
      ring_access(1'b1, REG_LAG_SHIFT, 32'h13, 8'h2A, outcome, data);
      if (outcome != OUTCOME_DONE)
-@@ -1490,7 +1541,7 @@
+@@ -1494,7 +1545,7 @@
        ring_send(bytes, 7, start2, 1'b1);
        ring_collect(start, response, valid_count);
        if (ring_outcome(response[1]) != OUTCOME_DONE
