@@ -202,10 +202,13 @@ The block has two clocks, listed below with their periods in the timing modes
      - host side, shared with the ring's other nodes
      - ring node and the ring side of the access handshake
 
-The two clocks are asynchronous, and neither frequency nor phase is related.
-Only ring accesses cross between them. The request, the acknowledge and the
-two reset flags pass through two-flop synchronizers, and the access and its
-reply are held stable under them. The block's constraints bound each
+The two clocks are asynchronous, and their phase is not related. Ring
+accesses and the reset rules of the guaviare-tmu Interface hold with 6 to 14
+``clk`` edges in each ``ring_clk`` cycle, and the ``func`` periods give 6.2.
+Outside that range an access may be executed and still be returned refused.
+Only ring accesses cross between the clocks. The request, the acknowledge
+and the two reset flags pass through two-flop synchronizers, and the access
+and its reply are held stable under them. The block's constraints bound each
 crossing path to one core period (6.45 ns) without clock latency and remove
 the hold check across the clocks, and the crossings pass the sign-off
 command's clock-domain check.
@@ -367,10 +370,10 @@ Interface, section 7.
      - An access to this node is refused while the core is in reset, and an
        access in flight when it starts is returned refused if its frame
        ended at most five ``ring_clk`` cycles before. After the reset
-       an access whose frame ends in the first ``ring_clk`` cycle after
-       ``clk`` edge m + 2 is refused, one that ends 8 or more cycles later
-       is executed, and one in between may go either way, as its flags
-       state. All registers are back at their reset values. Frames for
+       an access whose frame ends at the first ``ring_clk`` edge after
+       ``clk`` edge m + 2 is refused, one that ends at the eighth such edge
+       or later is executed, and one in between may go either way, as its
+       flags state. All registers are back at their reset values. Frames for
        other nodes pass unchanged.
    * - ``ring_rst_n``
      - Nothing changes. The measurement in flight completes.
@@ -385,18 +388,18 @@ Two core resets close together broke the table above in releases 1.0 to
 10 to 15 cycles after the first ended, the core took the ring side's
 acknowledge of the first reset flag, still high, as the acknowledge of its
 new flag and cleared that flag before the ring had seen it; a write whose
-frame ended in the first ``ring_clk`` cycle after edge m + 2 was then done,
+frame ended at the first ``ring_clk`` edge after edge m + 2 was then done,
 or executed and returned refused. Those releases asked the chip to hold
 ``rst_n`` low for at least two ``ring_clk`` periods (80 ns) each time it
 resets the core. Release 1.3 holds the core's flag for 16 ``clk`` cycles
 after each reset (guaviare-tmu Specification, section 3.2), and needs no
-such rule: resets of any length and spacing keep to the table. ``make
-reset-proofs`` proves it with 6 to 14 ``clk`` edges in each ``ring_clk``
-cycle (the ``func`` clocks give 6.2), and ``make core-reset-twice`` and
-``make ring-reset-twice`` sweep two resets of each domain close together
-at the block's clocks, with no violation (run 43). The old rule does no
-harm, and ``make core-reset-rule`` still holds the block to the interface
-under it.
+such rule: within the clock range of section 4.1, resets of any length and
+spacing keep to the table. ``make reset-proofs`` proves it with 6 to 14
+``clk`` edges in each ``ring_clk`` cycle (the ``func`` clocks give 6.2),
+and ``make core-reset-twice`` and ``make ring-reset-twice`` sweep two resets
+of each domain close together at the block's clocks, with no violation
+(run 43). The old rule does no harm, and ``make core-reset-rule`` still
+holds the block to the interface under it.
 
 7 Scan
 ======

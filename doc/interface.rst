@@ -18,7 +18,8 @@ A transfer on a stream or on the result bus takes place at a rising edge of
 ``clk`` at which valid and ready are both high. The sender raises valid without
 waiting for ready, and holds valid and data stable until the transfer. The
 block keeps this rule on ``res_valid`` and ``res_data`` and expects it of the
-front end on both streams. A ready may rise or fall at any edge.
+front end on both streams. A ready may rise or fall at any edge, and need
+not wait for valid.
 
 In this document edge n is a rising edge of the clock named, and a register
 value "after edge n" is the value it takes at that edge.
@@ -39,12 +40,16 @@ A stream is closed (its ready low) while any of these holds:
   that failed its checks, until a commit applies a set that passes,
 - its own frame is complete and the result of that measurement has not been
   taken,
-- a commit is pending while no measurement is in flight.
+- a commit is pending, at the edges given in section 6.1,
+- a commit has been copied and not yet checked.
 
-Otherwise the stream is open. After a result is taken, or a set that passes
-is applied, ready is sampled high again at the fifth edge at the latest. Both streams may transfer at the same
-edge, and neither waits for the other. When one frame is complete its stream
-closes while the other stream goes on. The search starts when both frames are
+Otherwise the stream is open (its ready high), once the delay given next
+has passed. After the result of a measurement is taken at edge T with no
+commit pending after edge T + 1, ready is sampled high again at edge T + 5.
+After a set that passes is checked (section 6.1), ready is sampled high at
+the third edge after the check. Both streams may transfer at the same edge,
+and neither waits for the other. When one frame is complete its stream closes
+while the other stream goes on. The search starts when both frames are
 complete.
 
 A beat accepted as beat w > 0 of a frame whose timestamp differs from the
@@ -115,7 +120,11 @@ The executing node raises its access only when the frame is known to be
 exactly seven bytes long, which is when ``ring_in_valid`` is low after byte 6.
 It sets exactly one of the two flags in byte 1. Done means that the access
 was executed. Refused means that it was not executed and had no effect. A
-frame returned with neither flag set met no node with H = 1.
+frame returned with neither flag set met no node with H = 1. These meanings
+and the rules of this section and section 7 hold with 6 to 14 ``clk`` edges
+in each ``ring_clk`` cycle, and the periods of the guaviare-tmu
+Specification, section 3.1, give 6.2. Outside that range an access may be
+executed and still be returned refused.
 
 An access is refused in each of these cases:
 
@@ -156,7 +165,7 @@ listed below. Every register resets to 0, except ``ID``, which is constant.
    * - 0x01
      - ``STATUS``
      - RO
-     - bit 0 configured, 1 commit pending, 2 busy (measurement in flight),
+     - bit 0 configured, 1 commit pending, 2 busy (section 6.1),
        3 result waiting, 4 configuration error (the last applied set failed
        its checks)
    * - 0x02
@@ -269,25 +278,35 @@ register, has no effect and is not refused.
 
 A measurement is in flight from the first accepted beat of either stream until
 its result is taken, and an error result counts as in flight until it is
-taken. ``STATUS`` busy is 0 while an error result waits, and result waiting
-is 1. The core is at an idle point in every cycle in which no measurement is
-in flight.
+taken. ``STATUS`` busy is set at the edge after the first beat of a
+measurement is accepted and cleared at the edge after its result is taken.
+It is 0 while an error result waits, and result waiting is 1. The core is at
+an idle point in every cycle in which no measurement is in flight.
 
 A write of ``COMMAND`` with bit 0 set sets the commit pending flag
-(``STATUS`` bit 1). At the first edge at which a commit is pending and the
-core is idle, the core copies the whole staging set into the working set and
-clears the flag. It checks the working set at the next edge. A set that
-passes sets configured (``STATUS`` bit 0) and clears the configuration error,
-which opens the streams (section 2). A set that fails clears
-configured, sets the configuration error and offers the error result within
-four cycles of the copy. While a commit is pending at an idle point the
-streams accept no beat.
+(``STATUS`` bit 1). The core copies the whole staging set into the working
+set and clears the flag at the edge given below, and checks the working set
+at the next edge. A set that passes sets configured (``STATUS`` bit 0) and
+clears the configuration error, which opens the streams (section 2). A set
+that fails clears configured, sets the configuration error and offers the
+error result within four cycles of the copy.
 
-A commit that is executed while a measurement is in flight stays pending and
-is applied when that measurement's result has been taken. The measurement
-runs on the set that was applied when it started. A measurement whose first
-beat is accepted at the edge at which the commit is executed also runs on the
-old set.
+A commit executed at edge E while no measurement is in flight and the block
+is configured closes both streams from edge E + 3, and the copy is made at
+edge E + 4. A measurement whose first beat is accepted at edge E, E + 1 or
+E + 2 runs on the old set, and the commit waits for its result instead. For
+a first beat at E + 1 or E + 2 both streams are also closed at edges E + 3
+and E + 4, and open again from edge E + 5. A commit executed at the second
+edge after a result is taken, or at the edge at which a set that passes is
+checked, meets the streams while they open again, and each of these edges is
+one later for it.
+
+A commit that is executed while a measurement is in flight stays pending,
+and the measurement runs on the set that was applied when it started. When
+its result is taken at edge T, the copy is made at edge T + 3, and both
+streams stay closed until the set is applied. A commit executed at edge
+T + 1, or while the block is not configured and no result waits, is copied at
+the second edge after it.
 
 While a commit is pending, a write to 0x04 to 0x0F and a write of ``COMMAND``
 with bit 0 set are refused, and the whole write has no effect. A write of
@@ -306,9 +325,9 @@ that shot.
 The clear command sets the five live sums to zero. It does not change the
 copies.
 
-The commands of one write act in the order commit, snapshot, clear, all at
-the same edge. A snapshot and a clear in one write therefore copy the sums as
-they were before the clear.
+A commit sets the pending flag at the edge at which its write is executed.
+The snapshot and the clear of a write act at the next edge, and a snapshot
+and a clear in one write copy the sums as they were before the clear.
 
 7 Resets
 ========
@@ -341,7 +360,10 @@ active edge.
 After the reset the node takes no frame until it has sampled
 ``ring_in_valid`` low at an active edge. A frame whose first byte arrives at
 edge m + 1 is therefore dropped whole, and a frame whose first byte arrives at
-edge m + 2 or later, after a low cycle, is taken.
+edge m + 2 or later, after a low cycle, is taken. An access whose frame ends
+(section 7.3) 8 or more ``ring_clk`` cycles after edge m + 1 is executed,
+subject to sections 4.3 and 7.3, and every frame that the node takes ends so
+late.
 
 A ring reset does not touch the core. A measurement in flight completes, and
 an access in flight is executed once or not at all.
@@ -349,19 +371,22 @@ an access in flight is executed once or not at all.
 7.3 Accesses around a core reset
 --------------------------------
 
-An access to this node is refused while the core is in reset. An access in
-flight when the core logic enters reset (edge n + 2 of section 7.1) is returned
-refused if its frame ended at most five ``ring_clk`` cycles before that edge.
+A frame ends at the ``ring_clk`` edge that samples ``ring_in_valid`` low
+after its byte 6. An access to this node is refused while the core is in
+reset. An access in flight when the core logic enters reset (edge n + 2 of
+section 7.1) is returned refused if its frame ended at most five
+``ring_clk`` cycles before that edge.
 An access whose frame ended earlier may already have been answered, and its
 reply may read done. Anything an access did in the core is undone by the
 reset. Frames for other nodes are forwarded as usual.
 
 After the core reset ends, the node refuses accesses until the two domains have
-exchanged the core's reset flag and its acknowledge. An access whose frame ends
-in the first ``ring_clk`` cycle after edge m + 2 of section 7.1 is refused.
-An access whose frame ends 8 or more ``ring_clk`` cycles after that edge is
-executed, subject to section 4.3. An access in between may go either way, and
-its flags state what happened. No access is executed twice.
+exchanged the core's reset flag and its acknowledge. An access whose frame
+ends at the first ``ring_clk`` edge after edge m + 2 of section 7.1 is
+refused. An access whose frame ends at the eighth ``ring_clk`` edge after
+edge m + 2 or later is executed, subject to section 4.3. An access in
+between may go either way, and its flags state what happened. No access is
+executed twice. These bounds hold within the clock range of section 4.3.
 
 8 Requests that meet
 ====================
@@ -388,8 +413,8 @@ listed below. Where the order is free, the outcome says so.
      - The frame restarts with this beat as beat 0, and the result carries
        RESTART. The stored beats of the old frame are overwritten.
    * - Commit during a measurement
-     - The commit is pending and is applied at the first idle point after the
-       result has been taken.
+     - The commit is pending and is copied at the third edge after the result
+       is taken.
    * - Second commit while one is pending
      - Refused, with no effect. The first stays pending.
    * - Staging write while a commit is pending
@@ -397,10 +422,12 @@ listed below. Where the order is free, the outcome says so.
    * - Staging write during a measurement with no commit pending
      - Executed. It changes only the staging set.
    * - Commit executed at the same edge as the first beat of a measurement
+       or at one of the two edges before it
      - The measurement runs on the old set, and the commit waits for its
-       result to be taken.
-   * - Snapshot at the same edge as a sum update
-     - The copies take the values from before the update.
+       result to be taken. A first beat after the commit's edge also closes
+       both streams for two edges (section 6.1).
+   * - Snapshot at the same edge as a sum update or as a new result word
+     - The copies take the values from before.
    * - Clear at the same edge as a sum update
      - The clear wins, and the sums read zero. The shot's result still
        carries CAL_ADDED.

@@ -335,9 +335,10 @@ They block Metal1 to Metal4, and their supply pins are upright Metal4 stripes.
 A measurement runs as follows.
 
 1. The host writes the staging registers and then the commit command.
-2. At the next idle point the core copies the staging set into the working
-   set in one cycle and checks it in the next. A set that passes opens both
-   streams. A set that fails returns the error result of section 8.7.
+2. Once no measurement is in flight, the core copies the staging set into
+   the working set in one cycle (guaviare-tmu Interface, section 6.1) and
+   checks it in the next. A set that passes opens both streams. A set that
+   fails returns the error result of section 8.7.
 3. Each stream accepts the beats of its frame until the programmed length is
    reached. Both may be accepted in the same cycle. The timestamp of a frame
    is the one carried by its first beat.
@@ -649,10 +650,10 @@ four cycles.
 =============
 
 A search takes ceil(``lag_count``/``LANES``) x ``sample_count``/8 cycles,
-followed by a fixed overhead for the flush, the lag writer, the peak,
-interpolation, calibration and the result register. For 512 lags over 512
-samples the search part is 32,768/``LANES`` cycles when ``LANES`` divides
-512, as listed below.
+followed by an overhead of 178 to 180 cycles, which depends on the set, for
+the flush, the lag writer, the peak, interpolation, calibration and the
+result register. For 512 lags over 512 samples the search part is
+32,768/``LANES`` cycles when ``LANES`` divides 512, as listed below.
 
 .. list-table::
    :header-rows: 1
