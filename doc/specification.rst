@@ -687,7 +687,8 @@ result register. For 512 lags over 512 samples the search part is
 The testbench's workload run counts from the cycle after the completing beat
 of a 512 by 512 measurement is accepted to ``res_valid``. The count less
 32,768/``LANES`` must stay within 1,024 cycles, and the design aims below 400.
-The figure itself is to be measured.
+``make interface-edges`` measures the overhead of six sets at one, four and
+five lanes (run 62).
 
 11 Units
 ========

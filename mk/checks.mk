@@ -71,6 +71,42 @@ xprop:
 	    echo "xprop: PASS"
 
 # ------------------------------------------------------------------
+# Interface edges and the search overhead
+# ------------------------------------------------------------------
+
+# Directed bench on the edges of commits, takes and snapshots that the
+# Interface gives, which also prints the search overhead as FIGURE lines.
+# INTERFACE_EDGES_LANES runs it with a copy of the package at another lane
+# count, and INTERFACE_EDGES_RTL on other copies of the sources.
+INTERFACE_EDGES_LANES ?=
+INTERFACE_EDGES_RTL   ?= $(RTL)
+INTERFACE_EDGES_DIR   ?= $(CHECKS_DIR)/interface_edges$(if $(INTERFACE_EDGES_LANES),_lanes$(INTERFACE_EDGES_LANES))
+interface_edges_files  = $(if $(INTERFACE_EDGES_LANES), \
+                             $(patsubst %tmu_pkg.sv,$(INTERFACE_EDGES_DIR)/tmu_pkg.sv,$(INTERFACE_EDGES_RTL)), \
+                             $(INTERFACE_EDGES_RTL))
+
+.PHONY: interface-edges
+
+interface-edges:
+	rm -rf $(INTERFACE_EDGES_DIR)
+	mkdir -p $(INTERFACE_EDGES_DIR)
+ifneq ($(INTERFACE_EDGES_LANES),)
+	sed 's/localparam int LANES = [0-9]*;/localparam int LANES = $(INTERFACE_EDGES_LANES);/' \
+	    $(filter %tmu_pkg.sv,$(INTERFACE_EDGES_RTL)) > $(INTERFACE_EDGES_DIR)/tmu_pkg.sv
+	grep -q 'LANES = $(INTERFACE_EDGES_LANES);' $(INTERFACE_EDGES_DIR)/tmu_pkg.sv
+endif
+	printf '%s\n' -DFUNCTIONAL $(foreach model,$(KIT_MODELS),$(call sim_library,$(model))) \
+	    $(interface_edges_files) tests/cases/interface_edges_tb.sv > $(INTERFACE_EDGES_DIR)/sim.f
+	$(call sim_run,interface_edges_tb,$(INTERFACE_EDGES_DIR)/sim.f) > $(INTERFACE_EDGES_DIR)/sim.log 2>&1; \
+	    status=$$?; \
+	    grep -E '^(interface_edges|FIGURE|BENCH)' $(INTERFACE_EDGES_DIR)/sim.log; \
+	    if [ $$status -ne 0 ]; then \
+	        echo "interface-edges: FAIL, simulator exit $$status, see $(INTERFACE_EDGES_DIR)/sim.log"; exit 1; fi; \
+	    grep -q '^BENCH PASS' $(INTERFACE_EDGES_DIR)/sim.log || \
+	        { echo "interface-edges: FAIL, see $(INTERFACE_EDGES_DIR)/sim.log"; exit 1; }; \
+	    echo "interface-edges: PASS"
+
+# ------------------------------------------------------------------
 # Clock tree insertion delay and skew
 # ------------------------------------------------------------------
 

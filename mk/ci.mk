@@ -17,7 +17,7 @@ CI_LAYOUT     := $(BUILD_DIR)/$(patsubst finish,final,$(CI_FLOW_STAGE))
 CI_PLACED     := $(BUILD_DIR)/place/$(DESIGN).def
 CI_LOG_DIR    := $(BUILD_DIR)/ci
 
-CI_PARTS := signoff proofs cal_full resets interp_table flow flow_results early floorplan equiv eco chip
+CI_PARTS := signoff proofs cal_full resets interface interp_table flow flow_results early floorplan equiv eco chip
 CI_MAKE  := $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
 .PHONY: ci ci_tools $(addprefix ci_,$(CI_PARTS))
@@ -82,6 +82,10 @@ ci_resets:
 	$(CI_MAKE) core-reset-twice
 	$(CI_MAKE) core-reset-rule
 	$(CI_MAKE) ring-reset-twice
+
+# The Interface's edges of commits, takes and snapshots
+ci_interface:
+	$(CI_MAKE) interface-edges
 
 ci_interp_table:
 	python3 scripts/gen_interp_table.py --check
