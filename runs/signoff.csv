@@ -1,21 +1,21 @@
 name,figure,value
 tmu,bench_lanes,4
 tmu,bench_search_cycles,8371
-tmu,cell_area_um2,1.65818e+06
+tmu,cell_area_um2,1.67563e+06
 tmu,core_area_um2,3.70574e+06
 tmu,die_area_um2,3.82703e+06
 tmu,excepted_endpoints,1067
 tmu,exceptions,10
-tmu,hold_slack_ns,0.119085
+tmu,hold_slack_ns,0.116771
 tmu,max_delays_ns,46.45
 tmu,period_ns,6.45
-tmu,power_mw,90.139
+tmu,power_mw,89.9081
 tmu,search_cycles,8371
 tmu,search_overhead_cycles,179
-tmu,setup_slack_ns,0.187169
-tmu,synth_cells,101628
-tmu,timed_endpoints,47831
-tmu,wire_length_um,6.18216e+06
+tmu,setup_slack_ns,0.25646
+tmu,synth_cells,101672
+tmu,timed_endpoints,47949
+tmu,wire_length_um,6.14541e+06
 tmu_eco,bench_lanes,4
 tmu_eco,bench_search_cycles,8371
 tmu_eco,cell_area_um2,1.65818e+06
