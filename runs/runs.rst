@@ -546,6 +546,33 @@ where the run reached it. Area is the standard-cell area without fill.
      - 4
      - 0
      - 1,686,625
+   * - 61
+     - Whole sign-off of the layout with the mended ring node
+     - sign-off
+     - +0.257
+     - 0
+     - +0.117
+     - 4
+     - 0
+     - 1,675,626
+   * - 62
+     - Bench of the Interface's commit edges
+     - simulation
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - 63
+     - Power of the layout with the mended ring node
+     - power
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 Run 03's area is the placed area of its netlist, and run 06's the area of
 its layout, which was not recorded to the square micrometre. DRC counts the
@@ -610,4 +637,7 @@ layouts of release 1.4's gated RTL, with the flow's own timer. Run 58 measures
 release 1.4's layout with the same targets as run 53. Run 59 rebases
 the metal-only dry run on the gated RTL and layout, with the flow's timer.
 Run 60 is a
-whole ``make signoff`` of release 1.4's layout from a fresh clone.
+whole ``make signoff`` of release 1.4's layout from a fresh clone, and
+run 61 one of the layout with the mended ring node, which wrote the
+recorded figures. Run 62 checks the Interface's edges on the RTL, and run
+63 measures the power of run 61's layout; neither gives a layout figure.
