@@ -377,9 +377,10 @@ cts-spare-trace: $(call stamp,place)
 	    { echo "cts-spare-trace: $$name gave no figures, see $(CTS_TRACE_DIR)/$$name.log"; status=1; }; \
 	done; exit $$status
 
-# Formal proofs that surviving mutants 21, 93 and 109 change no output, with
-# a control for each that must fail, and a trace in which mutant 7 changes
-# one (tests/formal/README.rst). Reads only the RTL; about 8 minutes with
+# Formal proofs that mutants 15, 21, 93 and 109 change no output and that
+# mutant 112 gives the sequencer's outputs one cycle late, with a control
+# for each that must fail, and traces in which mutants 7 and 112 change an
+# output (tests/formal/README.rst). Reads only the RTL; about 9 minutes with
 # four proofs at a time.
 PROOF_DIR  ?= $(BUILD_DIR)/formal
 PROOF_JOBS ?= $(THREADS)

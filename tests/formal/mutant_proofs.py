@@ -4,8 +4,9 @@
 #                    output, and their failing controls
 # ------------------------------------------------------------------
 """Proves, for a surviving mutant of the sign-off command's mutant check,
-that the mutated RTL gives the same outputs as the RTL, and shows that the
-same proof fails on a control mutant that does change an output.
+that the mutated RTL gives the same outputs as the RTL, or states exactly
+how they differ, and shows that the same proof fails on a control mutant
+that changes them further.
 
 Each proof builds a miter: two copies of the RTL modules concerned, one of
 them mutated, share every input, and the miter asserts that their outputs
@@ -592,6 +593,106 @@ def ring_flag_copies():
 
 
 # ------------------------------------------------------------------
+# Mutant 15: tmu_clock_gate.sv, the test enable of the gate of capture
+# bank 3's read register stuck at 1
+# ------------------------------------------------------------------
+
+CAP_GATE = """\
+      .enable      (access_read[b]),
+      .test_enable (scan_en),
+"""
+
+# Mutant 15 as the mutant check draws it: SCE of u_align.g_cap_gate[3]'s
+# cell tied high, so that gate passes every edge.
+CAP_GATE_15 = """\
+      .enable      (access_read[b]),
+      .test_enable (scan_en | b == 3),
+"""
+
+ALIGN_ANCHOR = "  output logic [127:0]         win_ref\n"
+
+ALIGN_15_PROBES = [
+    ("bank_3", 64, "cap_word[255:192]"),
+    ("access_read", 4, "access_read"),
+    ("access_valid", 1, "access_valid"),
+    ("bank_valid", 1, "bank_valid"),
+    ("registers", 582, "{access_valid, access_read, access_first, access_group, access_shift, bank_valid, "
+                       "bank_first, bank_group, bank_shift, cap_word[191:0], ref_word, window_offset, window}"),
+]
+
+SEQUENCER_15_PROBES = [
+    ("search", 1, "state == SEARCH"),
+    ("waiting", 1, "state == OPEN || state == DRAIN"),
+    ("cycle_zero", 1, "cycle == '0"),
+    ("plan_valid", 1, "plan_valid"),
+    ("plan_first", 1, "plan_first"),
+]
+
+BANK_READ = "bank_read[b] = plan_valid & (plan_first | distance[1]);"
+
+# The control: a group's first cycle reads only the two banks that a later
+# cycle reads, so bank 3's register can reach the window unread since the
+# reset.
+BANK_READ_CONTROL = "bank_read[b] = plan_valid & distance[1];"
+
+
+def align_15_copies(control=False):
+    sequencer = replace_once(ungate((ROOT / "rtl/tmu_sequencer.sv").read_text(), 3, "sequencer"),
+                             "module tmu_sequencer\n", "module sequencer_probe\n", "rename sequencer")
+    if control:
+        sequencer = replace_once(sequencer, BANK_READ, BANK_READ_CONTROL, "control of 15")
+    align = (ROOT / "rtl/tmu_align.sv").read_text()
+    copies = {"sequencer_probe": add_probes(sequencer, "  input  logic        result_taken\n",
+                                            SEQUENCER_15_PROBES, "sequencer")}
+    for name, text, what in (("align_rtl", align, "aligner"),
+                             ("align_mutant", replace_once(align, CAP_GATE, CAP_GATE_15, "mutant 15"), "mutant 15")):
+        text = replace_once(ungate(text, 4, what), "module tmu_align\n", f"module {name}\n", "rename aligner")
+        copies[name] = add_probes(text, ALIGN_ANCHOR, ALIGN_15_PROBES, "aligner")
+    return copies
+
+
+# ------------------------------------------------------------------
+# Mutant 112: tmu_sequencer.sv, the SEARCH term of the schedule gate's
+# enable stuck at 0
+# ------------------------------------------------------------------
+
+SCHEDULE_ENABLE = ("  assign schedule_enable = ~rst_n | (state == START) | (state == SEARCH) | (state == FLUSH) "
+                   "| plan_valid | plan_first;\n")
+
+SCHEDULE_ENABLE_112 = ("  assign schedule_enable = ~rst_n | (state == START) | 1'b0 | (state == FLUSH) "
+                       "| plan_valid | plan_first;\n")
+
+# The control: plan_valid stuck at 0 in the same enable as well, so the
+# gate closes again within the search.
+SCHEDULE_ENABLE_112_CONTROL = ("  assign schedule_enable = ~rst_n | (state == START) | 1'b0 | (state == FLUSH) "
+                               "| 1'b0 | plan_first;\n")
+
+SEQUENCER_112_PROBES = [
+    ("state", 4, "state"),
+    ("control", 3, "{drain_last, plan_valid, plan_first}"),
+    ("cycle", 8, "cycle"),
+    ("group", 10, "group"),
+    ("plan_group", 10, "plan_group"),
+    ("cycle_last", 8, "cycle_last"),
+    ("settings_ok", 1, "settings_ok"),
+    ("schedule", 62, "{group_base, sample_start, cycle_last, lags_left, plan_sample, plan_cycle}"),
+]
+
+
+def sequencer_112_copies(control=False):
+    sequencer = (ROOT / "rtl/tmu_sequencer.sv").read_text()
+    mutant = replace_once(sequencer, SCHEDULE_ENABLE,
+                          SCHEDULE_ENABLE_112_CONTROL if control else SCHEDULE_ENABLE_112, "mutant 112")
+    copies = {}
+    for name, text in (("sequencer_rtl", sequencer), ("sequencer_mutant", mutant)):
+        text = replace_once(ungate(text, 3, name), "module tmu_sequencer\n", f"module {name}\n",
+                            "rename sequencer")
+        copies[name] = add_probes(text, "  input  logic        result_taken\n", SEQUENCER_112_PROBES,
+                                  "sequencer")
+    return copies
+
+
+# ------------------------------------------------------------------
 # Proofs
 # ------------------------------------------------------------------
 
@@ -669,6 +770,30 @@ PROOFS.update({
         "of the ring node or of the crossing to the core, with 6 or 7 core edges in each ring cycle",
         "FAIL", ring_flag_copies, "crossing_miter.sv", "prove", 2, extra=PACKAGE, slang=NO_ASSERTIONS,
         passes=MAP_MEMORY, engine="abc pdr"),
+    "mutant_15": proof(
+        "mutant 15 (tmu_clock_gate.sv:12, bank 3's read register of u_align loaded at every edge) changes no "
+        "output of tmu_align, with bank 3's read data changing only at its reads",
+        "PASS", align_15_copies, "align_15_miter.sv", "prove", 2, extra=PACKAGE),
+    "mutant_15_control": proof(
+        "control: with bank 3's read data changing at any edge, mutant 15 changes the lanes' window",
+        "FAIL", align_15_copies, "align_15_miter.sv", "bmc", 16, ["OUTPUTS_ONLY", "ANY_READ_DATA"], PACKAGE),
+    "mutant_15_first_cycle_control": proof(
+        "control: with a sequencer that reads only two banks in a group's first cycle, mutant 15 changes the "
+        "lanes' window",
+        "FAIL", lambda: align_15_copies(control=True), "align_15_miter.sv", "bmc", 30, ["OUTPUTS_ONLY"], PACKAGE),
+    "mutant_112_outputs": proof(
+        "reached: mutant 112 (tmu_sequencer.sv:215, the SEARCH term of the schedule gate's enable stuck at 0) "
+        "changes the sequencer's outputs",
+        "FAIL", sequencer_112_copies, "sequencer_112_miter.sv", "bmc", 16, ["OUTPUTS_ONLY", "SHARED_INPUTS"],
+        PACKAGE),
+    "mutant_112_delay": proof(
+        "mutant 112 gives the RTL's sequencer outputs one cycle late from the first cycle of a search, with one "
+        "extra first read of group 0",
+        "PASS", sequencer_112_copies, "sequencer_112_miter.sv", "prove", 2, extra=PACKAGE),
+    "mutant_112_control": proof(
+        "control: with plan_valid also stuck at 0 in the enable, the mutant's schedule falls further behind",
+        "FAIL", lambda: sequencer_112_copies(control=True), "sequencer_112_miter.sv", "bmc", 16, ["OUTPUTS_ONLY"],
+        PACKAGE),
 })
 
 
