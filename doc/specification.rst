@@ -687,8 +687,10 @@ result register. For 512 lags over 512 samples the search part is
 The testbench's workload run counts from the cycle after the completing beat
 of a 512 by 512 measurement is accepted to ``res_valid``. The count less
 32,768/``LANES`` must stay within 1,024 cycles, and the design aims below 400.
-``make interface-edges`` measures the overhead of six sets at one, four and
-five lanes (run 62).
+For the workload's set the overhead is at most 179 cycles, which gives
+8,371 cycles at four lanes. ``make interface-edges`` measures the overhead
+of six sets at one, four and five lanes and holds it to both bounds (run
+62).
 
 11 Units
 ========

@@ -47,6 +47,8 @@ group of checks, and each passed at one, four and five lanes.
      - A snapshot that acts at a sum update's edge or at a new result
        word's edge copies the values from before, one edge earlier or
        later the expected ones.
+   * - Specification, 10
+     - The search overhead of six sets (section 3 below).
 
 The first version of the bench took the snapshot's edge to be the edge at
 which its write sets the pending flag, as the Interface then read ("all at
@@ -81,6 +83,10 @@ one edge moved, by ``INTERFACE_EDGES_RTL``, and failed on each:
    * - ``tmu_regs.sv``: snapshot pulse one edge later
      - ``BENCH FAIL (2 errors, 0 checks not reached)``, the two
        snapshot checks
+   * - ``tmu_sequencer.sv``: mutant 112 of run 61's draw, ``state ==
+       SEARCH`` taken out of the schedule gate's enable
+     - ``BENCH FAIL (1 errors, 0 checks not reached)``: ``overhead 180 at
+       4 lanes for 512 lags over 512 samples, expected at most 179``
 
 3. Search overhead
 ==================
@@ -125,7 +131,12 @@ from the edge that takes the completing beat to the edge that first samples
      - 178
 
 The 512-lag set at four lanes takes 8,371 cycles, as the testbench's
-workload run. The Specification gives the overhead as 178 to 180 cycles.
+workload run. The Specification gives the overhead as 178 to 180 cycles,
+and at most 179 for the workload's set, and the bench holds every set to
+the first bound (``s10_overhead``) and the 512-lag set to the second
+(``s10_workload_overhead``). The second bound catches mutant 112, which the
+testbench's range lets pass, and whose formal proof (Formal proofs,
+section 10) shows each search starting one cycle late.
 
 4. Not checked
 ==============

@@ -95,7 +95,7 @@ module interface_edges_tb;
     "s61_commit_idle", "s61_first_beat_E", "s61_first_beat_E1", "s61_first_beat_E2", "s61_first_beat_after_E2",
     "s61_commit_result_waiting", "s61_commit_T1", "s61_commit_unconfigured", "s61_commit_T2",
     "s61_commit_T2_beat", "s61_commit_check_edge", "s61_commit_check_edge_beat", "s61_error_result",
-    "s8_snapshot_sum_update", "s8_snapshot_result_word"
+    "s8_snapshot_sum_update", "s8_snapshot_result_word", "s10_overhead", "s10_workload_overhead"
   };
 
   function automatic void fail(input string message);
@@ -1125,6 +1125,13 @@ module interface_edges_tb;
     search = (lags + lanes - 1) / lanes * set.sample_count / 8;
     $display("FIGURE search_overhead_cycles %0d lanes=%0d lags=%0d samples=%0d total=%0d search=%0d", seen - completing
              - search, lanes, lags, set.sample_count, seen - completing, search);
+    verdict("s10_overhead", seen - completing - search >= 178 && seen - completing - search <= 180,
+            $sformatf("overhead %0d at %0d lanes and %0d lags, expected 178 to 180", seen - completing - search,
+                      lanes, lags));
+    if (lags == 512)
+      verdict("s10_workload_overhead", seen - completing - search <= 179,
+              $sformatf("overhead %0d at %0d lanes for 512 lags over 512 samples, expected at most 179",
+                        seen - completing - search, lanes));
     take(taken);
     repeat (8) @(negedge clk);
   endtask
