@@ -6,16 +6,27 @@
 guaviare-tmu Release Notes
 ===========================
 
-1 Release 1.4, in progress
-==========================
+1 Release 1.4
+=============
 
-1.1 State
----------
+1.1 Release
+-----------
 
 Release 1.4 recovers power on release 1.3's outline, pins, supply grid and
-spare cell plan, with the function and schedule unchanged. It is not
-released. The work on main so far is listed below, and section 1.3 lists
-what stays open before a release.
+spare cell plan, with the function and schedule unchanged, and mends the
+ring node's output at a ring reset (section 1.2). The changes of the RTL
+moved synthesis and placement, so the layout is new: 119,287 placed cells,
+2,256 of them spare cells, and eight single-port SRAMs.
+
+The whole sign-off run of commit ``2c43bd7`` from a clean checkout, which
+wrote the recorded figures (the run record "Run 61: Whole sign-off of the
+layout with the mended ring node"), ended after 71.8 minutes with:
+
+.. code-block:: text
+
+   SIGNOFF PASS tmu: 30 passed; not applicable: frozen, levels, faults, record
+
+No release run with the release bars has been made yet.
 
 1.2 Changes
 -----------
@@ -35,48 +46,101 @@ what stays open before a release.
   ``f9f9c70`` to ``cb2ce94``).
 - The identity register's revision field reads 2 (guaviare-tmu Interface,
   section 5).
+- The ring node drives ``ring_out_valid`` from its last stage alone, so the
+  byte due at the edge after ``ring_rst_n`` is first sampled low still
+  leaves, as the Interface, section 7.2, gives. Releases 1.0 to 1.3 gated it
+  with the reset's pin register and stopped that byte, so the next node
+  dropped the frame (run 61, commit ``c6ce899``). The testbench's
+  ``ring_reset`` run checks that byte.
 - Layout. The SRAM clock taps stand beside their taps, and each frame
-  timestamp loads at every transfer (run 57). Release 1.4's layout routes
-  with no violation, at +0.240 ns setup at slow and +0.060 ns hold at fast
-  by the flow's own timer, with 119,790 cells.
+  timestamp loads at every transfer (run 57). The repair round added 732
+  hold buffers at the fast corner (run 61).
 - The clock tree's switch of leaf slew with the spare cells was traced to
   the fixed cell at one branch point (run 54); the clock tree stage stays
   as it is.
-- Power (run 58). On the workload with routed delays the layout draws
-  150.96 mW at typical and 126.16 mW at slow, 17.1% and 17.0% below release
-  1.3, and one search takes 8.151 uJ at typical. Idle power is 2.99 mW at
-  typical, 84.7% below release 1.3's 19.60 mW, and no register group of 32
-  or more flip-flops is clocked in idle. The sign-off command's power at
-  slow without delays is 90.1 mW, against 118.6 mW.
+- The Interface gives the edges of a commit at the idle point, of ready
+  after a take and a check, of busy and of the snapshot and clear, the
+  range of clock ratios in which the ring rules hold, where a ring frame
+  ends and the bound for accesses after a ring reset. A directed bench,
+  ``make interface-edges``, checks the edges (run 62).
 
-CI's entry ``.ci/run`` passed on a fresh clone of ``46ead75``, after the
-proof and dry-run rebases, with an empty home folder (``12 passed, 0
-failed``, 34.1 minutes).
+1.3 Results
+-----------
 
-1.3 Open before a release
--------------------------
+The main figures against release 1.3 are listed below, from run 61 unless
+the row names another run.
 
-- The whole sign-off of release 1.4's layout (run 60) failed only on
-  release 1.3's committed views and recorded figures (``rebuilt``,
-  ``record``). The views and the recorded figures are committed again
-  (``9db461d``, ``0306898``), but no whole run has judged them yet, and the release run with
-  the release bars has not been made.
-- Hold at fast is +0.067 ns against release 1.3's +0.119 ns, on scan links
-  between registers behind different clock gates (run 60).
-- Mutant 112 (``state == SEARCH`` stuck at 0 in the schedule gate's
-  enable) survives and has no formal proof (run 60).
-- The dry run of a metal-only fix is rebased on the gated RTL and layout,
-  and its frozen and equivalence checks pass with 28 spares
-  (``tests/eco/README.rst``, section 6); its whole sign-off has not been
-  run on release 1.4's layout.
-- The final global route leaves 4 tracks of overflow at the west passage's
-  north mouth, which three placements did not clear (run 57,
-  ``signoff/pending``). The detailed router routes it with no violation.
-- Capture banks 1 and 2 toggle their address pins while disabled (run 58).
-- The current density with a glitch factor measured on the new layout, the
-  fast corner's power, the views check and the integration notes' power
-  section for release 1.4 are not yet done.
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure
+     - Release 1.3
+     - Release 1.4
+   * - Setup, func, slow / typical / fast (ns)
+     - +0.187 / +1.792 / +2.462
+     - +0.257 / +1.814 / +2.422
+   * - Hold, both modes, slow / typical / fast (ns)
+     - +0.397 / +0.230 / +0.119
+     - +0.386 / +0.224 / +0.117
+   * - Workload power with routed delays, typical / slow (mW, runs 53 and 63)
+     - 182.06 / 152.01
+     - 150.79 / 125.87
+   * - Workload power without delays, typical / slow (mW, runs 53 and 63)
+     - 141.50 / 118.38
+     - 108.89 / 91.17
+   * - Idle power, typical / slow (mW, runs 53 and 63)
+     - 19.60 / 15.90
+     - 3.07 / 2.61
+   * - Energy per search with delays, typical / slow (uJ, runs 53 and 63)
+     - 9.830 / 8.208
+     - 8.141 / 6.796
+   * - Sign-off command's power, slow / fast, zero delay (mW)
+     - 118.6 / 176.8
+     - 89.9 / 132.7
+   * - Static IR drop, slow, VDD
+     - 0.25%
+     - 0.24%
+   * - Current density with the factor 2.17, slow / fast
+     - 41.0% / 46.4%
+     - 37.8% / 44.0%
+   * - Placed cells, synthesized cells
+     - 118,027, 101,628
+     - 119,287, 101,672
+   * - Global route overflow (tracks)
+     - 0
+     - 4
+
+By group, the workload with delays at typical moves from release 1.3 to
+1.4 as follows: SRAMs 44.43 to 22.53 mW, clock network 18.20 to 13.64,
+registers 43.24 to 36.25, repair buffers 12.55 to 13.20 and logic 63.63 to
+65.17 mW (run 63). In idle no register group of 32 or more flip-flops is
+clocked, against 32 groups (2,306 flip-flops) on release 1.3.
+
+1.4 Known limitations
+---------------------
+
+- The final global route leaves 4 tracks of overflow beside
+  ``u_cap_bank3``, against the flow's target of zero (``signoff/pending``).
+  On the layout before the ring node's mend three placements did not clear
+  it (run 57). The detailed router routes it with no violation.
+- Hold at fast is +0.117 ns, 2 ps less than release 1.3's, on a scan link
+  between registers behind different clock gates (run 61).
+- Capture banks toggle their address pins while disabled on the workload
+  (runs 58 and 63), so the address hold of the Specification, section
+  14.5, does not hold for every bank. The cause was not traced.
+- The lanes' glitch was not worked on: they toggle 2.172 times as often
+  with routed delays (run 63).
+- The fast corner's power with routed delays was not measured.
+- The mutant check leaves four survivors within its bars (8, 15, 21 and
+  112 of run 61's draw). Mutants 15 and 21 are proved to change no output,
+  8 changes only frames that the Interface leaves free (as mutant 7, run
+  47), and 112 starts each search one cycle late, which ``make
+  interface-edges`` catches and the locked testbench does not (run 62, and
+  the Formal proofs, section 10).
 - The mutant 21 proofs take about twice as long on the gated RTL (run 56).
+- Release 1.3's limitations of section 2.4 stand, except that power now
+  also has a figure with routed delays (run 63).
 
 2 Release 1.3
 =============
@@ -311,6 +375,12 @@ release 1.0 (section 5.5) stand, with these changes.
   ``2bdbf37``), byte for byte as before. CI's entry passed on a fresh clone
   of ``6e302e3``, after it: 12 passed, 0 failed, in 31.4 minutes, with the
   proofs at 19 of 19 and 33 of 33 as expected.
+- Releases 1.0 to 1.3 gate ``ring_out_valid`` with the ring reset's pin
+  register, which falls one ``ring_clk`` edge before the ring logic enters
+  reset, so the byte due at the next node at edge n + 1 of the guaviare-tmu
+  Interface, section 7.2, does not leave and the next node drops that
+  frame. The testbench's ``ring_reset`` run checks the byte from release
+  1.4 on, which mends it (section 1.2, run 61).
 
 3 Release 1.2
 =============
