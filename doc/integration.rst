@@ -21,14 +21,14 @@ south-west corner. Signals are routed on Metal1 to Metal5, and the supply
 straps lie on TopMetal1. TopMetal2 holds no shape of the block and is left to
 the chip.
 
-The figures in these notes were measured on the layout of release 1.3, in
-the run record "Run 44: Full sign-off and recorded figures of release 1.3",
-unless a section names another run. That layout has +0.187 ns of setup
-slack at the slow corner and +0.119 ns of hold slack at the fast corner,
-and holds 141 groups of spare cells (section 10). Release 1.3 changes the
-RTL of the ring access crossing (section 6), which moved synthesis and
-placement; the outline, the pins and their order, the supply grid and the
-spare cell plan are those of release 1.2.
+The figures in these notes were measured on the layout of release 1.4, in
+the run record "Run 61: Whole sign-off of the layout with the mended ring
+node", unless a section names another run. That layout has +0.257 ns of
+setup slack at the slow corner and +0.117 ns of hold slack at the fast
+corner, and holds 141 groups of spare cells (section 10). Release 1.4 adds
+clock gates and mends the ring node's output at a ring reset (section 6),
+which moved synthesis and placement; the outline, the pins and their order,
+the supply grid and the spare cell plan are those of release 1.2.
 
 2 Pins
 ======
@@ -117,10 +117,13 @@ block's own cumulative ratio reached 195.9 of the kit's 200 on ``ring_clk``
 at Metal5, so a chip wire on Metal5 to that pin crossed the limit almost at
 once, and in the chip route trial ``rx_ts[17]``, whose wire ran 135 um on
 Metal5, 100 um on Metal4 and 117 um on Metal3, reached 99.7% of the limit.
-On release 1.3's LEF the ratio of ``ring_clk`` is 81.4 at Metal5, and the
-trial's worst input reached 99.9% of the limit (run 44); the other figures
-of this paragraph were not read again. That figure is after the trial's router had cured its antenna violations by moving
-stretches of the nets to higher layers and routing some again. Routed
+On release 1.4's LEF (run 61), 254 of the 257 inputs have no diode and
+present a gate of 0.11 to 1.45 um2 (172 of them 0.18 um2), and three bits
+of ``ring_in_data`` carry a diode. The highest ratio of an input without a
+diode is 195.9 on ``scan_in[12]`` at Metal4, that of ``ring_clk`` is 44.1
+at Metal5, and the trial's worst input reached 99.8% of the limit. That
+figure is after the trial's router had cured its antenna violations by
+moving stretches of the nets to higher layers and routing some again. Routed
 without that cure, the same trial broke the rule on 164 of the 257 inputs,
 all on Metal5, up to 5.3 times the limit (``ring_in_data[0]``), most of
 them bits of ``rx_data``, ``ref_data``, ``ref_ts`` and ``rx_ts`` (run record
@@ -169,9 +172,9 @@ VDD and VSS straps cross the block and must join every TopMetal1 strap of
 their net through TopVia2 cuts at each crossing. The block's drop was judged
 with each strap fed along its whole length, so the drop along a strap between
 two TopMetal2 crossings belongs to the chip. At the workload's mean current of
-about 1.8 mA per strap it is about 0.06 mV for crossings every 200 um, and
-about 3.3 mV if a strap is joined only at its two ends (estimates, uniform
-current).
+about 1.4 mA per strap at the typical corner (run 61) it is about 0.04 mV
+for crossings every 200 um, and about 2.5 mV if a strap is joined only at
+its two ends (estimates, uniform current).
 
 4 Clocks
 ========
@@ -245,10 +248,10 @@ clock pin as its clock tree path, and ``views/tmu_wrapper.sdc`` shows the
 budgets written at the macro's pins in this form.
 
 The mean arrivals at the registers behind each clock pin are given below,
-from the project's clock report in the run record "Run 44: Full sign-off
-and recorded figures of release 1.3", with an ``sg13g2_buf_8`` driving the
-pin. The registers at the ports lie within 0.085 ns of the mean at the slow
-corner.
+from the project's clock report in the run record "Run 61: Whole sign-off
+of the layout with the mended ring node", with an ``sg13g2_buf_8`` driving
+the pin. The registers at the ports lie within 0.125 ns of the mean at the
+slow corner.
 
 .. list-table::
    :header-rows: 1
@@ -258,11 +261,11 @@ corner.
      - Slow (ns)
      - Fast (ns)
    * - ``clk``
-     - 1.546
-     - 0.670
+     - 1.603
+     - 0.696
    * - ``ring_clk``
-     - 0.982
-     - 0.455
+     - 0.991
+     - 0.446
 
 5.2 Budgets
 -----------
@@ -335,8 +338,8 @@ their output arcs are tabled against load.
 
 Each port that switches has a buffer next to the pin. The input
 capacitance in the slow model is 4.0 fF on most data pins and at most
-74 fF on the other inputs, most of it the wire to the port buffer, and
-108 fF on ``clk`` and 115 fF on ``ring_clk``, which carry the clock trees'
+72 fF on the other inputs, most of it the wire to the port buffer, and
+104 fF on ``clk`` and 118 fF on ``ring_clk``, which carry the clock trees'
 root wires.
 
 6 Resets
@@ -421,7 +424,7 @@ the clocks.
      - Load at 25 MHz
    * - 0 to 14
      - ``clk``
-     - 605
+     - 605 or 606
      - 24.2 us
    * - 15
      - ``ring_clk``
@@ -449,9 +452,9 @@ the ``shift`` constraints. Each budget counts from the mean clock arrival at
 the block's registers, as in section 5.1. The slack is that of the routed
 block timed flat at the slow corner for setup and at the fast corner for
 hold, with the budget fully spent by the chip, as ``make check-views``
-measured it on the layout of release 1.3 (the run record "Run 44: Full
-sign-off and recorded figures of release 1.3"). A chip that spends less of a budget gains the
-difference.
+measured it on the layout of release 1.4 (the run record "Run 61: Whole
+sign-off of the layout with the mended ring node"). A chip that spends less
+of a budget gains the difference.
 
 .. list-table::
    :header-rows: 1
@@ -465,32 +468,32 @@ difference.
    * - ``scan_in[0]`` to ``scan_in[14]``
      - ``clk``
      - input 10 ns
-     - 28.15
-     - 0.19
+     - 28.14
+     - 0.16
    * - ``scan_in[15]``
      - ``ring_clk``
      - input 10 ns
-     - 28.33
-     - 0.27
+     - 28.34
+     - 0.28
    * - ``scan_out[0]`` to ``scan_out[14]``
      - ``clk``
      - output 10 ns
-     - 27.74
-     - 0.22
+     - 27.18
+     - 0.25
    * - ``scan_out[15]``
      - ``ring_clk``
      - output 10 ns
-     - 27.78
-     - 0.53
+     - 27.36
+     - 0.62
    * - ``scan_en`` to the ``clk`` flops and clock gates
      - ``clk``
      - input 10 ns
-     - 25.20
+     - 24.89
      - 0.21
    * - ``scan_en`` to the chain 15 flops
      - ``clk``
      - input 10 ns, settled within 40 ns
-     - 25.59
+     - 25.07
      - not timed across the clocks
 
 The minimum external delay is 0 ns at every scan port, as in ``func``. The
@@ -500,9 +503,10 @@ delay included and the ring clock's latency ignored. The ``shift`` model
 states this path as a setup arc to ``ring_clk`` from which the block's ring
 clock tree is already taken, so at the macro's pins the bound is shorter by
 that tree. ``views/tmu_shift_wrapper.sdc`` writes it as 40 ns less the early
-ring clock arrival of the reference register (0.97 ns slow, 0.42 ns fast).
-The 247 flops of chain 15 see their ring clock within 15 ps of each other,
-which bounds the error of taking one register's arrival for all.
+ring clock arrival of the reference register (0.97 ns slow, 0.41 ns fast).
+The 247 flops of chain 15 see their ring clock within 39 ps of each other
+at the slow corner, which bounds the error of taking one register's
+arrival for all.
 
 8 Power
 =======
@@ -513,16 +517,10 @@ which bounds the error of taking one register's arrival for all.
 The power on the workload is listed below at the three corners. Its
 activity comes from the testbench's sustained workload run, which also
 measures the search throughput, run on the final netlist with ``clk`` at
-6.45 ns. That run has no cell delays, so glitch power is not counted. A run
-with the routed delays of release 1.3 toggles the lanes' nets 2.11 times as
-often and raises the switching power of one search from 44.8 mW to 64.1 mW
-at the typical corner (``make glitch``, the run record "Run 48: Rail
-current and glitch share of release 1.3"; 2.14 on release 1.2's layout and
-2.17 on release 1.0's). The sign-off run judges the slow corner, at which
-the specification's targets stand, and ``make signoff`` adds the fast
-corner, which draws the most current (the run record "Run 44: Full sign-off and recorded figures of
-release 1.3"; the typical corner from the sign-off command's power and
-drop checks on the same build, given in that record).
+6.45 ns and no cell delays, as the sign-off command measures it (the run
+record "Run 61: Whole sign-off of the layout with the mended ring node";
+the fast corner from ``make power-fast`` in that run, and the typical
+corner from the command's power check on the same layout).
 
 .. list-table::
    :header-rows: 1
@@ -533,28 +531,59 @@ drop checks on the same build, given in that record).
      - ``typ_1p20V_25C``
      - ``fast_1p32V_m40C``
    * - Power
-     - 118.6 mW
-     - 142.4 mW
-     - 176.8 mW
+     - 89.9 mW
+     - 107.6 mW
+     - 132.7 mW
    * - Of which the SRAMs
-     - 31.6 mW
-     - 37.3 mW
-     - 49.2 mW
+     - 16.2 mW
+     - 19.1 mW
+     - 25.4 mW
    * - Of which the clock network
-     - 14.0 mW
-     - 17.4 mW
-     - 21.5 mW
+     - 10.3 mW
+     - 12.8 mW
+     - 15.7 mW
    * - Of which leakage
-     - 0.10 mW
+     - 0.11 mW
      - 0.02 mW
      - 0.05 mW
    * - Mean supply current
-     - 110 mA
-     - 119 mA
-     - 134 mA
+     - 83 mA
+     - 90 mA
+     - 101 mA
 
-The spare cells drew 0.4 uW at the typical corner on release 1.2's layout,
-all of it leakage (run 33); they are the same cells in release 1.3.
+Without cell delays glitches are not counted. ``make power`` reads the
+activity of one search of 512 lags over 512 samples from runs with and
+without the routed delays, and of 4,000 idle cycles with both clocks
+running and no beat or ring frame offered (the guaviare-tmu Specification,
+section 14.5), into the power analysis per net. Its figures for the same
+layout are listed below (the run record "Run 63: Power of the layout with
+the mended ring node"). The lanes' nets toggle 2.17 times as often with
+the routed delays as without.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Figure
+     - ``slow_1p08V_125C``
+     - ``typ_1p20V_25C``
+   * - Workload, with routed delays
+     - 125.9 mW
+     - 150.8 mW
+   * - Workload, without delays
+     - 91.2 mW
+     - 108.9 mW
+   * - Idle
+     - 2.6 mW
+     - 3.1 mW
+   * - Energy of one search, with routed delays
+     - 6.80 uJ
+     - 8.14 uJ
+
+The chip's supply should be sized for the workload with routed delays.
+The fast corner was not measured with them. The spare cells drew 0.4 uW
+at the typical corner on release 1.2's layout, all of it leakage (run 33),
+and the same cells stand in release 1.4.
 
 8.2 Static IR drop
 ------------------
@@ -563,7 +592,8 @@ The specification's 3% per rail, 32.4 mV at the slow corner's 1.08 V, is the
 budget of the whole path from the chip's supply to the cells, so the block's
 drop and the chip's add. The drop inside the block, from its TopMetal1
 straps to the cell and macro pins, is listed below at the slow corner with
-the share of the budget that it uses and what it leaves to the chip.
+the share of the budget that it uses and what it leaves to the chip (run
+61).
 
 .. list-table::
    :header-rows: 1
@@ -575,28 +605,26 @@ the share of the budget that it uses and what it leaves to the chip.
      - Share of 3%
      - Left to the chip
    * - ``VDD``
-     - 2.67 mV
-     - 0.25%
-     - 8.2%
-     - 29.73 mV
+     - 2.63 mV
+     - 0.24%
+     - 8.1%
+     - 29.77 mV
    * - ``VSS``
-     - 2.49 mV
-     - 0.23%
-     - 7.7%
-     - 29.91 mV
+     - 2.61 mV
+     - 0.24%
+     - 8.1%
+     - 29.79 mV
 
-At the fast corner the drop is 3.09 mV on ``VDD`` and 2.91 mV on ``VSS``,
-0.23% and 0.22% of 1.32 V, and at the typical corner 2.84 mV and 2.66 mV,
-0.24% and 0.22% of 1.2 V. At the slow and fast corners the worst drop on
-``VDD`` lies in the centre of the compute band, at (1,319, 1,130) and
-(1,323, 1,131) um, and on ``VSS`` at (1,143, 1,240) um. With the glitch
-factor of 2.17 that the specification's power grid section applies, the
-grid's current density is at most 46.4% of the technology LEF's DC limit
-at the fast corner and 41.0% at the slow one (``VDD``, the net current of
-Metal1 rails at (895, 1,236) um and (559, 1,092) um; the run record "Run
-48: Rail current and glitch share of release 1.3"); without the factor the
-worst is 21.4% at the fast corner. On release 1.2's layout the same check
-gives 43.3% and 38.1% at (2,044, 1,289) um.
+At the fast corner the drop is 3.00 mV on ``VDD`` and 3.05 mV on ``VSS``,
+0.23% and 0.23% of 1.32 V, and at the typical corner 2.77 mV and 2.79 mV,
+0.23% and 0.23% of 1.2 V. The worst drop on ``VDD`` lies at (347, 1,447) um
+at the slow corner and at (1,361, 1,236) um at the fast one, and on ``VSS``
+at (879, 1,233) um at both. With the glitch factor of 2.17 that the
+specification's power grid section applies, which run 63 measured again as
+2.172 on this layout, the grid's current density is at most 44.0% of the
+technology LEF's DC limit at the fast corner and 37.8% at the slow one (the
+net current of Metal1 rails, on ``VDD`` at (746, 1,251) um and on ``VSS``
+at (1,433, 1,247) um; ``make current-density`` in run 61).
 
 9 Views
 =======
@@ -669,7 +697,7 @@ it times.
      - ``tmu_shift.sdc``, ``scan_en`` free
 
 The port arcs of the two modes agree where both time a path. The clocks'
-minimum periods (6.18 ns for ``clk`` and 4.16 ns for ``ring_clk`` at the
+minimum periods (6.20 ns for ``clk`` and 3.98 ns for ``ring_clk`` at the
 slow corner) are those of the registers' own paths in both modes, so a
 ``shift`` model does not state the 40 ns test period itself.
 
@@ -699,52 +727,52 @@ optimistic.
      - Fast setup (ps)
      - Fast hold (ps)
    * - Sample stream inputs
-     - +7
-     - -7
-     - +4
-     - -4
+     - +14
+     - -15
+     - +9
+     - -10
    * - Handshake inputs
-     - +6
-     - -7
-     - +4
-     - -4
+     - +14
+     - -15
+     - +9
+     - -10
    * - Handshake outputs
-     - -62
-     - -28
-     - -42
-     - -10
+     - -67
+     - -14
+     - -21
+     - -11
    * - Result bus
-     - -42
-     - -28
-     - -18
-     - -10
+     - -44
+     - -14
+     - -30
+     - -11
    * - Core reset
-     - +4
-     - -6
-     - +3
-     - -3
+     - +12
+     - -14
+     - +8
+     - -9
    * - Ring inputs
-     - +6
-     - -6
-     - +3
-     - -3
+     - +11
+     - -12
+     - +8
+     - -8
    * - Ring outputs
-     - -95
-     - -72
-     - -41
-     - -28
+     - -61
+     - -26
+     - -29
+     - -7
    * - Scan inputs
-     - +5
-     - -3
-     - +3
-     - -2
+     - +12
+     - -11
+     - +8
+     - -7
    * - Scan outputs
-     - -42
-     - -28
-     - -19
-     - -10
+     - -44
+     - -14
+     - -21
+     - -1
 
-At the port groups the model is at most 7 ps optimistic. The output groups read pessimistic at
+At the port groups the model is at most 14 ps optimistic. The output groups read pessimistic at
 slow setup, mostly by the clock reconvergence credit that the flat block gets
 and a model can't carry.
 
@@ -762,24 +790,24 @@ above.
      - Fast setup (ps)
      - Fast hold (ps)
    * - Scan inputs
-     - +5
-     - -3
-     - +3
-     - -2
+     - +12
+     - -11
+     - +8
+     - -7
    * - Scan outputs
-     - -42
-     - -28
-     - -19
-     - -10
+     - -44
+     - -14
+     - -21
+     - -1
    * - ``scan_en`` to ``clk``
-     - +4
-     - -5
-     - +2
-     - -3
+     - +11
+     - -13
+     - +8
+     - -9
    * - ``scan_en`` to ``ring_clk``
-     - -35
+     - -358
      - not timed
-     - -12
+     - -150
      - not timed
 
 The clock figures of the ``shift`` models are compared below. The period row
@@ -804,30 +832,30 @@ spread than the block has. The ``func`` models give the same figures.
      - 0
    * - ``clk``
      - early arrival
-     - +7
-     - +4
+     - +14
+     - +9
    * - ``clk``
      - late arrival
-     - -7
-     - -5
+     - -15
+     - -10
    * - ``ring_clk``
      - period
-     - 0
+     - -1
      - 0
    * - ``ring_clk``
      - early arrival
-     - +11
-     - +7
+     - +16
+     - +10
    * - ``ring_clk``
      - late arrival
+     - -18
      - -12
-     - -7
 
-The ``shift`` models are at most 17 ps optimistic, at the ring clock's
+The ``shift`` models are at most 16 ps optimistic, at the ring clock's
 early arrival at the slow corner, within the check's bound of 30 ps. The
 figures of this section are those of ``make check-views`` on the layout of
-release 1.3 (the run record "Run 44: Full sign-off and recorded figures of
-release 1.3").
+release 1.4 (the run record "Run 61: Whole sign-off of the layout with the
+mended ring node").
 
 The LEF closes Metal1 to Metal5 and TopMetal1 over the whole block, except a
 band of 1 um along the edges as deep as the signal pins, where the shapes are
@@ -864,7 +892,7 @@ The map is drawn by ``flow/tmu/image.tcl`` (``LAYOUT_SPARES=1``) at the
 finish stage.
 
 The spare flip-flops are on no scan chain. Their clock pins are tied low,
-so a timing tool lists them as unclocked registers (141 at release 1.3,
+so a timing tool lists them as unclocked registers (141 at release 1.4,
 one fewer in the dry run below). Sign-off's constraint check passes with
 them.
 
@@ -899,7 +927,17 @@ The dry run used 26 spares for three changes and moved only metal and via
 shapes, on release 1.2's layout (the run record "Run 28: ECO dry run on the
 spare cells") and again on release 1.3's, with a longest new net of 358.4
 um and no slack lost at sign-off (the run record "Run 45: ECO dry run on
-release 1.3's layout"). Its layout is not released.
+release 1.3's layout"). It was rebased on release 1.4's RTL and layout
+(the run record "Run 59: Dry run of a metal-only fix on the gated RTL").
+On the layout of run 61, CI's ECO step made the three changes on 28
+spares, routed 59 nets again with a longest new net of 363.7 um, changed
+no base cell, and passed the frozen and equivalence checks. Its layout is
+not released. Its whole sign-off, ``make eco-signoff`` on that layout,
+ended in run 64 with:
+
+.. code-block:: text
+
+   SIGNOFF PASS tmu_eco: 30 passed; not applicable: rebuilt, levels, faults, record
 
 11 Chip route trial
 ===================
@@ -916,13 +954,13 @@ straps through a macro grid with ``add_pdn_connect`` alone. The trial
 routes globally and in detail on Metal2 to TopMetal2.
 
 The antenna check then reads the abstract's antenna data with the chip's
-wires. On the LEF of release 1.3 the trial printed:
+wires. On the LEF of release 1.4 (run 61) the trial printed:
 
 .. code-block:: text
 
    route_trial: 130 TopMetal1 straps of the block, 0 without a TopVia2 cut of their net, fewest cuts on one strap 30
    route_trial: 349 pin nets and 8 feed-throughs; 0 unrouted; 0 overflow; 0 router violations; 0 feed-throughs off TopMetal2; 0 of 130 straps unjoined; longest pin net ring_clk 1194.4 um
-   route_trial: 0 antenna violations; 257 of 257 block inputs read; worst cumulative area ratio 99.9% of its limit
+   route_trial: 0 antenna violations; 257 of 257 block inputs read; worst cumulative area ratio 99.8% of its limit
    route_trial: PASS
 
 Each feed-through ran 2,663 to 2,667 um on TopMetal2, straight over the
@@ -954,7 +992,7 @@ The following were not checked.
   check reads the chip's trial wires after its router's antenna cure, not
   a chip's real ones.
 - The models' minimum pulse width arcs are not compared with the block. They
-  ask for 0.64 ns of high ``clk`` pulse at the slow corner, against 3.2 ns in
+  ask for 0.63 ns of high ``clk`` pulse at the slow corner, against 3.2 ns in
   ``func`` and 20 ns in ``shift``.
 - Power and IR drop come from activity of a run without cell delays. The
   glitch factor is applied to the current density alone.

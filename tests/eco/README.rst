@@ -137,7 +137,7 @@ run records "Run 28: ECO dry run on the spare cells" (release 1.2) and
 ===================
 
 The RTL and model patches were rebased on release 1.4's gated RTL (revision
-2 to 3), and the bench patch applies unchanged. ``make eco-src`` applies all
+2 to 3), and the bench patch's hunks follow the locked testbench. ``make eco-src`` applies all
 three exactly, ``make eco-bench`` passes 12 of 12 runs on the patched RTL and
 fails 6 of 12 on the unpatched RTL, as before, and ``make eco-synth`` gives
 101,571 cells with 9,336 registers. In ``patch.tcl`` change a now sets
@@ -147,9 +147,8 @@ reset, and the result register takes the name that synthesis gives it on
 the gated RTL. A first version without the multiplexer set bit 4 during
 reset, and the equivalence check failed on ``u_regs.acc_rdata[4]``.
 
-On the layout of run 57, ``make eco-layout`` uses 28 spares, reroutes 59
+On the layout of run 61, ``make eco-layout`` uses 28 spares, reroutes 59
 nets with no router violation and no base cell changed, with the longest
-new net 356.0 um and setup at slow of +0.241 ns by the flow's timer, and
-``signoff run signoff/tmu_eco.toml --only frozen,equiv`` passes both
-checks (frozen 4 of 4, equiv 6 of 6). The whole sign-off of the variant,
-``make eco-signoff``, has not been run on release 1.4's layout.
+new net 363.7 um and setup at slow of +0.243 ns by the flow's timer. The
+whole sign-off of the variant passes (run 64: ``SIGNOFF PASS tmu_eco: 30
+passed``), with frozen 4 of 4 and equiv 6 of 6.

@@ -49,7 +49,7 @@ names another source gives it.
 | Throughput, 512 lags over 512 samples | overhead <= 1,024 cycles | 8,371 cycles, overhead 179; 178 to 180 over six sets at one, four and five lanes | run 61 (`2c43bd7`; bench, goals); run 62 |
 | Size | about 105,000 cells | 101,672 synthesized, 119,287 placed | run 61 (`2c43bd7`) |
 | Spare cells | 1 to 2% of the placed cells, fixed mix, regular and denser pitch | 141 groups of 16, 2,256 cells (1.89%) | floorplan check in run 61 (`2c43bd7`); run 27 (`runs/27_spare_cells.rst`, commit `7a4c09c`) |
-| Metal-only fix | a change made on spares alone, base layers frozen | 3 changes on 28 spares, 59 nets, 0 base cells changed; frozen and equivalence checks pass | `make ci_eco` on run 61's layout, run 64 |
+| Metal-only fix | a change made on spares alone, base layers frozen | 3 changes on 28 spares, 59 nets, 0 base cells changed, whole sign-off of the variant passes | run 64 (`runs/64_eco_signoff_mended_ring.rst`) on run 61's layout |
 | Routing | no violation | 0 router, 0 DRC deck, LVS clean | run 61 (`2c43bd7`) |
 | Global route overflow | zero (flow target) | 4 tracks, open (`signoff/pending`) | run 61 (`2c43bd7`) flow |
 | Scan | 15 chains on `clk`, 1 on `ring_clk` | 15 chains of 605 or 606 flops and 1 of 247, spares on no chain, shift simulation passes | run 61 (`2c43bd7`; `make scan-shift`), floorplan check |
