@@ -2,9 +2,9 @@
 .. 61_full_signoff_mended_ring.rst   sign-off of the mended ring node
 .. ------------------------------------------------------------------
 
-=============================================================
+==============================================================
 Run 61: Whole sign-off of the layout with the mended ring node
-=============================================================
+==============================================================
 
 1. Cause and fix
 ================

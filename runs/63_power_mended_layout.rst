@@ -2,9 +2,9 @@
 .. 63_power_mended_layout.rst   power of the mended layout
 .. ------------------------------------------------------------------
 
-===================================================
+=====================================================
 Run 63: Power of the layout with the mended ring node
-===================================================
+=====================================================
 
 The targets of ``mk/power.mk`` ran on the layout of run 61 (final DEF MD5
 ``44d67bddc28df132618695264ee5c5d7``, commit ``2c43bd7``'s flow) with the
