@@ -26,7 +26,22 @@ layout with the mended ring node"), ended after 71.8 minutes with:
 
    SIGNOFF PASS tmu: 30 passed; not applicable: frozen, levels, faults, record
 
-No release run with the release bars has been made yet.
+The release is commit ``fd77af7``, tagged ``release-1.4``, which adds to
+``2c43bd7`` the recorded figures, the dry run's rebased bench patch and
+sign-off (run 64), the Interface's edges with their bench (run 62), the
+formal proofs of mutants 15 and 112, and documents; none of them changes
+the layout. Its release run from a clean checkout, with the release bars
+(the run record "Run 65: Release run of release 1.4"), ended after 42.6
+minutes with the same final DEF and views and:
+
+.. code-block:: text
+
+   SIGNOFF PASS tmu: 31 passed; not applicable: frozen, levels, faults
+
+The sign-off command therefore signs the block off, and every script of
+the project passes. CI's entry ``.ci/run`` passed on a fresh clone of
+``46d09d1`` with an empty home folder: 13 passed, 0 failed, in 35.9
+minutes.
 
 1.2 Changes
 -----------

@@ -582,6 +582,15 @@ where the run reached it. Area is the standard-cell area without fill.
      - 4
      - 0
      - 1,675,626
+   * - 65
+     - Release run of release 1.4
+     - sign-off
+     - +0.257
+     - 0
+     - +0.117
+     - 4
+     - 0
+     - 1,675,626
 
 Run 03's area is the placed area of its netlist, and run 06's the area of
 its layout, which was not recorded to the square micrometre. DRC counts the
@@ -650,4 +659,5 @@ whole ``make signoff`` of release 1.4's layout from a fresh clone, and
 run 61 one of the layout with the mended ring node, which wrote the
 recorded figures. Run 62 checks the Interface's edges on the RTL, and run
 63 measures the power of run 61's layout; neither gives a layout figure.
-Run 64 is the whole sign-off of the metal-only dry run on run 61's layout.
+Run 64 is the whole sign-off of the metal-only dry run on run 61's layout,
+and run 65 the release run of release 1.4, with CI's entry beside it.

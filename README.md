@@ -73,9 +73,15 @@ after it passed.
 
     SIGNOFF PASS tmu: 30 passed; not applicable: frozen, levels, faults, record
 
-No release run with the release bars has judged this state yet, and release
-1.4 is not tagged; release 1.3 (`6caa6b8`, tag `release-1.3`) is the last
-release.
+Release 1.4 is commit `fd77af7` (tag `release-1.4`). Its release run from a
+fresh clone, under the release bars with which nothing may stand open (run
+65), rebuilt the same final DEF, held the committed views and recorded
+figures to it, and ended with the line below, every script passing. CI's
+entry passed on a fresh clone of `46d09d1` with an empty home folder (`13
+passed, 0 failed`, 35.9 minutes); the commits after it add records and
+documents.
+
+    SIGNOFF PASS tmu: 31 passed; not applicable: frozen, levels, faults
 
 The guaviare-tmu Release Notes (`doc/release.rst`) describe every release
 and the runs after it. Open in release 1.4 (section 1.4 there):
