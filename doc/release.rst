@@ -141,9 +141,12 @@ clocked, against 32 groups (2,306 flip-flops) on release 1.3.
   it (run 57). The detailed router routes it with no violation.
 - Hold at fast is +0.117 ns, 2 ps less than release 1.3's, on a scan link
   between registers behind different clock gates (run 61).
-- Capture banks toggle their address pins while disabled on the workload
-  (runs 58 and 63), so the address hold of the Specification, section
-  14.5, does not hold for every bank. The cause was not traced.
+- The lag banks' address pins toggle while the bank is disabled (578 and
+  449 times on the workload), where their wrapper switches between the
+  write and read addresses, so the address hold of the Specification,
+  section 14.5, does not hold for them. The capture banks hold theirs; the
+  toggles that runs 58 and 63 reported for them were booked at the wrong
+  edge by the project's count (run 66).
 - The lanes' glitch was not worked on: they toggle 2.172 times as often
   with routed delays (run 63).
 - The fast corner's power with routed delays was not measured.

@@ -591,6 +591,15 @@ where the run reached it. Area is the standard-cell area without fill.
      - 4
      - 0
      - 1,675,626
+   * - 66
+     - SRAM address toggles counted at the edge
+     - power
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 Run 03's area is the placed area of its netlist, and run 06's the area of
 its layout, which was not recorded to the square micrometre. DRC counts the
@@ -660,4 +669,5 @@ run 61 one of the layout with the mended ring node, which wrote the
 recorded figures. Run 62 checks the Interface's edges on the RTL, and run
 63 measures the power of run 61's layout; neither gives a layout figure.
 Run 64 is the whole sign-off of the metal-only dry run on run 61's layout,
-and run 65 the release run of release 1.4, with CI's entry beside it.
+and run 65 the release run of release 1.4, with CI's entry beside it. Run
+66 mends the count of SRAM address toggles and gives no layout figure.

@@ -132,7 +132,7 @@ class Watch:
                         index_of[key] = len(self.srams)
                         self.srams.append({"name": name, "enable": None, "write": None, "edges": 0,
                                            "enabled": 0, "writes": 0, "address_enabled": 0,
-                                           "address_disabled": 0, "pending": 0})
+                                           "address_disabled": 0, "pending": 0, "step": 0, "step_time": -1})
                     entry = self.srams[index_of[key]]
                     if role in ("enable", "write"):
                         entry[role] = (code, bit)
@@ -214,6 +214,7 @@ def count(stream, scope, period_ps, watch_path):
                     entry["clock_cycles"] += 1
             elif role == "sram_clock" and rise:
                 entry = watch.srams[index]
+                settle(entry)
                 entry["edges"] += 1
                 enabled = value_before(entry["enable"]) == ONE
                 if enabled:
@@ -223,7 +224,18 @@ def count(stream, scope, period_ps, watch_path):
                 entry["address_enabled" if enabled else "address_disabled"] += entry["pending"]
                 entry["pending"] = 0
             elif role == "sram_address" and known:
-                watch.srams[index]["pending"] += 1
+                entry = watch.srams[index]
+                settle(entry)
+                entry["step"] += 1
+
+    # An address change in the time step of a clock edge comes from that
+    # edge and is sampled at the next one, whatever the order of the two in
+    # the dump, so each step's changes join the pending count only after it.
+    def settle(entry):
+        if entry["step_time"] != now:
+            entry["pending"] += entry["step"]
+            entry["step"] = 0
+            entry["step_time"] = now
 
     # The value a pin holds at an edge is the one from before the edge's time step
     def value_before(where):
@@ -373,7 +385,7 @@ def write_tables(args, signals, records, window, scale, watch):
         table.write("kind\tname\tedges\tenabled\twrites\taddress_enabled\taddress_disabled\n")
         for entry in watch.srams:
             table.write(f"sram\t{entry['name']}\t{entry['edges']}\t{entry['enabled']}\t{entry['writes']}\t"
-                        f"{entry['address_enabled']}\t{entry['address_disabled'] + entry['pending']}\n")
+                        f"{entry['address_enabled']}\t{entry['address_disabled'] + entry['pending'] + entry['step']}\n")
 
 
 def main():

@@ -91,8 +91,11 @@ and the runs after it. Open in release 1.4 (section 1.4 there):
   router routes it with no violation.
 - Hold at fast is +0.117 ns, 2 ps less than release 1.3's, on a scan link
   between registers behind different clock gates (run 61).
-- Capture banks toggle their address pins while disabled on the workload
-  (run 63); the cause was not traced.
+- The lag banks' address pins toggle while disabled (578 and 449 times on
+  the workload, run 66), where their wrapper switches between the write
+  and read addresses, against the address hold of the Specification,
+  section 14.5. The capture banks' toggles that runs 58 and 63 reported
+  were a counting fault of the project's script (run 66).
 - The mutant check leaves four survivors within its bars (8, 15, 21 and
   112 of run 61's draw). Mutants 15 and 21 are proved to change no output,
   mutant 8 changes only frames that the Interface leaves free (run 47, as
