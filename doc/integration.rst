@@ -932,8 +932,8 @@ release 1.3's layout"). It was rebased on release 1.4's RTL and layout
 On the layout of run 61, CI's ECO step made the three changes on 28
 spares, routed 59 nets again with a longest new net of 363.7 um, changed
 no base cell, and passed the frozen and equivalence checks. Its layout is
-not released. Its whole sign-off, ``make eco-signoff`` on that layout,
-ended in run 64 with:
+not released. The sign-off command's whole run on that variant (run 64)
+ended with:
 
 .. code-block:: text
 
