@@ -212,3 +212,52 @@ keeps the cases in full.
      - low
      - Edge 7 and ``ring_rst_q_n`` throughout.
      - the Specification
+
+Findings after release 1.3
+==========================
+
+The findings below were found on release 1.3's RTL and documents, each
+with its failing case, and are fixed in release 1.4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 31 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 23
+     - A ring reset first sampled low at edge n while a frame leaves the
+       node: ``ring_out_valid`` was already low at edge n + 1, so the byte
+       due then was lost and the next node dropped the frame.
+     - high
+     - ``ring_out_valid`` comes from the last stage alone, which the reset
+       clears at edge n + 1 (Interface, section 7.2).
+     - ``+test=ring_reset``; run 61
+   * - 24
+     - A commit at the idle point with the streams open: beats were still
+       accepted at the two edges after it, and the copy came at E + 4,
+       where the Interface had the streams closed and the copy at the first
+       idle edge.
+     - medium
+     - Interface, sections 2 and 6.1, give the edges of each case.
+     - ``make interface-edges``; run 62
+   * - 25
+     - A snapshot written at the edge of a sum update copied the updated
+       sums, where the Interface had the commands of a write act at its
+       own edge.
+     - low
+     - Interface, section 6.2: the snapshot and clear act at the edge after
+       the write.
+     - ``make interface-edges``; run 62
+   * - 26
+     - With 15 or more ``clk`` edges in a ``ring_clk`` cycle, accesses
+       just after two core resets came back done where Interface, section
+       7.3, refuses them, and with ``clk`` as slow as ``ring_clk`` a write
+       returned refused had been executed.
+     - low
+     - The ring rules are stated for 6 to 14 ``clk`` edges in a ring cycle
+       (Interface, section 4.3; Integration Notes, section 4.1).
+     - ``make reset-proofs`` (6 to 14 edges proved, 15 fails)
