@@ -41,7 +41,9 @@ minutes with the same final DEF and views and:
 The sign-off command therefore signs the block off, and every script of
 the project passes. CI's entry ``.ci/run`` passed on a fresh clone of
 ``46d09d1`` with an empty home folder: 13 passed, 0 failed, in 35.9
-minutes.
+minutes. After the release, the count of SRAM address toggles was mended
+(run 66), and CI's entry passed again on a fresh clone of ``d41087b``: 13
+passed, 0 failed, in 33.6 minutes.
 
 1.2 Changes
 -----------
