@@ -77,7 +77,8 @@ one edge moved, by ``INTERFACE_EDGES_RTL``, and failed on each:
    * - Copy
      - Result
    * - ``tmu_ingress.sv``: ready registered once more
-     - ``BENCH FAIL (73 errors, 10 checks not reached)``
+     - ``BENCH FAIL (73 errors, 12 checks not reached)``, 10 before the
+       overhead checks were added
    * - ``tmu_regs.sv``: pending flag cleared one edge after the copy
      - ``BENCH FAIL (37 errors, 2 checks not reached)``
    * - ``tmu_regs.sv``: snapshot pulse one edge later

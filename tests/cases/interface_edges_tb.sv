@@ -610,13 +610,9 @@ module interface_edges_tb;
     drive_streams();
   endtask
 
-  // ------------------------------------------------------------------
-  // Section 6.1: commit while unconfigured, no result waiting
-  // ------------------------------------------------------------------
-
-  task automatic unconfigured_commit(input set_t set, input longint closed_from);
+  // Stages a set, commits it over the ring and returns the commit's edge
+  task automatic commit_set(input set_t set, output longint commit);
     longint start;
-    longint commit;
 
     stage(set);
     start = edge_count;
@@ -625,6 +621,16 @@ module interface_edges_tb;
     if (commit < 0)
       abandon("commit not executed");
     learn(commit);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Section 6.1: commit while unconfigured, no result waiting
+  // ------------------------------------------------------------------
+
+  task automatic unconfigured_commit(input set_t set, input longint closed_from);
+    longint commit;
+
+    commit_set(set, commit);
     if (closed_from > 0)
       expect_ready("s2_closed_unconfigured", "E", commit, int'(closed_from - commit), 5, 1'b0);
     check_copy("s61_commit_unconfigured", "E", commit, commit, 2);
@@ -665,16 +671,9 @@ module interface_edges_tb;
   // ------------------------------------------------------------------
 
   task automatic idle_commit(input set_t set);
-    longint start;
     longint commit;
 
-    stage(set);
-    start = edge_count;
-    ring_write(REG_COMMAND, 32'h1 << COMMAND_COMMIT);
-    commit = change(PENDING, start, edge_count - 2, 1'b1);
-    if (commit < 0)
-      abandon("commit not executed");
-    learn(commit);
+    commit_set(set, commit);
     expect_ready("s61_commit_idle", "E", commit, 0, 2, 1'b1);
     check_idle_commit("s61_commit_idle", commit, 0);
     current = set;
