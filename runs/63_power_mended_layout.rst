@@ -6,8 +6,9 @@
 Run 63: Power of the layout with the mended ring node
 =====================================================
 
-The targets of ``mk/power.mk`` ran on the layout of run 61 (final DEF MD5
-``44d67bddc28df132618695264ee5c5d7``, commit ``2c43bd7``'s flow) with the
+The targets of ``mk/power.mk`` ran in a checkout of commit ``58d2f1c`` on
+the layout of run 61 (final DEF MD5 ``44d67bddc28df132618695264ee5c5d7``,
+commit ``2c43bd7``'s flow, which ``58d2f1c`` leaves unchanged) with the
 sign-off command's extraction of the typical and slow corners from run 61,
 as the baseline of run 53 used it:
 

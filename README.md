@@ -38,26 +38,26 @@ names another source gives it.
 | Uncertainty, setup / hold | 0.2 / 0.05 ns | as specified | run 61 (`2c43bd7`; sdc) |
 | Sample stream inputs, result outputs | 2.6 ns in, 2.9 ns out | met, port registers within 0.125 ns of the mean arrival | run 61 (`2c43bd7`; sdc, slack, clocks, clock report) |
 | Ring ports | 18 ns on `ring_clk` | met | run 61 (`2c43bd7`) |
-| Ring accesses around resets | guaviare-tmu Interface, sections 7.2, 7.3 and 8 | proved with 6 to 14 core edges in a ring cycle (33 of 33 proofs as expected on the mended ring node); 22,140 and 14,000 cases of two resets of each domain, no violation | `make reset-proofs` on `c6ce899`; run 61 (`2c43bd7`; `make core-reset-twice`, `make ring-reset-twice`) |
+| Ring accesses around resets | guaviare-tmu Interface, sections 7.2, 7.3 and 8 | proved with 6 to 14 core edges in a ring cycle (33 of 33 proofs as expected on the mended ring node); 22,140 and 14,000 cases of two resets of each domain, no violation | run 61 (`make reset-proofs` on `c6ce899`; `2c43bd7`: `make core-reset-twice`, `make ring-reset-twice`) |
 | Edges of commits, takes and snapshots | guaviare-tmu Interface, sections 1, 2, 6 and 8 | every edge checked at one, four and five lanes | run 62 (`make interface-edges`, `99e6489`) |
 | Scan shift | 25 MHz, quarter period each way | met, shift simulation of all 16 chains passes | run 61 (`2c43bd7`; slack, `make scan-shift`) |
 | Outline | 1.6:1 from 56% starting utilization | die 2,463.36 x 1,553.58 um, core 1.597:1 at 55.9% | run 61 (`2c43bd7`; goals), floorplan check |
 | Signal layers | Metal1 to Metal5 | none above Metal5 | run 61 (`2c43bd7`; routing), floorplan check |
 | Static IR drop | 3% per rail, at slow | 0.24% (2.63 mV, VDD) and 0.24% (2.61 mV, VSS) of the slow 1.08 V; at fast 0.23% and 0.23% of 1.32 V | run 61 (`2c43bd7`; ir, `make power-fast`) |
 | DC current density | 60% of the technology LEF's limits, with the glitch factor | 37.8% at slow (VSS) and 44.0% at fast (VDD), net current of a Metal1 rail, with the factor 2.17 | run 61 (`2c43bd7`; `make current-density`) |
-| Glitch share | measured on the layout | lanes toggle 2.172 times as often with routed delays | run 63 (`runs/63_power_mended_layout.rst`) on run 61's layout |
-| Throughput, 512 lags over 512 samples | overhead <= 1,024 cycles | 8,371 cycles, overhead 179; 178 to 180 over six sets at one, four and five lanes | run 61 (`2c43bd7`; bench, goals); run 62 |
+| Glitch share | measured on the layout | lanes toggle 2.172 times as often with routed delays | run 63 (`runs/63_power_mended_layout.rst`, `58d2f1c`) on run 61's layout |
+| Throughput, 512 lags over 512 samples | overhead <= 1,024 cycles | 8,371 cycles, overhead 179; 178 to 180 over six sets at one, four and five lanes | run 61 (`2c43bd7`; bench, goals); run 62 (`99e6489`) |
 | Size | about 105,000 cells | 101,672 synthesized, 119,287 placed | run 61 (`2c43bd7`) |
 | Spare cells | 1 to 2% of the placed cells, fixed mix, regular and denser pitch | 141 groups of 16, 2,256 cells (1.89%) | floorplan check in run 61 (`2c43bd7`); run 27 (`runs/27_spare_cells.rst`, commit `7a4c09c`) |
-| Metal-only fix | a change made on spares alone, base layers frozen | 3 changes on 28 spares, 59 nets, 0 base cells changed, whole sign-off of the variant passes | run 64 (`runs/64_eco_signoff_mended_ring.rst`) on run 61's layout |
+| Metal-only fix | a change made on spares alone, base layers frozen | 3 changes on 28 spares, 59 nets, 0 base cells changed, whole sign-off of the variant passes | run 64 (`runs/64_eco_signoff_mended_ring.rst`, `54be89a`) on run 61's layout |
 | Routing | no violation | 0 router, 0 DRC deck, LVS clean | run 61 (`2c43bd7`) |
 | Global route overflow | zero (flow target) | 4 tracks, open (`signoff/pending`) | run 61 (`2c43bd7`) flow |
 | Scan | 15 chains on `clk`, 1 on `ring_clk` | 15 chains of 605 or 606 flops and 1 of 247, spares on no chain, shift simulation passes | run 61 (`2c43bd7`; `make scan-shift`), floorplan check |
 | Hand-off views | match the block | LEF, `func` and `shift` models at both corners and constraints checked; models at most 16 ps optimistic | run 61 (`2c43bd7`; `make check-views`, rebuilt) |
 | Chip route over the abstract | not specified | 349 pin nets and 8 feed-throughs over the block routed with 0 violations, all 130 straps joined from TopMetal2, 0 antenna violations (worst input at 99.8% of the limit) | `make chip-trial`, run 61 (`2c43bd7`) |
 | Power on the workload, zero delay | not specified | 89.9 mW at slow, 132.7 mW at fast | run 61 (`2c43bd7`; power, `make power-fast`) |
-| Power on the workload with routed delays | not specified | 150.8 mW at typical, 125.9 mW at slow (release 1.3: 182.1 and 152.0 mW); 8.14 uJ per search at typical | run 63, against run 53 |
-| Idle power | not specified | 3.07 mW at typical, 2.61 mW at slow (release 1.3: 19.60 and 15.90 mW) | run 63, against run 53 |
+| Power on the workload with routed delays | not specified | 150.8 mW at typical, 125.9 mW at slow (release 1.3: 182.1 and 152.0 mW); 8.14 uJ per search at typical | run 63 (`58d2f1c`), against run 53 (`6caa6b8`) |
+| Idle power | not specified | 3.07 mW at typical, 2.61 mW at slow (release 1.3: 19.60 and 15.90 mW) | run 63 (`58d2f1c`), against run 53 (`6caa6b8`) |
 
 ## Status
 
