@@ -292,8 +292,8 @@ that fails clears configured, sets the configuration error and offers the
 error result within four cycles of the copy.
 
 A commit executed at edge E while no measurement is in flight and the block
-is configured closes both streams from edge E + 3, and the copy is made at
-edge E + 4. A measurement whose first beat is accepted at edge E, E + 1 or
+is configured, other than at the edge after a take, closes both streams from
+edge E + 3, and the copy is made at edge E + 4. A measurement whose first beat is accepted at edge E, E + 1 or
 E + 2 runs on the old set, and the commit waits for its result instead. For
 a first beat at E + 1 or E + 2 both streams are also closed at edges E + 3
 and E + 4, and open again from edge E + 5. A commit executed at the second

@@ -652,7 +652,8 @@ four cycles.
 A search takes ceil(``lag_count``/``LANES``) x ``sample_count``/8 cycles,
 followed by an overhead of 178 to 180 cycles, which depends on the set, for
 the flush, the lag writer, the peak, interpolation, calibration and the
-result register. For 512 lags over 512 samples the search part is
+result register. A calibration shot adds 33 cycles, and a clear that acts
+while the shot's sums are formed adds up to 32 more. For 512 lags over 512 samples the search part is
 32,768/``LANES`` cycles when ``LANES`` divides 512, as listed below.
 
 .. list-table::
