@@ -106,7 +106,7 @@ on the block's own Metal4 tracks. The chip places the block with its origin
 at a multiple of 0.48 um across and 0.42 um up from the origin of its own
 tracks, so that each pin lies on a chip track. In the chip route trial of
 section 11, the block on the grid routed with no violation; moved 0.16 um
-across, off the grid, it left three spacing violations at the pins.
+across, off the grid, it left five spacing violations at the pins (run 67).
 
 Each pin carries its antenna data in the LEF: gate area, diffusion area
 where the block has a diode or a driver on the net, and the block's own
@@ -124,11 +124,10 @@ diode is 195.9 on ``scan_in[12]`` at Metal4, that of ``ring_clk`` is 44.1
 at Metal5, and the trial's worst input reached 99.8% of the limit. That
 figure is after the trial's router had cured its antenna violations by
 moving stretches of the nets to higher layers and routing some again. Routed
-without that cure, the same trial broke the rule on 164 of the 257 inputs,
-all on Metal5, up to 5.3 times the limit (``ring_in_data[0]``), most of
-them bits of ``rx_data``, ``ref_data``, ``ref_ts`` and ``rx_ts`` (run record
-"Run 35: The chip trial's antenna figures and the clock tree with spares",
-section 1). The chip's router must therefore repair antennas on the block's
+without that cure, the same trial broke the rule on 176 of the 257 inputs,
+on Metal5 and some on Metal4, up to 5.4 times the limit (``rx_data[20]``),
+most of them bits of ``rx_data``, ``ref_data``, ``ref_ts`` and ``rx_ts``
+(run record "Run 67: Chip route trials on release 1.4's LEF"). The chip's router must therefore repair antennas on the block's
 input nets, with layer changes near the pin or diodes: its antenna check and
 repair read these figures from the LEF, and a diode beside each input whose
 chip wire is longer than a few tens of micrometres, or on Metal5, keeps the
@@ -972,10 +971,11 @@ is not caught by it (the router still reached such a pin in a test with a
 damaged LEF); ``make check-views`` catches that case. Its router cures
 antenna violations as it routes, so the trial shows that a route within the
 antenna rule exists, not that every route keeps to it: ``make chip-trial
-CHIP_TRIAL_CURE=0`` routes without the cure and fails on 164 nets.
-The run records are "Run 32: Chip route trial over the abstract" and, for
-the antenna cure, "Run 35: The chip trial's antenna figures and the clock
-tree with spares".
+CHIP_TRIAL_CURE=0`` routes without the cure and fails on 176 nets.
+The run records are "Run 32: Chip route trial over the abstract", "Run 35:
+The chip trial's antenna figures and the clock tree with spares" for the
+antenna cure, and "Run 67: Chip route trials on release 1.4's LEF" for the
+figures on this LEF.
 
 12 Not checked
 ==============

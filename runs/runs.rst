@@ -600,6 +600,15 @@ where the run reached it. Area is the standard-cell area without fill.
      - n/a
      - n/a
      - n/a
+   * - 67
+     - Chip route trials on release 1.4's LEF
+     - chip trial
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 5 (off the grid)
+     - n/a
 
 Run 03's area is the placed area of its netlist, and run 06's the area of
 its layout, which was not recorded to the square micrometre. DRC counts the
@@ -671,3 +680,5 @@ recorded figures. Run 62 checks the Interface's edges on the RTL, and run
 Run 64 is the whole sign-off of the metal-only dry run on run 61's layout,
 and run 65 the release run of release 1.4, with CI's entry beside it. Run
 66 mends the count of SRAM address toggles and gives no layout figure.
+Run 67 repeats the chip route trials without the antenna cure and off the
+track grid on release 1.4's LEF.
