@@ -70,7 +70,7 @@ define power_run
 	    --simulate "$(call sim_run,$(2),$(POWER_DIR)/$(1)/sim.f) $(5) $(call sim_threads,$(POWER_SIM_THREADS))"
 endef
 
-timed_flags = $(call sim_sdf,$(1).dut,$(POWER_SDF)) $(call sim_check_report,$(POWER_DIR)/$(2)/checks.tsv)
+timed_flags = $(call sim_sdf,$(1).dut,$(or $(3),$(POWER_SDF))) $(call sim_check_report,$(POWER_DIR)/$(2)/checks.tsv)
 
 define timing_checks
 	$(call sim_sdf_summary,$(POWER_DIR)/$(1)/sim.log)
@@ -133,3 +133,45 @@ power-report: $(POWER_TABLES)
 
 power: power-sims
 	$(MAKE) --no-print-directory power-report
+
+# ------------------------------------------------------------------
+# Fast corner
+# ------------------------------------------------------------------
+
+# The workload and idle runs with the fast corner's routed delays, and
+# the zero-delay runs, each read with the fast corner's views.
+# power-timed-fast runs the simulations; power-timed-fast-report reads
+# them again.
+POWER_CORNER_FAST := fast_1p32V_m40C
+POWER_SPEF_FAST   ?= $(BUILD_DIR)/final/$(DESIGN)_fast.spef
+POWER_SDF_FAST    ?= $(POWER_DIR)/$(DESIGN)_fast.sdf
+POWER_FAST_RUNS   := workload_zero workload_timed_fast idle_zero idle_timed_fast
+POWER_FAST_TABLES := $(foreach run,$(POWER_FAST_RUNS),$(POWER_DIR)/$(run)/power_$(POWER_CORNER_FAST).tsv)
+
+.PHONY: power-workload-timed-fast power-idle-timed-fast power-timed-fast power-timed-fast-report
+
+$(POWER_SDF_FAST): $(POWER_DEF) $(POWER_SPEF_FAST) scripts/write_sdf.tcl scripts/routed_views.tcl
+	@mkdir -p $(@D)
+	SDF_CORNER=$(POWER_CORNER_FAST) SDF_DEF=$(POWER_DEF) SDF_SPEF=$(POWER_SPEF_FAST) SDF_FILE=$@ \
+	    THREADS=$(POWER_THREADS) $(PNR) scripts/write_sdf.tcl > $(POWER_DIR)/sdf_fast.log 2>&1
+
+power-workload-timed-fast: $(POWER_DIR)/watch.tsv $(POWER_SDF_FAST)
+	$(call power_run,workload_timed_fast,tmu_tb,$(WORKLOAD_BENCH),,$(call sim_top,power_dump) \
+	    $(call timed_flags,tmu_tb,workload_timed_fast,$(POWER_SDF_FAST)))
+	$(call timing_checks,workload_timed_fast)
+
+power-idle-timed-fast: $(POWER_DIR)/watch.tsv $(POWER_SDF_FAST)
+	$(call power_run,idle_timed_fast,idle_tb,$(IDLE_BENCH),,$(call timed_flags,idle_tb,idle_timed_fast,$(POWER_SDF_FAST)))
+	$(call timing_checks,idle_timed_fast)
+
+$(POWER_DIR)/%/power_$(POWER_CORNER_FAST).tsv: $(POWER_DIR)/%/activity.tsv scripts/activity_power.tcl
+	$(call activity_power,$(POWER_CORNER_FAST),$(POWER_SPEF_FAST))
+
+power-timed-fast-report: $(POWER_FAST_TABLES)
+	python3 scripts/power_report.py \
+	    $(foreach run,$(POWER_FAST_RUNS), \
+	        --run $(run) $(POWER_CORNER_FAST) $(POWER_DIR)/$(run)/activity.tsv $(POWER_DIR)/$(run)/power_$(POWER_CORNER_FAST).tsv) \
+	    --energy workload_zero workload_timed_fast --report $(POWER_DIR)/power_fast_report.txt
+
+power-timed-fast: power-workload-zero power-workload-timed-fast power-idle-zero power-idle-timed-fast
+	$(MAKE) --no-print-directory power-timed-fast-report

@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------
-# routed_views.tcl   routed layout with its typical corner views
+# routed_views.tcl   routed layout with one corner's views
 # ------------------------------------------------------------------
 
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
@@ -15,8 +15,10 @@ foreach macro $macros {
 }
 
 read_liberty $platform/lib/sg13g2_stdcell_$corner.lib
+# The SRAMs' fast views are characterised at -55 C
+set macro_corner [string map {fast_1p32V_m40C fast_1p32V_m55C} $corner]
 foreach macro $macros {
-    read_liberty $platform/lib/${macro}_$corner.lib
+    read_liberty $platform/lib/${macro}_$macro_corner.lib
 }
 
 read_def $::env(SDF_DEF)

@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------
-# write_sdf.tcl   typical corner SDF of the routed layout
+# write_sdf.tcl   SDF of the routed layout at one corner
 # ------------------------------------------------------------------
 
 source [file join [file dirname [info script]] routed_views.tcl]
