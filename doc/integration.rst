@@ -554,33 +554,40 @@ Without cell delays glitches are not counted. ``make power`` reads the
 activity of one search of 512 lags over 512 samples from runs with and
 without the routed delays, and of 4,000 idle cycles with both clocks
 running and no beat or ring frame offered (the guaviare-tmu Specification,
-section 14.5), into the power analysis per net. Its figures for the same
-layout are listed below (the run record "Run 63: Power of the layout with
-the mended ring node"). The lanes' nets toggle 2.17 times as often with
-the routed delays as without.
+section 14.5), into the power analysis per net, and ``make
+power-timed-fast`` does the same with the fast corner's delays. Their
+figures for the same layout are listed below (the run records "Run 63:
+Power of the layout with the mended ring node" and "Run 68: Power at the
+fast corner with routed delays"). The lanes' nets toggle 2.17 times as
+often with the routed delays as without.
 
 .. list-table::
    :header-rows: 1
-   :widths: 52 24 24
+   :widths: 40 20 20 20
 
    * - Figure
      - ``slow_1p08V_125C``
      - ``typ_1p20V_25C``
+     - ``fast_1p32V_m40C``
    * - Workload, with routed delays
      - 125.9 mW
      - 150.8 mW
+     - 184.9 mW
    * - Workload, without delays
      - 91.2 mW
      - 108.9 mW
+     - 134.1 mW
    * - Idle
      - 2.6 mW
      - 3.1 mW
+     - 3.7 mW
    * - Energy of one search, with routed delays
      - 6.80 uJ
      - 8.14 uJ
+     - 9.98 uJ
 
-The chip's supply should be sized for the workload with routed delays.
-The fast corner was not measured with them. The spare cells drew 0.4 uW
+The chip's supply should be sized for the workload with routed delays at
+the fast corner, 184.9 mW. The spare cells drew 0.4 uW
 at the typical corner on release 1.2's layout, all of it leakage (run 33),
 and the same cells stand in release 1.4.
 

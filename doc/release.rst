@@ -151,7 +151,8 @@ clocked, against 32 groups (2,306 flip-flops) on release 1.3.
   edge by the project's count (run 66).
 - The lanes' glitch was not worked on: they toggle 2.172 times as often
   with routed delays (run 63).
-- The fast corner's power with routed delays was not measured.
+- The fast corner's power with routed delays was not measured (it was
+  after the release, section 1.5).
 - The mutant check leaves four survivors within its bars (8, 15, 21 and
   112 of run 61's draw). Mutants 15 and 21 are proved to change no output,
   8 changes only frames that the Interface leaves free (as mutant 7, run
@@ -161,6 +162,25 @@ clocked, against 32 groups (2,306 flip-flops) on release 1.3.
 - The mutant 21 proofs take about twice as long on the gated RTL (run 56).
 - Release 1.3's limitations of section 2.4 stand, except that power now
   also has a figure with routed delays (run 63).
+
+1.5 After the release
+---------------------
+
+The commits after ``fd77af7`` leave the layout, the views and the RTL of
+release 1.4 as they are.
+
+- The Specification, section 10, gives the overhead of a calibration shot
+  (33 cycles more, and up to 32 more again when a clear acts while the
+  shot's sums are formed), and the Interface, section 6.1, leaves the edge
+  after a take out of the rule for a commit while idle, which the next
+  paragraph there covers.
+- The chip route trial without the antenna cure and off the track grid ran
+  again on release 1.4's LEF: 176 inputs over the antenna limit without the
+  cure, and five spacing violations at the pins 0.16 um off the grid
+  (run 67). The Integration Notes give these figures.
+- ``make power-timed-fast`` measures the fast corner with routed delays:
+  184.9 mW on the workload, 134.1 mW without delays, 3.68 mW in idle and
+  9.98 uJ per search (run 68).
 
 2 Release 1.3
 =============

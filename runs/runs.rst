@@ -609,6 +609,15 @@ where the run reached it. Area is the standard-cell area without fill.
      - 0
      - 5 (off the grid)
      - n/a
+   * - 68
+     - Power at the fast corner with routed delays
+     - power
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 Run 03's area is the placed area of its netlist, and run 06's the area of
 its layout, which was not recorded to the square micrometre. DRC counts the
@@ -681,4 +690,5 @@ Run 64 is the whole sign-off of the metal-only dry run on run 61's layout,
 and run 65 the release run of release 1.4, with CI's entry beside it. Run
 66 mends the count of SRAM address toggles and gives no layout figure.
 Run 67 repeats the chip route trials without the antenna cure and off the
-track grid on release 1.4's LEF.
+track grid on release 1.4's LEF. Run 68 measures run 61's layout at the fast corner with
+routed delays, and gives no layout figure.

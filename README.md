@@ -56,8 +56,8 @@ names another source gives it.
 | Hand-off views | match the block | LEF, `func` and `shift` models at both corners and constraints checked; models at most 16 ps optimistic | run 61 (`2c43bd7`; `make check-views`, rebuilt) |
 | Chip route over the abstract | not specified | 349 pin nets and 8 feed-throughs over the block routed with 0 violations, all 130 straps joined from TopMetal2, 0 antenna violations (worst input at 99.8% of the limit) | `make chip-trial`, run 61 (`2c43bd7`) |
 | Power on the workload, zero delay | not specified | 89.9 mW at slow, 132.7 mW at fast | run 61 (`2c43bd7`; power, `make power-fast`) |
-| Power on the workload with routed delays | not specified | 150.8 mW at typical, 125.9 mW at slow (release 1.3: 182.1 and 152.0 mW); 8.14 uJ per search at typical | run 63 (`58d2f1c`), against run 53 (`6caa6b8`) |
-| Idle power | not specified | 3.07 mW at typical, 2.61 mW at slow (release 1.3: 19.60 and 15.90 mW) | run 63 (`58d2f1c`), against run 53 (`6caa6b8`) |
+| Power on the workload with routed delays | not specified | 150.8 mW at typical, 125.9 mW at slow (release 1.3: 182.1 and 152.0 mW), 184.9 mW at fast; 8.14 uJ per search at typical | run 63 (`58d2f1c`), against run 53 (`6caa6b8`); fast: run 68 (`6a35748`) |
+| Idle power | not specified | 3.07 mW at typical, 2.61 mW at slow (release 1.3: 19.60 and 15.90 mW), 3.68 mW at fast | run 63 (`58d2f1c`), against run 53 (`6caa6b8`); fast: run 68 (`6a35748`) |
 
 ## Status
 
@@ -102,8 +102,7 @@ and the runs after it. Open in release 1.4 (section 1.4 there):
   mutant 8 changes only frames that the Interface leaves free (run 47, as
   mutant 7), and mutant 112, which starts each search one cycle late, is
   caught by `make interface-edges` (run 62) but not by the locked testbench.
-- The lanes' glitch was not worked on (factor 2.172, run 63), and the fast
-  corner's power with routed delays was not measured.
+- The lanes' glitch was not worked on (factor 2.172, run 63).
 - The release run leaves out the kit's extra DRC rules, and the GDS holds
   no fill, which the chip adds.
 - A flip-flop that a metal-only fix takes from the spares is not scan tested.
@@ -154,4 +153,5 @@ listed below.
 | `make eco-layout`, `make eco-signoff` | the metal-only dry run and its sign-off (`tests/eco/README.rst`) |
 | `make glitch`, `make cal-full` | the glitch factor, and the calibration bench at its shot limit |
 | `make power` | workload and idle power, energy per search, gating and SRAM tables (`mk/power.mk`) |
+| `make power-timed-fast` | the same workload and idle power at the fast corner, with and without its routed delays (`mk/power.mk`) |
 | `make interface-edges` | the Interface's edges of commits, takes and snapshots, and the search overhead |
