@@ -78,9 +78,10 @@ fresh clone, under the release bars with which nothing may stand open (run
 65), rebuilt the same final DEF, held the committed views and recorded
 figures to it, and ended with the line below, every script passing. CI's
 entry passed on fresh clones of `46d09d1` (35.9 minutes), of `d41087b`,
-after the SRAM count's fix of run 66 (33.6 minutes), and of `bbc14a5`,
-after the edge bench's shared commit task (32.6 minutes), each `13 passed,
-0 failed` with an empty home folder.
+after the SRAM count's fix of run 66 (33.6 minutes), of `bbc14a5`,
+after the edge bench's shared commit task (32.6 minutes), and of `d979320`,
+after the fast corner's power measurement of run 68 (32.7 minutes), each
+`13 passed, 0 failed` with an empty home folder.
 
     SIGNOFF PASS tmu: 31 passed; not applicable: frozen, levels, faults
 
