@@ -118,20 +118,21 @@ at Metal5, so a chip wire on Metal5 to that pin crossed the limit almost at
 once, and in the chip route trial ``rx_ts[17]``, whose wire ran 135 um on
 Metal5, 100 um on Metal4 and 117 um on Metal3, reached 99.7% of the limit.
 On release 1.4's LEF (run 61), 254 of the 257 inputs have no diode and
-present a gate of 0.11 to 1.45 um2 (172 of them 0.18 um2), and three bits
-of ``ring_in_data`` carry a diode. The highest ratio of an input without a
-diode is 195.9 on ``scan_in[12]`` at Metal4, that of ``ring_clk`` is 44.1
-at Metal5, and the trial's worst input reached 99.8% of the limit. That
-figure is after the trial's router had cured its antenna violations by
-moving stretches of the nets to higher layers and routing some again. Routed
+present a gate of 0.11 to 1.45 um2 (172 of them 0.18 um2), and three bits of
+``ring_in_data`` carry a diode. The highest ratio of an input without a
+diode is 195.9 on ``scan_in[12]`` at Metal4, that of ``ring_clk`` is 44.1 at
+Metal5, and the trial's worst input reached 99.8% of the limit. That figure
+is after the trial's router had cured its antenna violations by moving
+stretches of the nets to higher layers and routing some again. Routed
 without that cure, the same trial broke the rule on 176 of the 257 inputs,
 on Metal5 and some on Metal4, up to 5.4 times the limit (``rx_data[20]``),
 most of them bits of ``rx_data``, ``ref_data``, ``ref_ts`` and ``rx_ts``
-(run record "Run 67: Chip route trials on release 1.4's LEF"). The chip's router must therefore repair antennas on the block's
-input nets, with layer changes near the pin or diodes: its antenna check and
-repair read these figures from the LEF, and a diode beside each input whose
-chip wire is longer than a few tens of micrometres, or on Metal5, keeps the
-ratios in hand.
+(run record "Run 67: Chip route trials on release 1.4's LEF"). The chip's
+router must therefore repair antennas on the block's input nets, with layer
+changes near the pin or diodes: its antenna check and repair read these
+figures from the LEF, and a diode beside each input whose chip wire is
+longer than a few tens of micrometres, or on Metal5, keeps the ratios in
+hand.
 
 3 Supply
 ========

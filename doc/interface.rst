@@ -293,13 +293,13 @@ error result within four cycles of the copy.
 
 A commit executed at edge E while no measurement is in flight and the block
 is configured, other than at the edge after a take, closes both streams from
-edge E + 3, and the copy is made at edge E + 4. A measurement whose first beat is accepted at edge E, E + 1 or
-E + 2 runs on the old set, and the commit waits for its result instead. For
-a first beat at E + 1 or E + 2 both streams are also closed at edges E + 3
-and E + 4, and open again from edge E + 5. A commit executed at the second
-edge after a result is taken, or at the edge at which a set that passes is
-checked, meets the streams while they open again, and each of these edges is
-one later for it.
+edge E + 3, and the copy is made at edge E + 4. A measurement whose first
+beat is accepted at edge E, E + 1 or E + 2 runs on the old set, and the
+commit waits for its result instead. For a first beat at E + 1 or E + 2
+both streams are also closed at edges E + 3 and E + 4, and open again from
+edge E + 5. A commit executed at the second edge after a result is taken,
+or at the edge at which a set that passes is checked, meets the streams
+while they open again, and each of these edges is one later for it.
 
 A commit that is executed while a measurement is in flight stays pending,
 and the measurement runs on the set that was applied when it started. When

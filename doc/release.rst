@@ -169,11 +169,6 @@ clocked, against 32 groups (2,306 flip-flops) on release 1.3.
 The commits after ``fd77af7`` leave the layout, the views and the RTL of
 release 1.4 as they are.
 
-- The Specification, section 10, gives the overhead of a calibration shot
-  (33 cycles more, and up to 32 more again when a clear acts while the
-  shot's sums are formed), and the Interface, section 6.1, leaves the edge
-  after a take out of the rule for a commit while idle, which the next
-  paragraph there covers.
 - The chip route trial without the antenna cure and off the track grid ran
   again on release 1.4's LEF: 176 inputs over the antenna limit without the
   cure, and five spacing violations at the pins 0.16 um off the grid
