@@ -15,18 +15,23 @@ the final netlist annotated with it, and reads their activity and that of
 the zero-delay runs with the fast corner's views (cells at
 ``fast_1p32V_m40C``, SRAMs at ``fast_1p32V_m55C``).
 
-It ran at commit ``6a35748`` on run 61's layout (final DEF MD5
+It ran on run 61's layout (final DEF MD5
 ``44d67bddc28df132618695264ee5c5d7``) with the sign-off command's
-extraction of the typical and fast corners from run 61:
+extraction of the typical and fast corners from run 61, in the working
+tree that became commit ``6a35748``. The idle runs were added to the target
+while the workload ran, so they ran in a second invocation beside it, and
+the report was read again with ``6a35748``'s report script:
 
 .. code-block:: text
 
    make -j2 power-timed-fast POWER_SIM_THREADS=3 POWER_THREADS=3 POWER_DIR=<own folder> \
         POWER_SPEF_TYP=<run 61>/typ_1p20V_25C.spef POWER_SPEF_FAST=<run 61>/fast_1p32V_m40C.spef
+   make -j2 power-idle-zero power-idle-timed-fast POWER_SIM_THREADS=2 POWER_THREADS=2 <same folder and files>
+   make power-timed-fast-report <same folder and files>
 
-The workload part took 1,156 s. The bench found the same window as run 63
-(``search 3, cycles 19107 to 27478``), and the timed runs reported no
-timing check violation. The report reads:
+The first invocation took 1,156 s, the second about four minutes. The bench
+found the same window as run 63 (``search 3, cycles 19107 to 27478``), and
+the timed runs reported no timing check violation. The report reads:
 
 .. code-block:: text
 
